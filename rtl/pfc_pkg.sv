@@ -1,0 +1,46 @@
+// Shared widths, encodings and event indices of the prefetch slice.
+package pfc_pkg;
+
+  // LINE ADDRESS AND TAGS
+  localparam int ADDR_W = 46;             // 64-byte line address
+  localparam int HTAG_W = 16;             // host tag
+  localparam int LINE_W = 512;
+  localparam int ID_W = 6;                // controller id
+  localparam int SET_W = 6;
+  localparam int WAY_N = 4;
+  localparam int BTAG_W = ADDR_W - SET_W; // buffer tag, 40 bits
+  localparam int PAGE_LINE_W = 6;         // 64 lines per 4 KiB page
+
+  // HOST OPCODES (lnk_req_op)
+  localparam logic [1:0] OP_READ = 2'b00;
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_READ_NT = 2'b10;  // read that does not train the prefetchers
+  localparam logic [1:0] OP_WRITE_NT = 2'b11; // served as a write
+
+  // CONTROLLER OPCODES (mc_req_op)
+  localparam logic [1:0] MC_DEMAND = 2'b00;
+  localparam logic [1:0] MC_WRITE = 2'b01;
+  localparam logic [1:0] MC_PREFETCH = 2'b10;
+
+  // DEGREE
+  localparam int DEG_W = 6;               // quarter steps, 0 to 32
+  localparam logic [DEG_W-1:0] DEG_MAX = 6'd32;
+
+  // CORE EVENTS, one pulse per core cycle at most, counted by the CSR block
+  localparam int EV_DEMAND_READ = 0;
+  localparam int EV_WRITE = 1;
+  localparam int EV_BUFFER_HIT = 2;
+  localparam int EV_PF_ATTACH = 3;
+  localparam int EV_DM_ATTACH = 4;
+  localparam int EV_PF_SENT = 5;
+  localparam int EV_PF_USEFUL = 6;
+  localparam int EV_CAND_CANCEL = 7;
+  localparam int EV_PF_VOID = 8;
+  localparam int EV_FILL_DROP = 9;
+  localparam int EV_RETURN_DROP = 10;
+  localparam int EV_MC_STALL = 11;
+  localparam int EV_RESPONSE = 12;
+  localparam int EV_MC_READ = 13;
+  localparam int EV_N = 14;
+
+endpackage
