@@ -1,0 +1,24 @@
+# PROTOCOL MODELS
+
+MODEL_DIR := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+
+.PHONY: model model-msg model-pipe model-lines
+
+model: model-msg model-pipe model-lines
+
+$(MODEL_DIR)/%.c: model/murphi/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --colour off --output $@ $<
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.c
+	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+
+# The verifier exits non-zero on an error, and timeout gives 124 when a model runs too long.
+model-msg model-pipe: model-%: $(MODEL_DIR)/pfc_%
+	timeout $(MODEL_TIMEOUT) $< > $<.log || { tail -n 60 $<.log; exit 1; }
+	tail -n 4 $<.log
+
+model-lines:
+	python3 model/lines.py tests/cases/murphi_*.txt
