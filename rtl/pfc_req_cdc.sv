@@ -1,0 +1,184 @@
+// Request FIFO from the link clock to the core clock, entries in flops.
+module pfc_req_cdc
+  import pfc_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  // LINK SIDE
+  input  logic              lnk_ck,
+  input  logic              lnk_reset,
+  input  logic              core_reset_lnk,
+  input  logic              lnk_req_valid,
+  output logic              lnk_req_ready,
+  input  logic [1:0]        lnk_req_op,
+  input  logic [ADDR_W-1:0] lnk_req_addr,
+  input  logic [HTAG_W-1:0] lnk_req_tag,
+
+  // CORE SIDE
+  input  logic              core_ck,
+  input  logic              core_reset,
+  input  logic              lnk_reset_core,
+  output logic              req_valid,
+  input  logic              req_pop,
+  output logic [1:0]        req_op,
+  output logic [ADDR_W-1:0] req_addr,
+  output logic [HTAG_W-1:0] req_tag
+);
+
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int PTR_W = INDEX_W + 1;
+  localparam int ENTRY_W = 2 + ADDR_W + HTAG_W;
+  localparam int CLEAR_DELAY = 3;
+
+  if (DEPTH < 4 || DEPTH != 2 ** INDEX_W) begin : g_bad_depth
+    $error("pfc_req_cdc: DEPTH must be a power of two, at least 4");
+  end
+
+  function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] value;
+    value[PTR_W-1] = gray[PTR_W-1];
+    for (int bit_index = PTR_W - 2; bit_index >= 0; bit_index--)
+      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+    return value;
+  endfunction
+
+  logic [DEPTH-1:0][ENTRY_W-1:0] entries;  // written on lnk_ck, read on core_ck
+  logic [PTR_W-1:0] write_gray;            // lnk_ck
+  logic [PTR_W-1:0] read_gray;             // core_ck
+
+  // LINK SIDE HOLD
+  // Either reset stops a side at once, but its pointers are cleared only
+  // CLEAR_DELAY cycles later, so that the other side, which learns of the
+  // reset through its own synchronizer, has stopped before it can see a
+  // pointer move backwards.
+  logic                   lnk_stop;
+  logic                   lnk_clear;
+  logic                   lnk_hold;
+  logic [CLEAR_DELAY-1:0] lnk_stop_history;
+
+  assign lnk_stop = lnk_reset | core_reset_lnk;
+  assign lnk_clear = lnk_stop_history[CLEAR_DELAY-1];
+  assign lnk_hold = lnk_stop | lnk_clear;
+
+  always_ff @(posedge lnk_ck)
+    lnk_stop_history <= {lnk_stop_history[CLEAR_DELAY-2:0], lnk_stop};
+
+  // LINK SIDE POINTERS
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_gray_lnk;
+  logic [PTR_W-1:0] read_ptr_lnk;
+  logic [PTR_W-1:0] lnk_used;
+
+  pfc_sync #(
+    .WIDTH  (PTR_W),
+    .STAGES (2)
+  ) u_read_gray_sync (
+    .clk (lnk_ck),
+    .d   (read_gray),
+    .q   (read_gray_lnk)
+  );
+
+  assign read_ptr_lnk = from_gray(read_gray_lnk);
+
+  // PIN REGISTERS AND WRITE
+  // lnk_req_ready is a register, so it is computed for the next cycle
+  // counting the entry in the pin register and a transfer in this cycle.
+  logic               accept;
+  logic               pin_valid;
+  logic [ENTRY_W-1:0] pin_entry;
+  logic               ready_next;
+
+  assign accept = lnk_req_valid & lnk_req_ready;
+  assign lnk_used = write_ptr + PTR_W'(pin_valid) - read_ptr_lnk;
+  assign ready_next = accept ? (lnk_used < PTR_W'(DEPTH - 1)) : (lnk_used < PTR_W'(DEPTH));
+
+  always_ff @(posedge lnk_ck) begin
+    if (lnk_hold) begin
+      pin_valid <= 1'b0;
+      lnk_req_ready <= 1'b0;
+    end else begin
+      pin_valid <= accept;
+      lnk_req_ready <= ready_next;
+    end
+
+    if (accept)
+      pin_entry <= {lnk_req_op, lnk_req_addr, lnk_req_tag};
+
+    if (pin_valid && !lnk_hold)
+      entries[write_ptr[INDEX_W-1:0]] <= pin_entry;
+
+    if (lnk_clear) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+    end else if (pin_valid && !lnk_hold) begin
+      write_ptr <= write_ptr + 1'b1;
+      write_gray <= to_gray(write_ptr + 1'b1);
+    end
+  end
+
+  // CORE SIDE HOLD
+  logic                   core_stop;
+  logic                   core_clear;
+  logic                   core_hold;
+  logic [CLEAR_DELAY-1:0] core_stop_history;
+
+  assign core_stop = core_reset | lnk_reset_core;
+  assign core_clear = core_stop_history[CLEAR_DELAY-1];
+  assign core_hold = core_stop | core_clear;
+
+  always_ff @(posedge core_ck)
+    core_stop_history <= {core_stop_history[CLEAR_DELAY-2:0], core_stop};
+
+  // CORE SIDE POINTERS
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] write_gray_core;
+  logic [PTR_W-1:0] write_ptr_core;
+
+  pfc_sync #(
+    .WIDTH  (PTR_W),
+    .STAGES (2)
+  ) u_write_gray_sync (
+    .clk (core_ck),
+    .d   (write_gray),
+    .q   (write_gray_core)
+  );
+
+  assign write_ptr_core = from_gray(write_gray_core);
+
+  // OUTPUT REGISTER
+  logic               out_valid;
+  logic [ENTRY_W-1:0] out_entry;
+  logic               load;
+
+  assign load = (write_ptr_core != read_ptr) && (!out_valid || req_pop) && !core_hold;
+
+  always_ff @(posedge core_ck) begin
+    if (core_hold)
+      out_valid <= 1'b0;
+    else if (load)
+      out_valid <= 1'b1;
+    else if (req_pop)
+      out_valid <= 1'b0;
+
+    if (load)
+      out_entry <= entries[read_ptr[INDEX_W-1:0]];
+
+    if (core_clear) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else if (load) begin
+      read_ptr <= read_ptr + 1'b1;
+      read_gray <= to_gray(read_ptr + 1'b1);
+    end
+  end
+
+  // The head is hidden in the first cycle of a reset as well, before
+  // out_valid has been cleared.
+  assign req_valid = out_valid & ~core_hold;
+  assign {req_op, req_addr, req_tag} = out_entry;
+
+endmodule

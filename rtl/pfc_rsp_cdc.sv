@@ -1,0 +1,236 @@
+// Response FIFO of 64 lines from the core clock to the link clock.
+module pfc_rsp_cdc
+  import pfc_pkg::*;
+(
+  // CORE SIDE
+  input  logic              core_ck,
+  input  logic              core_reset,
+  input  logic              lnk_reset_core,
+  input  logic              rsp_push,
+  input  logic [LINE_W-1:0] rsp_data,
+  input  logic [HTAG_W-1:0] rsp_tag,
+  output logic [6:0]        rsp_space,
+  output logic              rsp_flush,
+
+  // LINK SIDE
+  input  logic              lnk_ck,
+  input  logic              lnk_reset,
+  input  logic              core_reset_lnk,
+  output logic              lnk_rsp_valid,
+  input  logic              lnk_rsp_ready,
+  output logic [LINE_W-1:0] lnk_rsp_data,
+  output logic [HTAG_W-1:0] lnk_rsp_tag
+);
+
+  localparam int DEPTH = 64;
+  localparam int INDEX_W = 6;
+  localparam int PTR_W = INDEX_W + 1;
+  localparam int BANKS = LINE_W / 64;
+  localparam int CLEAR_DELAY = 3;
+
+  function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_W-1:0] from_gray(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] value;
+    value[PTR_W-1] = gray[PTR_W-1];
+    for (int bit_index = PTR_W - 2; bit_index >= 0; bit_index--)
+      value[bit_index] = value[bit_index + 1] ^ gray[bit_index];
+    return value;
+  endfunction
+
+  logic [DEPTH-1:0][HTAG_W-1:0] tags;  // written on core_ck, read on lnk_ck
+  logic [PTR_W-1:0] write_gray;        // core_ck
+  logic [PTR_W-1:0] read_gray;         // lnk_ck
+
+  // CORE SIDE HOLD
+  // Either reset stops a side at once, but its pointers are cleared only
+  // CLEAR_DELAY cycles later, so that the other side, which learns of the
+  // reset through its own synchronizer, has stopped before it can see a
+  // pointer move backwards.
+  logic                   core_stop;
+  logic                   core_clear;
+  logic                   core_hold;
+  logic                   core_hold_last;
+  logic [CLEAR_DELAY-1:0] core_stop_history;
+
+  assign core_stop = core_reset | lnk_reset_core;
+  assign core_clear = core_stop_history[CLEAR_DELAY-1];
+  assign core_hold = core_stop | core_clear;
+
+  always_ff @(posedge core_ck) begin
+    core_stop_history <= {core_stop_history[CLEAR_DELAY-2:0], core_stop};
+    core_hold_last <= core_hold;
+  end
+
+  assign rsp_flush = core_hold_last & ~core_hold;
+
+  // CORE SIDE POINTERS
+  logic [PTR_W-1:0] push_ptr;
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_gray_core;
+  logic [PTR_W-1:0] read_ptr_core;
+  logic             push;
+  logic [PTR_W-1:0] push_ptr_next;
+  logic [PTR_W-1:0] space;
+
+  pfc_sync #(
+    .WIDTH  (PTR_W),
+    .STAGES (2)
+  ) u_read_gray_sync (
+    .clk (core_ck),
+    .d   (read_gray),
+    .q   (read_gray_core)
+  );
+
+  assign read_ptr_core = from_gray(read_gray_core);
+  assign push = rsp_push & ~core_hold;
+  assign push_ptr_next = push_ptr + PTR_W'(push);
+
+  always_ff @(posedge core_ck) begin
+    if (core_clear) begin
+      push_ptr <= '0;
+      space <= PTR_W'(DEPTH);
+    end else begin
+      push_ptr <= push_ptr_next;
+      space <= PTR_W'(DEPTH) - (push_ptr_next - read_ptr_core);
+    end
+  end
+
+  assign rsp_space = core_hold ? 7'd0 : space;
+
+  // WRITE REGISTER
+  // Pushes are registered first, so that every macro input is launched from a
+  // flop beside the macro.
+  logic               write_valid;
+  logic [LINE_W-1:0]  write_data;
+  logic [HTAG_W-1:0]  write_tag;
+  logic [INDEX_W-1:0] write_index;
+  logic               write_enable;
+
+  always_ff @(posedge core_ck) begin
+    write_valid <= push;
+    if (push) begin
+      write_data <= rsp_data;
+      write_tag <= rsp_tag;
+      write_index <= push_ptr[INDEX_W-1:0];
+    end
+  end
+
+  assign write_enable = write_valid & ~core_hold;
+
+  always_ff @(posedge core_ck) begin
+    if (write_enable)
+      tags[write_index] <= write_tag;
+
+    if (core_clear) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_ptr <= write_ptr + 1'b1;
+      write_gray <= to_gray(write_ptr + 1'b1);
+    end
+  end
+
+  // LINK SIDE HOLD
+  logic                   lnk_stop;
+  logic                   lnk_clear;
+  logic                   lnk_hold;
+  logic [CLEAR_DELAY-1:0] lnk_stop_history;
+
+  assign lnk_stop = lnk_reset | core_reset_lnk;
+  assign lnk_clear = lnk_stop_history[CLEAR_DELAY-1];
+  assign lnk_hold = lnk_stop | lnk_clear;
+
+  always_ff @(posedge lnk_ck)
+    lnk_stop_history <= {lnk_stop_history[CLEAR_DELAY-2:0], lnk_stop};
+
+  // LINK SIDE POINTERS
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] write_gray_lnk;
+  logic [PTR_W-1:0] write_ptr_lnk;
+
+  pfc_sync #(
+    .WIDTH  (PTR_W),
+    .STAGES (2)
+  ) u_write_gray_sync (
+    .clk (lnk_ck),
+    .d   (write_gray),
+    .q   (write_gray_lnk)
+  );
+
+  assign write_ptr_lnk = from_gray(write_gray_lnk);
+
+  // LINE MACROS
+  logic              read_issue;
+  logic [LINE_W-1:0] read_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    pfc_sram_rf u_line (
+      .wclk  (core_ck),
+      .wen   (write_enable),
+      .waddr (write_index),
+      .wdata (write_data[64*bank +: 64]),
+      .rclk  (lnk_ck),
+      .ren   (read_issue),
+      .raddr (read_ptr[INDEX_W-1:0]),
+      .rdata (read_data[64*bank +: 64])
+    );
+  end
+
+  // READ PIPELINE
+  // Reads are issued from flops alone, so that lnk_rsp_ready reaches only
+  // register enables. The line at the macro outputs moves to the skid
+  // register when the output register is stalled and the next read is issued.
+  logic              middle_valid;
+  logic [HTAG_W-1:0] middle_tag;
+  logic              skid_valid;
+  logic [LINE_W-1:0] skid_data;
+  logic [HTAG_W-1:0] skid_tag;
+  logic              out_free;
+  logic              middle_to_out;
+  logic              middle_to_skid;
+
+  assign read_issue = (read_ptr != write_ptr_lnk) && !(middle_valid && skid_valid) && !lnk_hold;
+  assign out_free = !lnk_rsp_valid || lnk_rsp_ready;
+  assign middle_to_out = out_free && !skid_valid && middle_valid;
+  assign middle_to_skid = !out_free && middle_valid && read_issue;
+
+  always_ff @(posedge lnk_ck) begin
+    if (lnk_clear) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else if (read_issue) begin
+      read_ptr <= read_ptr + 1'b1;
+      read_gray <= to_gray(read_ptr + 1'b1);
+    end
+
+    if (read_issue)
+      middle_tag <= tags[read_ptr[INDEX_W-1:0]];
+
+    if (lnk_hold) begin
+      middle_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      lnk_rsp_valid <= 1'b0;
+    end else begin
+      middle_valid <= read_issue || (middle_valid && !middle_to_out && !middle_to_skid);
+      skid_valid <= middle_to_skid || (skid_valid && !out_free);
+      lnk_rsp_valid <= !out_free || skid_valid || middle_valid;
+    end
+
+    if (middle_to_skid) begin
+      skid_data <= read_data;
+      skid_tag <= middle_tag;
+    end
+
+    if (out_free && skid_valid) begin
+      lnk_rsp_data <= skid_data;
+      lnk_rsp_tag <= skid_tag;
+    end else if (middle_to_out) begin
+      lnk_rsp_data <= read_data;
+      lnk_rsp_tag <= middle_tag;
+    end
+  end
+
+endmodule
