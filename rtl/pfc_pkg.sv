@@ -10,6 +10,15 @@ package pfc_pkg;
   localparam int WAY_N = 4;
   localparam int BTAG_W = ADDR_W - SET_W; // buffer tag, 40 bits
   localparam int PAGE_LINE_W = 6;         // 64 lines per 4 KiB page
+  localparam int WAY_W = 2;
+  localparam int ROW_W = 256;             // tag SRAM row, 64 bits per way
+
+  // TRACKING
+  localparam int IDX_W = 5;               // demand or prefetch table index
+  localparam int TRACK_MAX = 32;
+  localparam int CAND_N = 16;
+  localparam int CAND_W = 4;
+  localparam int SPACE_W = 7;
 
   // HOST OPCODES (lnk_req_op)
   localparam logic [1:0] OP_READ = 2'b00;
@@ -42,5 +51,27 @@ package pfc_pkg;
   localparam int EV_RESPONSE = 12;
   localparam int EV_MC_READ = 13;
   localparam int EV_N = 14;
+
+  // LOWEST SET BIT
+  // Each output bit looks at the bits below it through its own OR tree, so
+  // the depth grows with the log of the width and not with a carry chain.
+  function automatic logic [TRACK_MAX-1:0] lowest_set(input logic [TRACK_MAX-1:0] vector);
+    logic [TRACK_MAX-1:0] below;
+    for (int i = 0; i < TRACK_MAX; i++) begin
+      below[i] = |(vector & ((TRACK_MAX'(1) << i) - 1'b1));
+    end
+    return vector & ~below;
+  endfunction
+
+  function automatic logic [IDX_W-1:0] index_of(input logic [TRACK_MAX-1:0] onehot);
+    logic [IDX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < TRACK_MAX; i++) begin
+      if (onehot[i]) begin
+        index = index | IDX_W'(i);
+      end
+    end
+    return index;
+  endfunction
 
 endpackage
