@@ -1,0 +1,181 @@
+===========================
+Hilversum-PFC design review
+===========================
+
+The plan was reviewed before design work by reviewers who had not written it
+and who had only the requirements and the plan. Each row below is a fault that
+they showed with a concrete case, with the fix now in the specification and
+the test or run that covers it. Rows DR-12 to DR-15 are cases found after that
+review, whose fixes changed the plan.
+
+Test names are runs of the top-level testbench (``+test=NAME``). A cover
+marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - A prefetch for line L is released as its line lands in the return
+       register. A write to L in the next cycle finds no entry and no valid
+       way, and the fill then installs the pre-write line, which a later read
+       hits. A read in that gap sends a second backend read. With tag and line
+       written on separate ports, a hit can also see the new tag over the
+       evicted line.
+     - critical
+     - The entry stays filling until the fill commits, and attached reads are
+       answered from the held line. A write voids the entry and ends the
+       fill. The fill clears the victim, writes the line, then writes the tag
+       row, sets valid and releases the entry in one cycle without a request
+       of its set in TAG or TRK. The line is kept until the attached reads
+       are answered. One fill runs at a time.
+     - cycle-level Murphi model (``make model``) with the cases
+       ``murphi_write_at_commit`` and ``murphi_attach_at_commit``,
+       ``test=fill``
+   * - DR-2
+     - A prefetch entry created at promotion, before sending, takes an
+       attached read. A write to the line is sent first, so the read gets
+       post-write data, or never gets an answer if the void discards the
+       return. With the demand queue kept busy the read waits without bound,
+       and 24 such reads deadlock the demand table.
+     - high
+     - A prefetch entry is created only when the prefetch is sent. A demand or
+       write that meets an unsent prefetch cancels the candidate. A void
+       suppresses only the fill. The controller keeps same-line order.
+     - Murphi liveness (every demand entry can be released), case
+       ``murphi_write_after_send``, ``test=sameline``
+   * - DR-3
+     - On all-miss traffic a miss holds a demand entry for the round trip
+       plus about 5 ns, so the link rate needs depth x 2 ns above that (27 ns
+       at 16 entries). The plan gave no controller latency, and the cell-count
+       rule could choose 16.
+     - high
+     - The controller round trip is specified as 40 ns under load, and
+       ``TRACK_DEPTH`` is chosen by cell count within 24 to 32 only.
+     - ``test=allmiss`` (at least 32 GB/s at 40 ns), ``test=workload``, a
+       run at depth 16 recorded in runs/ (planned)
+   * - DR-4
+     - With both request-FIFO pointers at 11, a link reset zeroes the write
+       pointer and the core sees five entries and replays served requests. A
+       core reset of the response FIFO's write pointer against a read pointer
+       of 37 shows 91 entries in 64 places.
+     - high
+     - Each crossing FIFO is reset as a unit. Either side's reset clears
+       both sides, and each side stays not ready while either is in reset.
+       Reads from before a link reset are orphaned.
+     - ``test=rst_core``, ``test=rst_lnk``
+   * - DR-5
+     - After a core reset a new read takes demand entry 0, which the
+       controller still owes a return for, and the old line reaches the host
+       under the new tag. An old prefetch return fills the buffer under a new
+       entry's line.
+     - high
+     - The controller shares the core reset. A return whose id is not
+       outstanding is dropped and counted.
+     - ``test=csr`` (unknown and stale ids, ``RETURN_DROPS``),
+       ``test=rst_core``
+   * - DR-6
+     - After a core reset the first SPP training step reads unwritten rows,
+       which are unknown in a four-state simulation. The candidate address
+       goes unknown and the next TRK compare spreads it to the tables and
+       ``mc_req_valid``. The Q-table does the same at the first window end.
+     - high
+     - A 256-cycle walk clears the SPP tables and the Q-table after a core
+       reset. Requests are served meanwhile, and training and window
+       updates wait.
+     - four-state Icarus run (``scripts/xprop_run.sh``), ``test=rst_core``
+   * - DR-7
+     - A scan flop's clock-to-output at FF is about 37 ps against 58 ps of
+       macro hold and uncertainty. A tap sized at FF grows about 1.5 times at
+       SS and eats 60 of the 80 ps skew budget. Five buffers on each of about
+       1,600 SRAM inputs come to 11% of standard-cell area.
+     - medium-high
+     - A tap leads its launching registers' leaf buffers by at most 40 ps at
+       SS, the launching registers share those leaf buffers, and about two
+       buffers per SRAM input cover the rest. The hold-buffer budget is split
+       by source (7% in total).
+     - skew script (``scripts/clock_report.tcl``) on the routed database,
+       not run yet, and hold-buffer share script (planned)
+   * - DR-8
+     - Q-values updated in the two probe windows credit a zero-prefetch
+       reward to an action that did not run. Accuracy is 0/0 in a degree-0
+       window. Without micro-explore the tuner can stay at degree 0 once
+       epsilon has decayed.
+     - medium
+     - Probe windows update no Q-value. Accuracy has its own code when no
+       prefetch was sent. Micro-explore runs after ``EXPLORE`` degree-0
+       windows.
+     - ``make units-tuner`` against reference-model vectors, ``test=tuner``
+   * - DR-9
+     - 200 M prefetch-served reads per second use 94% of tag slots at
+       12.8 GB/s of backend load, while 200 M misses and 300 M writes at
+       degree 0 use 59% at 32 GB/s. Tag occupancy as back pressure cuts the
+       degree where prefetching pays and misses write congestion.
+     - medium
+     - Back pressure is backend load (``mc_req`` transfers and stall cycles).
+       Tag-port occupancy limits promotion separately.
+     - ``make units-tuner`` (write-heavy and prefetch-heavy windows),
+       ``test=tuner``
+   * - DR-10
+     - 500 M requests per second meet 425 M ctl edges per second, so a
+       counter that adds one per ctl cycle loses at least 15%, and half of an
+       eight-request burst.
+     - medium
+     - Core events are summed in pairs into increments of 0 to 2 per ctl
+       cycle.
+     - ``test=csr`` (a full request FIFO drained back to back, counters
+       against the testbench count)
+   * - DR-11
+     - An SPP table gives 850 M slots per second. Two slots per training
+       step allow 425 M steps against 500 M demand reads, before lookahead.
+       A small queue that drops on overflow breaks delta histories, so the
+       pattern table learns deltas that never occur.
+     - medium
+     - SPP trains on a page-hash sample sized to its slots, so a sampled
+       page keeps its whole history. Lookahead runs in idle slots.
+     - ``test=spp`` (a sampled page learns its delta at the full request
+       rate)
+   * - DR-12
+     - A write waits in TRK for a free demand entry while a fill in its set
+       commits. The write's way match was taken in TAG before the commit, so
+       it sees no buffered copy, and the pre-write line stays valid.
+     - critical
+     - Demand entries and response-FIFO places are reserved at RD, no stage
+       after RD stalls, and a hit has priority at the response-FIFO write
+       port, so WR never waits.
+     - cycle-level Murphi model, ``test=fill``, ``test=sameline``
+   * - DR-13
+     - Reads in the pipeline or in demand entries when the link is reset are
+       answered after the reset with their old tags, which the host may have
+       given to new reads.
+     - high
+     - A one-bit link epoch toggles at each link reset and is carried by the
+       requests in RD to WR. Demand entries get a sticky orphan bit at each
+       link reset, because a one-bit epoch aliases after two resets. Responses
+       of an old epoch or an orphaned entry are dropped.
+     - ``test=rst_lnk``, Murphi case ``murphi_two_link_resets``
+   * - DR-14
+     - With a single return register, a prefetch return holds it for the
+       whole fill while each fill step waits behind lookups and hits.
+       ``mc_rsp_ready`` stays low, and demand returns fall below the link
+       rate.
+     - high
+     - A prefetch return moves at once into a two-line fill buffer. When the
+       fill buffer is full the attached reads are answered from the return
+       register and the fill is dropped.
+     - ``test=fill`` (fill buffer full, ``FILL_DROPS``), ``test=workload``
+   * - DR-15
+     - A reset port asserted asynchronously reaches flops with a synchronous
+       reset inside their setup window. Some flops of a pointer or state
+       register clear a cycle later than others, and the logic that still
+       runs (the other domain, the other side of a FIFO) sees a half-reset
+       value.
+     - high
+     - Both edges of every reset are synchronized, and the reset must be
+       held for 16 core cycles with all clocks running.
+     - ``test=rst_core``, ``test=rst_lnk``, ``test=rst_ctl``

@@ -1,0 +1,934 @@
+===========================
+Hilversum-PFC specification
+===========================
+
+Hilversum-PFC is the prefetch and request-tracking slice of our CXL Type 3
+memory expander. It sits between the CXL.mem transaction layer at the north
+edge and the memory controller at the south edge. A read is served from a
+16 KiB prefetch buffer when it hits, attaches to an in-flight prefetch or
+demand read when one covers the line, and otherwise goes to the controller.
+Two prefetchers (best-offset and signature-path) propose lines, and a SARSA
+tuner sets how many of them are issued. Writes pass through to the controller
+as addresses only, because write data bypasses the slice.
+
+The behaviour follows "CAPO: Enhancing CXL-based Memory Expanders with
+Adaptive Prefetching" (section 4.2 for the tracking rules, sections 4.3 and
+5.1 for the tuner), in fixed point. The block is built flat in ASAP7 as one
+level with top module ``pfc``, with 14 SRAM macros, and runs at 850 MHz. It
+was planned at about 50,000 cells, and the first synthesis gave about 68,000.
+
+Signals, handshakes, ordering rules and the register map are specified in the
+Hilversum-PFC interface document. Port budgets and the hand-off are in the
+Hilversum-PFC integration notes.
+
+Clocks
+======
+
+============  ==========================  ===========  ================  ====================================
+Clock         Source                      Period       Setup / hold      Use
+                                                       uncertainty
+============  ==========================  ===========  ================  ====================================
+``core_clk``  port, fabric PLL            1,176 ps     35 / 8 ps         pipeline, tracking, buffer,
+                                                                         prefetchers, tuner
+``ctl_clk``   ``core_clk`` divided by 2   2,352 ps     70 / 8 ps         AXI4-Lite, settings, counters
+``lnk_clk``   port, link PLL              2,000 ps     60 / 8 ps         link side of both crossing FIFOs
+``tst_clk``   port                        10,000 ps    70 / 8 ps         scan shift only
+============  ==========================  ===========  ================  ====================================
+
+``pfc_clk_rst`` builds the three tree roots from kit cells. ``core_ck`` and
+``lnk_ck`` are clock muxes that select ``tst_clk`` when ``test_mode`` is high.
+``ctl_ck`` is a third mux that selects ``core_ck`` in test mode and the
+divider otherwise. The divider (``pfc_clk_div``) is a toggle flop on
+``core_ck`` followed by a buffer, and ``ctl_clk`` is defined on the buffer's
+output. ``ctl_ck`` leaves the block on ``ctl_clk_o`` so that the AXI master at
+the chip top runs on the same edge as our registers.
+
+The core and ctl domains are synchronous, and paths between them are timed in
+one core period in both directions. The link domain is asynchronous to both.
+Every link crossing is a two-flop synchronizer (``pfc_sync``, without reset)
+or a FIFO word qualified by a synchronized Gray pointer. Each such path is
+bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``. We use no clock groups.
+
+Ports
+=====
+
+====================  ======  ============  ==================================================
+Interface             Edge    Clock         Signals
+====================  ======  ============  ==================================================
+CXL.mem requests      north   ``lnk_clk``   ``lnk_req_*`` (valid, ready, op[1:0],
+                                            addr[45:0], tag[15:0])
+CXL.mem responses     north   ``lnk_clk``   ``lnk_rsp_*`` (valid, ready, data[511:0],
+                                            tag[15:0])
+controller requests   south   ``core_clk``  ``mc_req_*`` (valid, ready, op[1:0], addr[45:0],
+                                            id[5:0], tag[15:0])
+controller returns    south   ``core_clk``  ``mc_rsp_*`` (valid, ready, id[5:0], data[511:0])
+AXI4-Lite             west    ``ctl_clk``   ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``,
+                                            ``axi_r*``
+link clock, reset     north                 ``lnk_clk``, ``lnk_rst_n``
+clocks, resets, test  west                  ``core_clk``, ``tst_clk``, ``core_rst_n``,
+                                            ``ctl_rst_n``, ``test_mode``, ``scan_en``,
+                                            ``scan_in[7:0]``, ``scan_out[7:0]``,
+                                            ``ctl_clk_o``
+====================  ======  ============  ==================================================
+
+Every north and south port is registered next to its pins. Write data never
+enters the block. ``mc_req_id`` is the tracking index (0 to 31 for the demand
+table, 32 to 63 for the prefetch table), and ``mc_req_tag`` carries the host
+tag of a write so that the controller can pair it with the bypassed data.
+
+The memory controller is outside the block, and the design relies on three
+rules for it:
+
+- It keeps requests to the same line in order. A read sent after a write of
+  its line then sees the write, and a prefetch sent before a write returns the
+  line from before it.
+- It shares the core reset, so that no return from before a core reset can
+  reach an id that has been reused since.
+- Its round trip under load, from the ``mc_req`` transfer to the ``mc_rsp``
+  transfer, is 40 ns. The link rate on all-miss traffic is specified at that
+  figure (see Tracking depth).
+
+Resets
+======
+
+Each domain has its own active-low reset port (``core_rst_n``, ``ctl_rst_n``,
+``lnk_rst_n``), asynchronous to every clock. ``pfc_rst_sync`` synchronizes
+both edges of it with two flops and gives an active-high ``*_reset``, which is
+asserted two to three destination edges after the port falls and released two
+to three edges after it rises. The ctl reset is the exception described
+below. Every flop behind it
+uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+An unsynchronized assertion would reach those flops inside their setup
+window, so the assertion is synchronized as well. The link reset is also
+synchronized into the core domain (``lnk_reset_core``) and the core reset into
+the link domain (``core_reset_lnk``).
+
+A reset port must stay low for at least 16 core cycles with all clocks
+running, so that every synchronizer sees it. The crossing FIFOs need more than
+about 10 ns. The testbench holds each reset low for at least 40 ns.
+
+The divider flop is cleared by ``core_reset``, so ``ctl_clk`` is held low
+while the core is in reset. The ctl domain then keeps its state and the AXI
+port sees no edge. A synchronizer on ``ctl_ck`` would therefore miss a ctl
+reset that ends inside a core reset, and in a four-state simulation with all
+resets released together the ctl registers stayed unknown. So ``ctl_rst_n`` is
+synchronized into ``core_ck`` instead, and ``ctl_reset`` is a core flop that
+changes only at core edges that carry no ctl edge. It is set while the
+synchronized ``ctl_rst_n`` is low and cleared only at a core edge just after a
+ctl edge, so at least one ctl edge always sees it. A ctl reset asserts three to
+five core cycles after ``ctl_rst_n`` falls. A ctl reset that falls inside a
+core reset takes effect at the first ctl edge after the core reset ends.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - core
+     - Demand and prefetch tables, candidate queue, demand queue, pipeline,
+       return register, fill buffer, buffer valid, used and PLRU bits,
+       prefetcher and tuner state, and both crossing FIFOs with the lines in
+       them. After release a 256-cycle walk clears the SPP tables and the
+       Q-table.
+     - Settings and counters, because ``ctl_clk`` is stopped.
+   * - ctl
+     - Settings return to their reset values and counters to zero. Pending
+       AXI responses are dropped.
+     - Everything in the core and link domains. The core runs on with the
+       default settings.
+   * - lnk
+     - Both crossing FIFOs with the lines in them. Every read that entered
+       before the reset is orphaned and gets no response.
+     - Tracking, prefetch entries, candidates, buffer contents and tuner
+       state.
+
+Crossing FIFOs
+--------------
+
+Each crossing FIFO is reset as a unit. Each side has a stop condition, its own
+reset or the other side's reset synchronized into it. While stop is high the
+side neither pushes nor pops. Its pointers are cleared three of its own cycles
+after stop rises and stay cleared until three cycles after stop falls, and the
+side stays stopped until then. The delay is needed because the two sides learn
+of a reset through separate synchronizers, up to two periods apart, and a
+pointer cleared on one side must not reach the other through its pointer
+synchronizer while that side is still live. A Gray pointer therefore never
+moves backwards in a live side.
+
+The core counts response-FIFO reservations itself (see Request pipeline).
+Every reserved read is eventually pushed or dropped, so the count stays exact
+across a flush. It is only conservative until the orphaned reads have drained.
+The FIFO's one-cycle ``rsp_flush`` pulse is not used.
+
+A core reset discards every read in flight, so the host sees the same loss as
+after a link reset. The memory controller shares the core reset, and any
+return whose id is not outstanding is dropped and counted.
+
+Link epoch
+----------
+
+A read from before a link reset must not be answered afterwards, because the
+host may already have reused its tag. Two mechanisms drop such reads:
+
+- The core keeps a one-bit link epoch that toggles on every rising edge of
+  ``lnk_reset_core``. Each request in RD to WR carries the epoch with which it
+  was popped. A hit whose epoch differs from the current one in WR is dropped
+  in place of the push, though it still takes the write port for that cycle.
+- Every demand entry has a sticky orphan bit. It is set on every rising edge
+  of ``lnk_reset_core``, and at allocation when the request's epoch differs
+  from the current one. An answer to an orphaned entry is dropped.
+
+A dropped read releases its response-FIFO reservation. The pipeline drains
+within four cycles, far inside one reset pulse, so the epoch on the stages
+cannot alias. A demand entry, on the other hand, can wait for its return
+across two link resets, which would bring a one-bit epoch back to its old
+value, and that is why the entries keep a sticky bit. The request FIFO's core
+side stays stopped for three cycles after ``lnk_reset_core`` falls, so no
+read can enter with the old epoch.
+
+Orphaned entries stay allocated until their return arrives, and new reads may
+attach to them. The orphan bit belongs to each entry, so an attached read from
+after the reset is answered normally.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset. Every ready
+and valid at the pins is a flop with a synchronous reset, so it falls at the
+first edge at which its internal reset is sampled:
+
+- ``lnk_req_ready`` is low while the request FIFO's link side is stopped.
+- ``lnk_rsp_valid`` is low while the response FIFO's link side is stopped.
+- ``mc_req_valid`` and ``mc_rsp_ready`` are low while ``core_reset`` is
+  asserted.
+- ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+  ``ctl_reset`` is asserted, and no AXI edge occurs during a core reset.
+
+Modes and scan
+==============
+
+==========  =============  ===========  =======================================
+Mode        ``test_mode``  ``scan_en``  Tree roots
+==========  =============  ===========  =======================================
+``func``    0              0            ``core_clk``, divider, ``lnk_clk``
+``shift``   1              1            ``tst_clk`` on all three
+==========  =============  ===========  =======================================
+
+Both modes are timed at the SS, TT and FF corners. In ``shift`` the reset
+synchronizers are ordinary scan flops under the control of the chains.
+
+Scan is full scan with eight chains ordered by location, each inside one clock
+tree: six on ``core_ck``, one on ``ctl_ck`` and one on ``lnk_ck``. A chain
+that has to cross trees gets a lockup latch at the crossing. Flops are swapped
+to scan flops and stitched by our own odb script, because ``scan_replace``
+fails on ASAP7. In the RTL ``scan_in`` and ``scan_en`` drive nothing and
+``scan_out`` is tied low until stitching. Clock gates take ``scan_en`` on
+their test input. No chain ends on the first stage of a synchronizer.
+
+Request pipeline
+================
+
+The request path is a five-stage pipeline on ``core_clk``:
+
+1. RD. The request FIFO output register is popped, and the tag SRAM row of
+   the set (``addr[5:0]``) is addressed in the same cycle.
+2. TAG. The four 40-bit way tags are compared with ``addr[45:6]``. The
+   way-match vector is registered without the valid bits.
+3. TRK. Match and merge in one cycle. The 46-bit line address is compared
+   with every valid demand entry, prefetch entry and candidate, the valid bits
+   are applied to the registered way match, and the outcome is written back in
+   the same cycle.
+4. DAT. On a buffer hit both line SRAMs are read at ``{way, set}``.
+5. WR. The 512-bit line and the host tag are pushed into the response FIFO.
+
+Because TRK reads and writes the tracking state and the valid bits in one
+cycle, the next request sees the previous one. No stage after RD ever
+stalls. Instead RD pops a request only when, counting the requests already
+in TAG and TRK:
+
+- a demand entry is free, and
+- for a read, a response-FIFO place is free. The count of reserved places
+  covers reads popped whose response has not yet been pushed or dropped.
+
+Releases in the same cycle are not counted, which is conservative by one
+cycle. A buffer hit in WR has priority at the response-FIFO write port, so WR
+never waits.
+
+A request has TRK to itself. A candidate promotion and a candidate insert
+use TRK only in cycles without a request, and may share such a cycle. A
+candidate of the line being promoted in that cycle is then discarded as a
+duplicate of the queue head.
+
+TRK outcomes
+------------
+
+A read (``op`` 00 or 10) takes the first outcome that applies:
+
+1. Buffer hit (registered way match and valid bit). The line is read in DAT
+   and no entry is allocated.
+2. A matching prefetch entry that is sent or filling and not voided. A demand
+   entry is allocated and attached to it. It is never sent.
+3. A matching root demand read, meaning one that is queued or sent, not
+   attached itself, not yet returned and not closed by a later write. A
+   demand entry is allocated and attached to it, and is never sent. So no line
+   is read twice from the backend while one read covers it.
+4. Otherwise a demand entry is allocated and enqueued, and a matching
+   candidate is cancelled.
+
+A write (``op`` 01 or 11) cancels a matching candidate, voids a matching
+prefetch entry, clears the valid bit of a buffered copy, closes matching
+demand reads for attaching, and allocates a demand entry that is enqueued.
+The write's demand entry is released when the write is loaded into the
+``mc_req`` output register. A read of op 00 also sends one training pulse to
+the prefetchers one cycle after TRK, and a read of op 10 does not.
+
+Tracking tables
+---------------
+
+The demand table and the prefetch table have ``TRACK_DEPTH`` entries each, and
+their indices are the controller ids (0 to ``TRACK_DEPTH`` - 1 and 32 up). The
+candidate queue has 16 entries in flops and is the prefetch queue. The demand
+queue has ``TRACK_DEPTH`` places and never overflows, because every queued
+request holds a demand entry.
+
+``TRACK_DEPTH`` is legal from 16 to 32 and set to 24. The rule was to bring
+the cell count nearest 50,000 within 24 to 32 (see Sizes and margins). The
+first synthesis at 24 already gave 67,820 cells, so 24 stands.
+
+Prefetch entries
+----------------
+
+The candidate queue holds prefetches that have not been sent. Its head passes
+a buffer check in a free tag SRAM slot, then waits for the controller port. A
+prefetch counts as sent when it is loaded into the ``mc_req`` output
+register, and its prefetch entry is created through TRK in that cycle. The
+head is loaded only when the demand queue is empty, no request is in TRK, its
+buffer check has passed, a prefetch entry is free and no fill is waiting for
+the tag port. A demand therefore attaches only to a sent prefetch, as section
+4.2 of the reference requires, and a demand or write that meets an unsent one
+cancels it.
+
+===========  ==============================================  ==============================================
+State        Entered when                                    Left when
+===========  ==============================================  ==============================================
+sent         the candidate is loaded into the ``mc_req``     its return is routed
+             output register
+filling      the return moves into the fill buffer           the fill commits, or ends after a void
+released     the fill commits or ends, or the return goes    no read is attached any longer
+             to the return register
+free         the last attached read has been answered        the entry is reused
+===========  ==============================================  ==============================================
+
+A write to the line of a sent or filling entry sets its voided flag. A voided
+entry takes no new attachments, and its fill is skipped. Reads attached before
+the write still receive the line, because they were ordered before it. The
+entry keeps its id until the return arrives. A released entry is no longer
+matched for attachments, but it keeps its fill-buffer line or the return
+register until every attached read has been answered, and only then becomes
+free, one entry per cycle. Sent, filling and released entries all discard a
+candidate of their line, so a line never has two prefetch entries while one
+still answers its reads.
+
+Return path and fill buffer
+---------------------------
+
+A return is captured in a pin register at the south edge and routed in the
+next cycle:
+
+- Unknown id (not outstanding). Dropped and counted (``EV_RETURN_DROP``).
+  This covers ids above the table depth, ids of writes and ids from before a
+  core reset.
+- Prefetch return, not voided, with a fill-buffer line free. The line moves
+  into the two-line fill buffer and the entry becomes filling. Attached reads
+  are answered from there, and the fill sequence below starts.
+- Any other return goes to the 512-bit return register when it is free. A
+  demand return is answered to every entry attached to it, lowest index
+  first, and then to its own entry, so that the root index is not reused
+  while others point at it. A prefetch return in the return register
+  releases its entry at once, and counts ``EV_FILL_DROP`` unless it was
+  voided.
+
+``mc_rsp_ready`` is a flop that is high when the pin register or the return
+register will be free after the edge. Back-to-back returns with one answer
+each are taken at 567 M lines per second, against 500 M needed.
+
+The response-FIFO write port serves, in this order: a hit in WR, an answer
+from the return register, an answer from fill line 0, then from fill line 1.
+One line is written per cycle.
+
+The fill writes a prefetched line into the buffer in three steps. Only one
+fill runs at a time in the whole buffer, taking the two fill lines in turn:
+
+1. The tag row of the set is read (one tag slot). The victim is the lowest
+   invalid way, otherwise the tree-PLRU way, and its valid and used bits are
+   cleared in that cycle.
+2. Both line SRAMs are written at ``{way, set}`` in a cycle without a hit
+   read in DAT.
+3. The tag row is written back with the new tag in the victim way (one tag
+   slot). In the same cycle the valid and used bits are set, the PLRU bits
+   are touched and the prefetch entry is released.
+
+The commit of step 3 is granted only in a cycle with no pop in RD and no
+request of the same set in TAG or TRK. The tag row is sampled at the end of
+RD, so a request in TAG during the commit would carry a way match from the old
+row and reach TRK after the valid bit is set. With several ways it could then
+match the victim's old tag in the way that has just received the new line. A
+request in TRK would meet the entry in the commit cycle. Any request of the line therefore reaches TRK while the entry
+is still filling, where a read attaches and is answered from the fill buffer
+and a write voids the entry. A voided entry skips the remaining fill steps,
+and if step 1 is already done the victim way just stays invalid. A read whose
+TRK saw the victim still valid has its DAT read before step 2, because hit
+reads have priority at the line SRAM port.
+
+A fill step that has waited seven cycles for the tag port stops RD from
+popping until it is granted, so a steady stream of lookups cannot starve the
+fills. Only prefetched lines are filled. A buffer hit leaves the line in
+place.
+
+SRAM ports
+----------
+
+==============================  =====================================================
+Port                            Priority, highest first
+==============================  =====================================================
+tag SRAM, one port, no mask     lookup (addressed in RD), fill step 1 or 3, candidate
+                                buffer check
+line SRAMs, one address         hit read in DAT, fill write
+response-FIFO write port        hit in WR, return register, fill line 0, fill line 1
+SPP tables                      clear walk, training, lookahead
+Q-table                         clear walk, window-end update
+==============================  =====================================================
+
+Buffer organization
+-------------------
+
+The buffer holds 16 KiB in 4 ways by 64 sets. The set is ``addr[5:0]`` and
+the tag ``addr[45:6]``. A tag row (64x256) holds way ``w`` in bits
+``[64w+39:64w]`` and zeros elsewhere. The two 256x256 line SRAMs are
+addressed by ``{way, set}``. Bytes 0 to 31 of a line (``data[255:0]``) are in
+line SRAM 0 and bytes 32 to 63 in line SRAM 1. Valid, used and tree-PLRU bits
+are flops. A write clears only the valid bits of matching ways, so the unknown
+tags of never-written rows cannot reach the valid flops in a four-state
+simulation.
+
+Prefetchers and candidates
+==========================
+
+Both prefetchers train on every op 00 read, whether it hits, attaches or
+misses, through ``train_valid`` and ``train_addr`` from flops one cycle after
+TRK. Candidates stay inside the 4 KiB page of their trigger.
+
+- Best-offset (``pfc_bop``) keeps a 64-entry recent-request table and its
+  offset scores in flops, so it sees every demand read. It tests 52 offsets,
+  plus and minus every line distance below 64 with no prime factor above 5. A
+  learning phase ends when an offset reaches a score of 31 or after 100
+  rounds. Prefetching is on when the best score is above 1. Without feedback
+  from fills every multiple of a stride scores alike, so a stride of 3 can
+  learn an offset of 6.
+- Signature-path (``pfc_spp``) keeps its signature table in a 256x32 macro and
+  its pattern table in a 256x64 macro. A training step reads and writes each
+  table, at most one step every two cycles, and a lookahead step reads the
+  pattern table in a cycle free of training. SPP trains only on
+  pages whose 4-bit page hash (the page number folded by XOR) is below
+  ``SPP_SAMPLE``. A sampled access that finds the four-entry training queue
+  full is dropped, and that table row's page history starts again, so no
+  delta that skips an access is learned. Turning ``spp_en`` off restarts
+  every page history. The signature is 12 bits. Lookahead runs to a depth of
+  the degree rounded up to whole lines, while the path confidence stays at
+  0.25 or more and inside the page, and is off at degree 0.
+
+``pfc_cand`` turns the degree into a budget. Each op 00 demand read adds the
+degree in quarter lines, and a candidate is issued for every whole line, up
+to eight in hand. An SPP proposal is preferred when its path confidence is at
+least the best-offset score. A best-offset trigger on a page that SPP
+samples is left to SPP while SPP's last confidence is at least that score.
+Otherwise best-offset issues the trigger plus one, two and more offsets while
+the budget lasts. A proposal that finds no budget is dropped. At degree 0
+nothing new is offered, but a candidate already offered stays valid until TRK
+takes it.
+
+TRK discards a candidate whose line is in any demand entry, in a prefetch
+entry that is not free, or in the candidate queue. ``CTRL.prefetch_en`` low forces the degree to
+zero, and ``CTRL.bop_en`` and ``CTRL.spp_en`` turn each prefetcher off.
+
+Tuner
+=====
+
+``pfc_tuner`` follows section 4.3 of the reference, with the values of
+section 5.1 (table 3), in fixed point. The Python reference model
+(``model/tuner.py``) gives the same results bit for bit and produces the unit
+test vectors. Every product by a constant is a sum of shifts, and terms that
+can be negative are formed on the magnitude, so all rounding is toward zero.
+Each ratio is a restoring division whose quotient saturates at its width.
+
+Windows
+-------
+
+A window closes in the core cycle in which the count of demand reads (op 00
+and 10) reaches ``WINDOW``, clamped to 64 to 4,096, and that cycle's events
+belong to it. Counting starts when the clear walk ends. Over a window the
+tuner counts reads, core cycles (20 bits, saturating), writes, useful hits
+(first reads of a prefetched buffered line), late hits (reads attached to a
+prefetch entry), prefetches sent, backend busy cycles (``mc_req`` transfers
+or stall cycles) and the sum of outstanding demand reads per cycle. When the
+cycle count saturates, the other per-cycle counts stop with it. The event
+inputs are registered once at the tuner. The update is a fixed program of 42
+steps with two restoring dividers, and the new degree reaches the candidate
+unit 44 cycles after the closing read. A window has at least 64 reads, so an
+update always ends before the next close.
+
+The window phase counts 0 to 31. Phase 0 is a warm-up window and phase 1 a
+measurement window, both at degree 0 and without Q update, random draw or
+epsilon decay. Phases 2 to 31 are policy windows. The degree chosen at the
+end of phase 31 is held over the two probes and applied from phase 2, and the
+SARSA chain steps over them, so a probe's reward is never credited to an
+action. The first window after a core reset is a warm-up. The first policy
+window after it runs at the ``DEGREE`` setting and records no action.
+
+State and reward
+----------------
+
+The latency L is ``min(65535, floor(16 x outstanding sum / reads))`` in core
+cycles Q4. By Little's law this is the backend wait averaged over all demand
+reads, with hits and attached reads counted as zero, which is what
+prefetching improves. The state is 7 bits, ``{band, accuracy, coverage,
+front, back}`` from bit 6 down:
+
+==========  =====  ==================================================================
+Field       Bits   Rule
+==========  =====  ==================================================================
+band        2      degree in force (Q4): 0 for 0, 1 for 1 to 4, 2 for 5 to 12,
+                   3 for 13 to 32
+accuracy    2      0 when no prefetch was sent, else 1 below 3/8 useful hits per
+                   prefetch sent, 2 below 3/4, 3 otherwise
+coverage    1      (useful + late hits) x 4 >= reads
+front       1      reads x 16 >= cycles x 7
+back        1      busy cycles x 4 >= cycles x 3
+==========  =====  ==================================================================
+
+The reward is Q12 (4096 is 1.0), with the weights of the reference as
+multiples of 1/128 (0.35 as 45/128, 0.15 as 19/128, 0.10 as 13/128, 0.04 as
+5/128):
+
+- Latency term. When the baseline B is valid and not zero,
+  ``sign(B - L) x min(1440, floor(|B - L| x 1440 / B))``, else zero. This is
+  0.35 (B - L) / B, limited to plus or minus 0.35.
+- Use and waste term. With useful = hits + late and waste = max(0, sent -
+  useful), X = 19 useful - 5 waste and the term is ``sign(X) x min(2047,
+  floor(|X| x 32 / reads))``.
+- Cost term. With o the count of k in 1 to 4 for which 4 busy >= k cycles, and
+  w the count of k in 1 to 4 for which 8 writes >= k cycles, the term is
+  ``min(1024, floor(8 x sent x (19 o + 13 w) / cycles))``. It weights the
+  prefetch share of the controller port by backend load and write load.
+- The reward is latency plus use minus cost.
+
+Q-values and degree
+-------------------
+
+A Q-table row holds Low in bits [15:0], Moderate in [31:16], Aggressive in
+[47:32] and a spare field in [63:48]. Q-values are signed 16-bit Q12 and
+saturate. At the end of a policy window that ran action A chosen in state S',
+the tuner encodes S, chooses A' from the row of S as read, and adds alpha
+(R + gamma Q(S, A') - Q(S', A)) to Q(S', A). Gamma is 0.8984 (m - m/8 + m/64
++ m/128) and alpha 0.0996 (m/16 + m/32 + m/256 + m/512).
+
+- Greedy choice takes Moderate if it is at least both others, else Low if it
+  is at least Aggressive, else Aggressive.
+- Epsilon is 24 bits, from 0.10 down to a floor of 0.01, multiplied by 0.9990
+  after each policy window.
+- The 16-bit Fibonacci LFSR (x^16 + x^14 + x^13 + x^11 + 1) is loaded from
+  ``SEED`` at core reset and whenever the setting changes, with 0 loading
+  0xACE1. Each policy window draws two words of 16 steps each. The first
+  explores when it is below epsilon, and bits [7:0] of the second choose Low
+  below 85, Moderate below 170 and Aggressive otherwise.
+- The confidence c is 0 when the margin of A' over the better of the other two
+  is not positive, else ``floor(16 x margin / (|Q(A')| + |runner-up|))``.
+- The degree in Q4 is c/4 for Low (0 to 4), 8 + c/4 for Moderate (8 to 12)
+  and 16 + c for Aggressive (16 to 32), after the degree ranges of section 5.4
+  of the reference.
+
+Baseline and micro-explore
+--------------------------
+
+Only the measurement window updates the baseline. The first one sets B = L,
+and later ones add 51/256 (about 0.2) of L - B. The reference keeps a baseline
+table indexed by read and write pressure. We keep one value, which
+``BASELINE`` shows.
+
+Consecutive policy windows at degree 0 are counted (probes neither count nor
+break the run, saturating at 63). When ``EXPLORE`` is not zero, the count has
+reached it and the chosen degree is 0, the next window runs at degree 1 (Q4
+value 4), the top of the Low range. ``EXPLORE`` = 0 turns micro-explore off.
+
+With ``CTRL.prefetch_en`` low the degree is 0, and with ``CTRL.tuner_en`` low
+it is the ``DEGREE`` setting clamped to 32. While either is low, windows still
+close and are counted, but no update runs. The phase returns to 0 and the
+chain and the degree-0 count are cleared, while Q-values, epsilon, LFSR and
+baseline are kept. The degree output is registered.
+
+CSR block
+=========
+
+``pfc_csr`` is an AXI4-Lite slave with a 12-bit address and 32-bit data on
+``ctl_clk``. The settings are ctl-domain registers that the core reads as
+synchronous paths, and their consumers apply the clamps. A core flop that
+toggles with the divider gives the ctl phase. Each core event of the cycle
+that ends on a ctl edge is held and added to the event of the next core cycle,
+so every counter receives an increment of 0 to 2 per ctl cycle, and every
+event is counted once. The status values are copied into core flops in the
+same phase, so a ctl edge always reads a stable value.
+
+==================  =================================================================
+Addresses           Group
+==================  =================================================================
+0x000               identification
+0x004 to 0x018      settings (``CTRL``, ``DEGREE``, ``WINDOW``, ``EXPLORE``,
+                    ``SPP_SAMPLE``, ``SEED``)
+0x020 to 0x028      status (``STATUS``, ``BASELINE``, ``WINDOWS``)
+0x040 to 0x074      fourteen 32-bit event counters, in the order of the ``EV_*``
+                    indices
+==================  =================================================================
+
+Fields, access and reset values are in the register map of the interface
+document.
+
+Memories
+========
+
+=====================================  ==============================  =====  ============
+Use                                    Macro                           Count  Size (um)
+=====================================  ==============================  =====  ============
+buffer lines, 32 bytes of each line    ``fakeram7_256x256``            2      33.25 x 84.0
+buffer tags, one set per row           ``fakeram7_64x256``             1      33.25 x 46.8
+SPP signature table                    ``fakeram7_256x32``             1      8.36 x 42.0
+SPP pattern table                      ``fakeram_256x64``              1      16.72 x 42.0
+Q-table                                ``fakeram7_128x64``             1      16.72 x 21.6
+response FIFO, 64 bits of each line    ``fakeregfile_64x64``           8      8.36 x 28.0
+=====================================  ==============================  =====  ============
+
+Every macro sits behind a wrapper (``pfc_sram_sp``, ``pfc_sram_rf``) whose
+macro instance is ``u_macro``. A response-FIFO macro is written on ``core_ck``
+and read on ``lnk_ck``, and its write mask is tied high. The macro views are
+typical only (0.7 V, 25 C), so the macros carry a 10% derate and every figure
+that rests on them is an estimate. We write our own models of the 128x64, the
+64x256 and the two-clock macro, because the shipped ones are empty or have the
+wrong ports. The kit's models of the other three drive unknown read data in
+every cycle without a read, so their read data is used only in the cycle after
+the read.
+
+Floorplan
+=========
+
+Requests enter at the north and leave at the south as addresses. Lines return
+at the south and leave at the north. The 512-bit paths therefore run north to
+south through a column of data macros, and the address logic sits beside it.
+
+- North edge. The eight response-FIFO macros stand in a row flush with the
+  edge, a little east of the middle, under the ``lnk_rsp_*`` pins (64 bits of
+  the line each). The FIFO's write register, output register and 64x16 tag
+  array are below them. The ``lnk_req_*``, ``lnk_clk`` and ``lnk_rst_n`` pins
+  are to the west of the row, over the request FIFO.
+- South centre. The two line SRAMs stand back to back on the centre line,
+  above a 16 um strip along the south edge that holds the pin and return
+  registers under the ``mc_rsp_*`` pins. Line SRAM 0 shows its pins to the
+  west and line SRAM 1 (flipped) to the east. The fill buffer is above the
+  return strip, and the read data runs up to the response FIFO.
+- Tracking region. A 20 um channel west of line SRAM 0 holds the TRK logic.
+  The tag SRAM (flipped) stands on its west side, halfway up the core, so the
+  tag SRAM and line SRAM 0 both show their pins to the TRK region.
+- East edge. The SPP signature table sits flush in the south-east corner. The
+  pattern table and the Q-table, of equal width, are stacked flush with the
+  edge one channel above it. All three show their pins to the west, where the
+  prefetcher, candidate and tuner logic sits.
+- South-east. ``pfc_sched`` under the ``mc_req_*`` pins, which lie between
+  the line SRAMs and the signature table.
+- West edge. AXI pins, ``pfc_csr``, ``pfc_clk_rst``, and the clock, reset and
+  scan ports.
+
+All macro pins are on the left edge on M4. A macro is flipped (MY) where that
+turns its pins towards its logic. Every macro is placed flush with the core
+edge or with at least 14 um of rows beside it, and channels between macro
+groups are 16 um wide. The response-FIFO macros stand back to back in pairs,
+one of each pair flipped, so that the pin edges of neighbouring pairs face one
+channel. Rows are cut back 3 um beside every macro and 2 um above and below
+it, for pin access and for the hold buffers at its inputs. Placement is
+scripted by instance query, not by the macro placer, and the pin regions
+follow the placed macros.
+
+The 512-bit return bus fans into ten data macros (two line SRAMs and eight
+response-FIFO macros). It is registered at the south edge, so no port drives
+a macro directly, and each response-FIFO macro is written from the FIFO's own
+write register next to it.
+
+Power
+=====
+
+The grid has M1 and M2 follow-pins, M5 and M6 straps at 5.4 um as in the
+platform's grid, M7 straps at 10.8 um, and M8 and M9 straps at 21.6 um up to
+the block's supply pins on M9. M8 and M9 carry power only, and signals are
+routed on M1 to M7. The SRAM supply pins are M4 bars, which the M5 straps
+cross.
+
+The static IR drop limit is 3% of the supply on each rail. We assume 3.0 mW
+for each 256x256 macro, 1.0 mW for each other single-port macro and 0.8 mW
+for each two-clock macro, which gives 16.4 mW of SRAM. Logic adds about
+30 mW, and the mesh is sized for about 46 mW in total. Both power figures are
+estimates, and the drop is measured by the sign-off run.
+
+Clock trees and hold
+====================
+
+There are three functional trees, one per domain, each with its test mux at
+the root. Skew is at most 80 ps per domain. Insertion delay is at most 350 ps
+on ``core_ck`` and ``lnk_ck`` and 420 ps on ``ctl_ck``, which includes the
+divider.
+
+- SRAM clock pins are taken off the macro tree before clock tree synthesis
+  and hung on taps of the register tree afterwards. A tap may lead the leaf
+  buffers of the registers that launch into its SRAM by at most 40 ps at SS
+  (about 26 ps at FF), so that register skew plus the offset stays within
+  80 ps. The launching registers sit on the same leaf buffers as the tap.
+- Each response-FIFO macro has one tap on the core tree for its write side
+  and one on the link tree for its read side.
+- At FF a scan flop's clock-to-output is about 37 ps with derate, 21 ps short
+  of the 50 ps macro hold time plus 8 ps of uncertainty. With the tap offset
+  about two hold buffers per SRAM input remain. The macro hold time comes
+  from the typical views, so this is an estimate.
+- The scan chains stay inside one tree each, so the offsets between the three
+  trees appear only at lockup latches.
+- Our skew script reports each domain at every corner, for register clock
+  pins and macro clock pins both.
+
+Flops and clock buffers use LVT, logic uses LVT and RVT, and SLVT is used on
+the TRK cone and other critical paths.
+
+Sizes and margins
+=================
+
+Figures in this section are planned unless they are marked as from the first
+synthesis. The outline is fixed at RTL freeze from the synthesized area, by
+the method given here.
+
+Tracking depth
+--------------
+
+On all-miss traffic each read holds its demand entry for the controller round
+trip plus about 5 ns of pipeline. One line per 2 ns link cycle needs
+``TRACK_DEPTH`` x 2 ns to cover that time.
+
+===============  ===============  ==================  ================
+``TRACK_DEPTH``  Entries x 2 ns   Round trip covered  Against 40 ns
+===============  ===============  ==================  ================
+16               32 ns            27 ns               fails
+24               48 ns            43 ns               meets
+32               64 ns            59 ns               meets
+===============  ===============  ==================  ================
+
+The smallest depth that covers the 40 ns round trip is 23, so the choice by
+cell count is made within 24 to 32.
+
+Queues and buffers
+------------------
+
+- Request FIFO, 8 entries, plus the link pin register and the core output
+  register, so at most 10 requests are in the crossing. The pointer loop (Gray
+  pointer to the core, pop, pointer back to the link) takes about five to six
+  link cycles, so eight entries keep one request per link cycle flowing.
+- Response FIFO, 64 lines, the depth of the two-clock macro. A place is freed
+  when its macro read is issued, and up to three more lines can be in the
+  read pipeline behind it. At the link rate a 40 ns round trip plus 5 ns of
+  pipeline and about 10 ns of pointer loop needs about 28 reserved places. The
+  worst case of 32 demand entries, five pipeline stages and the loop needs
+  about 42.
+- Fill buffer, 2 lines. A fill needs at least three port cycles, and each
+  step yields to lookups and hits. At the tag budget below prefetched lines
+  arrive at most every 8.5 ns, so two lines absorb the usual spread, and a
+  burst beyond that drops fills instead of holding ``mc_rsp_ready`` low.
+- Candidate queue, 16 entries. Demand queue, ``TRACK_DEPTH`` places.
+
+Port slots
+----------
+
+- Tag SRAM. 850 M slots per second, of which lookups at the link rate take
+  500 M. A prefetched line costs three slots (buffer check and fill steps 1
+  and 3), so the remaining 350 M allow 117 M prefetched lines per second
+  (7.5 GB/s) at the full request rate, and more at lower request rates. The
+  commit also needs a cycle without a request of its set in TAG or TRK, which
+  costs little with 64 sets.
+- Line SRAMs and the response-FIFO write port. 500 M of 850 M slots per
+  second at the link rate.
+- SPP tables. 850 M slots per second each, and a training step uses two
+  slots of each table. With the default ``SPP_SAMPLE`` of 8 about half of
+  500 M demand reads train, which uses 500 M slots and leaves 350 M
+  pattern-table slots for lookahead.
+
+Timing margins
+--------------
+
+- TRK is the critical path. The compare is a flat XOR-reduce tree per entry
+  over 64 entries (24 + 24 + 16), estimated at 1,000 ps in LVT at SS against
+  1,131 ps available. It gets its own placement region beside the tag SRAM,
+  and its cone uses LVT and SLVT.
+- A buffer hit is pushed into the response FIFO in WR, five cycles after RD,
+  and the FIFO writes its macros from its own write register one cycle later.
+  That is six of the seven cycles allowed, so one stage is spare for timing.
+
+Core area
+---------
+
+The core area is the synthesized standard-cell area plus the macro area,
+divided by the starting utilization of 56%. The outline is a 3:2 rectangle,
+wider than high, snapped to the placement grid.
+
+=======================================  ========================  ========================
+Item                                     Plan                      First synthesis
+=======================================  ========================  ========================
+cells                                    about 50,000              67,820
+flops                                    about 10,000              14,891
+macro area                               10,430 um\ :sup:`2`       10,430 um\ :sup:`2`
+standard-cell area after synthesis       7,000 um\ :sup:`2`        9,470 um\ :sup:`2`
+core area at 56%                         31,100 um\ :sup:`2`       35,500 um\ :sup:`2`
+outline                                  216 x 144 um              231 x 154 um
+standard-cell density at the start       34%                       38%
+=======================================  ========================  ========================
+
+The synthesized column is from the first synthesis at ``TRACK_DEPTH`` = 24,
+before the scan swap, and is not yet the frozen outline. The plan put about
+3,600 flops in the tables, 1,100 in the link domain and 1,000 in the CSR
+block. Synthesis shows about 2,200 in the response FIFO alone, because its tag
+array, write register, skid register and output register are all flops. The
+north and south edges each carry about 600 pins, one every 0.36 um at the
+planned width.
+
+Hold buffers and Vt
+-------------------
+
+Hold buffers must stay under 10% of standard-cell area on the signed-off
+database. The plan budgeted against about 7,700 um\ :sup:`2` after the scan
+swap:
+
+==================================  ==========================
+Source                              Budget
+==================================  ==========================
+SRAM inputs (about 1,600 pins)      240 um\ :sup:`2`
+scan chains                         200 um\ :sup:`2`
+ports and core-to-ctl paths         100 um\ :sup:`2`
+total                               540 um\ :sup:`2` (7%)
+==================================  ==========================
+
+The budget is set by pin counts, not by logic area, so against the
+synthesized area of about 11,500 um\ :sup:`2` after the scan swap the same
+buffers come to under 5%.
+
+SLVT is planned at about 18% of cells, on the TRK cone and other critical
+paths, against the limit of 35%. The first synthesis gave 12.8%.
+
+Protocol models
+===============
+
+The tracking rules (attach, cancel, void, fill and release) were model-checked
+with rumur before ``pfc_track`` was written. ``make model`` builds and runs
+both models, each with a limit of five minutes, and then runs the line model
+(``model/lines.py``) over the nine case files. The whole target takes about
+four minutes on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 14 18
+
+   * - Model
+     - Sizes
+     - States
+     - Time, 4 threads
+   * - message level
+     - 2 lines, 2 demand and 2 prefetch entries, 1 candidate, 1 set of 1 way,
+       3 controller slots, 2 writes per line
+     - 2,183,998
+     - 35 s
+   * - pipeline, cycle level
+     - 2 lines, 2 demand and 2 prefetch entries, 1 candidate, 1 set of 1 way,
+       1 fill-buffer line, 2 response places, 2 controller slots, 1 write per
+       line
+     - 1,017,837
+     - 174 s, with the liveness pass
+
+The message model merges RD, TAG and TRK into one atomic step, and a message
+that a state does not expect is an error. The pipeline model takes one rule
+per core cycle, with TAG, TRK, DAT and WR, the return register, the fill
+buffer and sequence, both SRAM ports, the response-FIFO port, reservations,
+the demand queue, the ``mc_req`` register and a link reset. The controller
+keeps same-line order and may delay any operation without bound. Both models
+check that every read returns the version of the last write before it in TRK
+order, that a valid buffer line holds the latest version, that no backend read
+is sent while an outstanding read covers the same line and version, that an
+attached entry always has a live parent, and that every demand entry can be
+released. The pipeline model also checks reservations, response-FIFO overflow
+and the dropping of orphaned reads.
+
+The models found six faults in the plan as first written. Each has a case
+file of the same name in tests/cases/, which gives the events cycle by cycle
+and the expected outcomes. Three more cases cover the other collisions of the
+review (``murphi_fill_drop``, ``murphi_write_after_send`` and
+``murphi_victim_hit``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - Case
+     - Failing case
+     - Rule now in the design
+   * - F1
+     - ``murphi_write_at_commit``. A write of line A reaches TRK in the cycle
+       in which the fill of A commits. Its way match was taken before the tag
+       write, so it misses, and the commit sets valid on the pre-write line.
+     - The commit is granted only in a cycle without a pop and without a
+       request of its set in TAG or TRK, so the write voids the filling
+       entry first. The pipeline model uses another rule: the void also
+       clears the valid bit of the fill's way, and a clear beats a set. The
+       design's rule is the stricter one, because with several ways a
+       request in TAG during the commit could match the old tag in the new
+       line's way, which the one-way model cannot show.
+   * - F2
+     - ``murphi_two_link_resets``. A read is attached to a prefetch whose
+       return is held over two link resets. A one-bit epoch matches again,
+       and the host receives a tag from before both resets.
+     - Sticky orphan bits in the demand entries, with the epoch kept only on
+       the pipeline stages.
+   * - F3
+     - ``murphi_attach_at_commit``. A read attaches to a filling entry in the
+       commit cycle, or waits for the response-FIFO port. The release frees
+       the entry and its fill line, and the read is never answered.
+     - At the commit the entry stops matching, but it keeps its fill line
+       until every attached read has been answered.
+   * - F4
+     - ``murphi_demand_attach_order``. A read attaches to a demand entry in
+       the cycle its return is accepted. Answering the root first frees it,
+       and it is reallocated while the other entry still names it as parent.
+     - Attached reads are answered first and the root last.
+   * - F5
+     - ``murphi_demand_merge``. Two back-to-back reads of one line both go to
+       the controller.
+     - Reads attach to an open root demand read (TRK outcome 3). The
+       reference leaves demand merging to the host LLC, but our rule that no
+       line is read twice needs it.
+   * - F6
+     - ``murphi_flush_reservations``. A flush at a link reset that also zeroes
+       the reservation count releases the reservations of orphaned reads a
+       second time, and the FIFO can be pushed when full.
+     - A reservation is released exactly once, when its read is pushed or
+       dropped. The flush clears only the count of written places.
+
+The message model has no pipeline, ports, fill-buffer size, response FIFO or
+link reset, and answers reads atomically. Both models leave out core reset,
+unknown return ids, the tuner, prefetcher
+training, PLRU and the used bit, more than one way and one set, the contents
+and tags of the crossing FIFOs, the crossings themselves, and the duration of
+a link reset, which is one atomic step. The pipeline model has one write per
+line and one fill-buffer line, because with two prefetch entries a two-line
+fill buffer can never be full. Liveness is checked as AG EF (a state with the
+entry free is always reachable), so a fill starved by an endless stream of
+hits would pass, and the fill starvation guard is covered by test instead.

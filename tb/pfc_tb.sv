@@ -1,0 +1,2461 @@
+module pfc_tb;
+
+  // SIZES AND CODES
+  localparam int TRACK_DEPTH = 24;
+  localparam int PREFETCH_IDS = 32;
+  localparam logic [1:0] HOST_READ = 2'b00;
+  localparam logic [1:0] HOST_WRITE = 2'b01;
+  localparam logic [1:0] HOST_READ_NT = 2'b10;
+  localparam logic [1:0] HOST_WRITE_NT = 2'b11;
+  localparam logic [1:0] MC_DEMAND = 2'b00;
+  localparam logic [1:0] MC_WRITE = 2'b01;
+  localparam logic [1:0] MC_PREFETCH = 2'b10;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_DEGREE = 12'h008;
+  localparam logic [11:0] REG_WINDOW = 12'h00C;
+  localparam logic [11:0] REG_EXPLORE = 12'h010;
+  localparam logic [11:0] REG_SPP_SAMPLE = 12'h014;
+  localparam logic [11:0] REG_SEED = 12'h018;
+  localparam logic [11:0] REG_STATUS = 12'h020;
+  localparam logic [11:0] REG_BASELINE = 12'h024;
+  localparam logic [11:0] REG_WINDOWS = 12'h028;
+  localparam logic [11:0] REG_COUNTERS = 12'h040;
+  localparam int COUNTERS = 14;
+  localparam int C_DEMAND_READS = 0;
+  localparam int C_WRITES = 1;
+  localparam int C_BUFFER_HITS = 2;
+  localparam int C_PF_ATTACHES = 3;
+  localparam int C_DM_ATTACHES = 4;
+  localparam int C_PF_SENT = 5;
+  localparam int C_PF_USEFUL = 6;
+  localparam int C_CAND_CANCELS = 7;
+  localparam int C_PF_VOIDS = 8;
+  localparam int C_FILL_DROPS = 9;
+  localparam int C_RETURN_DROPS = 10;
+  localparam int C_MC_STALLS = 11;
+  localparam int C_RESPONSES = 12;
+  localparam int C_MC_READS = 13;
+  localparam logic [31:0] ID_VALUE = 32'h5046_4301;
+
+  // TIMING
+  localparam realtime LNK_PERIOD = 2.0;
+  localparam realtime LNK_PHASE = 0.437;      // keeps link edges away from core edges
+  localparam realtime RESET_WIDTH = 60.0;
+  localparam realtime RESET_GRACE = 20.0;     // a response may still leave this long after a reset port falls
+  localparam int RESET_ACTED = 6;             // destination edges after which a reset has reached the ports
+  localparam real ROUND_TRIP_NS = 40.0;
+
+  // PORTS
+  logic core_clk = 1'b0;
+  logic lnk_clk = 1'b0;
+  logic tst_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ctl_rst_n = 1'b0;
+  logic lnk_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  wire ctl_clk_o;
+  logic lnk_req_valid = 1'b0;
+  wire lnk_req_ready;
+  logic [1:0] lnk_req_op = '0;
+  logic [45:0] lnk_req_addr = '0;
+  logic [15:0] lnk_req_tag = '0;
+  wire lnk_rsp_valid;
+  logic lnk_rsp_ready = 1'b0;
+  wire [511:0] lnk_rsp_data;
+  wire [15:0] lnk_rsp_tag;
+  wire mc_req_valid;
+  logic mc_req_ready = 1'b0;
+  wire [1:0] mc_req_op;
+  wire [45:0] mc_req_addr;
+  wire [5:0] mc_req_id;
+  wire [15:0] mc_req_tag;
+  logic mc_rsp_valid = 1'b0;
+  wire mc_rsp_ready;
+  logic [5:0] mc_rsp_id = '0;
+  logic [511:0] mc_rsp_data = '0;
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [11:0] axi_araddr = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  pfc dut (.*);
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  realtime core_period = 1.176;
+  int errors = 0;
+  bit armed = 1'b0;
+  int return_latency = 34;
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.176;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(LNK_PHASE);
+    forever #(LNK_PERIOD / 2.0) lnk_clk = ~lnk_clk;
+  end
+
+  // REPORTING
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  `define BENCH_WAIT(condition, limit_ns, what) \
+    begin \
+      realtime give_up; \
+      give_up = $realtime + (limit_ns); \
+      while (!(condition) && $realtime < give_up) @(negedge core_clk); \
+      if (!(condition)) fail($sformatf("time-out after %0.0f ns waiting for %s", real'(limit_ns), what)); \
+    end
+
+  // RANDOM NUMBERS
+  // Each process draws from its own stream, so a change in one test leaves the others' sequences alone.
+  longint unsigned host_random = 64'd1;
+  longint unsigned response_random = 64'd2;
+  longint unsigned controller_random = 64'd3;
+  longint unsigned traffic_random = 64'd4;
+  longint unsigned test_random = 64'd5;
+
+  function automatic longint unsigned mix64(input longint unsigned value);
+    value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic longint unsigned draw(inout longint unsigned state);
+    state = state + 64'h9E37_79B9_7F4A_7C15;
+    return mix64(state);
+  endfunction
+
+  function automatic int unsigned pick(inout longint unsigned state, input int unsigned range);
+    longint unsigned value;
+    value = draw(state);
+    return (range == 0) ? 0 : int'(value % longint'(range));
+  endfunction
+
+  function automatic bit chance(inout longint unsigned state, input int percent);
+    if (percent >= 100)
+      return 1'b1;
+    if (percent <= 0)
+      return 1'b0;
+    return pick(state, 100) < percent;
+  endfunction
+
+  // LINE DATA
+  // A returned line carries the controller's version of the line and the serial number of the backend read,
+  // with a hash of both over the rest, so that every response can be traced to the read that fetched it.
+  function automatic logic [511:0] line_data(input longint unsigned line, input int unsigned version,
+                                             input int unsigned serial);
+    logic [511:0] data;
+    longint unsigned hash;
+    data[31:0] = version;
+    data[63:32] = serial;
+    data[109:64] = line[45:0];
+    data[127:110] = 18'h2_D1A5;
+    hash = mix64(line ^ (longint'(version) << 46) ^ (longint'(serial) << 17));
+    for (int word = 2; word < 8; word++) begin
+      hash = mix64(hash + longint'(word));
+      data[64 * word +: 64] = hash;
+    end
+    return data;
+  endfunction
+
+  // SCOREBOARD STATE
+  class LineState;
+    int lnk_writes = 0;
+    int versions = 0;              // writes taken by the controller
+    int write_version[$];          // per host write: version it made, -1 until it reaches the controller
+    int write_resets[$];           // resets seen before the host write was accepted
+    int lnk_reads = 0;             // host reads since the last core reset
+    int backend_demands = 0;       // controller demand reads since the last core reset
+    int open_reads = 0;            // controller reads since the last write, not yet returned
+    longint last_due = 0;
+    realtime last_prefetch_return = -1.0;
+  endclass
+
+  class HostRead;
+    longint unsigned line;
+    logic [1:0] op;
+    int writes_before;
+    realtime accepted;
+    int core_epoch;
+  endclass
+
+  class BackendRead;
+    longint unsigned line;
+    int version;
+    int id;
+    logic [1:0] op;
+    longint accepted;
+    longint due;
+    int core_epoch;
+    bit held;
+    bit returned;
+  endclass
+
+  LineState line_state[longint unsigned];
+  HostRead host_reads[int];
+  bit orphaned[int];
+  longint unsigned write_line[int];
+  int write_order[int];
+  bit writes_in_flight[int];
+  bit page_trained[longint unsigned];
+  BackendRead backend[int];
+  int id_serial[64];
+  int pending_returns[$];
+  int held_serials[$];
+  bit hold_page[longint unsigned];
+  int stale_pool[$];
+  int inject_queue[$];             // serials to return again, or -(id + 1) for a return with no read behind it
+
+  int zero_window = -1;            // tuner window that must send no prefetch of its own pages
+  int page_window[longint unsigned];
+  longint demand_cycles = 0;       // core cycles that demand reads spent at the controller
+  int last_write_id = 0;
+  longint unsigned prefetch_log[$];
+  int prefetch_log_reads[$];       // reads of the prefetch's page accepted before it was presented
+  int page_reads[longint unsigned];
+
+  int core_epoch = 0;
+  int reset_count = 0;
+  int next_serial = 1;
+  int next_tag = 1;
+  bit lossy_reset = 1'b0;
+
+  function automatic LineState line_get(input longint unsigned line);
+    if (!line_state.exists(line))
+      line_state[line] = new();
+    return line_state[line];
+  endfunction
+
+  function automatic longint unsigned page_of(input longint unsigned line);
+    return line >> 6;
+  endfunction
+
+  // BENCH COUNTS
+  longint count_reads = 0;
+  longint count_writes = 0;
+  longint count_responses = 0;
+  longint count_stalls = 0;
+  longint count_mc_demands = 0;
+  longint count_mc_prefetches = 0;
+  longint count_mc_writes = 0;
+  longint count_injected = 0;
+  longint accept_count = 0;
+  realtime last_accept_time = 0.0;
+
+  // The counters of the slice start over at a ctl reset, so the bench keeps its own counts from the same point.
+  longint base_reads = 0;
+  longint base_writes = 0;
+  longint base_responses = 0;
+  longint base_stalls = 0;
+  longint base_mc_demands = 0;
+  longint base_mc_prefetches = 0;
+  longint base_mc_writes = 0;
+  longint base_injected = 0;
+
+  function automatic void restart_counts();
+    base_reads = count_reads;
+    base_writes = count_writes;
+    base_responses = count_responses;
+    base_stalls = count_stalls;
+    base_mc_demands = count_mc_demands;
+    base_mc_prefetches = count_mc_prefetches;
+    base_mc_writes = count_mc_writes;
+    base_injected = count_injected;
+  endfunction
+
+  // HOST CONTROLS
+  logic [47:0] request_queue[$];   // {op, line}
+  int rsp_ready_pct = 100;
+  int request_gap_pct = 0;
+  bit host_reset = 1'b0;
+  bit window_on = 1'b0;
+  longint window_cycles = 0;
+  longint window_lines = 0;
+
+  // CONTROLLER CONTROLS
+  int mc_ready_pct = 100;
+  bit mc_block = 1'b0;
+  int latency_min = 34;
+  int latency_max = 34;
+  int rsp_gap_pct = 0;
+  bit keep_stale = 1'b0;
+  bit no_prefetch = 1'b0;
+  bit block_prefetch = 1'b0;
+  longint unsigned block_page = 0;
+  int presented_prefetches = 0;
+  longint unsigned presented_line = 0;
+  longint core_cycle = 0;
+  longint lnk_cycle = 0;
+
+  task automatic push_request(input logic [1:0] op, input longint unsigned line);
+    request_queue.push_back({op, line[45:0]});
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_lnk(input int cycles);
+    repeat (cycles) @(negedge lnk_clk);
+  endtask
+
+  // VERSION RULE
+  // A read returns the line with every write accepted before it and none accepted after it. Writes lost to a
+  // reset are skipped.
+  function automatic int expected_version(input HostRead read, input int tag);
+    LineState state;
+    state = line_get(read.line);
+    for (int index = read.writes_before - 1; index >= 0; index--) begin
+      if (state.write_version[index] >= 0)
+        return state.write_version[index];
+      if (state.write_resets[index] == reset_count)
+        fail($sformatf("tag %0d (line %h) answered before an earlier write to the line reached the controller",
+                       tag, read.line));
+    end
+    return 0;
+  endfunction
+
+  task automatic check_response(input int tag, input logic [511:0] data);
+    HostRead read;
+    BackendRead source;
+    longint unsigned line;
+    int version;
+    int serial;
+    int expected;
+    count_responses++;
+    if (!host_reads.exists(tag)) begin
+      if (orphaned.exists(tag))
+        fail($sformatf("tag %0d answered after a reset dropped its read", tag));
+      else if (write_line.exists(tag))
+        fail($sformatf("response for tag %0d, which was a write", tag));
+      else
+        fail($sformatf("response with tag %0d, which no outstanding read has", tag));
+      return;
+    end
+    read = host_reads[tag];
+    host_reads.delete(tag);
+    version = data[31:0];
+    serial = data[63:32];
+    line = data[109:64];
+    if (data !== line_data(line, version, serial)) begin
+      fail($sformatf("tag %0d: corrupt line data for a read of line %h", tag, read.line));
+      return;
+    end
+    if (line != read.line) begin
+      fail($sformatf("tag %0d: a read of line %h got the data of line %h", tag, read.line, line));
+      return;
+    end
+    if (!backend.exists(serial)) begin
+      fail($sformatf("tag %0d: data for line %h that no controller read returned", tag, line));
+      return;
+    end
+    source = backend[serial];
+    if (!source.returned)
+      fail($sformatf("tag %0d: answered with backend read %0d before the controller returned it", tag, serial));
+    if (source.core_epoch != read.core_epoch)
+      fail($sformatf("tag %0d: line %h served from a backend read from before a core reset", tag, line));
+    expected = expected_version(read, tag);
+    if (version != expected)
+      fail($sformatf("tag %0d: line %h at version %0d, expected version %0d (writes before the read: %0d)",
+                     tag, line, version, expected, read.writes_before));
+  endtask
+
+  task automatic note_request();
+    LineState state;
+    HostRead read;
+    int tag;
+    bit in_reset;
+    tag = lnk_req_tag;
+    in_reset = !core_rst_n || !lnk_rst_n;
+    state = line_get(lnk_req_addr);
+    accept_count++;
+    last_accept_time = $realtime + LNK_PERIOD / 2.0;
+    if (lnk_req_op[0]) begin
+      count_writes++;
+      write_line[tag] = lnk_req_addr;
+      write_order[tag] = state.lnk_writes;
+      writes_in_flight[tag] = 1'b1;
+      state.lnk_writes++;
+      state.write_version.push_back(-1);
+      state.write_resets.push_back(reset_count - (in_reset ? 1 : 0));
+    end else begin
+      count_reads++;
+      read = new();
+      read.line = lnk_req_addr;
+      read.op = lnk_req_op;
+      read.writes_before = state.lnk_writes;
+      read.accepted = last_accept_time;
+      read.core_epoch = core_epoch;
+      host_reads[tag] = read;
+      state.lnk_reads++;
+      page_reads[page_of(lnk_req_addr)] = page_reads.exists(page_of(lnk_req_addr)) ? page_reads[page_of(lnk_req_addr)] + 1 : 1;
+      if (lnk_req_op == HOST_READ)
+        page_trained[page_of(lnk_req_addr)] = 1'b1;
+    end
+  endtask
+
+  // HOST SIDE
+  // Requests are driven and responses taken half a link cycle before the edge that transfers them.
+  int lnk_reset_low = 0;
+  int core_reset_low_lnk = 0;
+  int lnk_quiet = 0;
+  bit request_taken = 1'b0;
+  bit response_held = 1'b0;
+  logic [15:0] held_tag = '0;
+  logic [511:0] held_data = '0;
+  int lnk_ready_wait = -1;
+
+  function automatic void orphan_reads();
+    foreach (host_reads[tag])
+      orphaned[tag] = 1'b1;
+    if (host_reads.size() > 0 || writes_in_flight.size() > 0)
+      lossy_reset = 1'b1;
+    host_reads.delete();
+    writes_in_flight.delete();
+  endfunction
+
+  initial begin : host
+    forever begin
+      @(negedge lnk_clk);
+      lnk_cycle++;
+
+      // RESETS SEEN FROM THE LINK
+      lnk_reset_low = lnk_rst_n ? 0 : lnk_reset_low + 1;
+      core_reset_low_lnk = core_rst_n ? 0 : core_reset_low_lnk + 1;
+      if (lnk_reset_low == int'(RESET_GRACE / LNK_PERIOD) || core_reset_low_lnk == int'(RESET_GRACE / LNK_PERIOD))
+        orphan_reads();
+      lnk_quiet = (lnk_rst_n && core_rst_n) ? lnk_quiet + 1 : 0;
+      if (armed && (lnk_reset_low >= RESET_ACTED || core_reset_low_lnk >= RESET_ACTED)) begin
+        if (lnk_req_ready !== 1'b0)
+          fail("lnk_req_ready is high while the link or core is in reset");
+        if (lnk_rsp_valid !== 1'b0)
+          fail("lnk_rsp_valid is high while the link or core is in reset");
+      end
+      if (armed && $isunknown({lnk_req_ready, lnk_rsp_valid}))
+        fail("lnk_req_ready or lnk_rsp_valid is unknown");
+
+      // READY AFTER RESET
+      // After the internal reset is released, lnk_req_ready must rise within ten link cycles.
+      if (!lnk_rst_n || !core_rst_n)
+        lnk_ready_wait = 0;
+      else if (lnk_ready_wait >= 0) begin
+        lnk_ready_wait++;
+        if (lnk_req_ready === 1'b1)
+          lnk_ready_wait = -1;
+        else if (lnk_ready_wait > 14 && armed) begin
+          fail("lnk_req_ready did not rise within 10 link cycles of the reset release");
+          lnk_ready_wait = -1;
+        end
+      end
+
+      // REQUESTS
+      if (host_reset || !armed) begin
+        lnk_req_valid = 1'b0;
+        request_taken = 1'b0;
+      end else begin
+        if (request_taken || !lnk_req_valid) begin
+          lnk_req_valid = 1'b0;
+          if (request_queue.size() > 0 && !chance(host_random, request_gap_pct)) begin
+            {lnk_req_op, lnk_req_addr} = request_queue.pop_front();
+            lnk_req_tag = next_tag[15:0];
+            next_tag++;
+            if (next_tag > 16'hFFFF)
+              fail("the bench ran out of host tags");
+            lnk_req_valid = 1'b1;
+          end
+        end
+        request_taken = lnk_req_valid && (lnk_req_ready === 1'b1);
+        if (request_taken)
+          note_request();
+      end
+
+      // RESPONSES
+      lnk_rsp_ready = !host_reset && armed && chance(response_random, rsp_ready_pct);
+      if (armed && response_held && lnk_quiet > RESET_ACTED) begin
+        if (lnk_rsp_valid !== 1'b1 || lnk_rsp_tag !== held_tag || lnk_rsp_data !== held_data)
+          fail("lnk_rsp changed or fell before it was taken");
+      end
+      response_held = (lnk_rsp_valid === 1'b1) && !lnk_rsp_ready;
+      held_tag = lnk_rsp_tag;
+      held_data = lnk_rsp_data;
+      if (armed && lnk_rsp_valid === 1'b1 && $isunknown(lnk_rsp_tag))
+        fail("lnk_rsp_tag is unknown while lnk_rsp_valid is high");
+      if (armed && lnk_rsp_valid === 1'b1 && lnk_rsp_ready)
+        check_response(lnk_rsp_tag, lnk_rsp_data);
+      if (window_on) begin
+        window_cycles += lnk_rsp_ready;
+        window_lines += (lnk_rsp_valid === 1'b1) && lnk_rsp_ready;
+      end
+    end
+  end
+
+  // CONTROLLER MODEL
+  // Keeps same-line order, versions each line by its writes and returns a read's data as of its acceptance.
+  int core_reset_low = 0;
+  int core_quiet = 0;
+  bit request_held = 1'b0;
+  logic [69:0] held_request = '0;
+  bit request_was_valid = 1'b0;
+  bit request_was_taken = 1'b0;
+  bit presenting = 1'b0;
+  int presenting_serial = 0;
+  bit return_taken = 1'b0;
+  longint prefetch_returns = 0;
+
+  function automatic void controller_reset();
+    if (keep_stale) begin
+      foreach (pending_returns[index])
+        stale_pool.push_back(pending_returns[index]);
+    end
+    pending_returns.delete();
+    held_serials.delete();
+    for (int id = 0; id < 64; id++)
+      id_serial[id] = -1;
+    foreach (line_state[line])
+      line_state[line].open_reads = 0;
+    presenting = 1'b0;
+    return_taken = 1'b0;
+    request_held = 1'b0;
+  endfunction
+
+  function automatic void check_presented();
+    LineState state;
+    longint unsigned line;
+    line = mc_req_addr;
+    state = line_get(line);
+    case (mc_req_op)
+      MC_DEMAND, MC_WRITE:
+        if (mc_req_id >= TRACK_DEPTH)
+          fail($sformatf("mc_req_id %0d for op %b is outside the demand table", mc_req_id, mc_req_op));
+      MC_PREFETCH:
+        if (mc_req_id < PREFETCH_IDS || mc_req_id >= PREFETCH_IDS + TRACK_DEPTH)
+          fail($sformatf("mc_req_id %0d for a prefetch is outside the prefetch table", mc_req_id));
+      default:
+        fail("mc_req_op 11 is not a controller operation");
+    endcase
+    if (id_serial[mc_req_id] >= 0)
+      fail($sformatf("mc_req_id %0d reused while its read is outstanding", mc_req_id));
+    if (mc_req_op == MC_WRITE) begin
+      if (!write_line.exists(int'(mc_req_tag)))
+        fail($sformatf("write to line %h with tag %0d, which is no host write", line, mc_req_tag));
+      else if (write_line[int'(mc_req_tag)] != line)
+        fail($sformatf("write with tag %0d to line %h, but the host wrote line %h", mc_req_tag, line,
+                       write_line[int'(mc_req_tag)]));
+      return;
+    end
+    if (mc_req_tag !== 16'd0)
+      fail($sformatf("read of line %h with mc_req_tag %0d, not 0", line, mc_req_tag));
+    if (state.open_reads > 0)
+      fail($sformatf("second backend read of line %h while one is outstanding (op %b, id %0d)", line, mc_req_op,
+                     mc_req_id));
+    if (mc_req_op == MC_PREFETCH) begin
+      if (no_prefetch)
+        fail($sformatf("prefetch of line %h while prefetching is off", line));
+      if (!page_trained.exists(page_of(line)))
+        fail($sformatf("prefetch of line %h in a page that no demand read trained", line));
+      if (page_window.exists(page_of(line)) && page_window[page_of(line)] == zero_window)
+        fail($sformatf("prefetch of line %h in a window at degree 0", line));
+      presented_prefetches++;
+      presented_line = line;
+      prefetch_log.push_back(line);
+      prefetch_log_reads.push_back(page_reads.exists(page_of(line)) ? page_reads[page_of(line)] : 0);
+    end else if (state.backend_demands >= state.lnk_reads) begin
+      fail($sformatf("demand read of line %h with no host read left to serve", line));
+    end
+  endfunction
+
+  function automatic void controller_accept();
+    LineState state;
+    BackendRead read;
+    longint unsigned line;
+    int tag;
+    int order;
+    int serial;
+    line = mc_req_addr;
+    state = line_get(line);
+    if (mc_req_op == MC_WRITE) begin
+      count_mc_writes++;
+      last_write_id = mc_req_id;
+      tag = mc_req_tag;
+      if (write_line.exists(tag) && write_line[tag] == line) begin
+        order = write_order[tag];
+        if (state.write_version[order] >= 0)
+          fail($sformatf("host write tag %0d reached the controller twice", tag));
+        for (int index = order - 1; index >= 0; index--) begin
+          if (state.write_version[index] < 0 && state.write_resets[index] == reset_count)
+            fail($sformatf("write tag %0d to line %h overtook an earlier write to the line", tag, line));
+        end
+        state.versions++;
+        state.write_version[order] = state.versions;
+        writes_in_flight.delete(tag);
+      end
+      state.open_reads = 0;
+      return;
+    end
+    serial = next_serial++;
+    read = new();
+    read.line = line;
+    read.version = state.versions;
+    read.id = mc_req_id;
+    read.op = mc_req_op;
+    read.accepted = core_cycle + 1;
+    read.due = core_cycle + 1 + latency_min + pick(controller_random, latency_max - latency_min + 1);
+    if (read.due < state.last_due)
+      read.due = state.last_due;
+    state.last_due = read.due;
+    read.core_epoch = core_epoch;
+    read.held = mc_req_op == MC_PREFETCH && hold_page.exists(page_of(line));
+    read.returned = 1'b0;
+    backend[serial] = read;
+    id_serial[mc_req_id] = serial;
+    pending_returns.push_back(serial);
+    state.open_reads++;
+    if (read.held)
+      held_serials.push_back(serial);
+    if (mc_req_op == MC_DEMAND) begin
+      count_mc_demands++;
+      state.backend_demands++;
+    end else begin
+      count_mc_prefetches++;
+    end
+  endfunction
+
+  // Picks the earliest due return that no older return of the same line waits behind.
+  function automatic int next_return();
+    int best;
+    bit blocked;
+    BackendRead read;
+    best = -1;
+    foreach (pending_returns[index]) begin
+      read = backend[pending_returns[index]];
+      if (read.held || read.due > core_cycle + 1)
+        continue;
+      if (best >= 0 && read.due >= backend[pending_returns[best]].due)
+        continue;
+      blocked = 1'b0;
+      foreach (pending_returns[other]) begin
+        if (pending_returns[other] < pending_returns[index] && backend[pending_returns[other]].line == read.line)
+          blocked = 1'b1;
+      end
+      if (!blocked)
+        best = index;
+    end
+    return best;
+  endfunction
+
+  function automatic void complete_return();
+    BackendRead read;
+    LineState state;
+    if (presenting_serial < 0) begin
+      count_injected++;
+      return;
+    end
+    read = backend[presenting_serial];
+    if (read.core_epoch != core_epoch) begin
+      count_injected++;
+      return;
+    end
+    read.returned = 1'b1;
+    id_serial[read.id] = -1;
+    state = line_get(read.line);
+    if (read.version == state.versions)
+      state.open_reads--;
+    if (read.op == MC_PREFETCH) begin
+      state.last_prefetch_return = $realtime;
+      prefetch_returns++;
+    end else begin
+      demand_cycles += core_cycle + 1 - read.accepted;
+    end
+    foreach (pending_returns[index]) begin
+      if (pending_returns[index] == presenting_serial) begin
+        pending_returns.delete(index);
+        break;
+      end
+    end
+  endfunction
+
+  initial begin : controller
+    int index;
+    BackendRead read;
+    for (int id = 0; id < 64; id++)
+      id_serial[id] = -1;
+    forever begin
+      @(negedge core_clk);
+      core_cycle++;
+
+      // RESET
+      if (!core_rst_n) begin
+        if (core_reset_low == 0)
+          controller_reset();
+        core_reset_low++;
+        core_quiet = 0;
+        mc_req_ready = 1'b0;
+        mc_rsp_valid = 1'b0;
+        if (armed && core_reset_low >= RESET_ACTED && (mc_req_valid !== 1'b0 || mc_rsp_ready !== 1'b0))
+          fail("mc_req_valid or mc_rsp_ready is high while the core is in reset");
+        continue;
+      end
+      core_reset_low = 0;
+      core_quiet++;
+      if (armed && $isunknown({mc_req_valid, mc_rsp_ready}))
+        fail("mc_req_valid or mc_rsp_ready is unknown");
+
+      // REQUESTS
+      if (armed && request_held && core_quiet > RESET_ACTED) begin
+        if (mc_req_valid !== 1'b1 || {mc_req_op, mc_req_addr, mc_req_id, mc_req_tag} !== held_request)
+          fail("mc_req changed or fell before it was taken");
+      end
+      if (armed && mc_req_valid === 1'b1) begin
+        if ($isunknown({mc_req_op, mc_req_addr, mc_req_id, mc_req_tag}))
+          fail("mc_req payload is unknown while mc_req_valid is high");
+        else if (!request_was_valid || request_was_taken)
+          check_presented();
+      end
+      mc_req_ready = armed && !mc_block && chance(controller_random, mc_ready_pct);
+      if (block_prefetch && mc_req_valid === 1'b1 && mc_req_op == MC_PREFETCH && page_of(mc_req_addr) == block_page)
+        mc_req_ready = 1'b0;
+      if (armed && mc_req_valid === 1'b1 && !mc_req_ready)
+        count_stalls++;
+      request_was_valid = mc_req_valid === 1'b1;
+      request_was_taken = request_was_valid && mc_req_ready;
+      request_held = request_was_valid && !mc_req_ready;
+      held_request = {mc_req_op, mc_req_addr, mc_req_id, mc_req_tag};
+      if (armed && request_was_taken && !$isunknown({mc_req_op, mc_req_addr, mc_req_id, mc_req_tag}))
+        controller_accept();
+
+      // RETURNS
+      if (return_taken)
+        presenting = 1'b0;
+      if (!presenting && armed) begin
+        if (inject_queue.size() > 0) begin
+          presenting_serial = inject_queue.pop_front();
+          presenting = 1'b1;
+          if (presenting_serial < 0) begin
+            mc_rsp_id = 6'(-presenting_serial - 1);
+            mc_rsp_data = line_data(46'h3FFF_FFFF_FFFF, 0, 32'hFFFF_FFFF);
+          end else begin
+            read = backend[presenting_serial];
+            if (id_serial[read.id] >= 0)
+              fail($sformatf("bench: stale id %0d is outstanding again before its injection", read.id));
+            mc_rsp_id = read.id[5:0];
+            mc_rsp_data = line_data(read.line, read.version, presenting_serial);
+          end
+        end else if (!chance(controller_random, rsp_gap_pct)) begin
+          index = next_return();
+          if (index >= 0) begin
+            presenting_serial = pending_returns[index];
+            presenting = 1'b1;
+            read = backend[presenting_serial];
+            mc_rsp_id = read.id[5:0];
+            mc_rsp_data = line_data(read.line, read.version, presenting_serial);
+          end
+        end
+      end
+      mc_rsp_valid = presenting;
+      return_taken = presenting && (mc_rsp_ready === 1'b1);
+      if (return_taken)
+        complete_return();
+    end
+  end
+
+  // AXI MASTER
+  // The master acts half a core cycle after each ctl_clk_o edge and the monitor half a core cycle before the next.
+  int ctl_reset_low = 0;
+  int ctl_quiet = 0;
+  longint aw_count = 0;
+  longint w_count = 0;
+  longint b_count = 0;
+  longint ar_count = 0;
+  longint r_count = 0;
+  bit b_held = 1'b0;
+  bit r_held = 1'b0;
+  logic [1:0] held_bresp = '0;
+  logic [33:0] held_read = '0;
+  int axi_wait_pct = 0;
+
+  task automatic ctl_step();
+    @(posedge ctl_clk_o);
+    #(core_period / 2.0);
+  endtask
+
+  initial begin : axi_monitor
+    forever begin
+      @(posedge ctl_clk_o);
+      #(core_period * 1.5);
+      ctl_reset_low = ctl_rst_n ? 0 : ctl_reset_low + 1;
+      ctl_quiet = ctl_rst_n ? ctl_quiet + 1 : 0;
+      if (!ctl_rst_n) begin
+        aw_count = 0;
+        w_count = 0;
+        b_count = 0;
+        ar_count = 0;
+        r_count = 0;
+        b_held = 1'b0;
+        r_held = 1'b0;
+      end
+      if (armed && ctl_reset_low >= RESET_ACTED) begin
+        if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+          fail("an AXI ready or valid is high while ctl is in reset");
+      end
+      if (armed && ctl_quiet > RESET_ACTED) begin
+        if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+          fail("an AXI ready or valid is unknown");
+        if (b_held && (axi_bvalid !== 1'b1 || axi_bresp !== held_bresp))
+          fail("axi_b changed or fell before it was taken");
+        if (r_held && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== held_read))
+          fail("axi_r changed or fell before it was taken");
+        if (axi_bvalid === 1'b1 && axi_bready && b_count + 1 > ((aw_count < w_count) ? aw_count : w_count))
+          fail("axi_b response without a complete write");
+        if (axi_rvalid === 1'b1 && axi_rready && r_count + 1 > ar_count)
+          fail("axi_r response without a read");
+        b_count += axi_bvalid && axi_bready;
+        r_count += axi_rvalid && axi_rready;
+        aw_count += axi_awvalid && axi_awready;
+        w_count += axi_wvalid && axi_wready;
+        ar_count += axi_arvalid && axi_arready;
+        b_held = axi_bvalid && !axi_bready;
+        r_held = axi_rvalid && !axi_rready;
+        held_bresp = axi_bresp;
+        held_read = {axi_rresp, axi_rdata};
+      end
+    end
+  end
+
+  // order: 0 address and data together, 1 address first, 2 data first
+  task automatic csr_access_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                                  input int order, output logic [1:0] response);
+    bit aw_done;
+    bit w_done;
+    bit aw_go;
+    bit w_go;
+    int aw_delay;
+    int w_delay;
+    int b_delay;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    aw_go = 1'b0;
+    w_go = 1'b0;
+    aw_delay = (order == 2) ? 2 : 0;
+    w_delay = (order == 1) ? 2 : 0;
+    axi_awaddr = address;
+    axi_wdata = value;
+    axi_wstrb = strobe;
+    while (!(aw_done && w_done)) begin
+      ctl_step();
+      if (aw_go) begin
+        axi_awvalid = 1'b0;
+        aw_done = 1'b1;
+      end
+      if (w_go) begin
+        axi_wvalid = 1'b0;
+        w_done = 1'b1;
+      end
+      if (!aw_done && !aw_go) begin
+        if (aw_delay > 0)
+          aw_delay--;
+        else
+          axi_awvalid = 1'b1;
+      end
+      if (!w_done && !w_go) begin
+        if (w_delay > 0)
+          w_delay--;
+        else
+          axi_wvalid = 1'b1;
+      end
+      aw_go = axi_awvalid && axi_awready === 1'b1;
+      w_go = axi_wvalid && axi_wready === 1'b1;
+    end
+    b_delay = chance(test_random, axi_wait_pct) ? 1 + pick(test_random, 3) : 0;
+    forever begin
+      if (b_delay > 0)
+        b_delay--;
+      else
+        axi_bready = 1'b1;
+      if (axi_bready && axi_bvalid === 1'b1) begin
+        response = axi_bresp;
+        ctl_step();
+        axi_bready = 1'b0;
+        break;
+      end
+      ctl_step();
+    end
+  endtask
+
+  task automatic csr_access_read(input logic [11:0] address, output logic [31:0] value,
+                                 output logic [1:0] response);
+    int r_delay;
+    ctl_step();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    while (axi_arready !== 1'b1)
+      ctl_step();
+    ctl_step();
+    axi_arvalid = 1'b0;
+    r_delay = chance(test_random, axi_wait_pct) ? 1 + pick(test_random, 3) : 0;
+    forever begin
+      if (r_delay > 0)
+        r_delay--;
+      else
+        axi_rready = 1'b1;
+      if (axi_rready && axi_rvalid === 1'b1) begin
+        value = axi_rdata;
+        response = axi_rresp;
+        ctl_step();
+        axi_rready = 1'b0;
+        break;
+      end
+      ctl_step();
+    end
+  endtask
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] value);
+    logic [1:0] response;
+    csr_access_write(address, value, 4'hF, 0, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("write of %h to register %h answered %b, not OKAY", value, address, response));
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    csr_access_read(address, value, response);
+    if (response !== RESP_OKAY)
+      fail($sformatf("read of register %h answered %b, not OKAY", address, response));
+  endtask
+
+  task automatic csr_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    csr_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic read_counters(output longint values[COUNTERS]);
+    logic [31:0] value;
+    for (int index = 0; index < COUNTERS; index++) begin
+      csr_read(REG_COUNTERS + 12'(4 * index), value);
+      values[index] = value;
+    end
+  endtask
+
+  function automatic string counter_name(input int index);
+    case (index)
+      C_DEMAND_READS: return "DEMAND_READS";
+      C_WRITES: return "WRITES";
+      C_BUFFER_HITS: return "BUFFER_HITS";
+      C_PF_ATTACHES: return "PF_ATTACHES";
+      C_DM_ATTACHES: return "DM_ATTACHES";
+      C_PF_SENT: return "PF_SENT";
+      C_PF_USEFUL: return "PF_USEFUL";
+      C_CAND_CANCELS: return "CAND_CANCELS";
+      C_PF_VOIDS: return "PF_VOIDS";
+      C_FILL_DROPS: return "FILL_DROPS";
+      C_RETURN_DROPS: return "RETURN_DROPS";
+      C_MC_STALLS: return "MC_STALLS";
+      C_RESPONSES: return "RESPONSES";
+      default: return "MC_READS";
+    endcase
+  endfunction
+
+  function automatic void expect_counter(input longint values[COUNTERS], input int index, input longint expected);
+    if (values[index] != (expected & 64'hFFFF_FFFF))
+      fail($sformatf("counter %s is %0d, the bench counted %0d", counter_name(index), values[index], expected));
+  endfunction
+
+  // Compares every counter that the bench can count with its own figure, on an idle slice.
+  task automatic check_counters();
+    longint values[COUNTERS];
+    wait_core(40);
+    read_counters(values);
+    $display("counters: reads %0d writes %0d hits %0d pf_attaches %0d dm_attaches %0d pf_sent %0d useful %0d",
+             values[C_DEMAND_READS], values[C_WRITES], values[C_BUFFER_HITS], values[C_PF_ATTACHES],
+             values[C_DM_ATTACHES], values[C_PF_SENT], values[C_PF_USEFUL]);
+    $display("counters: cancels %0d voids %0d fill_drops %0d return_drops %0d stalls %0d responses %0d mc_reads %0d",
+             values[C_CAND_CANCELS], values[C_PF_VOIDS], values[C_FILL_DROPS], values[C_RETURN_DROPS],
+             values[C_MC_STALLS], values[C_RESPONSES], values[C_MC_READS]);
+    expect_counter(values, C_MC_STALLS, count_stalls - base_stalls);
+    expect_counter(values, C_MC_READS, count_mc_demands + count_mc_prefetches - base_mc_demands - base_mc_prefetches);
+    expect_counter(values, C_PF_SENT, count_mc_prefetches - base_mc_prefetches);
+    expect_counter(values, C_RETURN_DROPS, count_injected - base_injected);
+    if (!lossy_reset) begin
+      expect_counter(values, C_DEMAND_READS, count_reads - base_reads);
+      expect_counter(values, C_WRITES, count_writes - base_writes);
+      expect_counter(values, C_RESPONSES, count_responses - base_responses);
+      if (values[C_BUFFER_HITS] + values[C_PF_ATTACHES] + values[C_DM_ATTACHES] + count_mc_demands - base_mc_demands
+          != values[C_DEMAND_READS])
+        fail("hits, attaches and backend demand reads do not add up to DEMAND_READS");
+    end
+    if (values[C_PF_USEFUL] > values[C_BUFFER_HITS])
+      fail("PF_USEFUL exceeds BUFFER_HITS");
+    if (values[C_PF_VOIDS] > values[C_PF_SENT])
+      fail("PF_VOIDS exceeds PF_SENT");
+  endtask
+
+  // RESETS
+  task automatic pulse_core_reset();
+    reset_count++;
+    core_epoch++;
+    page_trained.delete();
+    foreach (line_state[line]) begin
+      line_state[line].lnk_reads = 0;
+      line_state[line].backend_demands = 0;
+    end
+    core_rst_n = 1'b0;
+    #(RESET_WIDTH);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_lnk_reset();
+    reset_count++;
+    host_reset = 1'b1;
+    lnk_rst_n = 1'b0;
+    #(RESET_WIDTH);
+    lnk_rst_n = 1'b1;
+    host_reset = 1'b0;
+  endtask
+
+  // Waits out the clear walk that follows a core reset.
+  task automatic wait_walk();
+    logic [31:0] status;
+    realtime give_up;
+    give_up = $realtime + 2000.0;
+    do begin
+      csr_read(REG_STATUS, status);
+    end while (status[8] && $realtime < give_up);
+    if (status[8])
+      fail("STATUS still shows the clear walk 2 us after the core reset");
+  endtask
+
+  // TRAFFIC
+  localparam int TRAFFIC_OFF = 0;
+  localparam int TRAFFIC_MIXED = 1;
+  localparam int TRAFFIC_MISS = 2;
+  localparam int TRAFFIC_POOL = 3;
+  int traffic = TRAFFIC_OFF;
+  longint unsigned stream_page[4];
+  int stream_offset[4];
+  int stream_step[4];
+  longint unsigned recent_lines[$];
+  longint unsigned pool_lines[$];
+  int pool_write_pct = 35;
+  int offset_limit = 64;           // mixed traffic stays below this line offset, leaving the upper sets alone
+
+  function automatic longint unsigned fresh_page();
+    return draw(traffic_random) & 40'hFF_FFFF_FFFF;
+  endfunction
+
+  function automatic longint unsigned fresh_line();
+    return draw(traffic_random) & 46'h3FFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void new_stream(input int stream);
+    stream_page[stream] = fresh_page();
+    stream_step[stream] = 1 + pick(traffic_random, 2);
+    stream_offset[stream] = 0;
+  endfunction
+
+  function automatic void generate_request();
+    int roll;
+    int stream;
+    longint unsigned line;
+    case (traffic)
+      TRAFFIC_MIXED: begin
+        roll = pick(traffic_random, 100);
+        if (roll < 72) begin
+          stream = pick(traffic_random, 4);
+          if (stream_offset[stream] >= offset_limit)
+            new_stream(stream);
+          line = (stream_page[stream] << 6) | longint'(stream_offset[stream]);
+          stream_offset[stream] += stream_step[stream];
+          request_queue.push_back({HOST_READ, line[45:0]});
+          recent_lines.push_back(line);
+          if (recent_lines.size() > 64)
+            void'(recent_lines.pop_front());
+        end else if (roll < 86) begin
+          line = (fresh_page() << 6) | longint'(pick(traffic_random, offset_limit));
+          request_queue.push_back({HOST_READ, line[45:0]});
+        end else if (roll < 93) begin
+          line = recent_lines[pick(traffic_random, recent_lines.size())];
+          request_queue.push_back({HOST_READ_NT, line[45:0]});
+        end else begin
+          stream = pick(traffic_random, 4);
+          line = (stream_page[stream] << 6) | longint'(pick(traffic_random, offset_limit));
+          request_queue.push_back({pick(traffic_random, 2) ? HOST_WRITE : HOST_WRITE_NT, line[45:0]});
+        end
+      end
+      TRAFFIC_MISS: begin
+        line = fresh_line();
+        request_queue.push_back({HOST_READ, line[45:0]});
+      end
+      TRAFFIC_POOL: begin
+        line = pool_lines[pick(traffic_random, pool_lines.size())];
+        roll = pick(traffic_random, 100);
+        if (roll < pool_write_pct)
+          request_queue.push_back({roll[0] ? HOST_WRITE : HOST_WRITE_NT, line[45:0]});
+        else if (roll < pool_write_pct + 10)
+          request_queue.push_back({HOST_READ_NT, line[45:0]});
+        else
+          request_queue.push_back({HOST_READ, line[45:0]});
+      end
+      default: ;
+    endcase
+  endfunction
+
+  initial begin : traffic_source
+    for (int stream = 0; stream < 4; stream++)
+      new_stream(stream);
+    recent_lines.push_back(fresh_line());
+    forever begin
+      @(negedge lnk_clk);
+      while (traffic != TRAFFIC_OFF && request_queue.size() < 4)
+        generate_request();
+    end
+  end
+
+  function automatic bit settled();
+    return request_queue.size() == 0 && !lnk_req_valid && host_reads.size() == 0 && pending_returns.size() == 0
+           && writes_in_flight.size() == 0 && mc_req_valid !== 1'b1;
+  endfunction
+
+  // Waits until nothing is owed and the slice has sent nothing more for a while.
+  task automatic drain(input realtime limit_ns);
+    int quiet;
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    quiet = 0;
+    while (quiet < 64 && $realtime < give_up) begin
+      @(negedge core_clk);
+      quiet = settled() ? quiet + 1 : 0;
+    end
+    if (quiet < 64) begin
+      fail($sformatf("time-out: slice not idle after %0.0f ns: %0d reads unanswered, %0d writes not sent, %0d returns owed",
+                     limit_ns, host_reads.size(), writes_in_flight.size(), pending_returns.size()));
+      foreach (host_reads[tag]) begin
+        $display("  read tag %0d of line %h accepted at %0.3f ns unanswered", tag, host_reads[tag].line,
+                 host_reads[tag].accepted);
+        break;
+      end
+      foreach (pending_returns[index]) begin
+        $display("  return of backend read %0d (line %h, id %0d) owed%s, due at core cycle %0d, now %0d",
+                 pending_returns[index], backend[pending_returns[index]].line, backend[pending_returns[index]].id,
+                 backend[pending_returns[index]].held ? " and held" : "", backend[pending_returns[index]].due,
+                 core_cycle);
+        if (index >= 3)
+          break;
+      end
+    end
+  endtask
+
+  task automatic measure_rate(input int cycles, input string figure);
+    real rate;
+    @(negedge lnk_clk);
+    window_lines = 0;
+    window_cycles = 0;
+    window_on = 1'b1;
+    wait_lnk(cycles);
+    window_on = 1'b0;
+    rate = (window_cycles == 0) ? 0.0 : 64.0 * real'(window_lines) / (LNK_PERIOD * real'(window_cycles));
+    $display("rate: %0d lines in %0d link cycles with lnk_rsp_ready high", window_lines, window_cycles);
+    if (figure.len() > 0)
+      $display("FIGURE %s %0.2f", figure, rate);
+    else
+      $display("rate: %0.2f GB/s", rate);
+    if (rate < 32.0)
+      fail($sformatf("%0.2f GB/s in a window with lnk_rsp_ready high, below the 32.0 GB/s link rate", rate));
+  endtask
+
+  // PREFETCH CAPTURE
+  // Directed streams leave 40 ns between reads, so that the prefetches run ahead of the stream instead of
+  // being cancelled by its next read.
+  localparam int STREAM_GAP = 20;
+  // Streams reads through fresh pages until the controller takes a prefetch beyond the stream, and keeps that
+  // prefetch's return back. Every other prefetch of the page is returned.
+  task automatic capture_prefetch(output int serial, output longint unsigned line);
+    longint unsigned page;
+    int offset;
+    int best;
+    int best_offset;
+    int candidate_offset;
+    serial = -1;
+    line = 0;
+    for (int attempt = 0; attempt < 4 && serial < 0; attempt++) begin
+      page = fresh_page();
+      hold_page[page] = 1'b1;
+      held_serials.delete();
+      offset = 0;
+      while (offset < 32 && held_serials.size() == 0) begin
+        push_request(HOST_READ, (page << 6) | longint'(offset));
+        offset++;
+        wait_lnk(STREAM_GAP);
+      end
+      #(60.0);
+      hold_page.delete(page);
+      best = -1;
+      best_offset = -1;
+      foreach (held_serials[index]) begin
+        candidate_offset = int'(backend[held_serials[index]].line & 63);
+        if (candidate_offset >= offset && candidate_offset > best_offset) begin
+          best = index;
+          best_offset = candidate_offset;
+        end
+      end
+      foreach (held_serials[index]) begin
+        if (index != best)
+          backend[held_serials[index]].held = 1'b0;
+      end
+      if (best >= 0) begin
+        serial = held_serials[best];
+        line = backend[serial].line;
+      end
+      held_serials.delete();
+      `BENCH_WAIT(host_reads.size() == 0, 3000.0, "the stream reads of a capture")
+      `BENCH_WAIT(pending_returns.size() <= 1 && mc_req_valid !== 1'b1, 3000.0, "the other prefetches of a capture")
+      wait_core(100);
+    end
+    if (serial < 0)
+      fail("no prefetch was sent ahead of four streams of reads");
+  endtask
+
+  function automatic void release_return(input int serial, input longint at_cycle);
+    backend[serial].held = 1'b0;
+    backend[serial].due = at_cycle;
+  endfunction
+
+  function automatic int backend_demands_of(input longint unsigned line);
+    return line_get(line).backend_demands;
+  endfunction
+
+  // Lines that the controller returned for a prefetch and that no write has touched since.
+  function automatic void buffered_lines(output longint unsigned lines[$], input realtime earlier);
+    lines.delete();
+    foreach (line_state[line]) begin
+      if (line_state[line].last_prefetch_return > 0.0 && line_state[line].last_prefetch_return < earlier
+          && line_state[line].write_version.size() == 0)
+        lines.push_back(line);
+    end
+  endfunction
+
+  // Directed tests prefetch with SPP alone at a fixed degree of four lines. BOP stays off, because on short
+  // streams in fresh pages its offset learning switches prefetching off after a few pages.
+  task automatic directed_prefetching();
+    csr_write(REG_CTRL, 32'h5);
+    csr_write(REG_DEGREE, 32'd16);
+    csr_write(REG_SPP_SAMPLE, 32'd15);
+  endtask
+
+  // Hit latency at the ports: five core cycles inside, seven allowed, plus both crossings (pin register,
+  // synchronizer and output register on each side).
+  function automatic realtime hit_limit();
+    return 11.0 * core_period + 8.0 * LNK_PERIOD;
+  endfunction
+
+  task automatic timed_read(input longint unsigned line, output realtime latency);
+    longint earlier;
+    int tag;
+    earlier = accept_count;
+    tag = next_tag;
+    push_request(HOST_READ, line);
+    `BENCH_WAIT(accept_count > earlier, 500.0, "a read to be accepted")
+    `BENCH_WAIT(!host_reads.exists(tag), 1000.0, "a timed read to be answered")
+    latency = $realtime - last_accept_time;
+  endtask
+
+  // TEST HELPERS
+  function automatic void expect_delta(input longint earlier[COUNTERS], input longint later[COUNTERS],
+                                       input int index, input longint delta, input string what);
+    if (later[index] - earlier[index] != delta)
+      fail($sformatf("%s: %s rose by %0d, expected %0d", what, counter_name(index), later[index] - earlier[index],
+                     delta));
+  endfunction
+
+  function automatic void expect_rise(input longint earlier[COUNTERS], input longint later[COUNTERS],
+                                      input int index, input string what);
+    if (later[index] <= earlier[index])
+      fail($sformatf("%s: %s did not rise", what, counter_name(index)));
+  endfunction
+
+  // Pushes a request sequence on a fresh line (R read, N read without training, W and X writes) and counts the
+  // attaches and backend reads that it must cause with prefetching off.
+  task automatic push_sequence(input string operations, inout longint attaches, inout longint backend_reads);
+    longint unsigned line;
+    bit open;
+    line = fresh_line();
+    open = 1'b0;
+    for (int index = 0; index < operations.len(); index++) begin
+      case (operations[index])
+        "R": push_request(HOST_READ, line);
+        "N": push_request(HOST_READ_NT, line);
+        "W": push_request(HOST_WRITE, line);
+        default: push_request(HOST_WRITE_NT, line);
+      endcase
+      if (operations[index] == "R" || operations[index] == "N") begin
+        if (open)
+          attaches++;
+        else
+          backend_reads++;
+        open = 1'b1;
+      end else begin
+        open = 1'b0;
+      end
+    end
+  endtask
+
+  // Streams reads through a fresh page until a prefetch of it is held in the mc_req output register.
+  task automatic present_prefetch(output longint unsigned line);
+    longint unsigned page;
+    int seen;
+    int offset;
+    page = fresh_page();
+    block_page = page;
+    block_prefetch = 1'b1;
+    seen = presented_prefetches;
+    offset = 0;
+    while (offset < 32 && !(presented_prefetches > seen && page_of(presented_line) == page)) begin
+      push_request(HOST_READ, (page << 6) | longint'(offset));
+      offset++;
+      wait_lnk(STREAM_GAP);
+    end
+    #(40.0);
+    line = presented_line;
+    if (!(presented_prefetches > seen && page_of(presented_line) == page))
+      fail("no prefetch was presented for a stream of 32 reads");
+  endtask
+
+  // TESTS
+  // The tuner closes a window every 128 reads here, so that its probe windows are over before the measurement.
+  task automatic test_workload();
+    csr_write(REG_WINDOW, 32'd128);
+    rsp_ready_pct = 82;
+    traffic = TRAFFIC_MIXED;
+    #(3000.0);
+    measure_rate(2000, "rsp_gbps");
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    drain(5000.0);
+    check_counters();
+  endtask
+
+  task automatic test_allmiss();
+    csr_write(REG_CTRL, 32'h0);
+    no_prefetch = 1'b1;
+    rsp_ready_pct = 90;
+    traffic = TRAFFIC_MISS;
+    #(1500.0);
+    measure_rate(2000, "rsp_miss_gbps");
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    drain(5000.0);
+    if (count_mc_demands != count_reads)
+      fail($sformatf("%0d reads of fresh lines made %0d backend reads", count_reads, count_mc_demands));
+    check_counters();
+  endtask
+
+  task automatic test_sameline();
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint attaches;
+    longint backend_reads;
+    longint reads;
+    longint writes;
+    longint unsigned line;
+    longint unsigned page;
+    int serial;
+    int demands;
+    realtime latency;
+    string sequences[12];
+
+    // BACK-TO-BACK REQUESTS ON ONE LINE
+    // With prefetching off every outcome is fixed, so the counters are known exactly.
+    sequences = '{"RR", "WR", "RW", "WW", "RWR", "RRWRR", "WRWR", "NR", "RNX", "XRR", "RRR", "WXRN"};
+    csr_write(REG_CTRL, 32'h0);
+    no_prefetch = 1'b1;
+    mc_ready_pct = 50;
+    read_counters(earlier);
+    attaches = 0;
+    backend_reads = 0;
+    reads = count_reads;
+    writes = count_writes;
+    foreach (sequences[index])
+      push_sequence(sequences[index], attaches, backend_reads);
+    drain(5000.0);
+    read_counters(later);
+    expect_delta(earlier, later, C_DEMAND_READS, count_reads - reads, "back-to-back requests");
+    expect_delta(earlier, later, C_WRITES, count_writes - writes, "back-to-back requests");
+    expect_delta(earlier, later, C_DM_ATTACHES, attaches, "back-to-back requests");
+    expect_delta(earlier, later, C_MC_READS, backend_reads, "back-to-back requests");
+    expect_delta(earlier, later, C_BUFFER_HITS, 0, "back-to-back requests");
+    expect_delta(earlier, later, C_PF_ATTACHES, 0, "back-to-back requests");
+
+    // PREFETCH ENTRY STATES
+    directed_prefetching();
+    no_prefetch = 1'b0;
+    mc_ready_pct = 70;
+
+    // sent and taken: a read attaches, then the released line hits
+    capture_prefetch(serial, line);
+    if (serial >= 0) begin
+      demands = backend_demands_of(line);
+      read_counters(earlier);
+      push_request(HOST_READ, line);
+      #(80.0);
+      read_counters(later);
+      expect_delta(earlier, later, C_PF_ATTACHES, 1, "read of a sent prefetch");
+      release_return(serial, core_cycle + 1);
+      drain(3000.0);
+      read_counters(earlier);
+      timed_read(line, latency);
+      $display("buffer hit answered %0.1f ns after lnk_req, limit %0.1f ns", latency, hit_limit());
+      if (latency > hit_limit())
+        fail($sformatf("buffer hit answered after %0.1f ns, limit %0.1f ns", latency, hit_limit()));
+      read_counters(later);
+      expect_delta(earlier, later, C_BUFFER_HITS, 1, "read of a released line");
+      expect_delta(earlier, later, C_PF_USEFUL, 1, "first read of a released line");
+      push_request(HOST_WRITE, line);
+      push_request(HOST_READ, line);
+      drain(3000.0);
+      if (backend_demands_of(line) != demands + 1)
+        fail("a read after a write to a buffered line did not go to the backend");
+    end
+
+    // sent and taken: a write voids the entry, the reads after it go to the backend
+    capture_prefetch(serial, line);
+    if (serial >= 0) begin
+      demands = backend_demands_of(line);
+      read_counters(earlier);
+      push_request(HOST_WRITE, line);
+      #(80.0);
+      read_counters(later);
+      expect_delta(earlier, later, C_PF_VOIDS, 1, "write to a sent prefetch");
+      push_request(HOST_READ, line);
+      #(80.0);
+      release_return(serial, core_cycle + 1);
+      drain(3000.0);
+      push_request(HOST_READ, line);
+      drain(3000.0);
+      if (backend_demands_of(line) != demands + 2)
+        fail("reads after a write to a sent prefetch did not both go to the backend");
+    end
+
+    // presented but not taken: a read attaches
+    present_prefetch(line);
+    demands = backend_demands_of(line);
+    read_counters(earlier);
+    push_request(HOST_READ, line);
+    #(80.0);
+    read_counters(later);
+    expect_rise(earlier, later, C_PF_ATTACHES, "read of a prefetch waiting in mc_req");
+    block_prefetch = 1'b0;
+    drain(3000.0);
+    if (backend_demands_of(line) != demands)
+      fail("a read of a prefetch waiting in mc_req went to the backend");
+
+    // presented but not taken: a write voids the entry
+    present_prefetch(line);
+    demands = backend_demands_of(line);
+    read_counters(earlier);
+    push_request(HOST_WRITE, line);
+    #(80.0);
+    read_counters(later);
+    expect_rise(earlier, later, C_PF_VOIDS, "write to a prefetch waiting in mc_req");
+    push_request(HOST_READ, line);
+    #(40.0);
+    block_prefetch = 1'b0;
+    drain(3000.0);
+    push_request(HOST_READ, line);
+    drain(3000.0);
+    if (backend_demands_of(line) != demands + 2)
+      fail("reads after a write to a prefetch waiting in mc_req did not both go to the backend");
+
+    // filling: a read meets the fill
+    capture_prefetch(serial, line);
+    if (serial >= 0) begin
+      demands = backend_demands_of(line);
+      release_return(serial, core_cycle + 1);
+      wait_core(2);
+      push_request(HOST_READ, line);
+      push_request(HOST_READ, line);
+      drain(3000.0);
+      if (backend_demands_of(line) != demands)
+        fail("a read of a filling line went to the backend");
+    end
+
+    // queued candidates: reads and writes ahead of a stream cancel them
+    mc_block = 1'b1;
+    page = fresh_page();
+    for (int offset = 0; offset < 6; offset++)
+      push_request(HOST_READ, (page << 6) | longint'(offset));
+    #(120.0);
+    read_counters(earlier);
+    for (int offset = 6; offset < 14; offset++)
+      push_request((offset % 3 == 2) ? HOST_WRITE : HOST_READ, (page << 6) | longint'(offset));
+    #(120.0);
+    read_counters(later);
+    expect_rise(earlier, later, C_CAND_CANCELS, "reads and writes ahead of a stream with mc_req blocked");
+    mc_block = 1'b0;
+    drain(5000.0);
+    check_counters();
+  endtask
+
+  task automatic test_fill();
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned line;
+    longint unsigned pages[4];
+    longint unsigned lines[4];
+    int chosen[4];
+    int serial;
+    int demands;
+    int offset;
+    int common;
+    int last;
+    longint accepted;
+    bit write;
+
+    directed_prefetching();
+
+    // A WRITE AND A READ IN EACH CYCLE OF A FILL
+    // The return is released at a sweep of core cycles around the request, so that the request reaches TRK
+    // before the return, during each fill step and after the commit.
+    for (int trial = 0; trial < 36; trial++) begin
+      offset = trial / 2 - 6;
+      write = trial % 2;
+      capture_prefetch(serial, line);
+      if (serial < 0)
+        return;
+      demands = backend_demands_of(line);
+      if (offset < 0) begin
+        release_return(serial, core_cycle + 1);
+        wait_core(-offset);
+        push_request(write ? HOST_WRITE : HOST_READ, line);
+      end else begin
+        accepted = accept_count;
+        push_request(write ? HOST_WRITE : HOST_READ, line);
+        `BENCH_WAIT(accept_count > accepted, 500.0, "the request that meets a fill")
+        release_return(serial, core_cycle + offset);
+      end
+      if (write)
+        push_request(HOST_READ, line);
+      #(150.0);
+      push_request(HOST_READ, line);
+      drain(3000.0);
+      if (backend_demands_of(line) - demands != (write ? 2 : 0))
+        fail($sformatf("%s at fill offset %0d: %0d backend reads of line %h, expected %0d",
+                       write ? "write" : "read", offset, backend_demands_of(line) - demands, line, write ? 2 : 0));
+    end
+
+    // FILL BUFFER FULL
+    // Prefetches of one set in three or four pages return back to back with reads attached. Fills of one set
+    // run one at a time, so the two-line fill buffer overflows.
+    common = -1;
+    for (int attempt = 0; attempt < 3 && common < 0; attempt++) begin
+      for (int index = 0; index < 4; index++) begin
+        pages[index] = fresh_page();
+        hold_page[pages[index]] = 1'b1;
+      end
+      held_serials.delete();
+      last = 0;
+      while (last < 16 && common < 0) begin
+        for (int index = 0; index < 4; index++) begin
+          push_request(HOST_READ, (pages[index] << 6) | longint'(last));
+          wait_lnk(STREAM_GAP / 2);
+        end
+        last++;
+        for (int candidate = last; candidate < 64; candidate++) begin
+          int found;
+          found = 0;
+          for (int index = 0; index < 4; index++) begin
+            foreach (held_serials[held]) begin
+              if (backend[held_serials[held]].line == ((pages[index] << 6) | longint'(candidate))) begin
+                found++;
+                break;
+              end
+            end
+          end
+          if (found >= 3)
+            common = candidate;
+        end
+      end
+      #(60.0);
+      for (int index = 0; index < 4; index++) begin
+        hold_page.delete(pages[index]);
+        lines[index] = (pages[index] << 6) | longint'(common);
+        chosen[index] = -1;
+      end
+      foreach (held_serials[held]) begin
+        bit keep;
+        keep = 1'b0;
+        for (int index = 0; index < 4; index++) begin
+          if (common >= 0 && backend[held_serials[held]].line == lines[index] && chosen[index] < 0) begin
+            chosen[index] = held_serials[held];
+            keep = 1'b1;
+          end
+        end
+        if (!keep)
+          backend[held_serials[held]].held = 1'b0;
+      end
+      held_serials.delete();
+      `BENCH_WAIT(host_reads.size() == 0, 3000.0, "the stream reads before the fill burst")
+      `BENCH_WAIT(pending_returns.size() <= 4 && mc_req_valid !== 1'b1, 3000.0, "the other prefetches")
+      wait_core(100);
+    end
+    if (common < 0) begin
+      fail("no three streams put held prefetches into one set");
+      return;
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (chosen[index] >= 0)
+        push_request(HOST_READ, lines[index]);
+    end
+    #(80.0);
+    read_counters(earlier);
+    for (int index = 0; index < 4; index++) begin
+      if (chosen[index] >= 0)
+        release_return(chosen[index], core_cycle + 2);
+    end
+    drain(3000.0);
+    read_counters(later);
+    expect_rise(earlier, later, C_FILL_DROPS, "prefetch returns of one set back to back");
+    for (int index = 0; index < 4; index++)
+      push_request(HOST_READ, lines[index]);
+    drain(3000.0);
+    check_counters();
+  endtask
+
+  // Fills both crossing FIFOs under mixed traffic, then lets responses drain for a while so that reads are
+  // again on their way to the controller when the reset comes.
+  task automatic fill_crossings();
+    rsp_ready_pct = 0;
+    #(500.0);
+    if (lnk_rsp_valid !== 1'b1)
+      fail("setup: the response FIFO is empty before the reset");
+    if (!(lnk_req_valid && lnk_req_ready === 1'b0))
+      fail("setup: the request FIFO is not full before the reset");
+    rsp_ready_pct = 50;
+    #(60.0);
+    if (lnk_rsp_valid !== 1'b1 || pending_returns.size() == 0)
+      fail("setup: the response FIFO is empty or no read is at the controller before the reset");
+  endtask
+
+  task automatic test_rst_core();
+    longint unsigned lines[$];
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] value;
+    longint injected;
+    int stale[$];
+
+    directed_prefetching();
+    traffic = TRAFFIC_MIXED;
+    #(1000.0);
+    csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_before);
+    fill_crossings();
+    buffered_lines(lines, $realtime - 100.0);
+    if (lines.size() == 0)
+      fail("setup: no prefetched line is in the buffer before the core reset");
+
+    // CORE RESET
+    keep_stale = 1'b1;
+    stale_pool.delete();
+    fork
+      pulse_core_reset();
+      begin
+        @(posedge core_rst_n);
+        @(negedge lnk_clk);
+        if (!lnk_req_valid)
+          fail("setup: no request is presented in the first link cycle after the core reset");
+      end
+    join
+    keep_stale = 1'b0;
+
+    // STALE RETURNS
+    // Ids taken last after the reset are used, because a stale return must not meet a new read of its id.
+    stale_pool.sort() with (-backend[item].id);
+    for (int index = 0; index < stale_pool.size() && stale.size() < 3; index++)
+      stale.push_back(stale_pool[index]);
+    if (stale.size() == 0)
+      fail("setup: no controller read was outstanding at the core reset");
+    injected = count_injected;
+    foreach (stale[index])
+      inject_queue.push_back(stale[index]);
+    inject_queue.push_back(-(27 + 1));
+
+    // WALK AND STATUS
+    csr_read(REG_STATUS, value);
+    if (!value[8])
+      fail("STATUS does not show the clear walk right after a core reset");
+    csr_expect(REG_WINDOWS, 32'd0, "windows after a core reset");
+
+    // EMPTY BUFFER
+    // Lines prefetched before the reset must now come from the controller, which the scoreboard checks.
+    traffic = TRAFFIC_OFF;
+    foreach (lines[index]) begin
+      if (index < 12)
+        push_request(HOST_READ, lines[index]);
+    end
+    traffic = TRAFFIC_MIXED;
+    #(1000.0);
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    drain(5000.0);
+    csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_after);
+    if (count_injected - injected != stale.size() + 1)
+      fail($sformatf("only %0d of %0d stale returns were taken", count_injected - injected, stale.size() + 1));
+    if (drops_after - drops_before != count_injected - injected)
+      fail($sformatf("RETURN_DROPS rose by %0d for %0d stale and unknown returns", drops_after - drops_before,
+                     count_injected - injected));
+  endtask
+
+  task automatic test_rst_lnk();
+    longint unsigned page;
+    longint unsigned line;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    int demands;
+    int kept;
+    bit crowded;
+
+    // LINES TO KEEP
+    // A stream prefetches into the upper sets of a page, which the mixed traffic below leaves alone, so those
+    // lines must still hit after the reset.
+    directed_prefetching();
+    page = fresh_page();
+    for (int offset = 44; offset < 56; offset++) begin
+      push_request(HOST_READ, (page << 6) | longint'(offset));
+      wait_lnk(STREAM_GAP);
+    end
+    drain(3000.0);
+    offset_limit = 40;
+    traffic = TRAFFIC_MIXED;
+    #(1000.0);
+    csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_before);
+    fill_crossings();
+
+    // LINK RESET
+    fork
+      pulse_lnk_reset();
+      begin
+        @(posedge lnk_rst_n);
+        @(negedge lnk_clk);
+        #(0.1);
+        if (!lnk_req_valid)
+          fail("setup: no request is presented in the first link cycle after the link reset");
+      end
+    join
+    #(600.0);
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    drain(5000.0);
+
+    // BUFFER KEPT
+    kept = 0;
+    for (int offset = 56; offset < 64; offset++) begin
+      line = (page << 6) | longint'(offset);
+      if (line_get(line).last_prefetch_return <= 0.0)
+        continue;
+      crowded = 1'b0;
+      foreach (line_state[other]) begin
+        if (other != line && (other & 63) == offset
+            && line_state[other].last_prefetch_return > line_state[line].last_prefetch_return)
+          crowded = 1'b1;
+      end
+      if (crowded)
+        continue;
+      demands = backend_demands_of(line);
+      push_request(HOST_READ, line);
+      drain(3000.0);
+      if (backend_demands_of(line) != demands)
+        fail($sformatf("line %h, prefetched before the link reset, was read from the backend again", line));
+      kept++;
+    end
+    if (kept == 0)
+      fail("setup: no prefetched line was left alone in its set across the link reset");
+
+    // FULL DEPTH
+    // Orphaned demand entries must all have been released.
+    offset_limit = 64;
+    csr_write(REG_CTRL, 32'h0);
+    traffic = TRAFFIC_MISS;
+    rsp_ready_pct = 90;
+    #(400.0);
+    measure_rate(400, "");
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    drain(5000.0);
+    csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_after);
+    if (drops_after != drops_before)
+      fail($sformatf("RETURN_DROPS rose by %0d across a link reset", drops_after - drops_before));
+    check_counters();
+  endtask
+
+  task automatic test_rst_ctl();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint values[COUNTERS];
+    realtime released;
+
+    // SETTINGS OFF DEFAULT
+    csr_write(REG_CTRL, 32'h5);
+    csr_write(REG_DEGREE, 32'd20);
+    csr_write(REG_WINDOW, 32'd100);
+    csr_write(REG_EXPLORE, 32'd3);
+    csr_write(REG_SPP_SAMPLE, 32'd12);
+    csr_write(REG_SEED, 32'h1234);
+    traffic = TRAFFIC_MIXED;
+    #(600.0);
+
+    // Traffic stops once both FIFOs are full, so that the counters can be judged right after the reset.
+    rsp_ready_pct = 0;
+    #(400.0);
+    traffic = TRAFFIC_OFF;
+    if (lnk_rsp_valid !== 1'b1 || !(lnk_req_valid && lnk_req_ready === 1'b0))
+      fail("setup: the crossing FIFOs are not both full before the ctl reset");
+    #(200.0);
+
+    // CTL RESET WITH A WRITE IN PROGRESS
+    ctl_step();
+    axi_awaddr = REG_DEGREE;
+    axi_wdata = 32'd30;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    ctl_step();
+    ctl_step();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    ctl_rst_n = 1'b0;
+    #(RESET_WIDTH * 2.0);
+    ctl_rst_n = 1'b1;
+    restart_counts();
+    released = $realtime;
+
+    // FIRST CTL CYCLE
+    csr_access_read(REG_CTRL, value, response);
+    if (value !== 32'hF || response !== RESP_OKAY)
+      fail($sformatf("first read after the ctl reset gave %h with response %b", value, response));
+    if ($realtime - released > 10.0 * 2.0 * core_period)
+      fail($sformatf("first AXI read after the ctl reset took %0.1f ns", $realtime - released));
+    csr_expect(REG_DEGREE, 32'd16, "DEGREE after a ctl reset");
+    csr_expect(REG_WINDOW, 32'd512, "WINDOW after a ctl reset");
+    csr_expect(REG_EXPLORE, 32'd8, "EXPLORE after a ctl reset");
+    csr_expect(REG_SPP_SAMPLE, 32'd8, "SPP_SAMPLE after a ctl reset");
+    csr_expect(REG_SEED, 32'hACE1, "SEED after a ctl reset");
+    read_counters(values);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (values[index] != 0)
+        fail($sformatf("counter %s is %0d after a ctl reset on a stalled slice", counter_name(index),
+                       values[index]));
+    end
+
+    // TRAFFIC RUNS ON
+    rsp_ready_pct = 60;
+    traffic = TRAFFIC_MIXED;
+    #(800.0);
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    drain(5000.0);
+    check_counters_after_ctl_reset();
+  endtask
+
+  // Reads that were in the request FIFO at the ctl reset pass TRK after it, so only relations are exact.
+  task automatic check_counters_after_ctl_reset();
+    longint values[COUNTERS];
+    wait_core(40);
+    read_counters(values);
+    expect_counter(values, C_MC_STALLS, count_stalls - base_stalls);
+    expect_counter(values, C_MC_READS, count_mc_demands + count_mc_prefetches - base_mc_demands - base_mc_prefetches);
+    expect_counter(values, C_PF_SENT, count_mc_prefetches - base_mc_prefetches);
+    expect_counter(values, C_WRITES, count_mc_writes - base_mc_writes);
+    expect_counter(values, C_RESPONSES, values[C_DEMAND_READS]);
+    if (values[C_DEMAND_READS] < count_reads - base_reads)
+      fail("DEMAND_READS is below the reads accepted after the ctl reset");
+    if (values[C_BUFFER_HITS] + values[C_PF_ATTACHES] + values[C_DM_ATTACHES] + count_mc_demands - base_mc_demands
+        != values[C_DEMAND_READS])
+      fail("hits, attaches and backend demand reads do not add up to DEMAND_READS after the ctl reset");
+  endtask
+
+  task automatic test_csr();
+    logic [31:0] value;
+    logic [1:0] response;
+    longint values[COUNTERS];
+    logic [11:0] read_only[$];
+    logic [11:0] unmapped[$];
+    logic [11:0] settings[6];
+    logic [31:0] masks[6];
+    logic [31:0] defaults[6];
+    longint unsigned line;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint injected;
+    int stale[$];
+
+    axi_wait_pct = 50;
+    settings = '{REG_CTRL, REG_DEGREE, REG_WINDOW, REG_EXPLORE, REG_SPP_SAMPLE, REG_SEED};
+    masks = '{32'hF, 32'h3F, 32'h1FFF, 32'h3F, 32'hF, 32'hFFFF};
+    defaults = '{32'hF, 32'd16, 32'd512, 32'd8, 32'd8, 32'hACE1};
+
+    // RESET VALUES
+    csr_expect(REG_ID, ID_VALUE, "ID");
+    foreach (settings[index])
+      csr_expect(settings[index], defaults[index], "reset value");
+    wait_walk();
+    csr_expect(REG_STATUS, 32'd0, "STATUS after reset");
+    csr_expect(REG_BASELINE, 32'd0, "BASELINE after reset");
+    csr_expect(REG_WINDOWS, 32'd0, "WINDOWS after reset");
+    read_counters(values);
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (values[index] != 0)
+        fail($sformatf("counter %s is %0d after reset", counter_name(index), values[index]));
+    end
+
+    // READ AND WRITE
+    foreach (settings[index]) begin
+      csr_write(settings[index], 32'hFFFF_FFFF);
+      csr_expect(settings[index], masks[index], "all ones written");
+      csr_write(settings[index], 32'h0);
+      csr_expect(settings[index], 32'h0, "zero written");
+      csr_access_write(settings[index], 32'hA5A5_5A5A, 4'hF, 1 + index % 2, response);
+      if (response !== RESP_OKAY)
+        fail($sformatf("write to %h with the address and data apart answered %b", settings[index], response));
+      csr_expect(settings[index], 32'hA5A5_5A5A & masks[index], "pattern written");
+    end
+
+    // BYTE STROBES
+    csr_write(REG_SEED, 32'h0);
+    csr_access_write(REG_SEED, 32'h1234_5678, 4'b0001, 0, response);
+    csr_expect(REG_SEED, 32'h0000_0078, "SEED after a write of byte 0");
+    csr_access_write(REG_SEED, 32'h1234_5678, 4'b0010, 0, response);
+    csr_expect(REG_SEED, 32'h0000_5678, "SEED after a write of byte 1");
+    csr_access_write(REG_SEED, 32'hFFFF_FFFF, 4'b0000, 0, response);
+    csr_expect(REG_SEED, 32'h0000_5678, "SEED after a write with no strobe");
+    csr_write(REG_WINDOW, 32'h0000_0040);
+    csr_access_write(REG_WINDOW, 32'h0000_1F00, 4'b0010, 0, response);
+    csr_expect(REG_WINDOW, 32'h0000_1F40, "WINDOW after a write of byte 1");
+    csr_access_write(REG_WINDOW, 32'hFFFF_FFFF, 4'b1100, 0, response);
+    csr_expect(REG_WINDOW, 32'h0000_1F40, "WINDOW after a write of its reserved bytes");
+
+    // LOW ADDRESS BITS
+    csr_write(REG_DEGREE | 12'h3, 32'd21);
+    csr_expect(REG_DEGREE | 12'h2, 32'd21, "DEGREE through an unaligned address");
+
+    // DEGREE ABOVE THE MAXIMUM
+    csr_write(REG_CTRL, 32'h7);
+    csr_write(REG_DEGREE, 32'd40);
+    csr_expect(REG_DEGREE, 32'd40, "DEGREE above 32");
+    csr_read(REG_STATUS, value);
+    if (value[5:0] !== 6'd32)
+      fail($sformatf("STATUS degree is %0d with DEGREE 40 and the tuner off, expected 32", value[5:0]));
+    csr_write(REG_CTRL, 32'h6);
+    csr_read(REG_STATUS, value);
+    if (value[5:0] !== 6'd0)
+      fail($sformatf("STATUS degree is %0d with prefetching off", value[5:0]));
+    foreach (settings[index])
+      csr_write(settings[index], defaults[index]);
+
+    // ERRORS
+    read_only = '{REG_ID, REG_STATUS, REG_BASELINE, REG_WINDOWS, REG_COUNTERS, REG_COUNTERS + 12'h34};
+    unmapped = '{12'h01C, 12'h02C, 12'h030, 12'h03C, 12'h078, 12'h100, 12'h800, 12'hFFC};
+    foreach (read_only[index]) begin
+      csr_access_read(read_only[index], value, response);
+      csr_access_write(read_only[index], 32'hFFFF_FFFF, 4'hF, 0, response);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write to read-only register %h answered %b", read_only[index], response));
+    end
+    csr_expect(REG_ID, ID_VALUE, "ID after a write");
+    csr_expect(REG_WINDOWS, 32'd0, "WINDOWS after a write");
+    csr_expect(REG_COUNTERS, 32'd0, "DEMAND_READS after a write");
+    foreach (unmapped[index]) begin
+      csr_access_read(unmapped[index], value, response);
+      if (response !== RESP_SLVERR || value !== 32'd0)
+        fail($sformatf("read of unmapped %h gave %h with response %b", unmapped[index], value, response));
+      csr_access_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, index % 3, response);
+      if (response !== RESP_SLVERR)
+        fail($sformatf("write to unmapped %h answered %b", unmapped[index], response));
+    end
+    foreach (settings[index])
+      csr_expect(settings[index], defaults[index], "setting after writes to other addresses");
+
+    // COUNTERS AGAINST A BACK-TO-BACK DRAIN
+    // The demand table is filled with mc_req held off, so the request FIFO fills behind it. Once mc_req
+    // opens, the FIFO drains at one request per core cycle.
+    csr_write(REG_CTRL, 32'h0);
+    no_prefetch = 1'b1;
+    mc_block = 1'b1;
+    for (int index = 0; index < 40; index++)
+      push_request(index % 2 ? HOST_WRITE : HOST_WRITE_NT, fresh_line());
+    `BENCH_WAIT(lnk_req_valid && lnk_req_ready === 1'b0, 2000.0, "the request FIFO to fill with writes")
+    #(40.0);
+    mc_block = 1'b0;
+    drain(3000.0);
+    mc_block = 1'b1;
+    line = fresh_line();
+    for (int index = 0; index < 40; index++)
+      push_request(index % 2 ? HOST_READ_NT : HOST_READ, index % 2 ? line : fresh_line());
+    `BENCH_WAIT(lnk_req_valid && lnk_req_ready === 1'b0, 2000.0, "the request FIFO to fill with reads")
+    #(40.0);
+    mc_block = 1'b0;
+    drain(3000.0);
+    mc_ready_pct = 30;
+    for (int index = 0; index < 60; index++)
+      push_request(index % 3 ? HOST_READ : HOST_WRITE, fresh_line());
+    drain(5000.0);
+    mc_ready_pct = 100;
+    check_counters();
+
+    // RETURNS THAT ARE NOT OUTSTANDING
+    csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_before);
+    injected = count_injected;
+    push_request(HOST_WRITE, fresh_line());
+    drain(2000.0);
+    inject_queue.push_back(-(TRACK_DEPTH + 1));
+    inject_queue.push_back(-(31 + 1));
+    inject_queue.push_back(-(PREFETCH_IDS + TRACK_DEPTH + 1));
+    inject_queue.push_back(-(63 + 1));
+    inject_queue.push_back(-(PREFETCH_IDS + 1));
+    inject_queue.push_back(-(last_write_id + 1));
+    drain(2000.0);
+
+    // Reads are held at the controller across a core reset and returned after it.
+    latency_min = 400;
+    latency_max = 400;
+    for (int index = 0; index < 6; index++)
+      push_request(HOST_READ, fresh_line());
+    #(100.0);
+    keep_stale = 1'b1;
+    stale_pool.delete();
+    pulse_core_reset();
+    keep_stale = 1'b0;
+    latency_min = return_latency;
+    latency_max = return_latency;
+    stale_pool.sort() with (-backend[item].id);
+    for (int index = 0; index < stale_pool.size() && stale.size() < 3; index++)
+      stale.push_back(stale_pool[index]);
+    if (stale.size() == 0)
+      fail("setup: no read was outstanding at the controller at the core reset");
+    foreach (stale[index])
+      inject_queue.push_back(stale[index]);
+    `BENCH_WAIT(inject_queue.size() == 0 && !presenting, 1000.0, "the stale returns to be taken")
+    for (int index = 0; index < 30; index++)
+      push_request(HOST_READ, fresh_line());
+    drain(3000.0);
+    csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_after);
+    if (count_injected - injected != 6 + stale.size())
+      fail($sformatf("only %0d of %0d returns without a read were taken", count_injected - injected, 6 + stale.size()));
+    if (drops_after - drops_before != count_injected - injected)
+      fail($sformatf("RETURN_DROPS rose by %0d for %0d returns without a read", drops_after - drops_before,
+                     count_injected - injected));
+  endtask
+
+  // TUNER
+  // The expected values follow the window-end rules of the tuner reference model. Exploration is made
+  // repeatable by choosing SEED from the model's LFSR.
+  function automatic int unsigned lfsr_draw(input int unsigned state);
+    for (int step = 0; step < 16; step++)
+      state = (state >> 1) | (((state ^ (state >> 2) ^ (state >> 3) ^ (state >> 5)) & 1) << 15);
+    return state & 32'hFFFF;
+  endfunction
+
+  // Bit 2k is set when policy window k explores, bit 2k+1 when that exploration picks Low.
+  function automatic int unsigned explore_pattern(input int unsigned start, input int windows);
+    int unsigned state;
+    int unsigned draw_explore;
+    int unsigned draw_action;
+    int unsigned epsilon;
+    int unsigned pattern;
+    state = start;
+    epsilon = 1677722;
+    pattern = 0;
+    for (int window = 0; window < windows; window++) begin
+      draw_explore = lfsr_draw(state);
+      draw_action = lfsr_draw(draw_explore);
+      state = draw_action;
+      if (draw_explore < (epsilon >> 8)) begin
+        pattern |= 1 << (2 * window);
+        if ((draw_action & 255) < 85)
+          pattern |= 1 << (2 * window + 1);
+      end
+      epsilon = epsilon - (epsilon >> 10) - (epsilon >> 16) - (epsilon >> 17);
+      if (epsilon < 167772)
+        epsilon = 167772;
+    end
+    return pattern;
+  endfunction
+
+  function automatic int unsigned find_seed(input int unsigned pattern, input int windows);
+    for (int unsigned start = 1; start < 65536; start++) begin
+      if (explore_pattern(start, windows) == pattern)
+        return start;
+    end
+    return 0;
+  endfunction
+
+
+  // One tuner window of 64 reads: eight fresh pages read eight lines each, so the prefetchers have streams.
+  // The last read goes alone once the others are answered, so the window closes with nothing outstanding.
+  // The window's latency is then that of its first 63 reads and of the last read of the window before.
+  longint carried_cycles = 0;
+
+  task automatic tuner_window(input int window, input bit degree_zero, output logic [31:0] status,
+                              output logic [31:0] baseline, output logic [31:0] windows, output real latency);
+    longint unsigned pages[8];
+    longint cycles;
+    longint head_cycles;
+    cycles = demand_cycles;
+    zero_window = degree_zero ? window : -1;
+    for (int index = 0; index < 8; index++) begin
+      pages[index] = fresh_page();
+      page_window[pages[index]] = window;
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int index = 0; index < 8; index++) begin
+        if (offset < 7 || index < 7)
+          push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+      end
+    end
+    drain(5000.0);
+    head_cycles = demand_cycles - cycles;
+    cycles = demand_cycles;
+    push_request(HOST_READ, (pages[7] << 6) | longint'(7));
+    drain(5000.0);
+    wait_core(60);
+    latency = 16.0 * real'(carried_cycles + head_cycles) / 64.0;
+    carried_cycles = demand_cycles - cycles;
+    csr_read(REG_WINDOWS, windows);
+    csr_read(REG_STATUS, status);
+    csr_read(REG_BASELINE, baseline);
+    $display("tuner window %0d: degree %0d, BASELINE %0d, window latency %0.1f", window, status[5:0], baseline,
+             latency);
+    if (windows !== 32'(window))
+      fail($sformatf("WINDOWS is %0d after %0d windows of 64 reads", windows, window));
+  endtask
+
+  function automatic int ema(input int value);
+    int magnitude;
+    int total;
+    magnitude = value < 0 ? -value : value;
+    total = (magnitude >> 3) + (magnitude >> 4) + (magnitude >> 7) + (magnitude >> 8);
+    return value < 0 ? -total : total;
+  endfunction
+
+  task automatic test_tuner();
+    logic [31:0] status;
+    logic [31:0] baseline;
+    logic [31:0] windows;
+    logic [31:0] previous_baseline;
+    int degree;
+    int expected_baseline;
+    int unsigned seed_low;
+    int unsigned seed_greedy;
+    real latency;
+
+    // PROBE WINDOWS AND BASELINE
+    wait_walk();
+    csr_write(REG_WINDOW, 32'd64);
+    degree = 0;
+    previous_baseline = 0;
+    for (int window = 1; window <= 35; window++) begin
+      if (window == 34) begin
+        latency_min = 2 * return_latency;
+        latency_max = 2 * return_latency;
+      end
+      tuner_window(window, degree == 0, status, baseline, windows, latency);
+      latency_min = return_latency;
+      latency_max = return_latency;
+      degree = status[5:0];
+      if ((window % 32 == 0 || window % 32 == 1) && degree != 0)
+        fail($sformatf("degree %0d after window %0d, a probe window follows", degree, window));
+      if (window == 2 && degree != 16)
+        fail($sformatf("degree %0d after the first measurement window, expected DEGREE (16)", degree));
+      if (window == 2) begin
+        if ($itor(baseline) < latency - 40.0 - latency / 32.0 || $itor(baseline) > latency + 40.0 + latency / 32.0)
+          fail($sformatf("BASELINE %0d after the first measurement window, the window's latency was %0.1f",
+                         baseline, latency));
+      end else if (window == 34) begin
+        expected_baseline = int'(previous_baseline) + ema(int'(latency) - int'(previous_baseline));
+        if (baseline < expected_baseline - 24 - expected_baseline / 64 || baseline > expected_baseline + 24 + expected_baseline / 64)
+          fail($sformatf("BASELINE %0d after the second measurement window, expected about %0d", baseline,
+                         expected_baseline));
+      end else if (baseline !== previous_baseline) begin
+        fail($sformatf("BASELINE changed from %0d to %0d in window %0d, which is no measurement window",
+                       previous_baseline, baseline, window));
+      end
+      previous_baseline = baseline;
+    end
+    zero_window = -1;
+
+    // MICRO-EXPLORE
+    // The seed makes the first two policy windows explore and pick Low, which gives degree 0 from an empty
+    // Q-table. With EXPLORE at 2 the second such window is replaced by the smallest non-zero degree.
+    seed_low = find_seed(32'hF, 2);
+    $display("tuner: seed %h explores Low in the first two policy windows", seed_low);
+    pulse_core_reset();
+    carried_cycles = 0;
+    wait_walk();
+    csr_write(REG_CTRL, 32'h9);
+    csr_write(REG_DEGREE, 32'd0);
+    csr_write(REG_EXPLORE, 32'd2);
+    csr_write(REG_SEED, seed_low);
+    for (int window = 1; window <= 4; window++) begin
+      tuner_window(window, 1'b0, status, baseline, windows, latency);
+      degree = status[5:0];
+      if (degree != (window == 4 ? 4 : 0))
+        fail($sformatf("micro-explore with seed %h: degree %0d after window %0d, expected %0d", seed_low, degree,
+                       window, window == 4 ? 4 : 0));
+    end
+
+    // BACK PRESSURE
+    // Two runs share a seed that never explores early. Window 4 returns late, so Moderate is punished in the
+    // state of window 3. In the run where window 5 stalls on mc_req its state has back pressure, which
+    // leaves Moderate unpunished (degree 8). Without the stall window 5 repeats window 3's state and Low
+    // wins with no margin (degree 0).
+    seed_greedy = find_seed(32'h0, 3);
+    $display("tuner: seed %h does not explore in the first three policy windows", seed_greedy);
+    for (int run = 0; run < 2; run++) begin
+      pulse_core_reset();
+      carried_cycles = 0;
+      wait_walk();
+      csr_write(REG_CTRL, 32'h9);
+      csr_write(REG_DEGREE, 32'd8);
+      csr_write(REG_EXPLORE, 32'd8);
+      csr_write(REG_SEED, seed_greedy);
+      for (int window = 1; window <= 5; window++) begin
+        if (window == 4) begin
+          latency_min = 3 * return_latency;
+          latency_max = 3 * return_latency;
+        end
+        if (window == 5 && run == 0) begin
+          mc_block = 1'b1;
+          fork
+            begin
+              #(2000.0);
+              mc_block = 1'b0;
+            end
+          join_none
+        end
+        tuner_window(window, 1'b0, status, baseline, windows, latency);
+        latency_min = return_latency;
+        latency_max = return_latency;
+        degree = status[5:0];
+        if (window >= 2 && window <= 4 && degree != 8)
+          fail($sformatf("back-pressure run %0d: degree %0d after window %0d, expected 8", run, degree, window));
+        if (window == 5 && degree != (run == 0 ? 8 : 0))
+          fail($sformatf("back-pressure run %0d: degree %0d after window 5, expected %0d", run, degree,
+                         run == 0 ? 8 : 0));
+      end
+    end
+    check_counters();
+  endtask
+
+  // SPP
+  longint unsigned spp_pages[$];
+  int spp_start[$];
+  int spp_delta[$];
+
+  // Prefetches into one of the test pages since entry first, counted by page when they lie on its delta.
+  function automatic void spp_count(input int first, output int on_delta[6]);
+    longint unsigned line;
+    int index;
+    int offset;
+    foreach (on_delta[page])
+      on_delta[page] = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      line = prefetch_log[entry];
+      index = -1;
+      foreach (spp_pages[page]) begin
+        if (spp_pages[page] == page_of(line))
+          index = page;
+      end
+      if (index < 0 || prefetch_log_reads[entry] < 3)
+        continue;
+      offset = int'(line & 63) - spp_start[index];
+      if (offset % spp_delta[index] == 0)
+        on_delta[index]++;
+      else
+        fail($sformatf("SPP prefetch of line %h, offset %0d, is off its page's delta %0d from offset %0d", line,
+                       line & 63, spp_delta[index], spp_start[index]));
+    end
+  endfunction
+
+  task automatic test_spp();
+    int deltas[6];
+    int offset;
+    int slow[6];
+    int fast[6];
+    int sampled;
+    int first;
+
+    // Six pages with a constant delta each are read round robin, first slowly and then back to back at the full
+    // request rate with four reads of fresh lines after each, so that about half of all reads train SPP. BOP
+    // is off, so every prefetch comes from SPP. The slow pass shows which pages are sampled, and each of those
+    // must go on prefetching along its delta at the full rate.
+    csr_write(REG_CTRL, 32'h5);
+    csr_write(REG_DEGREE, 32'd16);
+    deltas = '{1, 2, 3, -1, -2, 2};
+    foreach (deltas[page]) begin
+      spp_pages.push_back(fresh_page());
+      spp_start.push_back(deltas[page] > 0 ? 0 : 63);
+      spp_delta.push_back(deltas[page]);
+    end
+
+    // SLOW PASS
+    for (int round = 0; round < 10; round++) begin
+      foreach (spp_pages[page]) begin
+        push_request(HOST_READ, (spp_pages[page] << 6) | longint'(spp_start[page] + round * spp_delta[page]));
+        wait_lnk(STREAM_GAP);
+      end
+    end
+    drain(5000.0);
+    spp_count(0, slow);
+    first = prefetch_log.size();
+
+    // FULL RATE
+    for (int round = 10; round < 20; round++) begin
+      foreach (spp_pages[page]) begin
+        offset = spp_start[page] + round * spp_delta[page];
+        if (offset >= 0 && offset < 64)
+          push_request(HOST_READ, (spp_pages[page] << 6) | longint'(offset));
+        for (int filler = 0; filler < 4; filler++)
+          push_request(HOST_READ, fresh_line());
+      end
+    end
+    drain(10000.0);
+    spp_count(first, fast);
+
+    sampled = 0;
+    foreach (spp_pages[page]) begin
+      $display("spp: page %h, delta %0d: %0d prefetches on the delta when slow, %0d at the full rate",
+               spp_pages[page], spp_delta[page], slow[page], fast[page]);
+      if (slow[page] >= 2) begin
+        sampled++;
+        if (fast[page] < 2)
+          fail($sformatf("page %h with delta %0d prefetched along it when slow, but only %0d times at the full rate",
+                         spp_pages[page], spp_delta[page], fast[page]));
+      end
+    end
+    if (sampled == 0)
+      fail("setup: no page prefetched along its delta in the slow pass");
+    check_counters();
+  endtask
+
+  task automatic test_random_traffic();
+    longint start;
+    csr_write(REG_WINDOW, 32'd64);
+    csr_write(REG_SPP_SAMPLE, 32'd15);
+    for (int page = 0; page < 6; page++) begin
+      longint unsigned base;
+      base = fresh_page() << 6;
+      for (int offset = 0; offset < 8; offset++)
+        pool_lines.push_back(base | longint'(offset));
+    end
+    rsp_ready_pct = 60;
+    request_gap_pct = 30;
+    mc_ready_pct = 60;
+    latency_min = 8;
+    latency_max = 120;
+    rsp_gap_pct = 20;
+    start = count_reads + count_writes;
+    traffic = TRAFFIC_POOL;
+    `BENCH_WAIT(count_reads + count_writes - start >= 3000, 40000.0, "3000 random requests")
+    traffic = TRAFFIC_OFF;
+    rsp_ready_pct = 100;
+    request_gap_pct = 0;
+    mc_ready_pct = 100;
+    rsp_gap_pct = 0;
+    drain(10000.0);
+    check_counters();
+  endtask
+
+  // MAIN
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    host_random = mix64(64'd11 * longint'(seed));
+    response_random = mix64(64'd13 * longint'(seed));
+    controller_random = mix64(64'd17 * longint'(seed));
+    traffic_random = mix64(64'd19 * longint'(seed));
+    test_random = mix64(64'd23 * longint'(seed));
+    return_latency = $rtoi(ROUND_TRIP_NS / core_period + 0.5);
+    latency_min = return_latency;
+    latency_max = return_latency;
+    $display("test %s, seed %0d, core period %0.3f ns, controller round trip %0d core cycles", test_name, seed,
+             core_period, return_latency);
+
+    // INITIAL RESET
+    // The ctl clock runs only once the core is out of reset, so ctl_rst_n is held until it has ticked.
+    #(RESET_WIDTH);
+    core_rst_n = 1'b1;
+    lnk_rst_n = 1'b1;
+    #(RESET_WIDTH);
+    ctl_rst_n = 1'b1;
+    repeat (8) @(posedge ctl_clk_o);
+    armed = 1'b1;
+    wait_core(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "allmiss": test_allmiss();
+      "sameline": test_sameline();
+      "fill": test_fill();
+      "rst_core": test_rst_core();
+      "rst_lnk": test_rst_lnk();
+      "rst_ctl": test_rst_ctl();
+      "csr": test_csr();
+      "tuner": test_tuner();
+      "spp": test_spp();
+      "random": test_random_traffic();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (host_reads.size() > 0)
+      fail($sformatf("%0d reads were never answered", host_reads.size()));
+    $display("test %s: %0d reads, %0d writes, %0d responses, %0d backend reads, %0d prefetches, %0.0f ns",
+             test_name, count_reads, count_writes, count_responses, count_mc_demands, count_mc_prefetches, $realtime);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    #(150000.0);
+    fail("watchdog: the run did not finish in 150 us of simulated time");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
