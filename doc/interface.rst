@@ -164,7 +164,8 @@ Pairs of requests
      - Outcome
    * - read, hit
      - read
-     - The second hits too, unless a write came between.
+     - The second hits too, unless a write came between or a fill evicted
+       the line.
    * - read, sent to the backend
      - read
      - The second attaches to the first's demand entry. Both are answered
@@ -287,8 +288,8 @@ These are not pins, but their outcomes show in timing and in the counters.
   without a hit read.
 - Response-FIFO write port. A hit in WR is never delayed. Answers take the
   other cycles, from the return register first and then from fill lines 0
-  and 1, one line per cycle. A dropped answer of an old epoch still takes its
-  cycle. Every push has a place reserved at RD, so the FIFO never overflows.
+  and 1, one line per cycle. A dropped answer (old epoch or orphaned entry)
+  still takes its cycle. Every push has a place reserved at RD, so the FIFO never overflows.
   When it is full of unread lines, RD stops popping reads and
   ``lnk_req_ready`` falls once the request FIFO fills.
 - Controller request port. A candidate is promoted only in a cycle with an

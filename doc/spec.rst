@@ -282,8 +282,7 @@ A write (``op`` 01 or 11) cancels a matching candidate, voids a matching
 prefetch entry, clears the valid bit of a buffered copy, closes matching
 demand reads for attaching, and allocates a demand entry that is enqueued.
 The write's demand entry is released when the write is loaded into the
-``mc_req`` output register. A read of op 00 also sends one training pulse to
-the prefetchers one cycle after TRK, and a read of op 10 does not.
+``mc_req`` output register.
 
 Tracking tables
 ---------------
@@ -345,9 +344,11 @@ next cycle:
   into the two-line fill buffer and the entry becomes filling. Attached reads
   are answered from there, and the fill sequence below starts.
 - Any other return goes to the 512-bit return register when it is free. A
-  demand return is answered to every entry attached to it, lowest index
-  first, and then to its own entry, so that the root index is not reused
-  while others point at it. A prefetch return in the return register
+  demand return is answered to every entry attached to it and then to its
+  own entry, so that the root index is not reused while others point at it.
+  Orphaned entries are answered (that is, dropped) before live ones, lowest
+  index first in each group, which keeps the push decision off the pick
+  logic. A prefetch return in the return register
   releases its entry at once, and counts ``EV_FILL_DROP`` unless it was
   voided.
 
@@ -419,7 +420,8 @@ Prefetchers and candidates
 
 Both prefetchers train on every op 00 read, whether it hits, attaches or
 misses, through ``train_valid`` and ``train_addr`` from flops one cycle after
-TRK. Candidates stay inside the 4 KiB page of their trigger.
+TRK. Op 10 reads do not train. Candidates stay inside the 4 KiB page of
+their trigger.
 
 - Best-offset (``pfc_bop``) keeps a 64-entry recent-request table and its
   offset scores in flops, so it sees every demand read. It tests 52 offsets,
