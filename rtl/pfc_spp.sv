@@ -330,12 +330,13 @@ module pfc_spp
     for (int i = 0; i < 4; i++) begin
       pt_update[11 * i + 4 +: 7] = pt_rdata[11 * i + 4 +: 7];
       pt_update[11 * i +: 4] = counts[i];
-    end
-    if (match != '0) begin
-      pt_update[11 * match_slot +: 4] = counts[match_slot] + 4'd1;
-    end else begin
-      pt_update[11 * victim + 4 +: 7] = c_delta;
-      pt_update[11 * victim +: 4] = 4'd1;
+      if (match != '0 && match_slot == 2'(i)) begin
+        pt_update[11 * i +: 4] = counts[i] + 4'd1;
+      end
+      if (match == '0 && victim == 2'(i)) begin
+        pt_update[11 * i + 4 +: 7] = c_delta;
+        pt_update[11 * i +: 4] = 4'd1;
+      end
     end
   end
 
@@ -357,8 +358,14 @@ module pfc_spp
     low_pair = (pt_rdata[11 +: 4] > pt_rdata[0 +: 4]) ? 2'd1 : 2'd0;
     high_pair = (pt_rdata[33 +: 4] > pt_rdata[22 +: 4]) ? 2'd3 : 2'd2;
     best = (pt_rdata[11 * high_pair +: 4] > pt_rdata[11 * low_pair +: 4]) ? high_pair : low_pair;
-    best_count = pt_rdata[11 * best +: 4];
-    best_delta = pt_rdata[11 * best + 4 +: 7];
+    best_count = '0;
+    best_delta = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (best == 2'(i)) begin
+        best_count = pt_rdata[11 * i +: 4];
+        best_delta = pt_rdata[11 * i + 4 +: 7];
+      end
+    end
   end
 
   assign conf_product = (la_ratio[0] ? 13'(la_conf) : 13'd0)
