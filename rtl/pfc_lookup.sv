@@ -255,7 +255,7 @@ module pfc_lookup
 
   // FILL STARVATION
   // Requests of one set can keep a commit off the port for as long as they
-  // last, so RD stops popping once a fill step has waited eight cycles.
+  // last, so RD stops popping once a fill step has waited seven cycles.
   assign fill_waiting = (fill_read_req && !fill_read_grant) || (fill_commit_req && !fill_commit_grant);
 
   always_ff @(posedge clk) begin

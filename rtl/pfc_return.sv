@@ -119,7 +119,9 @@ module pfc_return
   logic              use_slot0;
   logic [DEPTH-1:0]  answer_vector;
   logic [DEPTH-1:0]  answer_onehot;
-  logic              answer_current;
+  logic              answer_drop;
+  logic              ret_drop;
+  logic [SLOTS-1:0]  slot_drop;
   logic [LINE_W-1:0] answer_data;
   logic [HTAG_W-1:0] answer_htag;
   logic              port_free;
@@ -245,25 +247,34 @@ module pfc_return
     end
   end
 
-  assign ret_has = ret_valid && |ret_vector;
+  assign ret_has = ret_valid && (!ret_prefetch || |ret_attached);
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     assign slot_has[s] = slot_valid[s] && |slot_attached[s];
   end
 
   // RESPONSE PORT
+  // Orphaned entries of a source are answered (dropped) before its live ones,
+  // so whether a cycle pushes does not wait for the pick of one entry.
+  assign ret_drop = |(ret_vector & dm_orphan);
+  assign slot_drop[0] = |(slot_attached[0] & dm_orphan);
+  assign slot_drop[1] = |(slot_attached[1] & dm_orphan);
+
   assign port_free = !wr_valid;
   assign use_ret = ret_has;
   assign use_slot0 = !ret_has && slot_has[0];
 
   always_comb begin
     if (use_ret) begin
-      answer_vector = ret_vector;
+      answer_vector = ret_drop ? ret_vector & dm_orphan : ret_vector;
+      answer_drop = ret_drop;
       answer_data = ret_data;
     end else if (use_slot0) begin
-      answer_vector = slot_attached[0];
+      answer_vector = slot_drop[0] ? slot_attached[0] & dm_orphan : slot_attached[0];
+      answer_drop = slot_drop[0];
       answer_data = slot_data[0];
     end else begin
-      answer_vector = slot_has[1] ? slot_attached[1] : '0;
+      answer_vector = slot_drop[1] ? slot_attached[1] & dm_orphan : slot_attached[1];
+      answer_drop = slot_drop[1];
       answer_data = slot_data[1];
     end
   end
@@ -274,19 +285,17 @@ module pfc_return
   always_comb begin
     answer_index = '0;
     answer_htag = '0;
-    answer_current = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
       if (answer_onehot[e]) begin
         answer_index = answer_index | IDX_W'(e);
         answer_htag = answer_htag | dm_htag[e];
-        answer_current = answer_current | !dm_orphan[e];
       end
     end
   end
 
   assign ret_done = ret_valid && !(|ret_attached) && (ret_prefetch || (use_ret && answer_valid));
 
-  assign rsp_push = wr_valid ? wr_epoch == epoch : answer_valid && answer_current;
+  assign rsp_push = wr_valid ? wr_epoch == epoch : answer_valid && !answer_drop;
   assign rsp_data = wr_valid ? wr_data : answer_data;
   assign rsp_tag = wr_valid ? wr_htag : answer_htag;
   assign rsp_release = wr_valid || answer_valid;

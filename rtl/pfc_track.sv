@@ -121,19 +121,19 @@ module pfc_track
   end
 
   // TABLE STATE
-  logic [DEPTH-1:0]             dm_write;
-  logic [TRACK_MAX-1:0]         dm_write_wide;
-  logic [DEPTH-1:0]             dm_queued;
-  logic [DEPTH-1:0]             dm_closed;    // a later write stops attaches
-  logic [DEPTH-1:0][ADDR_W-1:0] dm_addr;
-  logic [DEPTH-1:0]             pf_filling;
-  logic [DEPTH-1:0]             pf_released;
+  logic [DEPTH-1:0]              dm_write;
+  logic [TRACK_MAX-1:0]          dm_write_wide;
+  logic [DEPTH-1:0]              dm_queued;
+  logic [DEPTH-1:0]              dm_closed;    // a later write stops attaches
+  logic [DEPTH-1:0][ADDR_W-1:0]  dm_addr;
+  logic [DEPTH-1:0]              pf_filling;
+  logic [DEPTH-1:0]              pf_released;
   logic [CAND_N-1:0]             cq_valid;
   logic [CAND_N-1:0]             cq_checked;
   logic [CAND_N-1:0][ADDR_W-1:0] cq_addr;
   logic [CAND_W-1:0]             cq_head;
   logic [CAND_W-1:0]             cq_tail;
-  logic [CAND_W:0]               cq_count;    // head to tail, holes included
+  logic [CAND_W:0]               cq_count;     // head to tail, holes included
 
   // RD ADMISSION
   // Every request in TAG or TRK may still take a demand entry, and every read

@@ -206,7 +206,6 @@ module pfc_tb;
 
   class HostRead;
     longint unsigned line;
-    logic [1:0] op;
     int writes_before;
     realtime accepted;
     int core_epoch;
@@ -318,7 +317,6 @@ module pfc_tb;
   int presented_prefetches = 0;
   longint unsigned presented_line = 0;
   longint core_cycle = 0;
-  longint lnk_cycle = 0;
 
   task automatic push_request(input logic [1:0] op, input longint unsigned line);
     request_queue.push_back({op, line[45:0]});
@@ -415,7 +413,6 @@ module pfc_tb;
       count_reads++;
       read = new();
       read.line = lnk_req_addr;
-      read.op = lnk_req_op;
       read.writes_before = state.lnk_writes;
       read.accepted = last_accept_time;
       read.core_epoch = core_epoch;
@@ -450,7 +447,6 @@ module pfc_tb;
   initial begin : host
     forever begin
       @(negedge lnk_clk);
-      lnk_cycle++;
 
       // RESETS SEEN FROM THE LINK
       lnk_reset_low = lnk_rst_n ? 0 : lnk_reset_low + 1;
@@ -726,6 +722,8 @@ module pfc_tb;
         mc_rsp_valid = 1'b0;
         if (armed && core_reset_low >= RESET_ACTED && (mc_req_valid !== 1'b0 || mc_rsp_ready !== 1'b0))
           fail("mc_req_valid or mc_rsp_ready is high while the core is in reset");
+        if (armed && core_reset_low >= RESET_ACTED && ctl_clk_o !== 1'b0)
+          fail("ctl_clk_o is not held low while the core is in reset");
         continue;
       end
       core_reset_low = 0;
@@ -939,6 +937,53 @@ module pfc_tb;
       end
       ctl_step();
     end
+  endtask
+
+  // Two writes whose second address is offered right after the first address is taken, before the first data.
+  // A slave that holds one address at a time must keep awready low until the first write is complete.
+  task automatic csr_write_overlapped(input logic [11:0] first, input logic [31:0] first_value,
+                                      input logic [11:0] second, input logic [31:0] second_value);
+    int addresses;
+    int data;
+    int responses;
+    int step;
+    bit aw_go;
+    bit w_go;
+    addresses = 0;
+    data = 0;
+    responses = 0;
+    step = 0;
+    aw_go = 1'b0;
+    w_go = 1'b0;
+    axi_bready = 1'b1;
+    while (responses < 2) begin
+      ctl_step();
+      step++;
+      if (step > 200) begin
+        fail("overlapped AXI writes did not complete");
+        break;
+      end
+      if (aw_go)
+        addresses++;
+      if (w_go)
+        data++;
+      axi_awvalid = addresses < 2;
+      axi_awaddr = addresses == 0 ? first : second;
+      axi_wvalid = (data == 0 && addresses >= 1 && step >= 4) || (data == 1 && addresses == 2);
+      axi_wdata = data == 0 ? first_value : second_value;
+      axi_wstrb = 4'hF;
+      aw_go = axi_awvalid && axi_awready === 1'b1;
+      w_go = axi_wvalid && axi_wready === 1'b1;
+      if (axi_bvalid === 1'b1) begin
+        responses++;
+        if (axi_bresp !== RESP_OKAY)
+          fail($sformatf("overlapped write answered %b", axi_bresp));
+      end
+    end
+    ctl_step();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
   endtask
 
   task automatic csr_write(input logic [11:0] address, input logic [31:0] value);
@@ -1241,12 +1286,21 @@ module pfc_tb;
       end
       held_serials.delete();
       `BENCH_WAIT(host_reads.size() == 0, 3000.0, "the stream reads of a capture")
-      `BENCH_WAIT(pending_returns.size() <= 1 && mc_req_valid !== 1'b1, 3000.0, "the other prefetches of a capture")
+      `BENCH_WAIT(pending_returns.size() <= held_returns() && mc_req_valid !== 1'b1, 3000.0,
+                  "the other prefetches of a capture")
       wait_core(100);
     end
     if (serial < 0)
       fail("no prefetch was sent ahead of four streams of reads");
   endtask
+
+  function automatic int held_returns();
+    int held;
+    held = 0;
+    foreach (pending_returns[index])
+      held += backend[pending_returns[index]].held;
+    return held;
+  endfunction
 
   function automatic void release_return(input int serial, input longint at_cycle);
     backend[serial].held = 1'b0;
@@ -1354,6 +1408,7 @@ module pfc_tb;
   endtask
 
   // TESTS
+
   // The tuner closes a window every 128 reads here, so that its probe windows are over before the measurement.
   task automatic test_workload();
     csr_write(REG_WINDOW, 32'd128);
@@ -1672,14 +1727,17 @@ module pfc_tb;
     longint unsigned lines[$];
     logic [31:0] drops_before;
     logic [31:0] drops_after;
+    logic [31:0] reads_before;
     logic [31:0] value;
     longint injected;
     int stale[$];
 
     directed_prefetching();
+    csr_write(REG_EXPLORE, 32'd5);
     traffic = TRAFFIC_MIXED;
     #(1000.0);
     csr_read(REG_COUNTERS + 12'(4 * C_RETURN_DROPS), drops_before);
+    csr_read(REG_COUNTERS + 12'(4 * C_DEMAND_READS), reads_before);
     fill_crossings();
     buffered_lines(lines, $realtime - 100.0);
     if (lines.size() == 0)
@@ -1711,11 +1769,15 @@ module pfc_tb;
       inject_queue.push_back(stale[index]);
     inject_queue.push_back(-(27 + 1));
 
-    // WALK AND STATUS
+    // WALK, STATUS AND KEPT SETTINGS
     csr_read(REG_STATUS, value);
     if (!value[8])
       fail("STATUS does not show the clear walk right after a core reset");
     csr_expect(REG_WINDOWS, 32'd0, "windows after a core reset");
+    csr_expect(REG_EXPLORE, 32'd5, "EXPLORE across a core reset");
+    csr_read(REG_COUNTERS + 12'(4 * C_DEMAND_READS), value);
+    if (value < reads_before)
+      fail($sformatf("DEMAND_READS fell from %0d to %0d across a core reset", reads_before, value));
 
     // EMPTY BUFFER
     // Lines prefetched before the reset must now come from the controller, which the scoreboard checks.
@@ -1740,6 +1802,8 @@ module pfc_tb;
   task automatic test_rst_lnk();
     longint unsigned page;
     longint unsigned line;
+    longint unsigned orphan_lines[2];
+    int serials[2];
     logic [31:0] drops_before;
     logic [31:0] drops_after;
     int demands;
@@ -1801,6 +1865,26 @@ module pfc_tb;
     end
     if (kept == 0)
       fail("setup: no prefetched line was left alone in its set across the link reset");
+
+    // ORPHANED READS ON FILLING PREFETCHES
+    // Two prefetches are held with a read attached to each. Their returns come back to back after a link
+    // reset, so that both fill-buffer lines answer reads of the old epoch, which must be dropped.
+    for (int index = 0; index < 2; index++) begin
+      capture_prefetch(serials[index], orphan_lines[index]);
+      if (serials[index] < 0)
+        return;
+    end
+    for (int index = 0; index < 2; index++)
+      push_request(HOST_READ, orphan_lines[index]);
+    #(80.0);
+    pulse_lnk_reset();
+    #(40.0);
+    for (int index = 0; index < 2; index++)
+      release_return(serials[index], core_cycle + 2);
+    drain(3000.0);
+    for (int index = 0; index < 2; index++)
+      push_request(HOST_READ, orphan_lines[index]);
+    drain(3000.0);
 
     // FULL DEPTH
     // Orphaned demand entries must all have been released.
@@ -1965,6 +2049,11 @@ module pfc_tb;
     csr_access_write(REG_WINDOW, 32'hFFFF_FFFF, 4'b1100, 0, response);
     csr_expect(REG_WINDOW, 32'h0000_1F40, "WINDOW after a write of its reserved bytes");
 
+    // OVERLAPPED WRITES
+    csr_write_overlapped(REG_EXPLORE, 32'd3, REG_SPP_SAMPLE, 32'd5);
+    csr_expect(REG_EXPLORE, 32'd3, "EXPLORE after overlapped writes");
+    csr_expect(REG_SPP_SAMPLE, 32'd5, "SPP_SAMPLE after overlapped writes");
+
     // LOW ADDRESS BITS
     csr_write(REG_DEGREE | 12'h3, 32'd21);
     csr_expect(REG_DEGREE | 12'h2, 32'd21, "DEGREE through an unaligned address");
@@ -2075,6 +2164,31 @@ module pfc_tb;
     if (drops_after - drops_before != count_injected - injected)
       fail($sformatf("RETURN_DROPS rose by %0d for %0d returns without a read", drops_after - drops_before,
                      count_injected - injected));
+    shift_mode_clocks();
+  endtask
+
+  // In shift mode every tree takes tst_clk, which stays low here, so ctl_clk_o must stay low and the link
+  // domain must hold its state while core_clk and lnk_clk run and the link reset is asserted. The other ports
+  // are not judged from here on.
+  task automatic shift_mode_clocks();
+    logic held_ready;
+    armed = 1'b0;
+    wait_core(20);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    wait_core(4);
+    held_ready = lnk_req_ready;
+    lnk_rst_n = 1'b0;
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      @(negedge core_clk);
+      if (ctl_clk_o !== 1'b0)
+        fail("ctl_clk_o toggles in shift mode with tst_clk low");
+      if (lnk_req_ready !== held_ready)
+        fail("lnk_req_ready changed in shift mode with tst_clk low");
+    end
+    lnk_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
   endtask
 
   // TUNER
@@ -2086,6 +2200,138 @@ module pfc_tb;
     return state & 32'hFFFF;
   endfunction
 
+  // Q-learning reference for policy windows whose state differs only in the degree band and whose reward is
+  // -1440, with EXPLORE at 2 and no exploration. Gives the greedy action and the degree after each window.
+  localparam int LEARNING_WINDOWS = 10;
+  localparam int EPSILON_START = 1677722;
+  localparam int EPSILON_FLOOR = 167772;
+
+  function automatic int signed_shifts(input int value, input bit gamma);
+    int magnitude;
+    int total;
+    magnitude = value < 0 ? -value : value;
+    if (gamma)
+      total = magnitude + (magnitude >> 6) + (magnitude >> 7) - (magnitude >> 3);
+    else
+      total = (magnitude >> 4) + (magnitude >> 5) + (magnitude >> 8) + (magnitude >> 9);
+    return value < 0 ? -total : total;
+  endfunction
+
+  function automatic int saturating_divide(input longint numerator, input longint denominator, input int bits);
+    if ((numerator >> bits) >= denominator)
+      return (1 << bits) - 1;
+    return int'(numerator / denominator);
+  endfunction
+
+  function automatic int greedy_of(input int q[3]);
+    if (q[1] >= q[0] && q[1] >= q[2])
+      return 1;
+    if (q[0] >= q[2])
+      return 0;
+    return 2;
+  endfunction
+
+  function automatic int degree_of(input int q[3], input int action);
+    int runner_up;
+    int margin;
+    int confidence;
+    runner_up = -65536;
+    for (int other = 0; other < 3; other++) begin
+      if (other != action && q[other] > runner_up)
+        runner_up = q[other];
+    end
+    margin = q[action] - runner_up;
+    confidence = 0;
+    if (margin > 0)
+      confidence = saturating_divide(longint'(margin) << 4,
+                                     (q[action] < 0 ? -q[action] : q[action]) + (runner_up < 0 ? -runner_up : runner_up), 5);
+    if (action == 0)
+      return confidence >> 2;
+    if (action == 1)
+      return 8 + (confidence >> 2);
+    return 16 + confidence;
+  endfunction
+
+  function automatic int band_of(input int degree);
+    if (degree == 0)
+      return 0;
+    if (degree <= 4)
+      return 1;
+    if (degree <= 12)
+      return 2;
+    return 3;
+  endfunction
+
+  function automatic void learned_degrees(output int actions[LEARNING_WINDOWS], output int degrees[LEARNING_WINDOWS]);
+    int q[4][3];
+    int row[3];
+    int degree;
+    int state;
+    int previous_state;
+    int previous_action;
+    int zero_run;
+    int next;
+    int old;
+    foreach (q[band, action])
+      q[band][action] = 0;
+    degree = 8;
+    zero_run = 0;
+    previous_state = 0;
+    previous_action = 0;
+    for (int window = 0; window < LEARNING_WINDOWS; window++) begin
+      state = band_of(degree);
+      row = q[state];
+      actions[window] = greedy_of(row);
+      next = degree_of(row, actions[window]);
+      zero_run = degree == 0 ? (zero_run < 63 ? zero_run + 1 : 63) : 0;
+      if (zero_run >= 2 && next == 0)
+        next = 4;
+      if (window > 0) begin
+        old = q[previous_state][previous_action];
+        old = old + signed_shifts(-1440 + signed_shifts(row[actions[window]], 1'b1) - old, 1'b0);
+        q[previous_state][previous_action] = old < -32768 ? -32768 : (old > 32767 ? 32767 : old);
+      end
+      previous_state = state;
+      previous_action = actions[window];
+      degree = next;
+      degrees[window] = degree;
+    end
+  endfunction
+
+  // A seed that explores in none of the windows, but whose draw in one of them lies under the undecayed
+  // epsilon and would explore another action than the greedy one.
+  function automatic int unsigned learning_seed(input int actions[LEARNING_WINDOWS]);
+    int unsigned state;
+    int unsigned draw_explore;
+    int unsigned draw_action;
+    int unsigned epsilon;
+    int explored;
+    bit quiet;
+    bit revealing;
+    for (int unsigned start = 1; start < 65536; start++) begin
+      state = start;
+      epsilon = EPSILON_START;
+      quiet = 1'b1;
+      revealing = 1'b0;
+      for (int window = 0; window < LEARNING_WINDOWS; window++) begin
+        draw_explore = lfsr_draw(state);
+        draw_action = lfsr_draw(draw_explore);
+        state = draw_action;
+        explored = (draw_action & 255) < 85 ? 0 : ((draw_action & 255) < 170 ? 1 : 2);
+        if (draw_explore < (epsilon >> 8))
+          quiet = 1'b0;
+        else if (draw_explore < (EPSILON_START >> 8) && explored != actions[window])
+          revealing = 1'b1;
+        epsilon = epsilon - (epsilon >> 10) - (epsilon >> 16) - (epsilon >> 17);
+        if (epsilon < EPSILON_FLOOR)
+          epsilon = EPSILON_FLOOR;
+      end
+      if (quiet && revealing)
+        return start;
+    end
+    return 0;
+  endfunction
+
   // Bit 2k is set when policy window k explores, bit 2k+1 when that exploration picks Low.
   function automatic int unsigned explore_pattern(input int unsigned start, input int windows);
     int unsigned state;
@@ -2094,7 +2340,7 @@ module pfc_tb;
     int unsigned epsilon;
     int unsigned pattern;
     state = start;
-    epsilon = 1677722;
+    epsilon = EPSILON_START;
     pattern = 0;
     for (int window = 0; window < windows; window++) begin
       draw_explore = lfsr_draw(state);
@@ -2106,8 +2352,8 @@ module pfc_tb;
           pattern |= 1 << (2 * window + 1);
       end
       epsilon = epsilon - (epsilon >> 10) - (epsilon >> 16) - (epsilon >> 17);
-      if (epsilon < 167772)
-        epsilon = 167772;
+      if (epsilon < EPSILON_FLOOR)
+        epsilon = EPSILON_FLOOR;
     end
     return pattern;
   endfunction
@@ -2177,6 +2423,9 @@ module pfc_tb;
     int expected_baseline;
     int unsigned seed_low;
     int unsigned seed_greedy;
+    int unsigned seed_learn;
+    int greedy_actions[LEARNING_WINDOWS];
+    int expected_degrees[LEARNING_WINDOWS];
     real latency;
 
     // PROBE WINDOWS AND BASELINE
@@ -2235,13 +2484,13 @@ module pfc_tb;
     end
 
     // BACK PRESSURE
-    // Two runs share a seed that never explores early. Window 4 returns late, so Moderate is punished in the
-    // state of window 3. In the run where window 5 stalls on mc_req its state has back pressure, which
-    // leaves Moderate unpunished (degree 8). Without the stall window 5 repeats window 3's state and Low
-    // wins with no margin (degree 0).
+    // Three runs share a seed that never explores early. Window 4 returns late, so Moderate is punished in
+    // the state of window 3. Where window 5 stalls on mc_req for most of its cycles its state has back
+    // pressure, which leaves Moderate unpunished (degree 8). Without the stall, or with stalls for about half
+    // of its cycles, window 5 repeats window 3's state and Low wins with no margin (degree 0).
     seed_greedy = find_seed(32'h0, 3);
     $display("tuner: seed %h does not explore in the first three policy windows", seed_greedy);
-    for (int run = 0; run < 2; run++) begin
+    for (int run = 0; run < 3; run++) begin
       pulse_core_reset();
       carried_cycles = 0;
       wait_walk();
@@ -2254,11 +2503,11 @@ module pfc_tb;
           latency_min = 3 * return_latency;
           latency_max = 3 * return_latency;
         end
-        if (window == 5 && run == 0) begin
+        if (window == 5 && run != 1) begin
           mc_block = 1'b1;
           fork
             begin
-              #(2000.0);
+              #(run == 0 ? 2000.0 : 300.0);
               mc_block = 1'b0;
             end
           join_none
@@ -2274,6 +2523,35 @@ module pfc_tb;
                          run == 0 ? 8 : 0));
       end
     end
+
+    // Q-LEARNING
+    // Every window after the third returns late enough to earn the latency term's full penalty and sends no
+    // prefetch, so each reward is exactly -1440 and only the degree band separates the states. The model's
+    // update and choice then give the degree after every window. The seed explores in none of them, but
+    // would in one where epsilon had not decayed.
+    learned_degrees(greedy_actions, expected_degrees);
+    seed_learn = learning_seed(greedy_actions);
+    $display("tuner: seed %h for the Q-learning run", seed_learn);
+    pulse_core_reset();
+    carried_cycles = 0;
+    wait_walk();
+    csr_write(REG_CTRL, 32'h9);
+    csr_write(REG_DEGREE, 32'd8);
+    csr_write(REG_EXPLORE, 32'd2);
+    csr_write(REG_SEED, seed_learn);
+    for (int window = 1; window < 3 + LEARNING_WINDOWS; window++) begin
+      if (window >= 4) begin
+        latency_min = 3 * return_latency;
+        latency_max = 3 * return_latency;
+      end
+      tuner_window(window, 1'b0, status, baseline, windows, latency);
+      degree = status[5:0];
+      if (window >= 3 && degree != expected_degrees[window - 3])
+        fail($sformatf("Q-learning run: degree %0d after window %0d, the model gives %0d", degree, window,
+                       expected_degrees[window - 3]));
+    end
+    latency_min = return_latency;
+    latency_max = return_latency;
     check_counters();
   endtask
 
@@ -2314,6 +2592,9 @@ module pfc_tb;
     int fast[6];
     int sampled;
     int first;
+    longint unsigned bop_pages[4];
+    longint unsigned line;
+    int bop_prefetches;
 
     // Six pages with a constant delta each are read round robin, first slowly and then back to back at the full
     // request rate with four reads of fresh lines after each, so that about half of all reads train SPP. BOP
@@ -2365,6 +2646,55 @@ module pfc_tb;
     end
     if (sampled == 0)
       fail("setup: no page prefetched along its delta in the slow pass");
+
+    // BEST OFFSET
+    // BOP alone at degree 8 first sees 2,400 reads of stride two back to back, enough for a learning phase to
+    // end on an offset of the stream. On slow streams of the same stride its prefetches must then keep to the
+    // stream's even lines, and one read may release at most eight of them.
+    csr_write(REG_CTRL, 32'h3);
+    csr_write(REG_DEGREE, 32'd32);
+    for (int page = 0; page < 75; page++) begin
+      line = fresh_page() << 6;
+      for (int read = 0; read < 32; read++)
+        push_request(HOST_READ, line | longint'(2 * read));
+      `BENCH_WAIT(request_queue.size() < 8, 2000.0, "the training streams to be accepted")
+    end
+    drain(5000.0);
+    first = prefetch_log.size();
+    for (int page = 0; page < 4; page++) begin
+      bop_pages[page] = fresh_page();
+      for (int read = 0; read < 16; read++) begin
+        push_request(HOST_READ, (bop_pages[page] << 6) | longint'(2 * read));
+        wait_lnk(STREAM_GAP);
+      end
+    end
+    drain(5000.0);
+    bop_prefetches = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      int page;
+      int burst;
+      page = -1;
+      foreach (bop_pages[index]) begin
+        if (bop_pages[index] == page_of(prefetch_log[entry]))
+          page = index;
+      end
+      if (page < 0)
+        continue;
+      bop_prefetches++;
+      if (prefetch_log[entry] & 1)
+        fail($sformatf("BOP prefetch of line %h is off its stream's stride of two", prefetch_log[entry]));
+      burst = 0;
+      for (int other = first; other < prefetch_log.size(); other++) begin
+        if (page_of(prefetch_log[other]) == page_of(prefetch_log[entry])
+            && prefetch_log_reads[other] == prefetch_log_reads[entry])
+          burst++;
+      end
+      if (burst > 8)
+        fail($sformatf("%0d prefetches in page %h after one read at degree 8", burst, page_of(prefetch_log[entry])));
+    end
+    $display("bop: %0d prefetches in four slow streams of stride two", bop_prefetches);
+    if (bop_prefetches == 0)
+      fail("BOP sent no prefetch for slow streams of stride two after learning that stride");
     check_counters();
   endtask
 
