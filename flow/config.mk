@@ -1,0 +1,71 @@
+# DESIGN
+export DESIGN_NAME = pfc
+export DESIGN_NICKNAME = pfc
+export PLATFORM = asap7
+
+PFC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PFC_FLOW := $(PFC_ROOT)/flow
+
+export VERILOG_FILES := $(addprefix $(PFC_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PFC_ROOT)/design.json"))["files"]))'))
+export SDC_FILE = $(PFC_ROOT)/constraints/func.sdc
+export PFC_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# MACROS
+PFC_MACROS = fakeram7_256x256 fakeram7_64x256 fakeram7_256x32 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(PFC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PFC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# The macros have only a typical view, so the same file serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# DONT_USE_CELLS is given on make's command line in mk/flow.mk, because the platform overwrites it here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PFC_FLOW)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export PFC_CLOCK_GATE = ICGx1_ASAP7_75t_L
+export PFC_CLOCK_GATE_MIN_FLOPS = 8
+
+# FLOORPLAN
+# The core width is the one outline setting. The height follows at 3:2.
+export PFC_CORE_WIDTH ?= 231
+PFC_MARGIN = 2.16
+PFC_CORE_HEIGHT := $(shell python3 -c 'print(round($(PFC_CORE_WIDTH) * 2 / 3 / 0.27) * 0.27)')
+export DIE_AREA := 0 0 $(shell python3 -c 'print(round($(PFC_CORE_WIDTH) + 2 * $(PFC_MARGIN), 3), round($(PFC_CORE_HEIGHT) + 2 * $(PFC_MARGIN), 3))')
+export CORE_AREA := $(PFC_MARGIN) $(PFC_MARGIN) $(shell python3 -c 'print(round($(PFC_CORE_WIDTH) + $(PFC_MARGIN), 3), round($(PFC_CORE_HEIGHT) + $(PFC_MARGIN), 3))')
+export POST_FLOORPLAN_TCL = $(PFC_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PFC_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PFC_FLOW)/pdn.tcl
+export SKIP_REPORT_METRICS = 1
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PFC_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PFC_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PFC_FLOW)/check_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PFC_FLOW)/check_supply.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PFC_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(PFC_FLOW)/layer_rc.tcl
