@@ -725,8 +725,10 @@ module pfc_tuner
 
   // LFSR
   // A new seed is taken when the setting changes, because the tuner sees no write strobe.
+  // It is also taken in every cycle of the clear walk, because the ctl clock is stopped
+  // during a core reset and the setting is only defined once the ctl reset has acted.
   always_ff @(posedge clk) begin
-    if (reset || cfg_seed != seed_last) begin
+    if (reset || walk_busy || cfg_seed != seed_last) begin
       seed_last <= cfg_seed;
       lfsr <= (cfg_seed == '0) ? SEED_DEFAULT : cfg_seed;
     end else if (busy && policy && step == STEP_USE_START) begin
