@@ -7,13 +7,10 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
-# CLOCK ROOTS
-# The clock constraints name these kit cells, so no repair may remove or resize them.
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clk_rst\.(u_(core|lnk|ctl)_mux\.u_(mux|select_inv)|u_ctl_div\.u_out_buf)$} [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
+# DIVIDED CLOCK SOURCE
+# ctl_clk is defined on this buffer's output, and timing-driven placement removes buffers, so it is kept.
+# The root muxes need no such flag, and the tree builder must be free to buffer their inputs.
+[$block findInst u_clk_rst.u_ctl_div.u_out_buf] setDoNotTouch 1
 
 # SCAN FLOPS
 # scan_replace fails on ASAP7, and odb swaps only masters with equal pin counts, so each flop is replaced by a new
@@ -43,6 +40,36 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 921 "$swapped flops swapped to scan flops"
+
+# CLOCK GATES WITHOUT AN ENABLE
+# ABC can reduce a gate's enable to a constant one. Such a gate passes no rising edge in OpenSTA and would leave its
+# flops untimed in the flow, so the flops take the gate's clock directly.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL"} continue
+  set tie ""
+  foreach iterm [$enable getITerms] {
+    if {[string match TIEHI* [[[$iterm getInst] getMaster] getName]]} { set tie [$iterm getInst] }
+  }
+  if {$tie eq ""} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach iterm [$gated getITerms] {
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbNet_destroy $gated
+  if {[llength [$enable getITerms]] == 1 && [llength [$enable getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $enable
+  }
+  incr bypassed
+}
+utl::info FLW 923 "$bypassed clock gates with a constant enable bypassed"
 
 # CLOCK GATE TEST ENABLES
 # Yosys tied SE low. Shift mode must pass the clock through every gate.

@@ -45,9 +45,10 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # CHECKS
+# Both read the placed database as it stands, so that a changed source does not start the flow again.
 .PHONY: check-floorplan test-floorplan
-check-floorplan: place
+check-floorplan:
 	PFC_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
-test-floorplan: place
+test-floorplan:
 	tests/check_floorplan_fails.sh $(FLOW_RESULTS)/3_place.odb
