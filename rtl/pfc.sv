@@ -197,7 +197,6 @@ module pfc
     .tag_epoch         (tag_epoch),
     .trk_valid         (trk_valid),
     .trk_write         (trk_write),
-    .trk_set           (trk_set),
     .trk_hit_way       (trk_hit_way),
     .trk_hit_used      (trk_hit_used),
     .check_req         (check_req),

@@ -22,7 +22,6 @@ module pfc_lookup
   // TRK
   input  logic              trk_valid,
   input  logic              trk_write,
-  input  logic [SET_W-1:0]  trk_set,
   output logic [WAY_N-1:0]  trk_hit_way,
   output logic              trk_hit_used,
 
@@ -46,6 +45,8 @@ module pfc_lookup
   localparam int SETS = 1 << SET_W;
   localparam int WAIT_W = 3;
 
+  logic [SET_W-1:0] tag_set;
+  logic [SET_W-1:0] trk_set;          // own copy, kept off the TRK compare
   logic [SET_W-1:0] fill_set;
   logic             fill_same_set;
   logic             tag_ce;
@@ -57,6 +58,10 @@ module pfc_lookup
   logic             probe_fill;       // tag_rdata belongs to fill step 1
   logic [WAY_N-1:0] way_match;
   logic [WAY_N-1:0] trk_way_match;    // registered without valid bits
+  logic [WAY_N-1:0] trk_row_valid;    // valid bits of the TRK set
+  logic [WAY_N-1:0] trk_row_used;
+  logic             trk_same_set;
+  logic             tag_fill_same_set;
   logic [WAY_N-1:0][BTAG_W-1:0] fill_tags;
   logic [WAY_N-1:0] fill_row_valid;
   logic [2:0]       fill_row_plru;
@@ -75,6 +80,8 @@ module pfc_lookup
   logic [SETS-1:0][WAY_N-1:0] valid_next;
   logic [SETS-1:0][WAY_N-1:0] used_next;
   logic [SETS-1:0][2:0]       plru_next;
+  logic [SETS-1:0]            trk_here;
+  logic [SETS-1:0]            fill_here;
 
   // TREE PLRU
   function automatic logic [2:0] plru_touch(input logic [2:0] bits, input logic [WAY_W-1:0] way);
@@ -96,12 +103,28 @@ module pfc_lookup
     return {1'b0, bits[1]};
   endfunction
 
+  // VALID OR USED UPDATE
+  function automatic logic [WAY_N-1:0] way_update(input logic [WAY_N-1:0] bits, input logic trk_in_set,
+                                                  input logic [WAY_N-1:0] trk_drop, input logic fill_in_set,
+                                                  input logic [WAY_N-1:0] fill_drop,
+                                                  input logic [WAY_N-1:0] fill_add);
+    logic [WAY_N-1:0] next;
+    next = bits;
+    if (trk_in_set) begin
+      next = next & ~trk_drop;
+    end
+    if (fill_in_set) begin
+      next = (next & ~fill_drop) | fill_add;
+    end
+    return next;
+  endfunction
+
   // TAG PORT ARBITRATION
   // A commit waits while a request of its set is in TAG or TRK. The request in
   // TAG holds a way match from before the tag write, and the one in TRK could
   // attach to or void the entry in the commit cycle.
   assign fill_set = fill_addr[SET_W-1:0];
-  assign fill_same_set = (tag_valid && tag_addr[SET_W-1:0] == fill_set) || (trk_valid && trk_set == fill_set);
+  assign fill_same_set = (tag_valid && tag_set == fill_set) || (trk_valid && trk_set == fill_set);
   assign fill_read_grant = fill_read_req && !rd_pop;
   assign fill_commit_grant = fill_commit_req && !rd_pop && !fill_same_set;
   assign check_grant = check_req && !rd_pop && !fill_read_req && !fill_commit_req;
@@ -166,14 +189,25 @@ module pfc_lookup
     end
   end
 
+  assign tag_set = tag_addr[SET_W-1:0];
+
   always_comb begin
     for (int w = 0; w < WAY_N; w++) begin
       way_match[w] = tag_rdata[64*w +: BTAG_W] == tag_addr[ADDR_W-1:SET_W];
     end
   end
 
+  // Take the set's valid and used bits here and register them next to the way
+  // match, so TRK does not select them out of 64 sets. They get the same update
+  // as the set in this cycle, so in TRK they equal the set's bits.
+  assign trk_same_set = trk_set == tag_set;
+  assign tag_fill_same_set = fill_set == tag_set;
+
   always_ff @(posedge clk) begin
     trk_way_match <= way_match;
+    trk_set <= tag_set;
+    trk_row_valid <= way_update(valid_bits[tag_set], trk_same_set, trk_clear, tag_fill_same_set, victim, fill_way_onehot);
+    trk_row_used <= way_update(used_bits[tag_set], trk_same_set, trk_touch, tag_fill_same_set, victim, fill_way_onehot);
   end
 
   always_ff @(posedge clk) begin
@@ -186,11 +220,11 @@ module pfc_lookup
 
   // CHECK RESULT
   assign check_done = probe_check;
-  assign check_buffered = |(way_match & valid_bits[tag_addr[SET_W-1:0]]);
+  assign check_buffered = |(way_match & valid_bits[tag_set]);
 
   // TRK VIEW
-  assign trk_hit_way = trk_way_match & valid_bits[trk_set];
-  assign trk_hit_used = |(trk_hit_way & used_bits[trk_set]);
+  assign trk_hit_way = trk_way_match & trk_row_valid;
+  assign trk_hit_used = |(trk_hit_way & trk_row_used);
   assign trk_clear = (trk_valid && trk_write) ? trk_hit_way : '0;
   assign trk_touch = (trk_valid && !trk_write) ? trk_hit_way : '0;
   assign trk_touch_way = {trk_touch[3] || trk_touch[2], trk_touch[3] || trk_touch[1]};
@@ -226,18 +260,18 @@ module pfc_lookup
 
   // VALID, USED AND PLRU BITS
   always_comb begin
-    valid_next = valid_bits;
-    used_next = used_bits;
-    plru_next = plru_bits;
-    valid_next[trk_set] = valid_next[trk_set] & ~trk_clear;
-    used_next[trk_set] = used_next[trk_set] & ~trk_touch;
-    if (|trk_touch) begin
-      plru_next[trk_set] = plru_touch(plru_bits[trk_set], trk_touch_way);
-    end
-    valid_next[fill_set] = (valid_next[fill_set] & ~victim) | fill_way_onehot;
-    used_next[fill_set] = (used_next[fill_set] & ~victim) | fill_way_onehot;
-    if (fill_commit_grant) begin
-      plru_next[fill_set] = plru_touch(plru_next[fill_set], fill_way);
+    for (int s = 0; s < SETS; s++) begin
+      trk_here[s] = trk_set == SET_W'(s);
+      fill_here[s] = fill_set == SET_W'(s);
+      valid_next[s] = way_update(valid_bits[s], trk_here[s], trk_clear, fill_here[s], victim, fill_way_onehot);
+      used_next[s] = way_update(used_bits[s], trk_here[s], trk_touch, fill_here[s], victim, fill_way_onehot);
+      plru_next[s] = plru_bits[s];
+      if (trk_here[s] && |trk_touch) begin
+        plru_next[s] = plru_touch(plru_next[s], trk_touch_way);
+      end
+      if (fill_here[s] && fill_commit_grant) begin
+        plru_next[s] = plru_touch(plru_next[s], fill_way);
+      end
     end
   end
 

@@ -44,21 +44,43 @@ module pfc_sched
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0][IDX_W-1:0] queue;
+  logic               push_valid;
+  logic [IDX_W-1:0]   push_index;
   logic [PTR_W-1:0]   head;
   logic [PTR_W-1:0]   tail;
   logic [COUNT_W-1:0] count;
   logic               queue_empty;
+  logic               queue_push;
+  logic               queue_pop;
   logic               can_load;
   logic               take_demand;
   logic               take_prefetch;
 
-  // DEMAND QUEUE
-  assign queue_empty = count == '0;
-  assign dq_head_index = queue[head];
+  // PUSH REGISTER
+  // Register pushes from TRK, so the TRK outcome drives one flop instead of the
+  // count and the write enables. With the queue empty the register is itself
+  // the head, so a new entry can still be loaded in the cycle after TRK.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= dq_push;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (dq_push) begin
-      queue[tail] <= dq_push_index;
+    push_index <= dq_push_index;
+  end
+
+  // DEMAND QUEUE
+  assign queue_empty = count == '0;
+  assign dq_head_index = queue_empty ? push_index : queue[head];
+  assign queue_pop = send_demand && !queue_empty;
+  assign queue_push = push_valid && !(send_demand && queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[tail] <= push_index;
     end
   end
 
@@ -68,15 +90,15 @@ module pfc_sched
       tail <= '0;
       count <= '0;
     end else begin
-      if (dq_push) begin
+      if (queue_push) begin
         tail <= (tail == PTR_W'(DEPTH - 1)) ? '0 : tail + 1'b1;
       end
-      if (send_demand) begin
+      if (queue_pop) begin
         head <= (head == PTR_W'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
-      if (dq_push && !send_demand) begin
+      if (queue_push && !queue_pop) begin
         count <= count + 1'b1;
-      end else if (send_demand && !dq_push) begin
+      end else if (queue_pop && !queue_push) begin
         count <= count - 1'b1;
       end
     end
@@ -86,8 +108,8 @@ module pfc_sched
   // A prefetch goes out only in a cycle without a request in TRK, because its
   // prefetch entry is written through TRK in the cycle it is loaded.
   assign can_load = !mc_req_valid || mc_req_ready;
-  assign take_demand = !queue_empty;
-  assign take_prefetch = queue_empty && cq_head_ready && pf_free_any && !trk_busy && !fill_tag_wait;
+  assign take_demand = !queue_empty || push_valid;
+  assign take_prefetch = !take_demand && cq_head_ready && pf_free_any && !trk_busy && !fill_tag_wait;
   assign send_demand = can_load && take_demand;
   assign send_prefetch = can_load && take_prefetch;
 
