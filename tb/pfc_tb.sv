@@ -418,7 +418,10 @@ module pfc_tb;
       read.core_epoch = core_epoch;
       host_reads[tag] = read;
       state.lnk_reads++;
-      page_reads[page_of(lnk_req_addr)] = page_reads.exists(page_of(lnk_req_addr)) ? page_reads[page_of(lnk_req_addr)] + 1 : 1;
+      if (page_reads.exists(page_of(lnk_req_addr)))
+        page_reads[page_of(lnk_req_addr)]++;
+      else
+        page_reads[page_of(lnk_req_addr)] = 1;
       if (lnk_req_op == HOST_READ)
         page_trained[page_of(lnk_req_addr)] = 1'b1;
     end
@@ -1205,7 +1208,7 @@ module pfc_tb;
       quiet = settled() ? quiet + 1 : 0;
     end
     if (quiet < 64) begin
-      fail($sformatf("time-out: slice not idle after %0.0f ns: %0d reads unanswered, %0d writes not sent, %0d returns owed",
+      fail($sformatf("time-out: slice not idle after %0.0f ns: %0d reads unanswered, %0d writes unsent, %0d returns owed",
                      limit_ns, host_reads.size(), writes_in_flight.size(), pending_returns.size()));
       foreach (host_reads[tag]) begin
         $display("  read tag %0d of line %h accepted at %0.3f ns unanswered", tag, host_reads[tag].line,
@@ -1705,7 +1708,102 @@ module pfc_tb;
     for (int index = 0; index < 4; index++)
       push_request(HOST_READ, lines[index]);
     drain(3000.0);
+    fill_all_ways();
     check_counters();
+  endtask
+
+  // Streams up and down through ten whole pages prefetch into the same sets of each, so every way of every
+  // set is filled and each fill past the fourth evicts exactly one line. With prefetching then off, a read of
+  // every prefetched line misses only where a line was evicted, and a second read of each misses exactly
+  // where the first did, with no first use of a prefetched line left to count. Writes to buffered lines in
+  // any way and set must then be seen, both by a read right after and by one much later. The valid and used
+  // bits are kept per set, so all sets are visited.
+  task automatic fill_all_ways();
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned pages[10];
+    longint unsigned line;
+    int filled[64];
+    int demands[64];
+    int missed;
+    int kept;
+    int judged;
+
+    read_counters(earlier);
+    for (int page = 0; page < 10; page++) begin
+      pages[page] = fresh_page();
+      for (int step = 0; step < 64; step++) begin
+        push_request(HOST_READ, (pages[page] << 6) | longint'(page % 2 ? 63 - step : step));
+        wait_lnk(8);
+      end
+    end
+    drain(3000.0);
+    csr_write(REG_CTRL, 32'h0);
+    read_counters(later);
+    if (later[C_FILL_DROPS] != earlier[C_FILL_DROPS]) begin
+      fail("setup: fills were dropped while filling the ways of the buffer");
+      return;
+    end
+
+    // READ EVERY PREFETCHED LINE TWICE
+    for (int pass = 0; pass < 2; pass++) begin
+      read_counters(earlier);
+      for (int set = 0; set < 64; set++) begin
+        filled[set] = 0;
+        demands[set] = 0;
+        foreach (pages[page]) begin
+          line = (pages[page] << 6) | longint'(set);
+          if (line_get(line).last_prefetch_return > 0.0) begin
+            filled[set]++;
+            demands[set] += backend_demands_of(line);
+            push_request(HOST_READ, line);
+          end
+        end
+      end
+      drain(10000.0);
+      read_counters(later);
+      judged = 0;
+      kept = 0;
+      for (int set = 0; set < 64; set++) begin
+        missed = -demands[set];
+        foreach (pages[page]) begin
+          line = (pages[page] << 6) | longint'(set);
+          if (line_get(line).last_prefetch_return > 0.0)
+            missed += backend_demands_of(line);
+        end
+        if (missed != (filled[set] > 4 ? filled[set] - 4 : 0))
+          fail($sformatf("read %0d of set %0d with %0d prefetched lines: %0d missed, expected %0d", pass + 1, set,
+                         filled[set], missed, filled[set] > 4 ? filled[set] - 4 : 0));
+        judged += filled[set] >= 4;
+        kept += filled[set] > 4 ? 4 : filled[set];
+      end
+      expect_delta(earlier, later, C_BUFFER_HITS, kept, "reads of every prefetched line");
+      if (pass == 1)
+        expect_delta(earlier, later, C_PF_USEFUL, 0, "second reads of every prefetched line");
+    end
+    if (judged < 60)
+      fail($sformatf("setup: only %0d sets got four prefetched lines", judged));
+
+    // WRITE EVERY LINE, THEN READ IT LATER AND AGAIN RIGHT AFTER ANOTHER WRITE
+    for (int set = 0; set < 64; set++) begin
+      foreach (pages[page]) begin
+        line = (pages[page] << 6) | longint'(set);
+        if (line_get(line).last_prefetch_return > 0.0)
+          push_request(HOST_WRITE, line);
+      end
+    end
+    for (int set = 0; set < 64; set++) begin
+      foreach (pages[page]) begin
+        line = (pages[page] << 6) | longint'(set);
+        if (line_get(line).last_prefetch_return > 0.0) begin
+          push_request(HOST_READ, line);
+          push_request(HOST_WRITE, line);
+          push_request(HOST_READ, line);
+        end
+      end
+    end
+    drain(10000.0);
+    directed_prefetching();
   endtask
 
   // Fills both crossing FIFOs under mixed traffic, then lets responses drain for a while so that reads are
@@ -2202,7 +2300,7 @@ module pfc_tb;
 
   // Q-learning reference for policy windows whose state differs only in the degree band and whose reward is
   // -1440, with EXPLORE at 2 and no exploration. Gives the greedy action and the degree after each window.
-  localparam int LEARNING_WINDOWS = 10;
+  localparam int LEARNING_WINDOWS = 16;
   localparam int EPSILON_START = 1677722;
   localparam int EPSILON_FLOOR = 167772;
 
@@ -2221,6 +2319,10 @@ module pfc_tb;
     if ((numerator >> bits) >= denominator)
       return (1 << bits) - 1;
     return int'(numerator / denominator);
+  endfunction
+
+  function automatic int magnitude(input int value);
+    return value < 0 ? -value : value;
   endfunction
 
   function automatic int greedy_of(input int q[3]);
@@ -2243,8 +2345,7 @@ module pfc_tb;
     margin = q[action] - runner_up;
     confidence = 0;
     if (margin > 0)
-      confidence = saturating_divide(longint'(margin) << 4,
-                                     (q[action] < 0 ? -q[action] : q[action]) + (runner_up < 0 ? -runner_up : runner_up), 5);
+      confidence = saturating_divide(longint'(margin) << 4, magnitude(q[action]) + magnitude(runner_up), 5);
     if (action == 0)
       return confidence >> 2;
     if (action == 1)
@@ -2452,7 +2553,8 @@ module pfc_tb;
                          baseline, latency));
       end else if (window == 34) begin
         expected_baseline = int'(previous_baseline) + ema(int'(latency) - int'(previous_baseline));
-        if (baseline < expected_baseline - 24 - expected_baseline / 64 || baseline > expected_baseline + 24 + expected_baseline / 64)
+        if (baseline < expected_baseline - 24 - expected_baseline / 64
+            || baseline > expected_baseline + 24 + expected_baseline / 64)
           fail($sformatf("BASELINE %0d after the second measurement window, expected about %0d", baseline,
                          expected_baseline));
       end else if (baseline !== previous_baseline) begin
@@ -2660,12 +2762,15 @@ module pfc_tb;
       `BENCH_WAIT(request_queue.size() < 8, 2000.0, "the training streams to be accepted")
     end
     drain(5000.0);
+    // The reads are far enough apart for each to spend its whole budget. Each stream stops at line 50, where
+    // the last read finds fewer than eight lines left in its page, so the first read of the next page starts
+    // with budget to spare.
     first = prefetch_log.size();
     for (int page = 0; page < 4; page++) begin
       bop_pages[page] = fresh_page();
       for (int read = 0; read < 16; read++) begin
-        push_request(HOST_READ, (bop_pages[page] << 6) | longint'(2 * read));
-        wait_lnk(STREAM_GAP);
+        push_request(HOST_READ, (bop_pages[page] << 6) | longint'(20 + 2 * read));
+        wait_lnk(3 * STREAM_GAP);
       end
     end
     drain(5000.0);
@@ -2702,10 +2807,11 @@ module pfc_tb;
     longint start;
     csr_write(REG_WINDOW, 32'd64);
     csr_write(REG_SPP_SAMPLE, 32'd15);
+    // Six pages share four sets, so the pool holds more lines per set than the buffer has ways.
     for (int page = 0; page < 6; page++) begin
       longint unsigned base;
       base = fresh_page() << 6;
-      for (int offset = 0; offset < 8; offset++)
+      for (int offset = 0; offset < 4; offset++)
         pool_lines.push_back(base | longint'(offset));
     end
     rsp_ready_pct = 60;
@@ -2716,7 +2822,7 @@ module pfc_tb;
     rsp_gap_pct = 20;
     start = count_reads + count_writes;
     traffic = TRAFFIC_POOL;
-    `BENCH_WAIT(count_reads + count_writes - start >= 3000, 40000.0, "3000 random requests")
+    `BENCH_WAIT(count_reads + count_writes - start >= 4000, 40000.0, "4000 random requests")
     traffic = TRAFFIC_OFF;
     rsp_ready_pct = 100;
     request_gap_pct = 0;
