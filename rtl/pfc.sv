@@ -223,6 +223,7 @@ module pfc
   logic [ADDR_W-1:0]            cand_addr;
   logic                         dq_push;
   logic [IDX_W-1:0]             dq_push_index;
+  logic                         dq_push_write;
   logic [IDX_W-1:0]             dq_head_index;
   logic                         dq_head_write;
   logic [ADDR_W-1:0]            dq_head_addr;
@@ -311,6 +312,7 @@ module pfc
     .check_buffered (check_buffered),
     .dq_push        (dq_push),
     .dq_push_index  (dq_push_index),
+    .dq_push_write  (dq_push_write),
     .dq_head_index  (dq_head_index),
     .dq_head_write  (dq_head_write),
     .dq_head_addr   (dq_head_addr),
@@ -445,6 +447,7 @@ module pfc
     .reset         (core_reset),
     .dq_push       (dq_push),
     .dq_push_index (dq_push_index),
+    .dq_push_write (dq_push_write),
     .dq_head_index (dq_head_index),
     .dq_head_write (dq_head_write),
     .dq_head_addr  (dq_head_addr),

@@ -10,8 +10,9 @@ module pfc_sched
   // DEMAND QUEUE
   input  logic              dq_push,
   input  logic [IDX_W-1:0]  dq_push_index,
+  input  logic              dq_push_write,
   output logic [IDX_W-1:0]  dq_head_index,
-  input  logic              dq_head_write,
+  output logic              dq_head_write,
   input  logic [ADDR_W-1:0] dq_head_addr,
   input  logic [HTAG_W-1:0] dq_head_htag,
 
@@ -44,8 +45,10 @@ module pfc_sched
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0][IDX_W-1:0] queue;
+  logic [DEPTH-1:0]   queue_write;    // entry is a write
   logic               push_valid;
   logic [IDX_W-1:0]   push_index;
+  logic               push_write;
   logic [PTR_W-1:0]   head;
   logic [PTR_W-1:0]   tail;
   logic [COUNT_W-1:0] count;
@@ -70,17 +73,22 @@ module pfc_sched
 
   always_ff @(posedge clk) begin
     push_index <= dq_push_index;
+    push_write <= dq_push_write;
   end
 
   // DEMAND QUEUE
+  // The write flag travels with the index, so the send path does not look it
+  // up in the demand table.
   assign queue_empty = count == '0;
   assign dq_head_index = queue_empty ? push_index : queue[head];
+  assign dq_head_write = queue_empty ? push_write : queue_write[head];
   assign queue_pop = send_demand && !queue_empty;
   assign queue_push = push_valid && !(send_demand && queue_empty);
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue[tail] <= push_index;
+      queue_write[tail] <= push_write;
     end
   end
 

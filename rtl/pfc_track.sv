@@ -48,8 +48,9 @@ module pfc_track
   // SCHEDULER
   output logic                         dq_push,
   output logic [IDX_W-1:0]             dq_push_index,
+  output logic                         dq_push_write,
   input  logic [IDX_W-1:0]             dq_head_index,
-  output logic                         dq_head_write,
+  input  logic                         dq_head_write,
   output logic [ADDR_W-1:0]            dq_head_addr,
   output logic [HTAG_W-1:0]            dq_head_htag,
   output logic                         cq_head_ready,
@@ -122,7 +123,6 @@ module pfc_track
 
   // TABLE STATE
   logic [DEPTH-1:0]              dm_write;
-  logic [TRACK_MAX-1:0]          dm_write_wide;
   logic [DEPTH-1:0]              dm_queued;
   logic [DEPTH-1:0]              dm_closed;    // a later write stops attaches
   logic [DEPTH-1:0][ADDR_W-1:0]  dm_addr;
@@ -288,8 +288,7 @@ module pfc_track
 
   assign dq_push = enqueue;
   assign dq_push_index = alloc_index;
-  assign dm_write_wide = TRACK_MAX'(dm_write);
-  assign dq_head_write = dm_write_wide[dq_head_index];
+  assign dq_push_write = trk_write;
   assign dq_head_addr = dm_addr[dq_head_index];
   assign dq_head_htag = dm_htag[dq_head_index];
 

@@ -1349,7 +1349,7 @@ module pfc_tb;
     latency = $realtime - last_accept_time;
   endtask
 
-  // TEST HELPERS
+  // COMMON TEST STEPS
   function automatic void expect_delta(input longint earlier[COUNTERS], input longint later[COUNTERS],
                                        input int index, input longint delta, input string what);
     if (later[index] - earlier[index] != delta)
