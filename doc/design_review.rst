@@ -57,8 +57,9 @@ marked planned does not exist yet.
      - high
      - The controller round trip is specified as 40 ns under load, and
        ``TRACK_DEPTH`` is chosen by cell count within 24 to 32 only.
-     - ``test=allmiss`` (at least 32 GB/s at 40 ns), ``test=workload``, a
-       run at depth 16 recorded in runs/ (planned)
+     - ``test=allmiss`` (at least 32 GB/s at 40 ns), ``test=workload``, and
+       ``make rate-depth16``, whose all-miss run at 16 entries falls to
+       23.9 GB/s (runs/synth_depth.rst)
    * - DR-4
      - With both request-FIFO pointers at 11, a link reset zeroes the write
        pointer and the core sees five entries and replays served requests. A

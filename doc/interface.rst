@@ -301,7 +301,8 @@ Resets
 
 Each reset port is held low for at least the minimum pulse given in the
 specification, with all clocks running. The internal reset is asserted and released two to three edges of
-its clock after the port changes. Every ready and valid at the pins falls at
+its clock after the port changes (core edges for the ctl reset, which is
+synchronized on the core clock). Every ready and valid at the pins falls at
 the first edge at which its internal reset is sampled.
 
 .. list-table::

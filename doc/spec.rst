@@ -97,7 +97,8 @@ Each domain has its own active-low reset port (``core_rst_n``, ``ctl_rst_n``,
 both edges of it with two flops and gives an active-high ``*_reset``, which is
 asserted two to three destination edges after the port falls and released two
 to three edges after it rises. The ctl reset is the exception described
-below. Every flop behind it
+below: it is synchronized on ``core_ck``, so its two to three edges are core
+edges, and the AXI readies follow at the next ctl edge. Every flop behind it
 uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 An unsynchronized assertion would reach those flops inside their setup
 window, so the assertion is synchronized as well. The link reset is also
@@ -236,11 +237,17 @@ The request path is a five-stage pipeline on ``core_clk``:
 1. RD. The request FIFO output register is popped, and the tag SRAM row of
    the set (``addr[5:0]``) is addressed in the same cycle.
 2. TAG. The four 40-bit way tags are compared with ``addr[45:6]``. The
-   way-match vector is registered without the valid bits.
+   way-match vector is registered without the valid bits. The set's valid
+   and used bits are registered beside it, with a bypass for every change to
+   that set in the same cycle (a write in TRK clearing a way, a hit touching
+   the used bit, a fill clearing its victim), so the TRK set index has a small
+   fanout.
 3. TRK. Match and merge in one cycle. The 46-bit line address is compared
    with every valid demand entry, prefetch entry and candidate, the valid bits
    are applied to the registered way match, and the outcome is written back in
-   the same cycle.
+   the same cycle. A new demand entry enters the demand queue through a push
+   register, which serves as the queue head while the queue is empty, so a
+   miss can still be loaded into ``mc_req`` in the cycle after TRK.
 4. DAT. On a buffer hit both line SRAMs are read at ``{way, set}``.
 5. WR. The 512-bit line and the host tag are pushed into the response FIFO.
 
@@ -304,9 +311,9 @@ The candidate queue holds prefetches that have not been sent. Its head passes
 a buffer check in a free tag SRAM slot, then waits for the controller port. A
 prefetch counts as sent when it is loaded into the ``mc_req`` output
 register, and its prefetch entry is created through TRK in that cycle. The
-head is loaded only when the demand queue is empty, no request is in TRK, its
-buffer check has passed, a prefetch entry is free and no fill is waiting for
-the tag port. A demand therefore attaches only to a sent prefetch, as section
+head is loaded only when the demand queue and its push register are empty,
+no request is in TRK, its buffer check has passed, a prefetch entry is free
+and no fill is waiting for the tag port. A demand therefore attaches only to a sent prefetch, as section
 4.2 of the reference requires, and a demand or write that meets an unsent one
 cancels it.
 

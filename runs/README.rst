@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% OCV, 10% on the typical-only macros and the specified uncertainties, with
+ideal clocks and placement parasitics until a tree exists. Hold is at FF with
+ideal clocks and no hold repair. Overflow is the placer's estimate of
+overflowed routing tiles until a global route exists. Runs 2 to 6 were made on
+working trees during the day's changes and are not tied to a commit.
+
+================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
+run               stage reached       WNS (ps)   TNS (ps)    hold (ps)  overflow           DRC    area                         record
+================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
+synth-1           synthesis           .          .           .          .                  .      9,470 um2 cells, 67,820      synth_depth.rst
+place-2           detailed placement  +15        0           -10.8      1.8% of tiles      .      216 x 144 um, 67.4%          place_outline.rst
+place-3           detailed placement  -61.3      -2,313      -9.3       1.4% of tiles      .      231 x 154 um, 59.7%          place_outline.rst
+place-4           detailed placement  -11.5      -34         -10.5      .                  .      231 x 154 um, 59.6%          retime_trk.rst
+cts-trial-5       clock tree (trial)  -207       -81,000     .          .                  .      231 x 154 um                 cts_trial.rst
+place-6           detailed placement  -38.2      -219        .          .                  .      231 x 154 um, 59.1%          retime_trk.rst
+ci-5aa661c        detailed placement  -23.2      -254        -10.4      .                  .      231 x 154 um, 59.1%          this table
+================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
+
+Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
+commit 5aa661c (42 minutes in all, global placement on 8 threads). Its worst
+core path no longer starts in TRK. It runs from the demand-queue head pointer
+through the selection of the head entry's address into the ``mc_req`` output
+register::
+
+    u_sched.head[0]$_SDFFE_PN0P_/QN        71
+    place9451/Y (BUFx5)                   527
+    ...
+    mc_req_addr[40]$_DFFE_PP_/D          1135   required 1112, slack -23.2
+
+A dot means the figure does not exist at that stage or was not taken. No run
+has reached global or detailed routing, so no DRC count exists yet.
+
+Other runs:
+
+- ``make model`` (commit a1ce7d5): both Murphi models pass, 2,183,998 and
+  1,017,837 states, 3 min 48 s on 4 threads.
+- ``signoff run --only lock,design,bench,mutants`` (commit 5aa661c, in CI
+  form): lock, design and bench pass, ``bench_rsp_gbps`` 32.00, mutants open
+  at 24 of 30 (main draw) and 17 of 20 (control), see mutants_first.rst.
+- ``make rate-depth16`` (commit 5aa661c): 23.87 GB/s on all-miss traffic at 16
+  entries, see synth_depth.rst.
