@@ -16,7 +16,7 @@ The picture shows the placed block of run `ci-5aa661c`: macros dark, other cells
 | setup and hold, all modes, SS, TT and FF | met | not measured: no clock tree yet | |
 | response rate, `bench_rsp_gbps` | at least 32.0 GB/s | 32.00 (workload), 32.00 (all-miss at the 40 ns round trip) | signoff bench, 5aa661c |
 | tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 23.87 GB/s) | runs/synth_depth.rst, 5aa661c |
-| cells | about 50,000 (ceiling 100,000) | 66,333 after synthesis (14,891 flops) | ci-5aa661c, 5aa661c |
+| cells | about 50,000 (ceiling 100,000) | 66,333 after synthesis (14,911 flops, 266 clock gates) | ci-5aa661c, 5aa661c |
 | outline | 3:2 at 56% starting utilization | core 231.0 x 153.9 um, 55.6% starting, 59.1% placed | ci-5aa661c, 5aa661c |
 | SLVT share | at most 35% of cells | 10.8% (synthesized netlist) | ci-5aa661c, 5aa661c |
 | hold-buffer share | under 10% of cell area | not measured: no hold repair yet | |
