@@ -65,3 +65,8 @@ output_ns = [0.0, 1.06]
 [[goal]]
 figure = "bench_rsp_gbps"      # FIGURE rsp_gbps of the workload run
 min = 32.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # 3:2 at 56% starting utilization, fixed at RTL freeze: 234.32 x 157.68 um
+max = 36948.0
