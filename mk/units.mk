@@ -22,3 +22,19 @@ units-tuner:
 tuner-vectors:
 	python3 model/make_tuner_vectors.py --out tests/cases
 	python3 model/tuner.py --check $(TUNER_CASES)
+
+# PREFETCH MODEL
+# The testbench compares its prefetch figures with tests/cases/prefetch_model.txt, so the file must stay what
+# the model gives on the trace.
+PREFETCH_TRACE := tests/cases/prefetch_trace.hex
+PREFETCH_FIGURES := tests/cases/prefetch_model.txt
+
+.PHONY: units-prefetch prefetch-model
+
+units: units-prefetch
+
+units-prefetch:
+	python3 model/prefetch.py $(PREFETCH_TRACE) --check $(PREFETCH_FIGURES)
+
+prefetch-model:
+	python3 model/prefetch.py $(PREFETCH_TRACE) --out $(PREFETCH_FIGURES)

@@ -200,6 +200,9 @@ module pfc_tb;
   int next_tag = 1;
   bit lossy_reset = 1'b0;
 
+  bit stream_lines[longint unsigned];
+  longint stream_served = 0;       // stream reads answered with a prefetched line
+
   function automatic LineState line_get(input longint unsigned line);
     if (!line_state.exists(line))
       line_state[line] = new();
@@ -329,6 +332,8 @@ module pfc_tb;
       return;
     end
     source = backend[serial];
+    if (source.op == MC_PREFETCH && stream_lines.exists(line))
+      stream_served++;
     if (!source.returned)
       fail($sformatf("tag %0d: answered with backend read %0d before the controller returned it", tag, serial));
     if (source.core_epoch != read.core_epoch)
@@ -3020,6 +3025,242 @@ module pfc_tb;
     check_counters();
   endtask
 
+  // PREFETCH EFFECTIVENESS
+  // The trace is tests/cases/prefetch_trace.hex, written by its generator with seed 1: four streams of strides
+  // 1, 2, 3 and -1 through 4 KiB pages, interleaved with 20% reads of fresh random lines, one read every six
+  // link cycles. Both prefetchers and the tuner run at their reset settings, with windows of 128 reads. The
+  // first 256 reads fill the warm-up and measurement windows, and the figures are taken over the twelve policy
+  // windows that follow. They must reach the tuner's own thresholds (accuracy code 2 or better and the coverage
+  // bit set) and agree with model/prefetch.py on the same trace within the tolerances of the specification.
+  localparam int TRACE_READS = 1792;
+  localparam int PROBE_READS = 256;
+  localparam int POLICY_WINDOWS = (TRACE_READS - PROBE_READS) / 128;
+  localparam real MIN_ACCURACY = 0.375;        // accuracy code 2 or 3 of the tuner's state
+  localparam real MIN_COVERAGE = 0.25;         // coverage bit of the tuner's state
+  logic [63:0] trace_rows[TRACE_READS];
+
+  // MODEL FIGURES
+  // model/prefetch.py replays the same trace and writes its figures into tests/cases/prefetch_model.txt.
+  localparam int M_READS = 0;
+  localparam int M_SENT = 1;
+  localparam int M_USEFUL = 2;
+  localparam int M_LATE = 3;
+  localparam int M_STREAM_READS = 4;
+  localparam int M_STREAM_SERVED = 5;
+  localparam int M_DEGREES = 6;
+  localparam int MODEL_ROWS = M_DEGREES + POLICY_WINDOWS;
+  localparam real SENT_TOLERANCE = 0.05;       // relative
+  localparam real SERVED_TOLERANCE = 0.05;     // reads served by a prefetch, relative
+  localparam real ACCURACY_TOLERANCE = 0.10;
+  localparam real LATE_TOLERANCE = 0.10;       // late share of the prefetched reads
+  logic [31:0] model_rows[MODEL_ROWS];
+  bit degree_watch = 1'b0;
+  bit degree_watching = 1'b0;
+  int policy_degrees[$];
+
+  task automatic replay_trace(input int first, input int last);
+    longint unsigned line;
+    for (int index = first; index < last; index++) begin
+      wait_lnk(int'(trace_rows[index][63:56]));
+      line = trace_rows[index][45:0];
+      if (trace_rows[index][49])
+        stream_lines[line] = 1'b1;
+      push_request(trace_rows[index][48:47], line);
+    end
+  endtask
+
+  // Reads the degree a little after each window closes, once the 44-cycle update has ended.
+  task automatic watch_degree();
+    logic [31:0] windows;
+    logic [31:0] status;
+    logic [31:0] seen;
+    degree_watching = 1'b1;
+    csr_read(REG_WINDOWS, seen);
+    while (degree_watch) begin
+      csr_read(REG_WINDOWS, windows);
+      if (windows != seen) begin
+        wait_core(60);
+        csr_read(REG_STATUS, status);
+        policy_degrees.push_back(int'(status[5:0]));
+        $display("prefetch: window %0d closed, degree %0d", windows, status[5:0]);
+        seen = windows;
+      end
+    end
+    degree_watching = 1'b0;
+  endtask
+
+  task automatic test_prefetch();
+    logic [31:0] value;
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint reads;
+    longint useful;
+    longint late;
+    longint sent;
+    longint stream_reads;
+    longint stream_before;
+    real accuracy;
+    real coverage;
+    real stream_coverage;
+    int nonzero;
+
+    trace_rows = '{default: '0};
+    $readmemh("tests/cases/prefetch_trace.hex", trace_rows);
+    if (trace_rows[TRACE_READS - 1][63:56] == 8'd0)
+      fail("the trace tests/cases/prefetch_trace.hex has fewer rows than the test replays");
+    wait_walk();
+    csr_write(REG_WINDOW, 32'd128);
+
+    // PROBE WINDOWS
+    replay_trace(0, PROBE_READS);
+    drain(5000.0);
+    csr_expect(REG_WINDOWS, 32'd2, "after the warm-up and measurement windows");
+    csr_read(REG_STATUS, value);
+    if (value[5:0] != 6'd16)
+      fail($sformatf("degree %0d in the first policy window, expected the DEGREE setting (16)", value[5:0]));
+    read_counters(earlier);
+    stream_before = stream_served;
+
+    // POLICY WINDOWS
+    degree_watch = 1'b1;
+    fork
+      watch_degree();
+    join_none
+    replay_trace(PROBE_READS, TRACE_READS);
+    drain(5000.0);
+    degree_watch = 1'b0;
+    `BENCH_WAIT(!degree_watching, 2000.0, "the degree monitor to stop")
+    read_counters(later);
+
+    // FIGURES
+    reads = later[C_DEMAND_READS] - earlier[C_DEMAND_READS];
+    useful = later[C_PF_USEFUL] - earlier[C_PF_USEFUL];
+    late = later[C_PF_ATTACHES] - earlier[C_PF_ATTACHES];
+    sent = later[C_PF_SENT] - earlier[C_PF_SENT];
+    stream_reads = 0;
+    for (int index = PROBE_READS; index < TRACE_READS; index++)
+      stream_reads += trace_rows[index][49];
+    accuracy = sent == 0 ? 0.0 : real'(useful) / real'(sent);
+    coverage = reads == 0 ? 0.0 : real'(useful + late) / real'(reads);
+    stream_coverage = stream_reads == 0 ? 0.0 : real'(stream_served - stream_before) / real'(stream_reads);
+    nonzero = 0;
+    foreach (policy_degrees[index])
+      nonzero += policy_degrees[index] != 0;
+    $display("prefetch: %0d reads, %0d prefetches sent, %0d useful hits, %0d late hits, %0d of %0d stream reads served",
+             reads, sent, useful, late, stream_served - stream_before, stream_reads);
+    $display("FIGURE pf_accuracy %0.3f", accuracy);
+    $display("FIGURE pf_coverage %0.3f", coverage);
+    $display("FIGURE pf_stream_coverage %0.3f", stream_coverage);
+    $display("FIGURE pf_useful %0d", useful);
+    $display("FIGURE pf_late %0d", late);
+    $display("FIGURE pf_degree %0d", policy_degrees.size() > 0 ? policy_degrees[$] : -1);
+
+    // PASS CRITERIA
+    if (reads != TRACE_READS - PROBE_READS)
+      fail($sformatf("DEMAND_READS rose by %0d over the policy windows, the trace has %0d reads", reads,
+                     TRACE_READS - PROBE_READS));
+    if (policy_degrees.size() != POLICY_WINDOWS)
+      fail($sformatf("%0d windows closed in the policy phase, expected %0d", policy_degrees.size(), POLICY_WINDOWS));
+    if (accuracy < MIN_ACCURACY)
+      fail($sformatf("prefetch accuracy %0.3f on streams, below %0.3f", accuracy, MIN_ACCURACY));
+    if (coverage < MIN_COVERAGE)
+      fail($sformatf("prefetch coverage %0.3f on streams, below %0.3f", coverage, MIN_COVERAGE));
+    if (nonzero < POLICY_WINDOWS - 2)
+      fail($sformatf("the tuner chose degree 0 after %0d of %0d policy windows on useful prefetching",
+                     POLICY_WINDOWS - nonzero, POLICY_WINDOWS));
+
+    // AGAINST THE MODEL
+    compare_model(reads, sent, useful, late, stream_reads, stream_served - stream_before);
+    check_counters();
+  endtask
+
+  // Low gives 0 to 4, Moderate 8 to 12 and Aggressive 16 to 32 (Q4).
+  function automatic int action_of(input int degree);
+    return degree < 8 ? 0 : (degree < 16 ? 1 : 2);
+  endfunction
+
+  function automatic real relative(input real value, input real reference);
+    return reference == 0.0 ? value : (value - reference) / reference;
+  endfunction
+
+  task automatic compare_model(input longint reads, input longint sent, input longint useful, input longint late,
+                               input longint stream_reads, input longint stream_served);
+    string path;
+    real accuracy;
+    real model_accuracy;
+    real late_share;
+    real model_late_share;
+    real sent_error;
+    real served_error;
+    int action_misses;
+    if (!$value$plusargs("prefetch_model=%s", path))
+      path = "tests/cases/prefetch_model.txt";
+    model_rows = '{default: 'x};
+    $readmemh(path, model_rows);
+    if ($isunknown(model_rows[MODEL_ROWS - 1])) begin
+      fail($sformatf("the model figures %s have fewer than %0d rows", path, MODEL_ROWS));
+      return;
+    end
+    $display("prefetch: model %0d reads, %0d prefetches sent, %0d useful hits, %0d late hits, %0d of %0d stream reads served",
+             model_rows[M_READS], model_rows[M_SENT], model_rows[M_USEFUL], model_rows[M_LATE],
+             model_rows[M_STREAM_SERVED], model_rows[M_STREAM_READS]);
+
+    // The reads and stream reads come from the trace alone, so they show that both replayed the same file.
+    if (reads != model_rows[M_READS] || stream_reads != model_rows[M_STREAM_READS])
+      fail($sformatf("the model replayed %0d reads with %0d stream reads, the bench %0d with %0d",
+                     model_rows[M_READS], model_rows[M_STREAM_READS], reads, stream_reads));
+
+    sent_error = relative(real'(sent), real'(model_rows[M_SENT]));
+    if (sent_error > SENT_TOLERANCE || sent_error < -SENT_TOLERANCE)
+      fail($sformatf("%0d prefetches sent, the model gives %0d (tolerance %0.0f%%)", sent, model_rows[M_SENT],
+                     100.0 * SENT_TOLERANCE));
+
+    served_error = relative(real'(useful + late), real'(model_rows[M_USEFUL] + model_rows[M_LATE]));
+    if (served_error > SERVED_TOLERANCE || served_error < -SERVED_TOLERANCE)
+      fail($sformatf("%0d reads served by a prefetch, the model gives %0d (tolerance %0.0f%%)", useful + late,
+                     model_rows[M_USEFUL] + model_rows[M_LATE], 100.0 * SERVED_TOLERANCE));
+
+    accuracy = sent == 0 ? 0.0 : real'(useful) / real'(sent);
+    model_accuracy = model_rows[M_SENT] == 0 ? 0.0 : real'(model_rows[M_USEFUL]) / real'(model_rows[M_SENT]);
+    if (accuracy - model_accuracy > ACCURACY_TOLERANCE || model_accuracy - accuracy > ACCURACY_TOLERANCE)
+      fail($sformatf("prefetch accuracy %0.3f, the model gives %0.3f (tolerance %0.2f)", accuracy, model_accuracy,
+                     ACCURACY_TOLERANCE));
+
+    late_share = useful + late == 0 ? 0.0 : real'(late) / real'(useful + late);
+    model_late_share = model_rows[M_USEFUL] + model_rows[M_LATE] == 0 ? 0.0
+                       : real'(model_rows[M_LATE]) / real'(model_rows[M_USEFUL] + model_rows[M_LATE]);
+    if (late_share - model_late_share > LATE_TOLERANCE || model_late_share - late_share > LATE_TOLERANCE)
+      fail($sformatf("late share %0.3f of the prefetched reads, the model gives %0.3f (tolerance %0.2f)", late_share,
+                     model_late_share, LATE_TOLERANCE));
+
+    // The action must match in every window. Inside an action's range the degree follows the Q-value margin,
+    // which moves with the use term of the reward, so it is printed but not judged.
+    action_misses = 0;
+    foreach (policy_degrees[index]) begin
+      if (index < POLICY_WINDOWS && policy_degrees[index] != int'(model_rows[M_DEGREES + index])) begin
+        $display("prefetch: degree %0d after policy window %0d, the model gives %0d", policy_degrees[index],
+                 index + 1, model_rows[M_DEGREES + index]);
+        if (action_of(policy_degrees[index]) != action_of(int'(model_rows[M_DEGREES + index])))
+          action_misses++;
+      end
+    end
+    if (action_misses > 0)
+      fail($sformatf("the tuner's action differs from the model's after %0d of %0d policy windows", action_misses,
+                     POLICY_WINDOWS));
+  endtask
+
+  // The spp run replays the trace after its directed part, from a core and ctl reset, so that the trace meets
+  // empty tables, the reset settings and cleared counters, as the model does.
+  task automatic restart_slice();
+    pulse_core_reset();
+    wait_core(20);
+    ctl_rst_n = 1'b0;
+    #(RESET_WIDTH * 2.0);
+    ctl_rst_n = 1'b1;
+    restart_counts();
+    repeat (8) @(posedge ctl_clk_o);
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -3058,7 +3299,12 @@ module pfc_tb;
       "rst_ctl": test_rst_ctl();
       "csr": test_csr();
       "tuner": test_tuner();
-      "spp": test_spp();
+      "spp": begin
+        test_spp();
+        restart_slice();
+        test_prefetch();
+      end
+      "prefetch": test_prefetch();
       "random": test_random_traffic();
       "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));

@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+import argparse
+import heapq
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import tuner  # noqa: E402
+
+# TIMING, CORE CYCLES
+# Events are placed on the core clock from the trace's issue times. The constants count the pipeline steps
+# between a read at TRK and the events that it causes, with no wait for a port.
+CORE_NS = 1.176
+LINK_NS = 2.0
+ROUND_TRIP = round(40.0 / CORE_NS)   # controller acceptance to return at the pins
+BOP_DELAY = 4                        # training flop, trigger, proposal register, TRK slot of the insert
+SPP_DELAY = 11                       # training queue, both table steps, first lookahead step, TRK slot
+SPP_STEP = 5                         # one more lookahead step
+SEND_DELAY = 6                       # TRK slot, buffer check (tag slot, compare), queue head, mc_req load, acceptance
+FILL_DELAY = 1 + 5                   # acceptance, then pin register, routing and the three fill steps
+DEMAND_WAIT = ROUND_TRIP + 2         # outstanding count of a demand read, mc_req to return routed
+UPDATE_DELAY = 44                    # window close to the new degree at the candidate unit
+PROBE_GAP = 1000.0 / CORE_NS         # drain and counter reads between the probe and policy phases
+
+# SIZES
+TRACK_DEPTH = 24
+CANDIDATES = 16
+SETS = 64
+WAYS = 4
+PAGE_LINES = 64
+TOKENS_MAX = 8
+
+# BEST-OFFSET
+BOP_MAGNITUDES = (1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40, 45, 48, 50, 54, 60)
+BOP_OFFSETS = [sign * m for m in BOP_MAGNITUDES for sign in (1, -1)]
+BOP_TABLE = 64
+BOP_KEY_BITS = 18
+SCORE_MAX = 31
+ROUND_MAX = 100
+BAD_SCORE = 1
+
+# SIGNATURE PATH
+SIGNATURE_BITS = 12
+CONF_ONE = 256
+CONF_MIN = 64
+COUNT_MAX = 15
+SLOTS = 4
+
+
+def page_fold(page):
+    value = 0
+    for byte in range(5):
+        value ^= (page >> (8 * byte)) & 0xFF
+    return value
+
+
+def page_sample(page):
+    fold = page_fold(page)
+    return (fold >> 4) ^ (fold & 0xF)
+
+
+class BestOffset:
+    def __init__(self):
+        self.valid = [False] * BOP_TABLE
+        self.tags = [0] * BOP_TABLE
+        self.scores = [0] * len(BOP_OFFSETS)
+        self.test = 0
+        self.round = 0
+        self.best = 0
+        self.best_score = 0
+        self.on = False
+        self.offset = 0
+        self.score = 0
+
+    @staticmethod
+    def slot(key):
+        return (key & 63) ^ ((key >> 6) & 63), key >> 6
+
+    def train(self, line):
+        index = self.test
+        self.test = (self.test + 1) % len(BOP_OFFSETS)
+        key = (line - BOP_OFFSETS[index]) & ((1 << BOP_KEY_BITS) - 1)
+        row, tag = self.slot(key)
+        if self.valid[row] and self.tags[row] == tag:
+            self.scores[index] += 1
+            if self.scores[index] > self.best_score:
+                self.best, self.best_score = index, self.scores[index]
+        if index == len(BOP_OFFSETS) - 1:
+            self.round += 1
+        if self.best_score == SCORE_MAX or self.round == ROUND_MAX:
+            self.on = self.best_score > BAD_SCORE
+            self.offset = BOP_OFFSETS[self.best]
+            self.score = self.best_score
+            self.scores = [0] * len(BOP_OFFSETS)
+            self.round = self.best = self.best_score = 0
+        row, tag = self.slot(line & ((1 << BOP_KEY_BITS) - 1))
+        self.valid[row] = True
+        self.tags[row] = tag
+
+
+class SignaturePath:
+    def __init__(self, sample):
+        self.sample = sample
+        self.signatures = {}
+        self.patterns = [[[0, 0] for _ in range(SLOTS)] + [0] for _ in range(256)]
+
+    @staticmethod
+    def pattern_row(signature):
+        return (signature & 0xFF) ^ (signature >> 8)
+
+    def sampled(self, page):
+        return page_sample(page) < self.sample
+
+    def learn(self, signature, delta):
+        row = self.patterns[self.pattern_row(signature)]
+        slots = row[:SLOTS]
+        halve = row[SLOTS] == COUNT_MAX
+        match = next((i for i, s in enumerate(slots) if s[1] and s[0] == delta), None)
+        victim = min(range(SLOTS), key=lambda i: slots[i][1])
+        if halve:
+            for s in slots:
+                s[1] >>= 1
+        row[SLOTS] = (row[SLOTS] >> 1 if halve else row[SLOTS]) + 1
+        if match is not None:
+            slots[match][1] += 1
+        else:
+            slots[victim][0] = delta
+            slots[victim][1] = 1
+
+    def train(self, page, offset, depth):
+        # Returns the lookahead proposals as (line, confidence), nearest first.
+        row = page_fold(page)
+        tag = (page >> 8) & 0x1FFF
+        entry = self.signatures.get(row)
+        if entry is None or entry[0] != tag:
+            self.signatures[row] = (tag, offset, 0)
+            return []
+        _, last, signature = entry
+        delta = offset - last
+        if delta:
+            self.learn(signature, delta)
+            signature = ((signature << 3) ^ (delta & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
+        self.signatures[row] = (tag, offset, signature)
+        proposals = []
+        confidence = CONF_ONE
+        while len(proposals) < depth:
+            pattern = self.patterns[self.pattern_row(signature)]
+            best = max(range(SLOTS), key=lambda i: (pattern[i][1], -i))
+            step, count = pattern[best]
+            if count == 0:
+                break
+            confidence = confidence * (16 * count // pattern[SLOTS]) // 16
+            offset += step
+            if confidence < CONF_MIN or not 0 <= offset < PAGE_LINES:
+                break
+            proposals.append(((page << 6) | offset, confidence))
+            signature = ((signature << 3) ^ (step & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
+        return proposals
+
+
+class Buffer:
+    def __init__(self):
+        self.tags = [[None] * WAYS for _ in range(SETS)]
+        self.used = [[False] * WAYS for _ in range(SETS)]
+        self.plru = [0] * SETS
+
+    def touch(self, index, way):
+        bits = self.plru[index]
+        bits = bits | 1 if way < 2 else bits & ~1
+        if way < 2:
+            bits = bits | 2 if way == 0 else bits & ~2
+        else:
+            bits = bits | 4 if way == 2 else bits & ~4
+        self.plru[index] = bits
+
+    def victim(self, index):
+        for way in range(WAYS):
+            if self.tags[index][way] is None:
+                return way
+        bits = self.plru[index]
+        if bits & 1:
+            return 2 + ((bits >> 2) & 1)
+        return (bits >> 1) & 1
+
+    def find(self, line):
+        index = line % SETS
+        for way in range(WAYS):
+            if self.tags[index][way] == line // SETS:
+                return index, way
+        return None
+
+    def hit(self, line):
+        # Returns None on a miss, else whether this was the first read of the prefetched line.
+        place = self.find(line)
+        if place is None:
+            return None
+        index, way = place
+        first = self.used[index][way]
+        self.used[index][way] = False
+        self.touch(index, way)
+        return first
+
+    def fill(self, line):
+        index = line % SETS
+        way = self.victim(index)
+        self.tags[index][way] = line // SETS
+        self.used[index][way] = True
+        self.touch(index, way)
+
+
+class Window:
+    def __init__(self):
+        self.reads = self.hits = self.late = self.sent = self.lines = self.integral = 0
+
+
+class PrefetchPath:
+    def __init__(self, config, spp_sample=8):
+        self.config = config
+        self.tuner = tuner.CapoTuner(config)
+        self.bop = BestOffset()
+        self.spp = SignaturePath(spp_sample)
+        self.buffer = Buffer()
+        self.degree = 0
+        self.degree_due = []
+        self.fraction = 0
+        self.tokens = 0
+        self.spp_last = 0
+        self.candidates = {}        # line: (send, filled), not yet sent
+        self.prefetches = {}        # line: (sent, filled)
+        self.demands = {}           # line: returned
+        self.sends = []
+        self.fills = []
+        self.window = Window()
+        self.window_start = 0.0
+        self.records = []
+        self.totals = {"reads": 0, "useful": 0, "late": 0, "sent": 0, "stream_reads": 0, "stream_served": 0}
+
+    # FILLS AND ENTRIES
+    def advance(self, now):
+        while self.sends and self.sends[0][0] <= now:
+            _, line = heapq.heappop(self.sends)
+            if line in self.candidates:
+                send, filled = self.candidates.pop(line)
+                self.prefetches[line] = (send, filled)
+                heapq.heappush(self.fills, (filled, line))
+                self.window.sent += 1
+                self.window.lines += 1
+                self.totals["sent"] += 1
+        while self.fills and self.fills[0][0] <= now:
+            _, line = heapq.heappop(self.fills)
+            if line in self.prefetches:
+                del self.prefetches[line]
+                if self.buffer.find(line) is None:
+                    self.buffer.fill(line)
+        for line in [line for line, done in self.demands.items() if done <= now]:
+            del self.demands[line]
+        while self.degree_due and self.degree_due[0][0] <= now:
+            self.degree = heapq.heappop(self.degree_due)[1]
+            if self.degree == 0:
+                self.tokens = self.fraction = 0
+
+    def entries(self):
+        return list(self.prefetches.values()) + list(self.candidates.values())
+
+    def entries_busy(self, at):
+        return sum(1 for sent, filled in self.entries() if sent <= at < filled)
+
+    # CANDIDATES
+    def offer(self, line, ready):
+        # A candidate is discarded when its line is tracked, queued or buffered, and waits for a free
+        # prefetch entry and its turn at the controller port.
+        if (line in self.prefetches or line in self.candidates or line in self.demands
+                or self.buffer.find(line) is not None):
+            return
+        if sum(1 for send, _ in self.candidates.values() if send > ready) >= CANDIDATES:
+            return
+        send = max([ready + SEND_DELAY] + [other + 1 for other, _ in self.entries()])
+        while self.entries_busy(send) >= TRACK_DEPTH:
+            send = min(filled for sent, filled in self.entries() if filled > send)
+        self.candidates[line] = (send, send + ROUND_TRIP + FILL_DELAY)
+        heapq.heappush(self.sends, (send, line))
+
+    def propose(self, line, now):
+        page, offset = line >> 6, line & 63
+        self.fraction += self.degree
+        self.tokens = min(TOKENS_MAX, self.tokens + self.fraction // 4)
+        self.fraction %= 4
+        depth = (self.degree + 3) // 4
+        proposals = self.spp.train(page, offset, depth) if self.spp.sampled(page) and self.degree else []
+        bop_on = self.bop.on
+        self.bop.train(line)
+        if self.degree == 0:
+            return
+
+        # Best-offset runs first, one cycle after training, and SPP's lookahead delivers later.
+        stream_conf = self.bop.score << 3
+        owned = self.spp.sampled(page) and self.spp_last >= stream_conf
+        if bop_on and not owned:
+            target = offset + self.bop.offset
+            step = 0
+            while self.tokens and 0 <= target < PAGE_LINES:
+                self.tokens -= 1
+                self.offer((page << 6) | target, now + BOP_DELAY + step)
+                target += self.bop.offset
+                step += 1
+        for step, (candidate, confidence) in enumerate(proposals):
+            self.spp_last = confidence
+            if self.tokens:
+                self.tokens -= 1
+                self.offer(candidate, now + SPP_DELAY + SPP_STEP * step)
+
+    # DEMAND READ AT TRK
+    def read(self, line, now, stream):
+        self.advance(now)
+        self.totals["reads"] += 1
+        self.totals["stream_reads"] += stream
+        first = self.buffer.hit(line)
+        if first is not None:
+            self.window.hits += int(first)
+            self.totals["useful"] += int(first)
+            self.totals["stream_served"] += stream
+        elif line in self.prefetches and self.prefetches[line][0] <= now:
+            self.window.late += 1
+            self.totals["late"] += 1
+            self.totals["stream_served"] += stream
+        else:
+            self.candidates.pop(line, None)
+            self.demands[line] = now + 1 + DEMAND_WAIT
+            self.window.lines += 1
+            self.window.integral += DEMAND_WAIT
+        self.propose(line, now)
+        self.window.reads += 1
+
+    def close(self, now):
+        w = self.window
+        stats = tuner.Stats(reads=w.reads, cycles=int(now - self.window_start), writes=0, hits=w.hits, late=w.late,
+                            sent=w.sent, lines=w.lines, stalls=0, integral=w.integral)
+        record = self.tuner.close(stats)
+        record["stats"] = stats
+        self.records.append(record)
+        heapq.heappush(self.degree_due, (now + UPDATE_DELAY, record["degree"]))
+        self.window = Window()
+        self.window_start = now
+
+
+# TRACE
+def read_trace(path):
+    rows = []
+    with open(path) as handle:
+        for text in handle:
+            text = text.split("//")[0].strip()
+            if text:
+                value = int(text, 16)
+                rows.append((value >> 56, (value >> 49) & 1, (value >> 47) & 3, value & ((1 << 46) - 1)))
+    return rows
+
+
+def replay(path, window, probe_reads):
+    config = tuner.Config(window=window)
+    path_model = PrefetchPath(config)
+    now = 0.0
+    totals_at_probe = None
+    for index, (gap, stream, op, line) in enumerate(read_trace(path)):
+        if op != 0:
+            raise ValueError(f"trace row {index}: only op 00 reads are modelled")
+        if index == probe_reads:
+            now += PROBE_GAP
+            totals_at_probe = dict(path_model.totals)
+        now += gap * LINK_NS / CORE_NS
+        path_model.read(line, now, stream)
+        if path_model.window.reads == tuner.window_length(window):
+            path_model.close(now)
+    policy = {name: value - totals_at_probe[name] for name, value in path_model.totals.items()}
+    degrees = [record["degree"] for record in path_model.records[2:]]
+    return policy, degrees, path_model.records
+
+
+# FIGURES FILE
+# One value a row in hex, as the testbench reads it with $readmemh.
+FIGURES = ("reads", "sent", "useful", "late", "stream_reads", "stream_served")
+
+
+def figure_rows(policy, degrees):
+    rows = [(policy[name], name) for name in FIGURES]
+    rows += [(degree, f"degree after policy window {index + 1}") for index, degree in enumerate(degrees)]
+    return rows
+
+
+def write_figures(path, trace, rows):
+    with open(path, "w") as handle:
+        handle.write(f"// Generated by model/prefetch.py from {trace}. Do not edit.\n")
+        for value, name in rows:
+            handle.write(f"{value:08x}  // {name}\n")
+
+
+def read_figures(path):
+    values = []
+    with open(path) as handle:
+        for text in handle:
+            text = text.split("//")[0].strip()
+            if text:
+                values.append(int(text, 16))
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser(description="transaction-level model of the prefetch path on a read trace")
+    parser.add_argument("trace")
+    parser.add_argument("--window", type=int, default=128)
+    parser.add_argument("--probe-reads", type=int, default=256)
+    parser.add_argument("--out", help="write the figures file")
+    parser.add_argument("--check", help="compare a figures file with the model")
+    parser.add_argument("-v", "--verbose", action="store_true")
+    args = parser.parse_args()
+
+    policy, degrees, records = replay(args.trace, args.window, args.probe_reads)
+    if args.verbose:
+        for index, record in enumerate(records):
+            s = record["stats"]
+            print(f"window {index + 1}: reads {s.reads} cycles {s.cycles} useful {s.hits} late {s.late} "
+                  f"sent {s.sent} lines {s.lines} state {record['state']} action {record['action']} "
+                  f"explored {record['explored']} reward {record['reward']} degree {record['degree']}")
+    accuracy = policy["useful"] / policy["sent"] if policy["sent"] else 0.0
+    coverage = (policy["useful"] + policy["late"]) / policy["reads"]
+    stream = policy["stream_served"] / policy["stream_reads"] if policy["stream_reads"] else 0.0
+    print(f"model: {policy['reads']} reads, {policy['sent']} sent, {policy['useful']} useful, {policy['late']} late, "
+          f"accuracy {accuracy:.3f}, coverage {coverage:.3f}, stream coverage {stream:.3f}")
+    print("model: degree after each policy window " + ",".join(str(d) for d in degrees))
+
+    rows = figure_rows(policy, degrees)
+    if args.out:
+        write_figures(args.out, args.trace, rows)
+    if args.check:
+        found = read_figures(args.check)
+        expected = [value for value, _ in rows]
+        if found != expected:
+            for (value, name), other in zip(rows, found + [None] * len(rows)):
+                if other != value:
+                    print(f"FAIL {args.check}: {name} is {other}, the model gives {value}")
+            if len(found) != len(expected):
+                print(f"FAIL {args.check}: {len(found)} values, the model gives {len(expected)}")
+            return 1
+        print(f"PASS {args.check} holds the model's figures")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
