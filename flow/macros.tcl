@@ -87,11 +87,17 @@ place $tag $tag_left $tag_bottom MY
 
 # SPP TABLES AND Q-TABLE, EAST EDGE
 # The signature table stands alone in the south-east corner. The pattern table and the Q-table,
-# of equal width, are stacked flush one channel above it.
+# of equal width, are stacked one channel above it.
 set signature [macros_of fakeram7_256x32]
 place $signature [expr {$core_right - [width_of $signature]}] $core_bottom R0
 set pattern [macros_of fakeram_256x64]
 set pattern_bottom [expr {$core_bottom + [height_of $signature] + $channel}]
 place $pattern [expr {$core_right - [width_of $pattern]}] $pattern_bottom R0
+
+# The Q-table's lowest pin (rd_out[0], M4) is 48 nm above its bottom edge, and M4 needs 72 nm between it
+# and the full-size M4 obstruction of the pattern table below. The Q-table therefore stands one M4 track
+# above the pattern table, not on it, which keeps its pins on the tracks.
+set stack_gap 0.048
+set pattern_top [expr {[[$pattern getBBox] yMax] / double($dbu)}]
 set qtable [macros_of fakeram7_128x64]
-place $qtable [expr {$core_right - [width_of $qtable]}] [expr {$pattern_bottom + [height_of $pattern]}] R0
+place $qtable [expr {$core_right - [width_of $qtable]}] [expr {$pattern_top + $stack_gap}] R0
