@@ -35,13 +35,15 @@ Clock         Source                      Period       Setup / hold      Use
 ``tst_clk``   port                        10,000 ps    70 / 8 ps         scan shift only
 ============  ==========================  ===========  ================  ====================================
 
-``pfc_clk_rst`` builds the three tree roots from kit cells. ``core_ck`` and
-``lnk_ck`` are clock muxes that select ``tst_clk`` when ``test_mode`` is high.
-``ctl_ck`` is a third mux that selects ``core_ck`` in test mode and the
-divider otherwise. The divider (``pfc_clk_div``) is a toggle flop on
-``core_ck`` followed by a buffer, and ``ctl_clk`` is defined on the buffer's
-output. ``ctl_ck`` leaves the block on ``ctl_clk_o`` so that the AXI master at
-the chip top runs on the same edge as our registers.
+``pfc_clk_rst`` builds the root of each tree from kit cells. The ``core_clk``
+and ``lnk_clk`` roots are clock muxes that select ``tst_clk`` when
+``test_mode`` is high, and their outputs are the RTL signals ``core_ck`` and
+``lnk_ck``. The ``ctl_clk`` root is a third mux, whose output ``ctl_ck``
+follows ``core_ck`` in test mode and the divider otherwise. The divider
+(``pfc_clk_div``) is a toggle flop on ``core_ck`` followed by a buffer, and
+``ctl_clk`` is defined on the buffer's output. ``ctl_ck`` leaves the block on
+``ctl_clk_o`` so that the AXI master at the chip top runs on the same edge as
+our registers.
 
 The core and ctl domains are synchronous, and paths between them are timed in
 one core period in both directions. The link domain is asynchronous to both.
@@ -97,7 +99,7 @@ Each domain has its own active-low reset port (``core_rst_n``, ``ctl_rst_n``,
 both edges of it with two flops and gives an active-high ``*_reset``, which is
 asserted two to three destination edges after the port falls and released two
 to three edges after it rises. The ctl reset is the exception described
-below: it is synchronized on ``core_ck``, so its two to three edges are core
+below: it is synchronized on ``core_clk``, so its two to three edges are core
 edges, and the AXI readies follow at the next ctl edge. Every flop behind it
 uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 An unsynchronized assertion would reach those flops inside their setup
@@ -111,10 +113,10 @@ about 10 ns. The testbench holds each reset low for at least 40 ns.
 
 The divider flop is cleared by ``core_reset``, so ``ctl_clk`` is held low
 while the core is in reset. The ctl domain then keeps its state and the AXI
-port sees no edge. A synchronizer on ``ctl_ck`` would therefore miss a ctl
+port sees no edge. A synchronizer on ``ctl_clk`` would therefore miss a ctl
 reset that ends inside a core reset, and in a four-state simulation with all
 resets released together the ctl registers stayed unknown. So ``ctl_rst_n`` is
-synchronized into ``core_ck`` instead, and ``ctl_reset`` is a core flop that
+synchronized on ``core_clk`` instead, and ``ctl_reset`` is a core flop that
 changes only at core edges that carry no ctl edge. It is set while the
 synchronized ``ctl_rst_n`` is low and cleared only at a core edge just after a
 ctl edge, so at least one ctl edge always sees it. A ctl reset asserts three to
@@ -222,7 +224,7 @@ Both modes are timed at the SS, TT and FF corners. In ``shift`` the reset
 synchronizers are ordinary scan flops under the control of the chains.
 
 Scan is full scan with eight chains ordered by location, each inside one clock
-tree: six on ``core_ck``, one on ``ctl_ck`` and one on ``lnk_ck``. A chain
+tree: six on ``core_clk``, one on ``ctl_clk`` and one on ``lnk_clk``. A chain
 that has to cross trees gets a lockup latch at the crossing. Flops are swapped
 to scan flops and stitched by our own odb script, because ``scan_replace``
 fails on ASAP7. In the RTL ``scan_in`` and ``scan_en`` drive nothing and
@@ -619,8 +621,8 @@ response FIFO, 64 bits of each line    ``fakeregfile_64x64``           8      8.
 =====================================  ==============================  =====  ============
 
 Every macro sits behind a wrapper (``pfc_sram_sp``, ``pfc_sram_rf``) whose
-macro instance is ``u_macro``. A response-FIFO macro is written on ``core_ck``
-and read on ``lnk_ck``, and its write mask is tied high. The macro views are
+macro instance is ``u_macro``. A response-FIFO macro is written on ``core_clk``
+and read on ``lnk_clk``, and its write mask is tied high. The macro views are
 typical only (0.7 V, 25 C), so the macros carry a 10% derate and every figure
 that rests on them is an estimate. The project has its own models of the 128x64, the
 64x256 and the two-clock macro, because the shipped ones are empty or have the
@@ -692,19 +694,59 @@ Clock trees and hold
 
 There are three functional trees, one per domain, each with its test mux at
 the root. Skew is at most 80 ps per domain. Insertion delay is at most 350 ps
-on ``core_ck`` and ``lnk_ck`` and 420 ps on ``ctl_ck``, which includes the
+on ``core_clk`` and ``lnk_clk`` and 420 ps on ``ctl_clk``, which includes the
 divider.
+
+Delay budget
+------------
+
+The trees are built to the following SS budget, counted from the clock port.
+Each level's figure is the delay allowed from its input to the input of the
+next level, wire included. The ``ctl_clk`` tree starts at the core root mux,
+so its first row holds the core port, the core mux and the divider (flop,
+inverter, output buffer and ctl mux).
+
+======================================  ============  ============  ============
+Level                                   ``core_clk``  ``lnk_clk``   ``ctl_clk``
+======================================  ============  ============  ============
+Port and root mux                       45            85            150
+Root buffer and trunk to the tree root  95            90            55
+Branches (H-tree, five levels at most)  140           70            80
+Leaf buffer                             35            55            60
+Clock gate                              35            35            40
+Total (at most)                         350           335           385
+======================================  ============  ============  ============
+
+- Every tree cell is SLVT: the root muxes, the root buffers, the divider
+  cells, the tree buffers and the clock gates. With LVT cells the same tree
+  took 440 ps on the core registers at SS, and 345 ps in SLVT.
+- The link clock enters on the north edge and its mux sits with the other
+  two in ``pfc_clk_rst`` on the west edge, so about 50 ps of its first row is
+  the port's wire.
+- Gated and ungated registers hang from one structure. The clock gates are
+  sinks of the root tree like the registers, and the tree builder balances
+  their subtree against the register subtree by the gate's delay.
+- Skew comes from what the builder leaves uneven around the macros, about
+  150 ps on the core tree. A leaf skew step after the tree moves each leaf
+  unit (a leaf buffer, a clock gate, or a register on a branch net) to another
+  net of its own tree within 30 um whose arrival brings its registers nearest
+  the domain's median latency at SS. A net takes at most two new units, and a
+  move that leaves a clock pin over 60 ps of slew at SS is taken back.
+- A tree buffer whose loads span more than 40 um, or lie more than 20 um from
+  it on average, is moved to their centroid, and a driver whose clock pins
+  see more than 65 ps of slew at SS is upsized. The clock pin slew limit is
+  60 ps at TT.
 
 The clock stage is built as follows.
 
-- Each root mux drives a BUFx12 beside it, and the tree is built on the three
-  buffered root nets only. The AO22 mux alone drove the trunk with a slew of
-  about 200 ps at SS.
+- Each root mux drives a BUFx16f beside it, and the tree is built on the
+  three buffered root nets only. The AO22 mux alone drove the trunk with a
+  slew of about 200 ps at SS.
 - Synthesis gives one clock gate to each enable, and some held over 500
   registers. Every gate of more than 16 registers is cloned, the registers
   are split among the clones by location, and every gate is an ICGx5 that
-  drives its registers directly. The tree builder then takes the gates as
-  sinks and balances their insertion delay against the ungated registers.
+  drives its registers directly. The tree builder takes the gates as sinks,
+  in clusters of at most four gates within 40 um.
 - The divider flop is clocked from the core root net and sits beside the
   root mux. Its flop, inverter and output buffer are upsized, since the ctl
   tree starts only after them.
@@ -733,8 +775,8 @@ The clock stage is built as follows.
 - Our skew script reports each domain at every corner, for register clock
   pins and macro clock pins both, and the lead of every SRAM tap.
 
-Flops and clock buffers use LVT, logic uses LVT and RVT, and SLVT is used on
-the TRK cone and other critical paths.
+Flops use LVT, logic uses LVT and RVT, clock tree cells use SLVT, and SLVT
+is also used on the TRK cone and other critical paths.
 
 Sizes and margins
 =================
@@ -970,3 +1012,105 @@ line and one fill-buffer line, because with two prefetch entries a two-line
 fill buffer can never be full. Liveness is checked as AG EF (a state with the
 entry free is always reachable), so a fill starved by an endless stream of
 hits would pass, and the fill starvation guard is covered by test instead.
+
+Prefetch effectiveness run
+==========================
+
+The ``+test=spp`` run replays a fixed read trace after its directed part,
+from a core reset and a ctl reset, with both prefetchers and the tuner at
+their reset settings and ``WINDOW`` at 128. The trace
+(``tests/cases/prefetch_trace.hex``) is written by
+``tests/cases/prefetch_trace.py`` with seed 1. It holds 1,792 op 00 reads,
+one every six link cycles. Four streams of strides 1, 2, 3 and -1 walk
+through fresh 4 KiB pages and take 80% of the reads, and the rest read fresh
+random lines. Each stream is then read about every 60 ns, so a prefetch two
+lines ahead returns before its read at the 40 ns controller round trip. The
+same phase runs alone as ``+test=prefetch``.
+
+The first 256 reads fill the warm-up and measurement windows. The figures
+are taken from the event counters over the twelve policy windows that follow:
+
+========================  ========================================  ========
+Figure                    Definition                                Minimum
+========================  ========================================  ========
+``pf_accuracy``           ``PF_USEFUL`` / ``PF_SENT``               0.375
+``pf_coverage``           (``PF_USEFUL`` + ``PF_ATTACHES``) /       0.25
+                          ``DEMAND_READS``
+``pf_useful``             ``PF_USEFUL``
+``pf_late``               ``PF_ATTACHES``
+``pf_stream_coverage``    stream reads answered with a prefetched
+                          line, over all stream reads
+``pf_degree``             degree (Q4) after the last window
+========================  ========================================  ========
+
+The minimums are the tuner's own thresholds (accuracy code 2 or 3 and the
+coverage bit), so a pass means that the tuner sees useful prefetching. The
+run also requires the ``DEGREE`` setting in the first policy window, twelve
+policy windows, and a non-zero degree after at least ten of them.
+
+Reference model
+---------------
+
+``model/prefetch.py`` replays the same trace file at transaction level. It
+holds the signature-path and best-offset prefetchers with the table sizes,
+thresholds and page rules of Prefetchers and candidates, the degree budget
+and candidate discards, the prefetch and demand tables, the buffer with its
+used bits and tree-PLRU victims, and the tuner of ``model/tuner.py``, which
+receives the statistics of each window. Its figures for the policy windows
+are kept in ``tests/cases/prefetch_model.txt``, which ``make units`` checks
+against the model and the testbench reads.
+
+Time is counted in core cycles from the trace's issue times. Each read is
+handled whole at its TRK cycle. The events that it causes follow after fixed
+delays with no wait for a port:
+
+=============================================  ==============
+Step                                           Core cycles
+=============================================  ==============
+read at TRK to a best-offset candidate insert  4
+read at TRK to the first SPP candidate insert  11, then 5 per
+                                               lookahead step
+candidate insert to controller acceptance      6
+acceptance to the return at the pins           34 (40 ns)
+return to the fill commit                      6
+window close to the new degree                 44
+=============================================  ==============
+
+A read that reaches TRK after the acceptance and before the commit is a late
+hit, and one before the acceptance cancels the candidate. Best-offset
+candidates are issued ahead of SPP's in the budget of each read, because
+SPP's lookahead delivers later. A lookahead chain always runs to its depth,
+and the SPP training queue never overflows at this read rate. Stalls,
+writes and the tag-port priorities are left out, since the trace has none
+and leaves the ports mostly idle.
+
+The testbench compares its figures with the model's:
+
+=================================================  ======================
+Figure                                             Tolerance
+=================================================  ======================
+reads and stream reads                             exact
+prefetches sent (``PF_SENT``)                      5%
+reads served by a prefetch (useful and late hits)  5%
+accuracy                                           0.10
+late hits over reads served by a prefetch          0.10
+tuner action after each policy window              exact
+=================================================  ======================
+
+Reads reach TRK every 10.2 core cycles, so the split between useful and
+late hits moves in steps of one read interval. In the model, a fill commit
+10 cycles later moves 48 reads from useful to late hits, which lowers the
+accuracy by 0.078 and raises the late share by 0.078. The tolerances of 0.10
+cover one read interval of error in the fixed delays, which leave out the
+waits for tag slots, fill commits and idle SPP slots. Moving the insert to
+acceptance delay by 3 cycles changes the count of sent prefetches by 22
+(3.6%), because candidates then meet the next read of their line before or
+after they are sent, so sent and served reads are allowed 5%. The action
+(Low, Moderate or Aggressive) must match in every policy window, including
+the exploring ones, which the shared LFSR fixes. Inside the Moderate range
+the degree follows the margin between Q-values, which moves with the use
+term of the reward, so it is printed but not judged.
+
+``tests/prefetch_model_fails.sh`` shows both checks failing on
+``tests/cases/prefetch_model_bad.txt``, whose degree after policy window 5
+is 8 in place of 16.

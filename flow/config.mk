@@ -58,11 +58,12 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PFC_FLOW)/check_place.tcl
+export PRE_RESIZE_TCL = $(PFC_FLOW)/slew_limit.tcl
 export POST_DETAIL_PLACE_TCL = $(PFC_FLOW)/check_supply.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PFC_FLOW)/pre_cts.tcl
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL -macro_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PFC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -75,5 +76,6 @@ export SLEW_MARGIN = 20
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PFC_FLOW)/slew_limit.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PFC_FLOW)/check_supply.tcl
 export PRE_FINAL_REPORT_TCL = $(PFC_FLOW)/layer_rc.tcl

@@ -15,6 +15,7 @@ foreach name {core lnk ctl} {
 
 # MACRO AND DIVIDER CLOCKS
 source $::env(PFC_FLOW)/cts_taps.tcl
+source $::env(PFC_FLOW)/cts_span.tcl
 
 # SCAN CHAINS
 source $::env(PFC_FLOW)/scan_restitch.tcl
@@ -46,6 +47,11 @@ set_output_delay {*}$ctl_edge -min 0 $axi_outputs
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctl_clk]
 estimate_parasitics -placement
 
+# LEAF SKEW
+source $::env(PFC_ROOT)/scripts/clock_latency.tcl
+set slow_corner [lindex $::env(CORNERS) 0]
+source $::env(PFC_FLOW)/cts_skew.tcl
+
 # SRAM TAP DELAYS
 # Most registers that launch into an SRAM sit behind clock gates, so a tap on an ungated leaf can lead their mean
 # latency by more than the 40 ps that DR-7 allows at SS. A tap that leads by more than 20 ps gets a BUFx4 in front
@@ -53,8 +59,6 @@ estimate_parasitics -placement
 # nearest 15 ps: behind the buffer from any net within 40 um, or straight onto a leaf, which drops the buffer.
 # The 15 ps leave room for the spread that routing adds. Each micron to the new net counts as 0.2 ps of error,
 # for the wire that it adds.
-source $::env(PFC_ROOT)/scripts/clock_latency.tcl
-set slow_corner [lindex $::env(CORNERS) 0]
 set lead_limit 40
 set lead_aim 15
 set lead_ceiling 20
@@ -181,6 +185,7 @@ utl::info FLW 946 "[llength $taps] SRAM taps moved, $added of them behind a BUFx
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 
 # The clock gate clones share their enable nets, which are driven unbuffered until this repair.
+source $::env(PFC_FLOW)/slew_limit.tcl
 repair_design_helper
 repair_timing_helper
 detailed_placement

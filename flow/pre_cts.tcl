@@ -87,10 +87,11 @@ foreach gate [$block getInsts] {
 }
 utl::info FLW 936 "$clones clock gate clones added"
 
-# An ICGx1 driving its gated tree's root buffer had a slew of 186 ps at SS. Every gate is an ICGx5 instead.
+# An ICGx1 driving its gated tree's root buffer had a slew of 186 ps at SS. Every gate is an ICGx5 instead, and
+# in SLVT like every cell of the trees, which took about a fifth off the insertion delay at SS (runs/cts_budget.rst).
 foreach gate [$block getInsts] {
   if {![string match ICGx*_ASAP7_75t_* [[$gate getMaster] getName]]} continue
-  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
 }
 
 # DIVIDER
@@ -112,10 +113,10 @@ foreach inst [list $toggle $inverter $output_buffer] {
 
 # The ctl tree starts after the divider's flop, inverter, buffer and mux, so it arrived about 90 ps after the
 # core registers. Stronger divider cells take part of that back.
-$toggle swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_L]
-$inverter swapMaster [$db findMaster INVx3_ASAP7_75t_L]
+$toggle swapMaster [$db findMaster DFFHQNx3_ASAP7_75t_SL]
+$inverter swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
 $output_buffer setDoNotTouch 0
-$output_buffer swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+$output_buffer swapMaster [$db findMaster BUFx12_ASAP7_75t_SL]
 $output_buffer setDoNotTouch 1
 
 # ROOT DRIVERS
@@ -123,11 +124,15 @@ $output_buffer setDoNotTouch 1
 # clock buffer beside it, so that the mux sees only a short net.
 foreach name {u_clk_rst.u_core_mux.u_mux u_clk_rst.u_lnk_mux.u_mux u_clk_rst.u_ctl_mux.u_mux} {
   set mux [$block findInst $name]
+  set touch [$mux isDoNotTouch]
+  $mux setDoNotTouch 0
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  $mux setDoNotTouch $touch
   set output [$mux findITerm Y]
   set tree_net [$output getNet]
   set root_net [odb::dbNet_create $block $name.root]
   $root_net setSigType CLOCK
-  set driver [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name.root_buf]
+  set driver [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name.root_buf]
   $output disconnect
   $output connect $root_net
   [$driver findITerm A] connect $root_net

@@ -1,0 +1,196 @@
+# LEAF SKEW
+# The tree builder balances its H-trees only roughly around the macros, and leaves of one domain came out from
+# 305 to 440 ps at SS. Each leaf unit (a leaf buffer, a clock gate, or a register on a branch net) may move to
+# another net of its own tree within reach, the one that brings the unit's registers nearest the median latency
+# of the domain. A unit keeps its own delay below its input, and each micron to the new net counts as 0.2 ps.
+# The moves are judged at the slow corner, in rounds, because each one loads its new net.
+set skew_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set skew_weight [expr {0.2 / [$block getDbUnitsPerMicron]}]
+set skew_tolerance 12
+set skew_gain 8
+set skew_net_limit 2
+set skew_slew_limit 60
+
+proc is_register {inst} { regexp {^(SDF|DFF)} [[$inst getMaster] getName] }
+proc is_gate {inst} { string match ICGx* [[$inst getMaster] getName] }
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+
+# Register clock pins below one load of a tree net, through clock gates and one leaf buffer level.
+proc unit_registers {iterm} {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} { return [list $iterm] }
+  set output [$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return {} }
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set load_inst [$load getInst]
+    if {[is_register $load_inst] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend found $load
+    } elseif {[is_gate $load_inst] && [[$load getMTerm] getName] eq "CLK"} {
+      foreach gated [[[$load_inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal] && [is_register [$gated getInst]]} { lappend found $gated }
+      }
+    }
+  }
+  return $found
+}
+
+proc iterm_latency {iterm clock corner} {
+  set vertex [lindex [[sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+  latency $vertex rise $clock $corner
+}
+
+proc mean {values} { expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]} }
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc skew_round {root_net clock corner reach weight tolerance gain net_limit target} {
+  set nets [tree_nets $root_net]
+  set tree {}
+  foreach {net clocks_registers} $nets { dict set tree [$net getName] $net }
+
+  # Units and their latencies
+  set units {}
+  set all {}
+  foreach {net clocks_registers} $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match *toggle* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set leaf 1
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal] && [is_buffer [$load getInst]]} { set leaf 0 }
+        }
+        if {!$leaf} continue
+      } elseif {![is_register $inst] && ![is_gate $inst]} {
+        continue
+      }
+      set latencies {}
+      foreach register [unit_registers $iterm] {
+        set value [iterm_latency $register $clock $corner]
+        if {$value ne ""} { lappend latencies $value }
+      }
+      set arrival [iterm_latency $iterm $clock $corner]
+      if {[llength $latencies] == 0 || $arrival eq ""} continue
+      lappend units [list $iterm $net [mean $latencies] $arrival [llength $latencies]]
+      foreach value $latencies { lappend all $value }
+    }
+  }
+  if {[llength $all] == 0} { return 0 }
+  if {$target eq ""} { set target [median $all] }
+  set ::skew_median $target
+
+  # Arrival at every load of every tree net, for the nearest-load search
+  set arrivals {}
+  foreach {net clocks_registers} $nets {
+    if {[llength [$net getITerms]] > 9} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set value [iterm_latency $load $clock $corner]
+      if {$value eq ""} continue
+      lassign [centre [$load getBBox]] x y
+      dict lappend arrivals [$net getName] [list $x $y $value]
+    }
+  }
+
+  # Moves, worst unit first
+  set moves 0
+  set keyed [lmap unit $units { list [expr {abs([lindex $unit 2] - $target)}] $unit }]
+  set units [lmap pair [lsort -real -decreasing -index 0 $keyed] { lindex $pair 1 }]
+  foreach unit $units {
+    lassign $unit iterm net latency arrival count
+    if {abs($latency - $target) <= $tolerance} continue
+    set own_delay [expr {$latency - $arrival}]
+    set inst [$iterm getInst]
+    set own_output ""
+    if {[is_buffer $inst]} { set own_output [[[$inst findITerm Y] getNet] getName] }
+    lassign [centre [$iterm getBBox]] x y
+    set best ""
+    set best_error [expr {abs($latency - $target)}]
+    dict for {name points} $arrivals {
+      if {$name eq [$net getName] || $name eq $own_output} continue
+      if {[dict exists $::skew_added $name] && [dict get $::skew_added $name] >= $net_limit} continue
+      foreach point $points {
+        lassign $point load_x load_y value
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance > $reach} continue
+        set error [expr {abs($value + $weight * $distance + $own_delay - $target) + 0.5 * $weight * $distance}]
+        if {$error < $best_error - $gain} {
+          set best $name
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [dict get $tree $best]
+    dict incr ::skew_added $best
+    lappend ::skew_moves [list $iterm $net]
+    incr moves
+  }
+  utl::info FLW 950 "$clock: median [format %.1f $target] ps at $corner, [llength $units] leaf units, $moves moved"
+  return $moves
+}
+
+foreach name {core lnk ctl} {
+  set root_net [[[$block findInst u_clk_rst.u_${name}_mux.u_mux.root_buf] findITerm Y] getNet]
+  set ::skew_added {}
+  set ::skew_moves {}
+  set target ""
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    if {[skew_round $root_net ${name}_clk $slow_corner $skew_reach $skew_weight $skew_tolerance $skew_gain \
+      $skew_net_limit $target] == 0} break
+    set target $::skew_median
+  }
+
+  # A move that leaves its pin's clock slew over 60 ps at SS is taken back.
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set undone 0
+  foreach move $::skew_moves {
+    lassign $move iterm net
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max_rise] * 1.0 <= $skew_slew_limit} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr undone
+  }
+  utl::info FLW 951 "${name}_clk: [llength $::skew_moves] leaf units moved, $undone taken back for slew"
+}
+estimate_parasitics -placement
+
+# WEAK DRIVERS
+# The clock pin slew limit is 60 ps at TT, about 75 ps at SS. A tree driver whose loads see more than 65 ps at SS
+# is upsized one step, twice at most.
+set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+for {set round 1} {$round <= 2} {incr round} {
+  sta::find_timing_cmd 1
+  set drivers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] * 1.0 <= 65} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master] || [$inst isDoNotTouch]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr upsized
+  }
+  utl::info FLW 953 "[dict size $drivers] clock drivers over 65 ps of slew at SS, $upsized upsized"
+  if {$upsized == 0} break
+  estimate_parasitics -placement
+}
