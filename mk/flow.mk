@@ -21,9 +21,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = constraints/func.sdc flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/check_place.tcl flow/check_supply.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/cts_taps.tcl flow/scan_restitch.tcl flow/post_cts.tcl flow/hold_corner.tcl flow/corner_libs.tcl scripts/clock_latency.tcl
-ROUTE_INPUTS = flow/check_supply.tcl
+PLACE_INPUTS = flow/slew_limit.tcl flow/pins.tcl flow/scan_stitch.tcl flow/check_place.tcl flow/check_supply.tcl
+CTS_INPUTS = flow/slew_limit.tcl flow/pre_cts.tcl flow/cts_span.tcl flow/cts_skew.tcl flow/cts_taps.tcl flow/scan_restitch.tcl flow/post_cts.tcl flow/hold_corner.tcl flow/corner_libs.tcl scripts/clock_latency.tcl
+ROUTE_INPUTS = flow/check_supply.tcl flow/slew_limit.tcl
 ECO_INPUTS = flow/eco.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = flow/layer_rc.tcl
 KEEP = scripts/flow_keep.sh
@@ -88,23 +88,31 @@ eco: route
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_write PFC_ECO_STEP=write && touch $(FLOW_RESULTS)/5_4_eco.done; }
 	$(KEEP) done $(FLOW_RESULTS) eco route 5_4_ $(ECO_INPUTS)
 
-final gds: eco
-	$(call stage,final,eco,6_,finish)
+# Hold left after the ECO is repaired by delay cells at the failing endpoints, planned in one session for each
+# mode and corner on the routed extraction: the fast corner to a margin, the slow corner to zero. A session
+# that finds setup at the slow corner under its margin takes cells back. The cells are then placed with every
+# other cell locked, and only the nets that they split are routed again.
+ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
+ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
+ECO_HOLD_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
+eco_hold_session = $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_$(1)_$(subst :,_,$(2)) PFC_ECO_HOLD_STEP=$(1) \
+	PFC_ECO_HOLD_MODE=$(word 1,$(subst :, ,$(2))) PFC_ECO_HOLD_CORNER=$(word 2,$(subst :, ,$(2)))
+.PHONY: eco_hold
+eco_hold: eco
+	$(KEEP) check $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
+	test -e $(FLOW_RESULTS)/5_5_eco_hold.done || { \
+		rm -f $(FLOW_RESULTS)/5_5_*; \
+		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
+		$(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_build PFC_ECO_HOLD_STEP=build || exit 1; \
+		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
+		touch $(FLOW_RESULTS)/5_5_eco_hold.done; }
+	$(KEEP) done $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
+
+final gds: eco_hold
+	$(call stage,final,eco_hold,6_,finish)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
-
-# HAND-OFF VIEWS
-# Each timing view is written in a session of its own, because with both corners loaded the fast view gets the
-# slow corner's clock-to-output.
-HANDOFF_DIR = build/handoff
-.PHONY: handoff
-handoff: gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc \
-		$(FLOW_RESULTS)/pfc.lef $(FLOW_RESULTS)/pfc_slow.lib $(FLOW_RESULTS)/pfc_fast.lib $(HANDOFF_DIR)/
 
 # CHECKS
 # They read the placed database as it stands, so that a changed source does not start the flow again. The
