@@ -13,7 +13,9 @@ set spef $results/5_5_eco_hold.spef
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set chain_limit 4
 set setup_margin 5
-set hold_margin [expr {$corner eq "fast" ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# The plan reads the same extraction as sign-off, so a small margin at the fast corner is enough, and each
+# endpoint it adds costs routing.
+set hold_margin [expr {$corner eq "fast" ? 3 : 0}]
 
 # DATABASE
 # Planning and building start from the router's database with the setup ECO's swaps, so that the stage always
@@ -118,8 +120,8 @@ proc report_delay_cells {insts} {
 }
 
 # BUILD
-# The delay cells are placed at their endpoints and legalised with every other cell locked, and only the nets
-# that they split are routed again.
+# The delay cells are placed at their endpoints and legalised with every other cell locked. The nets that they
+# split lose their wires and are routed again, but the router still works over the whole block.
 if {$step eq "build"} {
   set plan [read_plan]
   if {[dict size $plan] == 0} {

@@ -29,7 +29,10 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Routing moved fast-corner hold by up to 30 ps against placement parasitics in run full-8e54645, so the fast
+# sessions repair to twice the flow's margin. The hold ECO stage mends what routing still leaves.
+set margin [expr {$corner eq "fast" ? 2 * $::env(HOLD_SLACK_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $margin -verbose
 report_worst_slack -min -digits 1
 detailed_placement
 check_placement -verbose

@@ -91,7 +91,10 @@ eco: route
 # Hold left after the ECO is repaired by delay cells at the failing endpoints, planned in one session for each
 # mode and corner on the routed extraction: the fast corner to a margin, the slow corner to zero. A session
 # that finds setup at the slow corner under its margin takes cells back. The cells are then placed with every
-# other cell locked, and only the nets that they split are routed again.
+# other cell locked, and the nets that they split lose their wires. The router still runs pin access and its
+# first iteration over the whole block (on 4 threads, 23 minutes and then 13 GB before a tenth of the tiles), so
+# the build runs on every thread, and the clock stage's fast hold sessions repair to twice the flow margin so
+# that few endpoints are left for it.
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
 ECO_HOLD_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
@@ -103,7 +106,7 @@ eco_hold: eco
 	test -e $(FLOW_RESULTS)/5_5_eco_hold.done || { \
 		rm -f $(FLOW_RESULTS)/5_5_*; \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
-		$(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_build PFC_ECO_HOLD_STEP=build || exit 1; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build PFC_ECO_HOLD_STEP=build || exit 1; \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
 		touch $(FLOW_RESULTS)/5_5_eco_hold.done; }
 	$(KEEP) done $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
