@@ -36,6 +36,20 @@ proc unit_registers {iterm} {
   return $found
 }
 
+# A move must not hang a buffer below itself: walk from the net up to the root.
+proc below {net inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set upper [$driver getInst]
+    if {$upper eq $inst} { return 1 }
+    if {![is_buffer $upper]} { return 0 }
+    set net [[$upper findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+
 proc iterm_latency {iterm clock corner} {
   set vertex [lindex [[sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
   latency $vertex rise $clock $corner
@@ -128,7 +142,7 @@ proc skew_round {root_net clock corner reach weight tolerance gain net_limit tar
         }
       }
     }
-    if {$best eq ""} continue
+    if {$best eq "" || [below [dict get $tree $best] $inst]} continue
     $iterm disconnect
     $iterm connect [dict get $tree $best]
     dict incr ::skew_added $best
@@ -160,11 +174,16 @@ foreach name {core lnk ctl} {
     lassign $move iterm net
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {[get_property $pin slew_max_rise] * 1.0 <= $skew_slew_limit} continue
+    if {[below $net [$iterm getInst]]} continue
     $iterm disconnect
     $iterm connect $net
     incr undone
   }
   utl::info FLW 951 "${name}_clk: [llength $::skew_moves] leaf units moved, $undone taken back for slew"
+}
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [[$inst findITerm A] getNet] eq "NULL"} continue
+  if {[below [[$inst findITerm A] getNet] $inst]} { utl::error FLW 954 "clock loop through [$inst getName]" }
 }
 estimate_parasitics -placement
 
