@@ -104,3 +104,18 @@ metrics-selftest-scan:
 	$(call must_fail,scan_broken_chain,scan_chain[0-9]*_bad_bits,scripts/scan_shift.sh $(SELFTEST_DIR)/broken_chain.v $(SCAN_CHAINS) $(SELFTEST_DIR)/scan)
 	awk '!/^#/ && NF && !done { $$5 = 1 - $$5; done = 1 } { print }' $(SCAN_CHAINS) > $(SELFTEST_DIR)/wrong_sense.txt
 	$(call must_fail,scan_wrong_sense,scan_chain[0-9]*_bad_bits,scripts/scan_shift.sh $(FINAL_NETLIST) $(SELFTEST_DIR)/wrong_sense.txt $(SELFTEST_DIR)/scan)
+
+# LAYOUT PICTURES
+# Cells by unit and the clock trees of a final database, titled with the run that built it.
+PICTURE_ODB ?= $(FINAL_ODB)
+PICTURE_DIR ?= $(METRICS_DIR)/pictures
+PICTURE_PNG = klayout -zz -rd data=$(PICTURE_DIR)/units.txt -rd run=$(RUN) -r scripts/unit_png.py
+
+.PHONY: pictures
+pictures:
+	$(if $(RUN),,$(error make pictures needs RUN, the name of the run that built $(PICTURE_ODB)))
+	mkdir -p $(PICTURE_DIR)
+	PFC_DB=$(PICTURE_ODB) PFC_PICTURE_DATA=$(PICTURE_DIR)/units.txt $(OPENROAD_RUN) scripts/unit_dump.tcl \
+		> $(PICTURE_DIR)/dump.log 2>&1 || (tail -20 $(PICTURE_DIR)/dump.log; exit 1)
+	$(PICTURE_PNG) -rd picture=units -rd output=runs/pfc_units.png
+	$(PICTURE_PNG) -rd picture=clocks -rd output=runs/pfc_clocks.png
