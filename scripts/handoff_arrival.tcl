@@ -1,0 +1,20 @@
+# Arrivals of one clock's rising edge at a pin, early and late, in ps.
+proc clock_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> tag_clock]} continue
+      if {$tag_clock ne $clock} continue
+      set time [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $found $side] || ($side eq "min" ? $time < [dict get $found $side] : $time > [dict get $found $side])} {
+        dict set found $side $time
+      }
+    }
+    $paths finish
+  }
+  if {[dict size $found] != 2} { error "no arrival of $clock at [sta::get_full_name $pin]" }
+  return [list [dict get $found min] [dict get $found max]]
+}
