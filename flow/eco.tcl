@@ -20,20 +20,11 @@ read_corner_libs $corner
 
 # PARASITICS
 # A swap between Vt flavours keeps every wire, so one extraction of the routed database serves all sessions.
-set spef $results/5_4_eco.spef
-if {![file exists $spef]} {
-  source $::env(PFC_FLOW)/layer_rc.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef.part
-  file rename $spef.part $spef
-}
-read_spef $spef
+source $::env(PFC_FLOW)/routed_rc.tcl
+read_routed_spef $results/5_4_eco.spef
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(PFC_ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+read_mode_sdc $mode
 
 proc report_figures {label} {
   foreach {side check} {max setup min hold} {

@@ -214,23 +214,15 @@ if {$step eq "build"} {
 # PARASITICS
 # Planning reads the routed extraction, on which the new short nets are left unannotated. The report extracts
 # the ECO'd database once for all its sessions.
+source $::env(PFC_FLOW)/routed_rc.tcl
 if {$step eq "plan"} {
   read_spef $results/5_4_eco.spef
 } else {
-  if {![file exists $spef]} {
-    source $::env(PFC_FLOW)/layer_rc.tcl
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef.part
-    file rename $spef.part $spef
-  }
-  read_spef $spef
+  read_routed_spef $spef
 }
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(PFC_ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+read_mode_sdc $mode
 
 # PLAN IN ONE MODE AND CORNER
 # The plan of the earlier sessions is applied first. Each endpoint below the margin then takes delay cells,

@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = constraints/func.sdc flow/scan_swap.tcl flow/macros.tcl flow/
 PLACE_INPUTS = flow/slew_limit.tcl flow/pins.tcl flow/scan_stitch.tcl flow/check_place.tcl flow/check_supply.tcl
 CTS_INPUTS = flow/slew_limit.tcl flow/pre_cts.tcl flow/cts_span.tcl flow/cts_skew.tcl flow/cts_taps.tcl flow/scan_restitch.tcl flow/post_cts.tcl flow/hold_corner.tcl flow/corner_libs.tcl scripts/clock_latency.tcl
 ROUTE_INPUTS = flow/check_supply.tcl flow/slew_limit.tcl
-ECO_INPUTS = flow/eco.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = flow/eco.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = flow/layer_rc.tcl
 KEEP = scripts/flow_keep.sh
 
@@ -95,7 +95,7 @@ eco: route
 # first iteration over the whole block (on 4 threads, 23 minutes and then 13 GB before a tenth of the tiles), so
 # the build runs on every thread, and the clock stage's fast hold sessions repair to twice the flow margin so
 # that few endpoints are left for it.
-ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
+ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
 ECO_HOLD_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
 eco_hold_session = $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_$(1)_$(subst :,_,$(2)) PFC_ECO_HOLD_STEP=$(1) \
