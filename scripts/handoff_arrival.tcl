@@ -18,3 +18,15 @@ proc clock_arrival {pin clock} {
   if {[dict size $found] != 2} { error "no arrival of $clock at [sta::get_full_name $pin]" }
   return [list [dict get $found min] [dict get $found max]]
 }
+
+# One mode and corner of the routed block, one corner loaded, and the work folder of its view.
+proc open_view {} {
+  set corner $::env(HANDOFF_CORNER)
+  set work $::env(HANDOFF_DIR)/work/pfc_$::env(HANDOFF_MODE)_[expr {$corner eq "slow" ? "ss" : "ff"}]
+  file mkdir $work
+  source $::env(PFC_FLOW)/corner_libs.tcl
+  read_corner_libs $corner
+  read_db $::env(HANDOFF_RESULTS)/6_final.odb
+  read_spef $::env(HANDOFF_RESULTS)/6_final.spef
+  return $work
+}

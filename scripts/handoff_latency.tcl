@@ -1,15 +1,8 @@
-set results $::env(HANDOFF_RESULTS)
 set mode $::env(HANDOFF_MODE)
-set corner $::env(HANDOFF_CORNER)
-set work $::env(HANDOFF_DIR)/work/pfc_${mode}_[expr {$corner eq "slow" ? "ss" : "ff"}]
-file mkdir $work
 source [file join [file dirname [info script]] handoff_arrival.tcl]
 
 # BLOCK AS SIGNED OFF
-source $::env(PFC_FLOW)/corner_libs.tcl
-read_corner_libs $corner
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
+set work [open_view]
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]

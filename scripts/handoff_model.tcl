@@ -1,18 +1,10 @@
-set results $::env(HANDOFF_RESULTS)
-set out $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set name pfc_${mode}_[expr {$corner eq "slow" ? "ss" : "ff"}]
-set work $out/work/$name
-file mkdir $work
-
 source [file join [file dirname [info script]] handoff_arrival.tcl]
 
 # LIBRARIES AND LAYOUT
-source $::env(PFC_FLOW)/corner_libs.tcl
-read_corner_libs $corner
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
+set work [open_view]
 
 # CONSTRAINTS
 # The flow's constraints without port drivers and delays. A driving cell on a clock port would be counted into
