@@ -26,15 +26,6 @@ read_routed_spef $results/5_4_eco.spef
 # CONSTRAINTS
 read_mode_sdc $mode
 
-proc report_figures {label} {
-  foreach {side check} {max setup min hold} {
-    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set failing [llength [lsort -unique [lmap end $ends { get_full_name [$end pin] }]]]
-    set worst [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
-    utl::info FLW 960 "$label $::mode $::corner $check: worst $worst ps, $failing failing endpoints"
-  }
-}
-
 proc report_electrical {label} {
   utl::info FLW 961 "$label $::mode $::corner: [sta::max_slew_violation_count] slew and\
     [sta::max_capacitance_violation_count] capacitance violations"
@@ -258,14 +249,14 @@ proc write_blocked {blocked} {
 # by an earlier round's hold sessions are left as routed. Hold at this corner is checked in the same session.
 if {$step eq "setup"} {
   set blocked [read_blocked]
-  report_figures before
+  report_figures 960 before
   report_electrical before
   set swaps [dict create]
   for {set round 1} {$round <= 3} {incr round} {
     set swaps [setup_swaps $swaps $blocked 5]
     if {[undo_hold_breaks swaps blocked] == 0} break
   }
-  report_figures after
+  report_figures 960 after
   report_electrical after
   write_swaps $swaps
   write_blocked $blocked
@@ -275,10 +266,10 @@ if {$step eq "setup"} {
 if {$step eq "hold"} {
   set swaps [read_swaps]
   set blocked [read_blocked]
-  report_figures before
+  report_figures 960 before
   apply_swaps $swaps
   undo_hold_breaks swaps blocked
-  report_figures after
+  report_figures 960 after
   write_swaps $swaps
   write_blocked $blocked
 }
@@ -290,7 +281,7 @@ if {$step eq "write"} {
   apply_swaps $swaps
   report_slvt after
   utl::info FLW 967 "[dict size $swaps] cells swapped to SLVT"
-  report_figures after
+  report_figures 960 after
   report_electrical after
   write_db $results/5_route.odb
 }

@@ -100,15 +100,6 @@ proc setup_slack {endpoint} {
   expr {[string is double -strict $slack] ? $slack : 1e30}
 }
 
-proc report_figures {label} {
-  foreach {side check} {max setup min hold} {
-    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-    set failing [llength [lsort -unique [lmap end $ends { get_full_name [$end pin] }]]]
-    set worst [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
-    utl::info FLW 974 "$label $::mode $::corner $check: worst $worst ps, $failing failing endpoints"
-  }
-}
-
 proc report_delay_cells {insts} {
   set area 0
   foreach inst $insts {
@@ -231,7 +222,7 @@ read_mode_sdc $mode
 if {$step eq "plan"} {
   set plan [read_plan]
   set made [apply_plan $plan]
-  report_figures before
+  report_figures 974 before
 
   set ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_margin -sort_by_slack]
@@ -266,7 +257,7 @@ if {$step eq "plan"} {
     dict set made $endpoint $chain
   }
 
-  report_figures after
+  report_figures 974 after
   set plan [dict create]
   dict for {endpoint chain} $made {
     if {[llength $chain]} { dict set plan $endpoint [lmap inst $chain { [$inst getMaster] getName }] }
@@ -276,7 +267,7 @@ if {$step eq "plan"} {
 
 # REPORT
 if {$step eq "report"} {
-  report_figures after
+  report_figures 974 after
   foreach endpoint [lsort [dict keys [read_plan]]] {
     utl::info FLW 981 [format "%s: hold %.1f ps, setup %.1f ps" $endpoint [expr {[hold_slack $endpoint]}] \
       [expr {[setup_slack $endpoint]}]]

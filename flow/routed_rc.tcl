@@ -17,3 +17,13 @@ proc read_mode_sdc {mode} {
   read_sdc $::env(PFC_ROOT)/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 }
+
+# Worst setup and hold slack and the failing endpoints, under the caller's message number.
+proc report_figures {id label} {
+  foreach {side check} {max setup min hold} {
+    set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set failing [llength [lsort -unique [lmap end $ends { get_full_name [$end pin] }]]]
+    set worst [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
+    utl::info FLW $id "$label $::mode $::corner $check: worst $worst ps, $failing failing endpoints"
+  }
+}
