@@ -42,7 +42,7 @@
     "top": "pfc_tb",
     "files": ["tb/pfc_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases/prefetch_trace.hex", "tests/cases/prefetch_model.txt"],
+    "data": ["tests/cases/prefetch_trace.hex", "tests/cases/prefetch_offset_trace.hex", "tests/cases/prefetch_model.txt"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -1111,6 +1111,58 @@ the exploring ones, which the shared LFSR fixes. Inside the Moderate range
 the degree follows the margin between Q-values, which moves with the use
 term of the reward, so it is printed but not judged.
 
+Best-offset phase
+-----------------
+
+Best-offset prefetching stays off through the first trace. A learning phase
+ends only when an offset reaches a score of 31, which takes at least 31
+rounds of 52 reads, and in the model the best score is 16 (offset 6) when
+that trace ends, so every prefetch in it is SPP's. The ``+test=spp`` run
+therefore resets the core and the ctl domain once more and replays a second
+trace with ``CTRL`` at 0x3. SPP and the tuner are then off, the degree is
+the ``DEGREE`` reset value of 16, and every prefetch is BOP's. The same
+phase runs alone as ``+test=bop``.
+
+The trace (``tests/cases/prefetch_offset_trace.hex``) is written by
+``tests/cases/prefetch_trace.py`` with seed 2, four streams of stride 3 and 10% random reads. It holds 2,560 op 00
+reads, one every six link cycles. Four ascending streams of stride 3 walk
+through fresh pages and take 90% of the reads, and the rest read fresh
+random lines. In the model the first learning phase ends after read 1,825
+with an offset of 3 lines, and BOP prefetches for the remaining 735 reads.
+``model/prefetch.py`` replays this trace with SPP and the tuner off, and
+its figures follow those of the first trace in
+``tests/cases/prefetch_model.txt``.
+
+=====================  ============================================  ================================
+Figure                 Definition                                    Tolerance
+=====================  ============================================  ================================
+``bop_offset``         distance from the first read of a page to     exact
+                       the first prefetch of that page, over pages
+                       with one read accepted when that prefetch is
+                       presented
+``bop_switch_on``      reads of the trace up to the trigger of the   2 reads
+                       first prefetch
+``bop_sent``           ``PF_SENT``                                   5%
+``bop_useful``         ``PF_USEFUL``                                 useful plus late hits, 5%
+``bop_late``           ``PF_ATTACHES``                               late share of those hits, 0.10
+``bop_accuracy``       ``PF_USEFUL`` / ``PF_SENT``                   0.10
+=====================  ============================================  ================================
+
+Every page that gives a distance must give the same one. The testbench
+takes the trigger to be the last read of the prefetch's page accepted before
+the prefetch is presented on ``mc_req``. When a second read of that page is
+accepted in between, which happens when the trace picks one stream twice in
+a row, the figure runs one or two reads past the model's.
+
+The model has no limit on fills. In this phase BOP sends up to eight
+prefetches in a row for the first read of a fresh page, the testbench's
+controller returns them back to back, and a return that finds both fill
+lines taken is dropped (``FILL_DROPS``). A later trigger can send the same
+line again, so the testbench sees more prefetches sent and fewer useful hits
+than the model, inside the tolerances.
+
 ``tests/prefetch_model_fails.sh`` shows both checks failing on
 ``tests/cases/prefetch_model_bad.txt``, whose degree after policy window 5
-is 8 in place of 16.
+is 8 in place of 16 and whose learned offset is 6 in place of 3. The
+testbench rejects it in ``+test=prefetch`` on the action and in
+``+test=bop`` on the offset.

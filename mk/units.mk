@@ -25,16 +25,18 @@ tuner-vectors:
 
 # PREFETCH MODEL
 # The testbench compares its prefetch figures with tests/cases/prefetch_model.txt, so the file must stay what
-# the model gives on the trace.
+# the model gives on both traces.
 PREFETCH_TRACE := tests/cases/prefetch_trace.hex
+PREFETCH_OFFSET_TRACE := tests/cases/prefetch_offset_trace.hex
 PREFETCH_FIGURES := tests/cases/prefetch_model.txt
+PREFETCH_MODEL := python3 model/prefetch.py $(PREFETCH_TRACE) --offset-trace $(PREFETCH_OFFSET_TRACE)
 
 .PHONY: units-prefetch prefetch-model
 
 units: units-prefetch
 
 units-prefetch:
-	python3 model/prefetch.py $(PREFETCH_TRACE) --check $(PREFETCH_FIGURES)
+	$(PREFETCH_MODEL) --check $(PREFETCH_FIGURES)
 
 prefetch-model:
-	python3 model/prefetch.py $(PREFETCH_TRACE) --out $(PREFETCH_FIGURES)
+	$(PREFETCH_MODEL) --out $(PREFETCH_FIGURES)

@@ -71,12 +71,15 @@ class BestOffset:
         self.on = False
         self.offset = 0
         self.score = 0
+        self.trained = 0
+        self.phases = []            # (reads trained, offset, score) at each phase end
 
     @staticmethod
     def slot(key):
         return (key & 63) ^ ((key >> 6) & 63), key >> 6
 
     def train(self, line):
+        self.trained += 1
         index = self.test
         self.test = (self.test + 1) % len(BOP_OFFSETS)
         key = (line - BOP_OFFSETS[index]) & ((1 << BOP_KEY_BITS) - 1)
@@ -91,6 +94,7 @@ class BestOffset:
             self.on = self.best_score > BAD_SCORE
             self.offset = BOP_OFFSETS[self.best]
             self.score = self.best_score
+            self.phases.append((self.trained, self.offset, self.score))
             self.scores = [0] * len(BOP_OFFSETS)
             self.round = self.best = self.best_score = 0
         row, tag = self.slot(line & ((1 << BOP_KEY_BITS) - 1))
@@ -214,8 +218,9 @@ class Window:
 
 
 class PrefetchPath:
-    def __init__(self, config, spp_sample=8):
+    def __init__(self, config, spp_sample=8, spp_on=True):
         self.config = config
+        self.spp_on = spp_on
         self.tuner = tuner.CapoTuner(config)
         self.bop = BestOffset()
         self.spp = SignaturePath(spp_sample)
@@ -233,6 +238,8 @@ class PrefetchPath:
         self.window = Window()
         self.window_start = 0.0
         self.records = []
+        self.trigger = {}           # candidate line: count of reads up to its trigger
+        self.first_trigger = None   # that count for the first prefetch sent
         self.totals = {"reads": 0, "useful": 0, "late": 0, "sent": 0, "stream_reads": 0, "stream_served": 0}
 
     # FILLS AND ENTRIES
@@ -242,6 +249,8 @@ class PrefetchPath:
             if line in self.candidates:
                 send, filled = self.candidates.pop(line)
                 self.prefetches[line] = (send, filled)
+                if self.first_trigger is None:
+                    self.first_trigger = self.trigger[line]
                 heapq.heappush(self.fills, (filled, line))
                 self.window.sent += 1
                 self.window.lines += 1
@@ -278,6 +287,7 @@ class PrefetchPath:
         while self.entries_busy(send) >= TRACK_DEPTH:
             send = min(filled for sent, filled in self.entries() if filled > send)
         self.candidates[line] = (send, send + ROUND_TRIP + FILL_DELAY)
+        self.trigger[line] = self.totals["reads"]
         heapq.heappush(self.sends, (send, line))
 
     def propose(self, line, now):
@@ -286,7 +296,8 @@ class PrefetchPath:
         self.tokens = min(TOKENS_MAX, self.tokens + self.fraction // 4)
         self.fraction %= 4
         depth = (self.degree + 3) // 4
-        proposals = self.spp.train(page, offset, depth) if self.spp.sampled(page) and self.degree else []
+        sampled = self.spp_on and self.spp.sampled(page)
+        proposals = self.spp.train(page, offset, depth) if sampled and self.degree else []
         bop_on = self.bop.on
         self.bop.train(line)
         if self.degree == 0:
@@ -294,7 +305,7 @@ class PrefetchPath:
 
         # Best-offset runs first, one cycle after training, and SPP's lookahead delivers later.
         stream_conf = self.bop.score << 3
-        owned = self.spp.sampled(page) and self.spp_last >= stream_conf
+        owned = sampled and self.spp_last >= stream_conf
         if bop_on and not owned:
             target = offset + self.bop.offset
             step = 0
@@ -375,20 +386,47 @@ def replay(path, window, probe_reads):
     return policy, degrees, path_model.records
 
 
+# The best-offset phase runs with SPP and the tuner off, so the degree is the DEGREE setting throughout and
+# every prefetch is BOP's.
+def replay_offset(path, degree):
+    config = tuner.Config(degree=degree, tuner_en=0)
+    path_model = PrefetchPath(config, spp_on=False)
+    path_model.degree = path_model.tuner.output_degree()
+    now = 0.0
+    for index, (gap, stream, op, line) in enumerate(read_trace(path)):
+        if op != 0:
+            raise ValueError(f"trace row {index}: only op 00 reads are modelled")
+        now += gap * LINK_NS / CORE_NS
+        path_model.read(line, now, stream)
+    path_model.advance(float("inf"))
+    phases = path_model.bop.phases
+    offset = next((phase[1] for phase in phases if phase[2] > BAD_SCORE), 0)
+    figures = {"reads": path_model.totals["reads"], "switch_on": path_model.first_trigger or 0, "offset": offset,
+               "sent": path_model.totals["sent"], "useful": path_model.totals["useful"],
+               "late": path_model.totals["late"]}
+    return figures, phases
+
+
 # FIGURES FILE
 # One value a row in hex, as the testbench reads it with $readmemh.
 FIGURES = ("reads", "sent", "useful", "late", "stream_reads", "stream_served")
+OFFSET_FIGURES = (("reads", "reads"), ("switch_on", "reads up to the first prefetch's trigger"),
+                  ("offset", "learned offset"), ("sent", "prefetches sent"), ("useful", "useful hits"),
+                  ("late", "late hits"))
 
 
-def figure_rows(policy, degrees):
+def figure_rows(policy, degrees, offset_figures=None):
     rows = [(policy[name], name) for name in FIGURES]
     rows += [(degree, f"degree after policy window {index + 1}") for index, degree in enumerate(degrees)]
+    if offset_figures is not None:
+        rows += [(offset_figures[name] & 0xFFFFFFFF, f"best-offset phase, {label}")
+                 for name, label in OFFSET_FIGURES]
     return rows
 
 
-def write_figures(path, trace, rows):
+def write_figures(path, traces, rows):
     with open(path, "w") as handle:
-        handle.write(f"// Generated by model/prefetch.py from {trace}. Do not edit.\n")
+        handle.write(f"// Generated by model/prefetch.py from {' and '.join(traces)}. Do not edit.\n")
         for value, name in rows:
             handle.write(f"{value:08x}  // {name}\n")
 
@@ -408,6 +446,8 @@ def main():
     parser.add_argument("trace")
     parser.add_argument("--window", type=int, default=128)
     parser.add_argument("--probe-reads", type=int, default=256)
+    parser.add_argument("--offset-trace", help="trace of the best-offset phase, replayed with SPP and the tuner off")
+    parser.add_argument("--offset-degree", type=int, default=16, help="DEGREE setting of that phase, Q4")
     parser.add_argument("--out", help="write the figures file")
     parser.add_argument("--check", help="compare a figures file with the model")
     parser.add_argument("-v", "--verbose", action="store_true")
@@ -427,9 +467,22 @@ def main():
           f"accuracy {accuracy:.3f}, coverage {coverage:.3f}, stream coverage {stream:.3f}")
     print("model: degree after each policy window " + ",".join(str(d) for d in degrees))
 
-    rows = figure_rows(policy, degrees)
+    offset_figures = None
+    traces = [args.trace]
+    if args.offset_trace:
+        offset_figures, phases = replay_offset(args.offset_trace, args.offset_degree)
+        traces.append(args.offset_trace)
+        if args.verbose:
+            for reads, offset, score in phases:
+                print(f"best offset: learning phase ends after {reads} reads, offset {offset}, score {score}")
+        f = offset_figures
+        accuracy = f["useful"] / f["sent"] if f["sent"] else 0.0
+        print(f"model: best-offset phase {f['reads']} reads, on from read {f['switch_on']}, offset {f['offset']}, "
+              f"{f['sent']} sent, {f['useful']} useful, {f['late']} late, accuracy {accuracy:.3f}")
+
+    rows = figure_rows(policy, degrees, offset_figures)
     if args.out:
-        write_figures(args.out, args.trace, rows)
+        write_figures(args.out, traces, rows)
     if args.check:
         found = read_figures(args.check)
         expected = [value for value, _ in rows]

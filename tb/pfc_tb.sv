@@ -3048,7 +3048,8 @@ module pfc_tb;
   localparam int M_STREAM_READS = 4;
   localparam int M_STREAM_SERVED = 5;
   localparam int M_DEGREES = 6;
-  localparam int MODEL_ROWS = M_DEGREES + POLICY_WINDOWS;
+  localparam int M_BOP = M_DEGREES + POLICY_WINDOWS;   // best-offset phase rows, in the order of the B_* figures
+  localparam int MODEL_ROWS = M_BOP + 6;
   localparam real SENT_TOLERANCE = 0.05;       // relative
   localparam real SERVED_TOLERANCE = 0.05;     // reads served by a prefetch, relative
   localparam real ACCURACY_TOLERANCE = 0.10;
@@ -3183,9 +3184,22 @@ module pfc_tb;
     return reference == 0.0 ? value : (value - reference) / reference;
   endfunction
 
+  // The model's figures, one per row, from the file that +prefetch_model names or the committed one.
+  function automatic bit read_model_rows();
+    string path;
+    if (!$value$plusargs("prefetch_model=%s", path))
+      path = "tests/cases/prefetch_model.txt";
+    model_rows = '{default: 'x};
+    $readmemh(path, model_rows);
+    if ($isunknown(model_rows[MODEL_ROWS - 1])) begin
+      fail($sformatf("the model figures %s have fewer than %0d rows", path, MODEL_ROWS));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   task automatic compare_model(input longint reads, input longint sent, input longint useful, input longint late,
                                input longint stream_reads, input longint stream_served);
-    string path;
     real accuracy;
     real model_accuracy;
     real late_share;
@@ -3193,14 +3207,8 @@ module pfc_tb;
     real sent_error;
     real served_error;
     int action_misses;
-    if (!$value$plusargs("prefetch_model=%s", path))
-      path = "tests/cases/prefetch_model.txt";
-    model_rows = '{default: 'x};
-    $readmemh(path, model_rows);
-    if ($isunknown(model_rows[MODEL_ROWS - 1])) begin
-      fail($sformatf("the model figures %s have fewer than %0d rows", path, MODEL_ROWS));
+    if (!read_model_rows())
       return;
-    end
     $display("prefetch: model %0d reads, %0d prefetches sent, %0d useful hits, %0d late hits, %0d of %0d stream reads served",
              model_rows[M_READS], model_rows[M_SENT], model_rows[M_USEFUL], model_rows[M_LATE],
              model_rows[M_STREAM_SERVED], model_rows[M_STREAM_READS]);
@@ -3249,8 +3257,181 @@ module pfc_tb;
                      POLICY_WINDOWS));
   endtask
 
-  // The spp run replays the trace after its directed part, from a core and ctl reset, so that the trace meets
-  // empty tables, the reset settings and cleared counters, as the model does.
+  // BEST-OFFSET PHASE
+  // The trace is tests/cases/prefetch_offset_trace.hex, written by its generator with seed 2: four ascending
+  // streams of stride 3 through fresh pages and 10% reads of fresh random lines, one read every six link
+  // cycles. SPP and the tuner are off, so the degree is the DEGREE setting of 16 and every prefetch is BOP's.
+  // BOP switches on only when its first learning phase ends, after at least 31 rounds of its 52 offsets.
+  localparam int OFFSET_READS = 2560;
+  localparam int B_READS = 0;
+  localparam int B_SWITCH_ON = 1;              // reads up to the trigger of the first prefetch
+  localparam int B_OFFSET = 2;                 // learned offset in lines, signed
+  localparam int B_SENT = 3;
+  localparam int B_USEFUL = 4;
+  localparam int B_LATE = 5;
+  localparam int SWITCH_ON_TOLERANCE = 2;      // reads
+  logic [63:0] offset_rows[OFFSET_READS];
+
+  // The trigger of a prefetch is taken as the last read of its page accepted before the prefetch was
+  // presented. A read of the same page accepted in between moves it by up to two reads of the trace.
+  function automatic int trace_read_of_page(input longint unsigned page, input int count);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < OFFSET_READS; index++) begin
+      if (page_of(offset_rows[index][45:0]) == page) begin
+        seen++;
+        if (seen == count)
+          return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_best_offset();
+    logic [31:0] value;
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint figures[6];
+    longint unsigned line;
+    longint unsigned page;
+    longint unsigned page_first[longint unsigned];
+    bit page_voted[longint unsigned];
+    int votes[int];
+    int first;
+    int distance;
+    int pages;
+    int agree;
+    int trigger;
+
+    offset_rows = '{default: '0};
+    $readmemh("tests/cases/prefetch_offset_trace.hex", offset_rows);
+    if (offset_rows[OFFSET_READS - 1][63:56] == 8'd0)
+      fail("the trace tests/cases/prefetch_offset_trace.hex has fewer rows than the test replays");
+    wait_walk();
+    csr_write(REG_CTRL, 32'h3);
+    wait_core(8);
+    csr_read(REG_STATUS, value);
+    if (value[5:0] != 6'd16)
+      fail($sformatf("degree %0d with the tuner off, expected the DEGREE setting (16)", value[5:0]));
+    read_counters(earlier);
+    first = prefetch_log.size();
+
+    for (int index = 0; index < OFFSET_READS; index++) begin
+      wait_lnk(int'(offset_rows[index][63:56]));
+      line = offset_rows[index][45:0];
+      if (!page_first.exists(page_of(line)))
+        page_first[page_of(line)] = line;
+      push_request(offset_rows[index][48:47], line);
+    end
+    drain(5000.0);
+    read_counters(later);
+
+    // FIGURES
+    figures[B_READS] = later[C_DEMAND_READS] - earlier[C_DEMAND_READS];
+    figures[B_SENT] = later[C_PF_SENT] - earlier[C_PF_SENT];
+    figures[B_USEFUL] = later[C_PF_USEFUL] - earlier[C_PF_USEFUL];
+    figures[B_LATE] = later[C_PF_ATTACHES] - earlier[C_PF_ATTACHES];
+    figures[B_SWITCH_ON] = -1;
+    if (prefetch_log.size() > first) begin
+      trigger = trace_read_of_page(page_of(prefetch_log[first]), prefetch_log_reads[first]);
+      if (trigger < 0)
+        fail($sformatf("the first BOP prefetch, line %h, is in a page that the trace does not read",
+                       prefetch_log[first]));
+      figures[B_SWITCH_ON] = trigger + 1;
+    end
+
+    // The offset is read from pages with one read accepted when their first prefetch was presented, because
+    // that prefetch is the trigger plus the offset.
+    pages = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      page = page_of(prefetch_log[entry]);
+      if (page_voted.exists(page) || prefetch_log_reads[entry] != 1 || !page_first.exists(page))
+        continue;
+      page_voted[page] = 1'b1;
+      distance = int'(prefetch_log[entry] & 63) - int'(page_first[page] & 63);
+      votes[distance] = votes.exists(distance) ? votes[distance] + 1 : 1;
+      pages++;
+    end
+    figures[B_OFFSET] = 0;
+    agree = 0;
+    foreach (votes[distance]) begin
+      if (votes[distance] > agree) begin
+        figures[B_OFFSET] = distance;
+        agree = votes[distance];
+      end
+    end
+
+    $display("bop: %0d reads, first prefetch after read %0d, offset %0d in %0d of %0d pages", figures[B_READS],
+             figures[B_SWITCH_ON], figures[B_OFFSET], agree, pages);
+    $display("bop: %0d prefetches sent, %0d useful hits, %0d late hits", figures[B_SENT], figures[B_USEFUL],
+             figures[B_LATE]);
+    $display("FIGURE bop_offset %0d", figures[B_OFFSET]);
+    $display("FIGURE bop_switch_on %0d", figures[B_SWITCH_ON]);
+    $display("FIGURE bop_sent %0d", figures[B_SENT]);
+    $display("FIGURE bop_useful %0d", figures[B_USEFUL]);
+    $display("FIGURE bop_late %0d", figures[B_LATE]);
+    $display("FIGURE bop_accuracy %0.3f",
+             figures[B_SENT] == 0 ? 0.0 : real'(figures[B_USEFUL]) / real'(figures[B_SENT]));
+
+    if (figures[B_READS] != OFFSET_READS)
+      fail($sformatf("DEMAND_READS rose by %0d over the best-offset trace of %0d reads", figures[B_READS],
+                     OFFSET_READS));
+    if (agree != pages)
+      fail($sformatf("the first prefetch of %0d of %0d pages is not at the offset %0d from its read", pages - agree,
+                     pages, figures[B_OFFSET]));
+    compare_best_offset(figures);
+    check_counters();
+  endtask
+
+  task automatic compare_best_offset(input longint figures[6]);
+    longint model[6];
+    real error;
+    real accuracy;
+    real model_accuracy;
+    real late_share;
+    real model_late_share;
+    if (!read_model_rows())
+      return;
+    foreach (model[index])
+      model[index] = longint'(signed'(model_rows[M_BOP + index]));
+    $display("bop: model %0d reads, first prefetch after read %0d, offset %0d, %0d sent, %0d useful, %0d late",
+             model[B_READS], model[B_SWITCH_ON], model[B_OFFSET], model[B_SENT], model[B_USEFUL], model[B_LATE]);
+
+    if (figures[B_READS] != model[B_READS])
+      fail($sformatf("the model replayed %0d reads of the best-offset trace, the bench %0d", model[B_READS],
+                     figures[B_READS]));
+    if (figures[B_OFFSET] != model[B_OFFSET])
+      fail($sformatf("BOP learned an offset of %0d lines, the model %0d", figures[B_OFFSET], model[B_OFFSET]));
+    if (figures[B_SWITCH_ON] < model[B_SWITCH_ON] - SWITCH_ON_TOLERANCE
+        || figures[B_SWITCH_ON] > model[B_SWITCH_ON] + SWITCH_ON_TOLERANCE)
+      fail($sformatf("BOP's first prefetch followed read %0d of the trace, the model's read %0d (tolerance %0d)",
+                     figures[B_SWITCH_ON], model[B_SWITCH_ON], SWITCH_ON_TOLERANCE));
+
+    error = relative(real'(figures[B_SENT]), real'(model[B_SENT]));
+    if (error > SENT_TOLERANCE || error < -SENT_TOLERANCE)
+      fail($sformatf("BOP sent %0d prefetches, the model %0d (tolerance %0.0f%%)", figures[B_SENT], model[B_SENT],
+                     100.0 * SENT_TOLERANCE));
+    error = relative(real'(figures[B_USEFUL] + figures[B_LATE]), real'(model[B_USEFUL] + model[B_LATE]));
+    if (error > SERVED_TOLERANCE || error < -SERVED_TOLERANCE)
+      fail($sformatf("%0d reads served by a BOP prefetch, the model gives %0d (tolerance %0.0f%%)",
+                     figures[B_USEFUL] + figures[B_LATE], model[B_USEFUL] + model[B_LATE], 100.0 * SERVED_TOLERANCE));
+
+    accuracy = figures[B_SENT] == 0 ? 0.0 : real'(figures[B_USEFUL]) / real'(figures[B_SENT]);
+    model_accuracy = model[B_SENT] == 0 ? 0.0 : real'(model[B_USEFUL]) / real'(model[B_SENT]);
+    if (accuracy - model_accuracy > ACCURACY_TOLERANCE || model_accuracy - accuracy > ACCURACY_TOLERANCE)
+      fail($sformatf("BOP accuracy %0.3f, the model gives %0.3f (tolerance %0.2f)", accuracy, model_accuracy,
+                     ACCURACY_TOLERANCE));
+    late_share = figures[B_USEFUL] + figures[B_LATE] == 0 ? 0.0
+                 : real'(figures[B_LATE]) / real'(figures[B_USEFUL] + figures[B_LATE]);
+    model_late_share = model[B_USEFUL] + model[B_LATE] == 0 ? 0.0
+                       : real'(model[B_LATE]) / real'(model[B_USEFUL] + model[B_LATE]);
+    if (late_share - model_late_share > LATE_TOLERANCE || model_late_share - late_share > LATE_TOLERANCE)
+      fail($sformatf("late share %0.3f of the reads served by BOP, the model gives %0.3f (tolerance %0.2f)",
+                     late_share, model_late_share, LATE_TOLERANCE));
+  endtask
+
+  // The spp run replays both traces after its directed part, each from a core and ctl reset, so that each trace
+  // meets empty tables, the reset settings and cleared counters, as the model does.
   task automatic restart_slice();
     pulse_core_reset();
     wait_core(20);
@@ -3303,8 +3484,11 @@ module pfc_tb;
         test_spp();
         restart_slice();
         test_prefetch();
+        restart_slice();
+        test_best_offset();
       end
       "prefetch": test_prefetch();
+      "bop": test_best_offset();
       "random": test_random_traffic();
       "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));

@@ -9,12 +9,14 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$work"
 
 # MODEL CHECK
-if python3 model/prefetch.py tests/cases/prefetch_trace.hex --check "$bad" > "$work/model.log" 2>&1; then
+if python3 model/prefetch.py tests/cases/prefetch_trace.hex --offset-trace tests/cases/prefetch_offset_trace.hex \
+    --check "$bad" > "$work/model.log" 2>&1; then
   echo "FAIL: model/prefetch.py accepted $bad"
   exit 1
 fi
-if ! grep -q "degree after policy window 5 is 8, the model gives 16" "$work/model.log"; then
-  echo "FAIL: model/prefetch.py rejected $bad, but not on the degree of policy window 5"
+if ! grep -q "degree after policy window 5 is 8, the model gives 16" "$work/model.log" \
+    || ! grep -q "learned offset is 6, the model gives 3" "$work/model.log"; then
+  echo "FAIL: model/prefetch.py rejected $bad, but not on the degree of policy window 5 and the learned offset"
   tail -5 "$work/model.log"
   exit 1
 fi
@@ -25,14 +27,21 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --top-module pfc_tb --Mdir "$work/obj" -o bench -Itb sram/*.v \
   -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   $rtl tb/pfc_tb.sv > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
-"$work/obj/bench" +test=prefetch +prefetch_model="$bad" +period_ns=1.176 > "$work/bench.log" 2>&1 || true
-if grep -q "^BENCH PASS" "$work/bench.log"; then
-  echo "FAIL: the prefetch run passed against $bad"
-  exit 1
-fi
-if ! grep -q "BENCH ERROR.*action differs from the model's after 1 of 12 policy windows" "$work/bench.log"; then
-  echo "FAIL: the prefetch run failed, but not on the action of policy window 5"
-  grep -E "BENCH (ERROR|FAIL)" "$work/bench.log" | head -5
-  exit 1
-fi
-echo "PASS: the model check and the testbench both reject a wrong degree after policy window 5"
+# A run against the bad figures must fail, and on the named check.
+expect_failure() {
+  local test=$1 pattern=$2 what=$3
+  "$work/obj/bench" +test="$test" +prefetch_model="$bad" +period_ns=1.176 > "$work/$test.log" 2>&1 || true
+  if grep -q "^BENCH PASS" "$work/$test.log"; then
+    echo "FAIL: the $test run passed against $bad"
+    exit 1
+  fi
+  if ! grep -q "BENCH ERROR.*$pattern" "$work/$test.log"; then
+    echo "FAIL: the $test run failed, but not on $what"
+    grep -E "BENCH (ERROR|FAIL)" "$work/$test.log" | head -5
+    exit 1
+  fi
+}
+
+expect_failure prefetch "action differs from the model's after 1 of 12 policy windows" "the action of policy window 5"
+expect_failure bop "BOP learned an offset of 3 lines, the model 6" "the learned offset"
+echo "PASS: the model check and the testbench both reject a wrong degree after policy window 5 and a wrong learned offset"
