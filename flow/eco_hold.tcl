@@ -164,6 +164,29 @@ if {$step eq "build"} {
   foreach inst $placed { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
+  # Pins beside a new cell can lose their access points, which stopped the router with DRT-1231 after its first
+  # iteration (a trial on run full-8e54645). The nets of every cell within 1 um of a new one are routed again too.
+  set boxes [lmap inst $inserted {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] \
+      [expr {[$box yMax] + $dbu}]
+  }]
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near left bottom right top
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+      foreach inst_term [$inst getITerms] {
+        set net [$inst_term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+      }
+      incr neighbours
+      break
+    }
+  }
+  utl::info FLW 984 "$neighbours cells beside the new ones, [dict size $touched] nets routed again"
+
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
