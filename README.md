@@ -2,9 +2,9 @@
 
 Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Type 3 memory expander. It sits between the CXL.mem transaction layer (north, `lnk_clk`, 500 MHz) and the memory controller (south, `core_clk`, 850 MHz). Reads hit a 16 KiB prefetch buffer, attach to an in-flight prefetch or demand read, or go to the controller. A best-offset and a signature-path prefetcher propose lines, and a SARSA tuner sets the prefetch degree every 512 demand reads. The block is one flat level, `pfc`, in ASAP7 with 14 SRAM macros, following "CAPO: Enhancing CXL-based Memory Expanders with Adaptive Prefetching" (sections 4.2 and 4.3) in fixed point.
 
-![Routed pfc block](runs/pfc_routed.png)
+![pfc standard cells by unit, run full-8e54645](runs/pfc_units.png)
 
-The picture shows the routed block of run `full-8e54645` from its GDS, metal layers M2 to M9 only, drawn by `scripts/gds_png.py` (KLayout). The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The placed picture by unit is `runs/pfc_placed.png` (an earlier placement).
+The picture shows the final database of run `full-8e54645` with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-8e54645` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
 **Status: not signed off.** `make signoff` has run once from a clean checkout (run `full-8e54645`, commit 8e54645, 3 h 50 min on 14 threads, 1 h 31 min of it in detailed routing). It ended `SIGNOFF FAIL` with 18 checks passed. Setup is met in both modes at every corner, DRC and LVS are clean, and all eight chains shift. The final netlist is functionally wrong on the request CDC's read side: the chain reorder of the clock stage rewired a repair buffer on a chain's last flop, so equivalence, the RTL comparison and the gate-level runs fail, and power and IR drop could not be measured. Commit ff8a6ba fixes the reorder and checks it in CI, but no full run has taken the fix yet. Also open: hold in shift mode (-27 ps at FF, 16 endpoints) and in func mode (-1.4 ps at FF, 3 endpoints), core port skew and clock pin slew, slew on one net, one router marker, and the own skew and insertion targets (`signoff/pending`, `runs/full_8e54645.rst`).
 
@@ -58,12 +58,10 @@ Open (figures and causes in `signoff/pending` and `runs/full_8e54645.rst`):
 - Slew over 320 ps on one net (`net12211`, one BUFx6f driving loads across 110 um of the south edge).
 - One router marker (M4 spacing between `u_tuner.ram_rdata[0]` and the SPP pattern SRAM's top-left corner), in both full runs.
 - IR drop, last measured at 3.07% on VSS on the GDS of `full-07751bd`, before the M8 and M9 straps went to half the pitch.
-- Prefetch effectiveness at the link rate: in the workload run most candidates are cancelled by the demand reads they were meant to precede. The rate target is met without them.
-- A request can still be accepted on `lnk_req` in the two to four link edges between `lnk_rst_n` falling and the synchronized reset, and is then dropped with the rest of the link state.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, plus OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. `make model` also needs rumur and cpp (Debian packages `rumur` and `cpp`), and the own checks use `openroad`, `iverilog` and `klayout`.
+The project needs the machine's `signoff` command, which is its sign-off, plus OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `tclsh` and GNU make. `make model` also needs rumur and cpp (Debian packages `rumur` and `cpp`), and the own checks use `openroad`, `iverilog` and `klayout`.
 
 ## Test command
 
@@ -73,7 +71,7 @@ make check
 
 This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit ff8a6ba, the last one that changes the flow or the checks, it passed all eight steps in 43 minutes on 8 threads from a clean clone with an empty HOME, while the clock stage was being rebuilt on the same machine.
 
-`make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make gds`, `make handoff` (GDS, LEF, Liberty by corner, netlist, SPEF and SDC), `make rate-depth16`.
+`make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
 ## Repository
 
