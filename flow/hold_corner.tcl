@@ -29,11 +29,11 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
 report_worst_slack -min -digits 1
-# Every session repairs to the flow's margin. In run full-507f305 the func session at FF, repairing to twice
-# the margin, put in 9,448 hold buffers, one for each of about 10,000 endpoints between 10 and 20 ps, and the
-# hold-buffer share reached 11.3%; at the flow's margin the same session put in 172 (runs/hold_margin_trial.rst).
-# The hold ECO stage mends on the routed database what routing still takes below its margin.
-set margin $::env(HOLD_SLACK_MARGIN)
+# Routing moved fast-corner hold by up to 30 ps against placement parasitics in run full-8e54645, so the fast
+# sessions repair to twice the flow's margin. At the flow's margin (run full-bb23f72) the hold buffers fell
+# from 11.3% to 5.9% of cell area, but routing left 79 endpoints at FF for the hold ECO stage, whose incremental
+# route then stayed at 294 markers (runs/hold_margin_trial.rst).
+set margin [expr {$corner eq "fast" ? 2 * $::env(HOLD_SLACK_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $margin -verbose
 report_worst_slack -min -digits 1
 detailed_placement

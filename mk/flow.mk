@@ -93,7 +93,8 @@ eco: route
 # that finds setup at the slow corner under its margin takes cells back. The cells are then placed with every
 # other cell locked, and the nets that they split lose their wires. The router still runs pin access and its
 # first iteration over the whole block (on 4 threads, 23 minutes and then 13 GB before a tenth of the tiles), so
-# the build runs on every thread.
+# the build runs on every thread, and the clock stage's fast hold sessions repair to twice the flow margin so
+# that few endpoints are left for it.
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
 ECO_HOLD_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
