@@ -47,9 +47,38 @@ shift SS          +10.6 ps          +10.6 ps          0
 5.94% of standard-cell area (SLVT 9.16% of cells). The clock stage's own
 7,169 are the larger part.
 
-What routing then leaves under the hold ECO stage's margin of 3 ps at FF
-was not measured in this trial; in run full-8e54645, whose sessions
-repaired to 10 ps, 117 func and 278 shift endpoints at FF were under 10 ps
-after routing and 22 under 0 ps. The flow now repairs to the flow's margin
-in every session (``flow/hold_corner.tcl``) and leaves the rest to the hold
-ECO stage.
+Full run at the flow's margin
+-----------------------------
+
+Commit bb23f72 repaired to the flow's margin in every session and was built
+with ``make signoff THREADS=14`` from a clean clone (run full-bb23f72). Its
+hold sessions gave the same figures as the trial above. Global routing had
+874,182 um of wire and no overflow, detailed routing ended with 0 markers,
+and setup at SS after the ECO stage was +15.7 ps (against +9.8 ps in run
+full-507f305). Hold after routing and the ECO stage:
+
+================  =====================  =================================
+session           worst, failing         endpoints planned by the hold ECO
+================  =====================  =================================
+func FF           -18.0 ps, 11           16
+func SS           +13.2 ps, 0            0
+shift FF          -10.0 ps, 41           63
+shift SS          -4.4 ps, 2             0 (held by the FF cells: +16.2 ps)
+================  =====================  =================================
+
+The hold ECO stage inserted 81 delay cells (5.919 um2) and took func FF to
++3.5 ps and shift FF to +3.1 ps, with 160 split nets and the 2,896 nets of
+the 1,840 cells beside the new ones to route again. The router went from
+5,201 markers to 413, then 5,493, 703, 597, 298, and stayed at 294 from the
+7th to the 64th iteration, where it stopped: 126 end-of-line keep-out, 70
+metal spacing, 54 shorts, 25 end-of-line spacing, 8 cut spacing and 11
+other markers, 211 of them on M2 and 14 on M1, spread over the core, and 63
+of them against ``VDD`` or ``VSS``. The run was stopped there, before
+sign-off.
+
+So at the flow's margin the hold-buffer share would meet its limit, but the
+hold ECO stage as it stands cannot route that many cells in one pass. The
+flow went back to twice the margin at FF (commit fd8d3da), and the share
+stands in ``signoff/pending`` at run full-507f305's 11.29%. Ways left open:
+a margin between the two, the hold ECO stage routing in several smaller
+passes, or delay cells kept off the M2 tracks beside the rails.
