@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had not written it
 and who had only the requirements and the plan. Each row below is a fault that
 they showed with a concrete case, with the fix now in the specification and
 the test or run that covers it. Rows DR-12 to DR-15 are cases found after that
-review, whose fixes changed the plan.
+review, whose fixes changed the plan. Rows DR-16 to DR-23 are cases found in a
+review of the budgeted clock structure of the specification's section Clock
+trees and hold, made from the requirements and the specification alone.
 
 Test names are runs of the top-level testbench (``+test=NAME``). A cover
 marked planned does not exist yet.
@@ -184,3 +186,111 @@ marked planned does not exist yet.
      - Both edges of every reset are synchronized, and the reset must be
        held for 16 core cycles with all clocks running.
      - ``test=rst_core``, ``test=rst_lnk``, ``test=rst_ctl``
+   * - DR-16
+     - With both corners loaded, OpenSTA gives the divided ``ctl_clk`` the
+       slow corner's latency up to the divider at the fast corner too. A
+       two-corner hold repair then sees core-to-ctl hold misses at FF that a
+       one-corner session does not, and misses the ones that it does.
+     - high
+     - Core-to-ctl hold is left out of the two-corner repair. Hold is
+       repaired after the tree in sessions with one corner loaded each (func
+       at FF, shift at FF and SS), and after routing the hold ECO stage plans
+       its buffers in the same one-corner sessions on the routed parasitics.
+     - signoff's timing check, one corner at a time, on run full-fd8d3da: hold
+       met in both modes at SS, TT and FF (func +2.6 ps at FF, +12.7 ps at
+       TT, +23.6 ps at SS)
+   * - DR-17
+     - Only a tap's lead over its launching registers is bounded. The leaf
+       skew step runs after the taps are hung and may move the leaf unit that
+       feeds a tap, so that the tap lags its registers and eats the SRAM
+       inputs' hold margin, or leads them by more than 40 ps.
+     - high
+     - The skew script reports the lead of every tap on the routed database,
+       after every clock step, and a lag is timed as hold at the SRAM's
+       inputs by sign-off and repaired by the hold sessions and the hold ECO
+       stage.
+     - skew script (tap lead per SRAM) and signoff's timing check on run
+       full-fd8d3da: largest lead 16.4 ps at SS (north FIFO bank 7 read clock),
+       largest lag 35.9 ps (high line SRAM); hold at every SRAM input met
+   * - DR-18
+     - The write taps of the north FIFO SRAMs land on leaf nets whose drivers
+       stand 22 to 33 um away, since no ungated core leaf lies near the north
+       edge, so their clock pins see more wire and slew than the registers
+       that launch into them.
+     - medium
+     - A tree buffer whose loads span more than 40 um or lie more than 20 um
+       from it on average is moved to their centroid, and a driver whose
+       clock pins see more than 65 ps of slew at SS is upsized.
+     - signoff's clock check (clock pin slew at TT) and the skew script's
+       macro figures on run full-fd8d3da: the write taps lag their registers by
+       at most 19.2 ps at SS (bank 0) and meet hold; core macro pins' skew
+       45.1 ps at SS. Clock pin slew misses 60 ps on 2 register pins (63.5
+       ps), which hang on a leaf net 45 to 57 um from its driver; the case
+       stays open in the pending list
+   * - DR-19
+     - The leaf skew step moves leaf buffers between nets of their own tree.
+       Two buffers moved in one round onto each other's nets close a clock
+       loop, and the registers behind it are unclocked (81 core registers in
+       trial I of the clock budget trials).
+     - high
+     - A move onto a net below the moving unit is refused, the slew take-back
+       obeys the same rule, and the clock stage stops with an error on any
+       loop of buffers after the step.
+     - signoff's clock check on run full-fd8d3da: all 14,950 clock pins on a
+       tree in both modes, and the skew script leaves out no sink; the stop
+       on a loop, run once on a database with a buffer looped onto its own
+       output, in ``runs/cts_loop_check.rst``
+   * - DR-20
+     - The core tree's budget leaves 5 ps between the SLVT tree's median
+       register latency at the clock stage (345 ps in trial C) and the 350 ps
+       limit, and routed wire adds to it.
+     - medium
+     - The trunk and branches are SLVT and the root buffer is a BUFx16f
+       beside the root mux; the figure is measured on the routed block and
+       stands in the pending list if it misses.
+     - insertion delay from the skew script on run full-fd8d3da: core 368.9 ps
+       at SS, over the limit by 18.9 ps, which stays open in the pending
+       list
+   * - DR-21
+     - The core port registers of the memory-controller side stand in a
+       strip along the south edge, far from the tree's root, so they arrive
+       late as a region against the reference register of their port
+       budgets.
+     - medium
+     - Port budgets are counted from the tree as built: timing is repaired
+       after the tree with the constraints read again, and the leaf skew
+       step pulls each late leaf towards the domain's median.
+     - signoff's clock check (port register skew) on run full-fd8d3da: core
+       48.8 ps at SS against 58.8, ctl 50.6 against 117.6, lnk 34.3 against
+       100
+   * - DR-22
+     - ``ctl_clk_o`` leaves from the ctl root, about 195 ps ahead of the ctl
+       registers at SS. An AXI master at the chip top that runs on
+       ``ctl_clk_o`` then sees our registers' late clock in every AXI budget,
+       and a timing model that leaves it out hides it.
+     - high
+     - The AXI budgets are counted from the mean ctl register arrival, the
+       hand-off constraints state the block's clock latencies, and the
+       integration notes give the offset of ``ctl_clk_o``.
+     - signoff's timing check of the AXI ports on run full-fd8d3da, and the
+       hand-off check (port slacks from the timing models against the
+       block's own timing, both modes, SS and FF): sign-off's setup and
+       hold pass at every AXI port; in the hand-off check the models read
+       15.6 to 37.3 ps less slack than the block at the AXI ports at SS and
+       8.9 to 19.6 ps less at FF, inside the check's window (the check
+       fails on the func SS view at other ports, see the integration
+       notes)
+   * - DR-23
+     - In shift mode ``tst_clk`` drives all three trees through the root
+       muxes, so shift paths that cross from one tree to another see the
+       difference of their insertion delays, and the ctl tree, which follows
+       the core mux in test mode, is longer than both.
+     - high
+     - The chains are reordered after the tree so that flops on one clock net
+       follow each other, and shift hold is repaired in one-corner sessions
+       at FF and SS after the tree and again after routing.
+     - ``make check-restitch``, scan shift through every chain, and
+       signoff's shift-mode hold on run full-fd8d3da: all eight chains shift with
+       no wrong bit, shift hold +3.6 ps at FF and +19.1 ps at SS; tst_clk's
+       register skew is 165.0 ps at SS, over the 80 ps that the skew script
+       applies to every clock

@@ -21,6 +21,10 @@ ci-5aa661c        detailed placement  -23.2      -254        -10.4      .       
 cts-trials        clock tree (trial)  -146/-518  .           .          .                  .      231 x 154 um                 cts_structure.rst
 full-07751bd      GDS                 +0.05      0           +10.0      none               1      231 x 154 um, 60,699 cells   full_07751bd.rst
 full-8e54645      GDS, sign-off       +5.9       0           -27.2      none               1      230 x 153 um, 79,238 placed  full_8e54645.rst
+full-507f305      GDS, sign-off       +9.7       0           +2.6       none               0      230 x 153 um, 67.6%          full_507f305.rst
+hold-margin       hold sessions       .          .           +10.0      .                  .      5.94% hold buffers           hold_margin_trial.rst
+full-bb23f72      hold ECO            +15.7      0           +3.1       none               294    230 x 153 um                 hold_margin_trial.rst
+full-fd8d3da      GDS, sign-off       +9.7       0           +2.6       none               0      230 x 153 um, 67.6%          full_fd8d3da.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -41,6 +45,18 @@ the sign-off figures on the routed GDS are in its record. For run
 full-8e54645 they are the sign-off figures on its GDS (setup at SS, hold at
 FF in shift mode). The DRC column of both is the router's marker count.
 
+Runs full-507f305, full-bb23f72 and full-fd8d3da are ``make signoff
+THREADS=14`` from a clean clone of their commits; full-fd8d3da is the run of
+record of release 1.0. For full-507f305 and full-fd8d3da the WNS, TNS and
+hold columns are sign-off's figures (setup at SS in func, the worst hold of
+both modes at FF) and the DRC column the router's markers after the hold ECO
+stage. Run full-bb23f72 repaired hold to the flow's margin at FF; it was
+stopped after the hold ECO stage left 294 router markers, and its columns
+are the flow's figures after that stage. A clean clone of cbfc3ea, whose
+flow is that of bb23f72, was stopped in global routing when that showed.
+Run hold-margin is the four hold sessions at the flow's margin on a copy of
+full-507f305's clock-stage database.
+
 Run full-8e54645 is ``make signoff THREADS=14`` from a clean clone of commit
 8e54645: 3 h 50 min to the end of the own checks, 1 h 31 min of it in
 detailed routing. Its GDS is functionally wrong on the request CDC's read
@@ -49,10 +65,21 @@ its record gives the rest.
 
 Other runs:
 
+- ``signoff run signoff/pfc.toml -j 14 --record`` within run full-fd8d3da
+  (release 1.0, commit fd8d3da): SIGNOFF OPEN, 27 checks passed, clocks open
+  on clock pin slew, see full_fd8d3da.rst. ``runs/signoff.csv`` holds the
+  figures that it wrote.
+- ``make handoff`` and ``make check-handoff`` in the clone of run
+  full-fd8d3da: the views build; the check fails on the func SS view, see
+  handoff_fd8d3da.rst.
+- ``.ci/run`` from a clean clone of fd8d3da with an empty HOME and
+  ``THREADS=4``: 8 of 8 steps passed in 20 min 47 s, beside run full-fd8d3da.
+- ``signoff run signoff/pfc.toml -j 14 --record`` within run full-507f305:
+  SIGNOFF FAIL with every check passing on its own items and failing only on
+  stale pending rows, see full_507f305.rst.
 - ``signoff run signoff/pfc.toml --record`` within run full-8e54645
   (configuration of commit 8e54645): SIGNOFF FAIL, 18 checks passed, see
-  full_8e54645.rst. ``runs/signoff.csv`` holds the figures that it wrote;
-  it has no power figure, since the workload failed on the final netlist.
+  full_8e54645.rst.
 - ``signoff run signoff/pfc.toml --record`` on the GDS of full-07751bd
   (configuration of commit 31aaea7): SIGNOFF FAIL, 21 checks passed, see
   full_07751bd.rst.
