@@ -185,11 +185,48 @@ foreach inst [$block getInsts] {
   if {![is_buffer $inst] || [[$inst findITerm A] getNet] eq "NULL"} continue
   if {[below [[$inst findITerm A] getNet] $inst]} { utl::error FLW 954 "clock loop through [$inst getName]" }
 }
+
+# FAR LEAF LOADS
+# Run full-fd8d3da: the leaf net clknet_leaf_257_core_ck drove two clock gates beside its BUFx8 and two registers
+# 57 um away, which saw 63.5 ps of clock slew at TT on the routed block, where placement parasitics at SS gave
+# 42 ps. No other register there lay over 40 um from a leaf buffer and saw more than 47 ps. After the moves above,
+# a clock buffer with a load over 40 um away moves to the middle of its loads' bounding box, which brings the
+# farthest load to half the box's half-perimeter; the legalization after repair places it.
+set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
+set far_moved 0
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [$inst isDoNotTouch] || [string match *.root_buf [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  lassign [centre [$inst getBBox]] own_x own_y
+  set xs {}
+  set ys {}
+  set farthest 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+    lassign [centre [$load getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+    set farthest [expr {max($farthest, abs($x - $own_x) + abs($y - $own_y))}]
+  }
+  if {$farthest <= $far_limit} continue
+  set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {round($x + $middle_x - $own_x)}] [expr {round($y + $middle_y - $own_y)}]
+  utl::info FLW 955 "[$inst getName] moved to the middle of its loads, the farthest [format %.1f \
+    [expr {$farthest / double([$block getDbUnitsPerMicron])}]] um away"
+  incr far_moved
+}
+utl::info FLW 956 "$far_moved leaf buffers with loads over 40 um away moved"
 estimate_parasitics -placement
 
 # WEAK DRIVERS
-# The clock pin slew limit is 60 ps at TT, about 75 ps at SS. A tree driver whose loads see more than 65 ps at SS
-# is upsized one step, twice at most.
+# The clock pin slew limit is 60 ps at TT. On the routed block of run full-fd8d3da the routed slew at TT ran up
+# to 6 ps below the placement estimate at SS on busy clock gate nets (64.3 ps estimated, 58.8 routed at TT), and
+# up to 16 ps above it on others (48.9 ps estimated, 55.8 routed). A tree driver whose loads see more than 58 ps
+# at SS by the estimate is upsized one step, twice at most. On that run's final placement this picks 14 drivers,
+# 4 of the 8 whose routed TT slew was over 51 ps, the 3 worst of those among them.
 set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
   BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
   ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
@@ -197,7 +234,7 @@ for {set round 1} {$round <= 2} {incr round} {
   sta::find_timing_cmd 1
   set drivers {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max_rise] * 1.0 <= 65} continue
+    if {[get_property $pin slew_max_rise] * 1.0 <= 58} continue
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
   }
@@ -209,7 +246,7 @@ for {set round 1} {$round <= 2} {incr round} {
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
     incr upsized
   }
-  utl::info FLW 953 "[dict size $drivers] clock drivers over 65 ps of slew at SS, $upsized upsized"
+  utl::info FLW 953 "[dict size $drivers] clock drivers over 58 ps of slew at SS, $upsized upsized"
   if {$upsized == 0} break
   estimate_parasitics -placement
 }
