@@ -190,8 +190,9 @@ foreach inst [$block getInsts] {
 # Run full-fd8d3da: the leaf net clknet_leaf_257_core_ck drove two clock gates beside its BUFx8 and two registers
 # 57 um away, which saw 63.5 ps of clock slew at TT on the routed block, where placement parasitics at SS gave
 # 42 ps. No other register there lay over 40 um from a leaf buffer and saw more than 47 ps. After the moves above,
-# a clock buffer with a load over 40 um away moves to the middle of its loads' bounding box, which brings the
-# farthest load to half the box's half-perimeter; the legalization after repair places it.
+# a leaf buffer (one that drives no buffer) with a load over 40 um away moves to the middle of its loads' bounding
+# box, which brings the farthest load to half the box's half-perimeter; the legalization after repair places it.
+# The tree's inner buffers stay where the builder balanced them.
 set far_limit [expr {40 * [$block getDbUnitsPerMicron]}]
 set far_moved 0
 foreach inst [$block getInsts] {
@@ -202,14 +203,16 @@ foreach inst [$block getInsts] {
   set xs {}
   set ys {}
   set farthest 0
+  set leaf 1
   foreach load [$net getITerms] {
     if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+    if {[is_buffer [$load getInst]]} { set leaf 0 }
     lassign [centre [$load getBBox]] x y
     lappend xs $x
     lappend ys $y
     set farthest [expr {max($farthest, abs($x - $own_x) + abs($y - $own_y))}]
   }
-  if {$farthest <= $far_limit} continue
+  if {!$leaf || $farthest <= $far_limit} continue
   set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
   set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
   lassign [$inst getLocation] x y
