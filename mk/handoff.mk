@@ -15,7 +15,7 @@ view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(if $(filter ss,$(word 2,$(subst _, ,$(1)))),slow,fast)
 
 .PHONY: handoff handoff-files check-handoff test-handoff
-.PRECIOUS: $(HANDOFF_OUT)/work/pfc_%/reference.json $(HANDOFF_OUT)/work/pfc_%/margins.tcl
+.PRECIOUS: $(HANDOFF_OUT)/work/pfc_%/reference.tcl $(HANDOFF_OUT)/work/pfc_%/margins.tcl
 handoff: $(HANDOFF_FROM)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/work
@@ -42,14 +42,15 @@ $(HANDOFF_OUT)/pfc_ss.spef: $(FLOW_RESULTS)/6_final.spef
 	cp $< $(HANDOFF_OUT)/pfc_ff.spef
 
 # Each mode and corner has a session of its own, because with several corners loaded the fast model gets the
-# slow clock-to-output. The reference latencies come from the block as signed off, the model from the same
-# constraints without port drivers and delays.
-$(HANDOFF_OUT)/work/pfc_%/reference.json: scripts/handoff_latency.tcl scripts/handoff_arrival.tcl
+# slow clock-to-output. The reference registers come from the block as signed off, the model and their latencies
+# from the same constraints without port delays and with no driver on the clock ports.
+$(HANDOFF_OUT)/work/pfc_%/reference.tcl: scripts/handoff_latency.tcl scripts/handoff_arrival.tcl
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_latency.tcl FLOW_VARIANT=latency_$* \
 		RUN_LOG_NAME_STEM=handoff_latency_$* HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
 		HANDOFF_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc > /dev/null
 
-$(HANDOFF_OUT)/work/pfc_%/margins.tcl: scripts/handoff_model.tcl scripts/handoff_arrival.tcl
+$(HANDOFF_OUT)/work/pfc_%/margins.tcl: $(HANDOFF_OUT)/work/pfc_%/reference.tcl scripts/handoff_model.tcl \
+		scripts/handoff_arrival.tcl
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_model.tcl FLOW_VARIANT=model_$* \
 		RUN_LOG_NAME_STEM=handoff_model_$* HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
 		HANDOFF_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc > /dev/null
@@ -59,8 +60,7 @@ $(HANDOFF_OUT)/pfc_%.lib $(HANDOFF_OUT)/pfc_%_min.lib: $(HANDOFF_OUT)/work/pfc_%
 	cd $(HANDOFF_OUT)/work/pfc_$* && tclsh $(CURDIR)/scripts/handoff_liberty.tcl first.lib \
 		$(if $(filter func,$(call view_mode,$*)),second.lib,-) margins.tcl $(HANDOFF_OUT)/pfc_$*.lib
 
-$(HANDOFF_OUT)/pfc_%.sdc: $(HANDOFF_OUT)/work/pfc_%/reference.json $(HANDOFF_OUT)/work/pfc_%/margins.tcl \
-		$(HANDOFF_OUT)/pfc.v scripts/handoff_sdc.py
+$(HANDOFF_OUT)/pfc_%.sdc: $(HANDOFF_OUT)/work/pfc_%/margins.tcl $(HANDOFF_OUT)/pfc.v scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py $(call view_mode,$*) $(word 2,$(subst _, ,$*)) $(HANDOFF_OUT)/work/pfc_$* \
 		$(HANDOFF_OUT)/pfc.v $@
 

@@ -72,6 +72,11 @@ Other runs:
 - ``make handoff`` and ``make check-handoff`` in the clone of run
   full-fd8d3da: the views build; the check fails on the func SS view, see
   handoff_fd8d3da.rst.
+- ``make handoff-files`` and ``make check-handoff`` on the database of run
+  full-fd8d3da with the reference latencies measured in the model session
+  and the output load taken off the model: the north ports pass, 22 and 24
+  ``mc_rsp_data`` setup slacks fail the func and shift SS views, see
+  handoff_reference.rst.
 - ``.ci/run`` from a clean clone of fd8d3da with an empty HOME and
   ``THREADS=4``: 8 of 8 steps passed in 20 min 47 s, beside run full-fd8d3da.
 - ``signoff run signoff/pfc.toml -j 14 --record`` within run full-507f305:

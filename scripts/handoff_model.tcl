@@ -8,8 +8,7 @@ set work [open_view]
 
 # CONSTRAINTS
 # The flow's constraints without port drivers and delays. A driving cell on a clock port would be counted into
-# every arc of the model, and port delays are set below. The output load stays for the measurements below, and
-# OpenSTA sets it aside while it writes a model.
+# every arc of the model, and port delays are set below. The output load stays for the measurements below.
 set input [open $::env(HANDOFF_SDC)]
 set kept {}
 foreach line [split [read $input] \n] {
@@ -23,6 +22,20 @@ close $output
 set ::clock_tree_built 1
 read_sdc $work/model.sdc
 set_propagated_clock [all_clocks]
+sta::find_timing_cmd 1
+
+# REFERENCE LATENCIES
+# At the registers that the block's own constraints chose, from the same ideal edge at the clock pins as the
+# model's arcs. The block's clock port driver slows the first stage of each tree by its slew as well as by its
+# own delay, so the block's latency less that delay is no measure of the model's (4 ps short on lnk_clk at SS).
+source $work/reference.tcl
+set latency {}
+dict for {clock register} $reference_registers {
+  set pin [get_pins $register]
+  if {[llength $pin] != 1} { error "reference register $register of $clock not found" }
+  dict set latency $clock [clock_arrival $pin $clock]
+  puts "reference $clock $register: [dict get $latency $clock] ps"
+}
 
 # CLOCK OF EACH PORT
 proc port_clock {mode name} {
@@ -102,6 +115,13 @@ if {$mode eq "func"} {
   lassign [dict get $pin_arrival ctl_clk_o] forwarded_early forwarded_late
 }
 
+# MODEL WITHOUT OUTPUT LOAD
+# A load that changes once the delays are computed is taken up only when the SPEF is read again. The model writer
+# sets the load aside and adds it back from the output driver's table, so the load is taken off here, or every
+# output arc would carry it twice (12 ps on lnk_rsp_data at SS).
+set_load 0 [all_outputs]
+read_spef $::env(HANDOFF_RESULTS)/6_final.spef
+
 # MODEL, FIRST PASS
 # OpenSTA gives a model arc only for a clock defined on a port, so the ctl registers' clock is defined on the
 # forwarded clock port as well, as a clock of its own from the divider. Their arcs then count from the divider,
@@ -128,6 +148,12 @@ if {$mode eq "func"} {
 }
 
 # FIGURES FOR THE LIBERTY EDIT AND THE HAND-OFF CONSTRAINTS
+set pairs {}
+dict for {clock values} $latency { lappend pairs "\"$clock\": \[[join $values {, }]\]" }
+set output [open $work/reference.json w]
+puts $output "{[join $pairs {, }]}"
+close $output
+
 set output [open $work/margins.tcl w]
 puts $output [list set margins $margins]
 puts $output [list set outputs $outputs]
