@@ -15,7 +15,8 @@ view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(if $(filter ss,$(word 2,$(subst _, ,$(1)))),slow,fast)
 
 .PHONY: handoff handoff-files check-handoff test-handoff
-.PRECIOUS: $(HANDOFF_OUT)/work/pfc_%/reference.tcl $(HANDOFF_OUT)/work/pfc_%/margins.tcl
+.PRECIOUS: $(HANDOFF_OUT)/work/pfc_%/reference.tcl $(HANDOFF_OUT)/work/pfc_%/margins.tcl \
+	$(HANDOFF_OUT)/work/pfc_%/driver.tcl
 handoff: $(HANDOFF_FROM)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/work
@@ -55,10 +56,20 @@ $(HANDOFF_OUT)/work/pfc_%/margins.tcl: $(HANDOFF_OUT)/work/pfc_%/reference.tcl s
 		RUN_LOG_NAME_STEM=handoff_model_$* HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(call view_corner,$*) \
 		HANDOFF_SDC=$(CURDIR)/constraints/$(call view_mode,$*).sdc > /dev/null
 
+# The port driver's delay on each input pin of the model, as a top with the hand-off constraints computes it.
+$(HANDOFF_OUT)/work/pfc_%/driver.tcl: $(HANDOFF_OUT)/work/pfc_%/margins.tcl $(HANDOFF_OUT)/pfc_%.sdc \
+		$(HANDOFF_OUT)/pfc.v scripts/handoff_driver.tcl
+	rm -f $@
+	HANDOFF_WORK=$(HANDOFF_OUT)/work/pfc_$* HANDOFF_CORNER=$(call view_corner,$*) FLOW_HOME=$(FLOW_HOME) \
+		HANDOFF_NETLIST=$(HANDOFF_OUT)/pfc.v HANDOFF_CONSTRAINTS=$(HANDOFF_OUT)/pfc_$*.sdc \
+		sta -no_splash -exit scripts/handoff_driver.tcl > $(HANDOFF_OUT)/work/pfc_$*/driver.log 2>&1 \
+		|| { tail -5 $(HANDOFF_OUT)/work/pfc_$*/driver.log; exit 1; }
+	test -s $@
+
 $(HANDOFF_OUT)/pfc_%.lib $(HANDOFF_OUT)/pfc_%_min.lib: $(HANDOFF_OUT)/work/pfc_%/margins.tcl \
-		scripts/handoff_liberty.tcl
+		$(HANDOFF_OUT)/work/pfc_%/driver.tcl scripts/handoff_liberty.tcl
 	cd $(HANDOFF_OUT)/work/pfc_$* && tclsh $(CURDIR)/scripts/handoff_liberty.tcl first.lib \
-		$(if $(filter func,$(call view_mode,$*)),second.lib,-) margins.tcl $(HANDOFF_OUT)/pfc_$*.lib
+		$(if $(filter func,$(call view_mode,$*)),second.lib,-) margins.tcl driver.tcl $(HANDOFF_OUT)/pfc_$*.lib
 
 $(HANDOFF_OUT)/pfc_%.sdc: $(HANDOFF_OUT)/work/pfc_%/margins.tcl $(HANDOFF_OUT)/pfc.v scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py $(call view_mode,$*) $(word 2,$(subst _, ,$*)) $(HANDOFF_OUT)/work/pfc_$* \

@@ -77,6 +77,9 @@ Other runs:
   and the output load taken off the model: the north ports pass, 22 and 24
   ``mc_rsp_data`` setup slacks fail the func and shift SS views, see
   handoff_reference.rst.
+- The same with the input margins measured with the port driver on the
+  block's wire, less its delay on the model's pin: all four views pass, and
+  ``make test-handoff`` passes, see handoff_reference.rst.
 - ``.ci/run`` from a clean clone of fd8d3da with an empty HOME and
   ``THREADS=4``: 8 of 8 steps passed in 20 min 47 s, beside run full-fd8d3da.
 - ``signoff run signoff/pfc.toml -j 14 --record`` within run full-507f305:

@@ -93,3 +93,70 @@ in the func SS minimum model by 20 ps. The check read that port's hold at
 
     RESULT func ff 2572 slacks compared, 1519 outside +12 / -75 ps
     PASS: the hand-off check rejects a moved LEF pin, slow models given as the fast ones and a moved output arc
+
+Input margins with the port driver
+----------------------------------
+
+We then rebuilt the four views on the same database with the input margins
+measured with the port driver in place (``make handoff-files -j2`` with
+``FLOW_RESULTS`` as above, then ``make check-handoff`` and
+``make test-handoff``), keeping the block's own timing tables.
+
+The block drives each input through the specified BUFx4 on the extracted
+wire, and the top drives the model's pin capacitance, the same 23.18 fF at
+``mc_rsp_data[170]``, as a lumped load. With the wire's resistance the
+block's driver is 15 ps slower, and its edge reaches the first cell at
+124 ps, while the margin in the model had been measured from an ideal edge
+at the pin. Late, rising, at SS::
+
+    block  mc_rsp_data[170] (in)   23.18 fF  slew 102.39  58.62
+           hold35225/A                       slew 124.28
+    top    mc_rsp_data[170] (in)   23.18 fF  slew  91.11  43.58
+
+The fix tried above took the driver's delay as the arrival at the port's
+vertex, which OpenSTA gives without the driver (its delay sits on the edge
+to the pins of the net). It therefore took off nothing, and the top added
+the driver a second time, which fits the -43 and +35 ps read then.
+
+The model session now sets the driver from the flow's constraints on the
+data inputs, measures each margin for a rising and a falling input, and
+writes the driver's name with the margins. A short OpenSTA run then reads
+the first-pass model in a top with the hand-off constraints and that driver,
+and takes the driver's delay as the arrival at the model's pin less the
+arrival at the port. The Liberty edit takes the late delay off each setup
+margin and adds the early delay to each hold margin, with separate rise and
+fall values. The pin capacitance stays the whole net's, because that is the
+load on a top's driver. At ``mc_rsp_data[170]`` in func SS the setup margin
+went from -89.51 ps to -79.96 (rise) and -83.14 (fall), the hold margin from
+171.07 to 152.62 and 164.79, and the check's difference from +10.4 to +0.8
+ps for setup and from -5.5 to +0.8 for hold. The output arcs, the minimum
+models' output offsets and the hand-off constraints are unchanged.
+
+Model minus block, in ps, before (the views of the first section) and after:
+
+=====  ======  ==============  ==============  ==============  ==============  ===========
+mode   corner  input setup     input hold      output setup    output hold     outside
+=====  ======  ==============  ==============  ==============  ==============  ===========
+func   SS      -19.9 to +15.5  -30.3 to -0.4   -34.8 to +4.0   -52.7 to -0.3   22
+func   SS      -24.8 to +3.3   -24.8 to +3.3   -34.8 to +4.0   -52.7 to -0.3   0
+func   FF      -12.0 to +3.9   -16.0 to +1.0   -19.1 to +5.3   -26.6 to -0.2   0
+func   FF      -13.8 to +1.3   -13.8 to +1.2   -19.1 to +5.3   -26.6 to -0.2   0
+shift  SS      +5.3 to +15.9   -9.7 to -2.4    +0.2 to +5.4    -17.1 to -0.3   24
+shift  SS      +1.1 to +1.1    +1.2 to +1.3    +0.2 to +5.4    -17.1 to -0.3   0
+shift  FF      -1.5 to +4.1    -3.0 to +1.2    +0.2 to +6.2    -8.5 to -0.2    0
+shift  FF      +0.5 to +0.5    +0.4 to +0.4    +0.2 to +6.2    -8.5 to -0.2    0
+=====  ======  ==============  ==============  ==============  ==============  ===========
+
+Every ``mc_rsp_data`` setup difference now lies between +0.3 and +1.1 ps.
+The AXI inputs in func moved by up to 5 ps towards pessimism for setup and
+by 5 ps towards optimism for hold, to -24.8 ps for both. ``make
+test-handoff`` still passes, and in its func SS views only the moved arc now
+lies outside::
+
+    RESULT func ss 2572 slacks compared, 1 outside +12 / -75 ps
+    RESULT func ff 2572 slacks compared, 1504 outside +12 / -75 ps
+    RESULT shift ff 2572 slacks compared, 0 outside +12 / -75 ps
+    PASS: the hand-off check rejects a moved LEF pin, slow models given as the fast ones and a moved output arc
+
+The margins hold for the specified BUFx4. No top with another driver or
+with wire ahead of the pin was tried.

@@ -1,5 +1,6 @@
-lassign $argv first_lib second_lib figures output_lib
+lassign $argv first_lib second_lib figures drivers output_lib
 source $figures
+source $drivers
 
 proc read_lines {path} {
   set input [open $path]
@@ -111,8 +112,29 @@ if {$second_lib ne "-"} {
   set forwarded_groups $renamed
 }
 
+# Sets every value of the rise_constraint and fall_constraint tables in a timing group to the rising and the
+# falling figure.
+proc set_constraints {group rise fall} {
+  set table ""
+  set result {}
+  foreach line $group {
+    if {[regexp {^\s*(\w+_constraint)\(([^)]*)\) \{} $line -> table template] && $template ne "scalar"} {
+      error "${table}($template) is not a single value"
+    }
+    if {[regexp {values\("[^"]*"\)} $line]} {
+      set value [dict get {rise_constraint 0 fall_constraint 1} $table]
+      set value [format %.5f [lindex [list $rise $fall] $value]]
+      set line [regsub {values\("[^"]*"\)} $line "values(\"$value\")"]
+    }
+    lappend result $line
+  }
+  return $result
+}
+
 # CHECK MARGINS
-# The reset ports enter only synchronizers, so they keep no arc.
+# The margins were measured with the port driver on the block's own wire, and a top adds that driver's delay on
+# the model's pin, so it is taken off here: the late delay from the setup margin, the early one added to the hold
+# margin. The reset ports enter only synchronizers, so they keep no arc.
 set edited {}
 set first [read_lines $first_lib]
 set lines [map_pins $first {{pin_name lines} {
@@ -133,15 +155,23 @@ set lines [map_pins $first {{pin_name lines} {
   } elseif {$pin_name in {core_rst_n ctl_rst_n lnk_rst_n}} {
     set groups {}
   } elseif {[dict exists $::margins $pin_name]} {
-    lassign [dict get $::margins $pin_name] setup hold
+    if {![dict exists $::driver_delays $pin_name]} { error "no driver delay for $pin_name" }
+    lassign [dict get $::margins $pin_name] setup_rise setup_fall hold_rise hold_fall
+    lassign [dict get $::driver_delays $pin_name] late_rise late_fall early_rise early_fall
     set kept {}
     set types {}
     foreach group $groups {
       set type [group_field $group timing_type]
       lappend types $type
-      set value [dict get {setup_rising 0 hold_rising 1} $type]
-      set value [format %.5f [lindex [list $setup $hold] $value]]
-      lappend kept [lmap line $group { regsub {values\("[^"]*"\)} $line "values(\"$value\")" }]
+      switch $type {
+        setup_rising {
+          lappend kept [set_constraints $group [expr {$setup_rise - $late_rise}] [expr {$setup_fall - $late_fall}]]
+        }
+        hold_rising {
+          lappend kept [set_constraints $group [expr {$hold_rise + $early_rise}] [expr {$hold_fall + $early_fall}]]
+        }
+        default { error "$pin_name has a $type arc" }
+      }
     }
     if {[lsort $types] ne {hold_rising setup_rising}} { error "$pin_name has the arcs {$types}, not one setup and one hold" }
     set groups $kept

@@ -8,14 +8,24 @@ set work [open_view]
 
 # CONSTRAINTS
 # The flow's constraints without port drivers and delays. A driving cell on a clock port would be counted into
-# every arc of the model, and port delays are set below. The output load stays for the measurements below.
+# every arc of the model, so the port driver is set again below on the data inputs alone, and port delays are
+# set below. The output load stays for the measurements below.
 set input [open $::env(HANDOFF_SDC)]
 set kept {}
+set driver {}
 foreach line [split [read $input] \n] {
-  if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\M} $line]} continue
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {![regexp {\-lib_cell\s+(\S+)\s+\-pin\s+(\S+)\s+\[all_inputs\]\s*$} $line -> cell pin]} {
+      error "the port driver is not one cell on every input: $line"
+    }
+    set driver [list $cell $pin]
+    continue
+  }
+  if {[regexp {^\s*(set_input_delay|set_output_delay)\M} $line]} continue
   lappend kept $line
 }
 close $input
+if {![llength $driver]} { error "$::env(HANDOFF_SDC) sets no port driver" }
 set output [open $work/model.sdc w]
 puts $output [join $kept \n]
 close $output
@@ -59,15 +69,21 @@ foreach port [get_ports -filter "direction == input"] {
 # CHECK MARGINS
 # OpenSTA writes setup and hold margins without the timing derates, so they are measured here with the derates in
 # force. Each input is launched at its clock's edge with no uncertainty, so setup margin = period - slack and hold
-# margin = -slack. The AXI inputs are launched by ctl_clk_o, late for setup and early for hold, as in a top, which
-# takes the forwarded clock's whole latency as common to launch and capture. Clock reconvergence is left out
-# here, because the top credits that latency itself.
+# margin = -slack, for a rising and a falling input each. The AXI inputs are launched by ctl_clk_o, late for setup
+# and early for hold, as in a top, which takes the forwarded clock's whole latency as common to launch and
+# capture. Clock reconvergence is left out here, because the top credits that latency itself.
 sta::set_crpr_enabled 0
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 foreach port $data_inputs {
   set_input_delay 0 -clock [port_clock $mode [get_full_name $port]] $port
 }
+
+# Some inputs have over 20 fF of wire to their first cell, whose resistance slows the driver's edge by up to
+# 15 ps beyond what a top computes on the same capacitance at the model's pin. The margins are therefore measured
+# with the specified driver on the wire, and the Liberty edit takes off the delay that a top gives that driver on
+# the model's pin.
+set_driving_cell -lib_cell [lindex $driver 0] -pin [lindex $driver 1] $data_inputs
 sta::find_timing_cmd 1
 set pin_arrival {}
 foreach clock [expr {$mode eq "func" ? {core_clk lnk_clk ctl_clk_o} : {tst_clk}}] {
@@ -84,11 +100,18 @@ set margins {}
 foreach port $data_inputs {
   set port_name [get_full_name $port]
   set clock [port_clock $mode $port_name]
-  set setup_slack [get_property $port slack_max]
-  set hold_slack [get_property $port slack_min]
-  if {![string is double $setup_slack] || abs($setup_slack) > 1e6 || abs($hold_slack) > 1e6} continue
+  set slacks [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    get_property $port $property
+  }]
+  set timed 1
+  foreach slack $slacks {
+    if {![string is double -strict $slack] || abs($slack) > 1e6} { set timed 0 }
+  }
+  if {!$timed} continue
+  lassign $slacks setup_rise setup_fall hold_rise hold_fall
   set period [get_property [get_clocks $clock] period]
-  dict set margins $port_name [list [expr {$period - $setup_slack}] [expr {-$hold_slack}]]
+  dict set margins $port_name [list [expr {$period - $setup_rise}] [expr {$period - $setup_fall}] \
+    [expr {-$hold_rise}] [expr {-$hold_fall}]]
 }
 
 # OUTPUT DELAYS
@@ -156,6 +179,7 @@ close $output
 
 set output [open $work/margins.tcl w]
 puts $output [list set margins $margins]
+puts $output [list set driver $driver]
 puts $output [list set outputs $outputs]
 puts $output [list set forwarded_offset $forwarded_offset]
 close $output
