@@ -1011,7 +1011,10 @@ a link reset, which is one atomic step. The pipeline model has one write per
 line and one fill-buffer line, because with two prefetch entries a two-line
 fill buffer can never be full. Liveness is checked as AG EF (a state with the
 entry free is always reachable), so a fill starved by an endless stream of
-hits would pass, and the fill starvation guard is covered by test instead.
+hits would pass. The fill starvation guard is covered by the ``+test=fill``
+run instead, in which a read of a prefetched line reaches TRK well after its
+return amid writes to other lines of its set in every link cycle, and must
+hit the buffer.
 
 Prefetch effectiveness run
 ==========================

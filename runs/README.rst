@@ -65,6 +65,9 @@ its record gives the rest.
 
 Other runs:
 
+- The bench on the RTL with each of the four mutants that survived release
+  1.0 applied by hand: the fill run now catches the lookup mutant, and the
+  three tuner mutants give the RTL's logs, see mutants_release.rst.
 - ``signoff run signoff/pfc.toml -j 14 --record`` within run full-fd8d3da
   (release 1.0, commit fd8d3da): SIGNOFF OPEN, 27 checks passed, clocks open
   on clock pin slew, see full_fd8d3da.rst. ``runs/signoff.csv`` holds the

@@ -1692,7 +1692,50 @@ module pfc_tb;
       push_request(HOST_READ, lines[index]);
     drain(3000.0);
     fill_all_ways();
+    fill_under_set_stream();
     check_counters();
+  endtask
+
+  // A FILL AMID A STREAM OF ITS SET
+  // Writes to other lines of the prefetched line's set arrive in every link cycle, so that in every core cycle
+  // a request pops or a request of the set is in TAG or TRK. Only the guard that stops RD after seven cycles of
+  // waiting lets the commit through. A read of the line in mid-stream, long after the return, must then hit
+  // the buffer instead of attaching to a prefetch entry that is still filling.
+  localparam int SET_STREAM_WRITES = 64;
+  localparam int SET_STREAM_RETURN = 8;    // writes accepted before the return is released
+  localparam int SET_STREAM_READ = 40;     // writes ahead of the read of the line
+
+  task automatic fill_under_set_stream();
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned line;
+    longint start;
+    int serial;
+    int demands;
+
+    capture_prefetch(serial, line);
+    if (serial < 0)
+      return;
+    demands = backend_demands_of(line);
+    read_counters(earlier);
+    start = accept_count;
+    for (int index = 0; index < SET_STREAM_WRITES; index++) begin
+      if (index == SET_STREAM_READ)
+        push_request(HOST_READ, line);
+      push_request(HOST_WRITE, (fresh_page() << 6) | (line & 63));
+    end
+    `BENCH_WAIT(accept_count >= start + SET_STREAM_RETURN, 500.0, "the first writes of the set stream")
+    release_return(serial, core_cycle + 1);
+    `BENCH_WAIT(backend[serial].returned, 500.0, "the prefetch return amid the set stream")
+    if (accept_count >= start + SET_STREAM_READ)
+      fail("setup: the read of the prefetched line was accepted before its return");
+    drain(3000.0);
+    read_counters(later);
+    expect_delta(earlier, later, C_WRITES, SET_STREAM_WRITES, "writes of the set stream");
+    expect_delta(earlier, later, C_BUFFER_HITS, 1, "a read of a prefetched line amid a stream of its set");
+    expect_delta(earlier, later, C_PF_ATTACHES, 0, "a read of a prefetched line amid a stream of its set");
+    if (backend_demands_of(line) != demands)
+      fail($sformatf("the prefetched line %h was read from the backend again", line));
   endtask
 
   // Streams up and down through ten whole pages prefetch into the same sets of each, so every way of every

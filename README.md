@@ -63,7 +63,7 @@ Open (figures and causes in `signoff/pending` and `runs/full_507f305.rst`):
 - Register skew on `core_clk` (96.4 ps at SS) and `ctl_clk` (93.9 ps) against 80, and core insertion delay (368.9 ps against 350). The leaf skew step judges latencies with placement parasitics and moves a unit at most 30 um.
 - Hold-buffer share 11.29% against 10%: the fast-corner hold sessions repair to twice the flow's margin. At the flow's margin the share fell to 5.94%, but the hold ECO stage's incremental route could not close the 79 endpoints that routing then left (`runs/hold_margin_trial.rst`).
 - tst_clk's register skew (165.0 ps at SS) in shift mode, where it drives all three trees; shift timing is met with over 1 ns of setup slack and positive hold.
-- Four mutants survive the bench (signoff's list): in the tuner, the `STEP_GAMMA` and `STEP_OLD` step compares and bit 13 of the TD error's sign test, and in lookup the tag SRAM's write enable in the fill wait. The mutant scores meet their limits, but no test yet kills these four.
+- Four mutants survived the release bench (signoff's list). The one in lookup, the tag SRAM's write enable in the fill wait, switches off the fill starvation guard, and `test=fill` now catches it with a fill amid a stream of writes to its set. The three in the tuner change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone. Signoff's mutant check has not been run again since (`runs/mutants_release.rst`).
 
 ## Tools
 
