@@ -82,3 +82,28 @@ flow went back to twice the margin at FF (commit fd8d3da), and the share
 stands in ``signoff/pending`` at run full-507f305's 11.29%. Ways left open:
 a margin between the two, the hold ECO stage routing in several smaller
 passes, or delay cells kept off the M2 tracks beside the rails.
+
+Trial at one and a half times the margin in func alone
+-------------------------------------------------------
+
+Commit cf77fcc (a side branch on 26d258c) repaired func at FF to 15 ps and
+shift at FF to 20 ps. It was built with ``make signoff THREADS=14`` from a
+clone whose build folder held a copy of run full-fd8d3da's results, so that
+its stages ran again from synthesis where their inputs had changed (run
+hold-cf77fcc), and was stopped as detailed routing began, once its hold sessions had
+shown the outcome:
+
+================  ==========================  ==================
+session           margin                      hold buffers
+================  ==========================  ==================
+clock stage       10 ps                       7,071
+func FF           15 ps                       1,706
+shift FF          20 ps                       11,884
+================  ==========================  ==================
+
+The total stayed where it was (20,661 against 20,727 in run full-26d258c,
+whose clock stage is the same). The func session at 20 ps had lifted about
+7,700 endpoints between 15 and 20 ps, and with scan_en free in func those
+are mostly the scan chain links, which the shift session then lifted to its
+own 20 ps. The margin therefore has to come down in both fast sessions,
+which commit 1dc836d does (run full-1dc836d).
