@@ -219,14 +219,18 @@ marked planned does not exist yet.
        that launch into them.
      - medium
      - A tree buffer whose loads span more than 40 um or lie more than 20 um
-       from it on average is moved to their centroid, and a driver whose
-       clock pins see more than 65 ps of slew at SS is upsized.
+       from it on average is moved to their centroid. After the skew step a
+       leaf buffer with a load over 40 um away is moved to the middle of its
+       loads, and a driver whose clock pins see more than 58 ps of slew at SS
+       is upsized.
      - signoff's clock check (clock pin slew at TT) and the skew script's
        macro figures on run full-fd8d3da: the write taps lag their registers by
        at most 19.2 ps at SS (bank 0) and meet hold; core macro pins' skew
-       45.1 ps at SS. Clock pin slew misses 60 ps on 2 register pins (63.5
-       ps), which hang on a leaf net 45 to 57 um from its driver; the case
-       stays open in the pending list
+       45.1 ps at SS. Clock pin slew missed 60 ps there on 2 register pins
+       (63.5 ps) on a leaf net 57 um from its driver. On run full-26d258c,
+       with the far-load move and the lower upsizing threshold, clock pin
+       slew is 55.5 ps at TT with no pin over, and core macro pins' skew
+       45.4 ps at SS
    * - DR-19
      - The leaf skew step moves leaf buffers between nets of their own tree.
        Two buffers moved in one round onto each other's nets close a clock

@@ -733,9 +733,12 @@ Total (at most)                         350           335           385
   the domain's median latency at SS. A net takes at most two new units, and a
   move that leaves a clock pin over 60 ps of slew at SS is taken back.
 - A tree buffer whose loads span more than 40 um, or lie more than 20 um from
-  it on average, is moved to their centroid, and a driver whose clock pins
-  see more than 65 ps of slew at SS is upsized. The clock pin slew limit is
-  60 ps at TT.
+  it on average, is moved to their centroid before the skew step. After it,
+  a leaf buffer with a load over 40 um away is moved to the middle of its
+  loads, and a driver whose clock pins see more than 58 ps of slew at SS is
+  upsized. The clock pin slew limit is 60 ps at TT, and the placement
+  estimate at SS read up to 16 ps under the routed slew at TT on a clock
+  gate's net and 29 ps under it on a 57 um leaf.
 
 The clock stage is built as follows.
 

@@ -25,6 +25,9 @@ full-507f305      GDS, sign-off       +9.7       0           +2.6       none    
 hold-margin       hold sessions       .          .           +10.0      .                  .      5.94% hold buffers           hold_margin_trial.rst
 full-bb23f72      hold ECO            +15.7      0           +3.1       none               294    230 x 153 um                 hold_margin_trial.rst
 full-fd8d3da      GDS, sign-off       +9.7       0           +2.6       none               0      230 x 153 um, 67.6%          full_fd8d3da.rst
+hold-cf77fcc      hold sessions       .          .           +15.0      .                  .      20,661 hold buffers          hold_margin_trial.rst
+full-26d258c      GDS, sign-off       +23.2      0           +2.9       none               0      230 x 153 um, 67.6%          full_26d258c.rst
+signoff-567c1c7   sign-off            +23.2      0           +2.9       none               0      layout of full-26d258c       full_26d258c.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -56,6 +59,17 @@ are the flow's figures after that stage. A clean clone of cbfc3ea, whose
 flow is that of bb23f72, was stopped in global routing when that showed.
 Run hold-margin is the four hold sessions at the flow's margin on a copy of
 full-507f305's clock-stage database.
+
+Run full-26d258c is ``make signoff THREADS=14`` in a clone of 26d258c whose
+build folder held a copy of run full-fd8d3da's results, so that the flow's
+stamps kept floorplan and placement, whose inputs had not changed. Run
+signoff-567c1c7 is ``make signoff THREADS=14`` in a clone of the release
+commit 567c1c7 whose build folder held a copy of full-26d258c's flow
+results: every stage's stamp matched, so only sign-off and the own checks
+ran. Both give sign-off's figures in the WNS, TNS and hold columns. Run
+hold-cf77fcc repaired func hold at FF to 15 ps and shift to 20 ps, and was
+stopped as detailed routing began; its hold column is the flow's figure
+after the hold sessions.
 
 Run full-8e54645 is ``make signoff THREADS=14`` from a clean clone of commit
 8e54645: 3 h 50 min to the end of the own checks, 1 h 31 min of it in

@@ -55,5 +55,7 @@ undecided after about a minute, and these three need a whole window and the
 them gives the same log as the RTL in all twelve runs.
 
 With the new fill case, ``signoff run signoff/pfc.toml --only
-lock,design,bench -j 2`` passes (bench 17 of 17 items, 201 s). Signoff's
-mutant check itself has not been run again.
+lock,design,bench -j 2`` passes (bench 17 of 17 items, 201 s). In the full
+sign-off of release 1.1 (run signoff-567c1c7) the mutant check drew the same
+mutants, caught 109 and left 3, 28 and 102: 28 of 30 in the main draw and 19
+of 20 in the control draw.
