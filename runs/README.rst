@@ -28,6 +28,7 @@ full-fd8d3da      GDS, sign-off       +9.7       0           +2.6       none    
 hold-cf77fcc      hold sessions       .          .           +15.0      .                  .      20,661 hold buffers          hold_margin_trial.rst
 full-26d258c      GDS, sign-off       +23.2      0           +2.9       none               0      230 x 153 um, 67.6%          full_26d258c.rst
 signoff-567c1c7   sign-off            +23.2      0           +2.9       none               0      layout of full-26d258c       full_26d258c.rst
+full-1dc836d      hold ECO            +26.9      0           -5.7       none               1,542  7.0% hold buffers            hold_margin_trial.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -69,7 +70,10 @@ results: every stage's stamp matched, so only sign-off and the own checks
 ran. Both give sign-off's figures in the WNS, TNS and hold columns. Run
 hold-cf77fcc repaired func hold at FF to 15 ps and shift to 20 ps, and was
 stopped as detailed routing began; its hold column is the flow's figure
-after the hold sessions.
+after the hold sessions. Run full-1dc836d repaired both fast sessions to
+15 ps; it was stopped after the hold ECO stage left 1,542 router markers,
+and its columns are the flow's figures after the ECO stage and before the
+hold ECO (hold at FF in func).
 
 Run full-8e54645 is ``make signoff THREADS=14`` from a clean clone of commit
 8e54645: 3 h 50 min to the end of the own checks, 1 h 31 min of it in

@@ -106,4 +106,58 @@ whose clock stage is the same). The func session at 20 ps had lifted about
 7,700 endpoints between 15 and 20 ps, and with scan_en free in func those
 are mostly the scan chain links, which the shift session then lifted to its
 own 20 ps. The margin therefore has to come down in both fast sessions,
-which commit 1dc836d does (run full-1dc836d).
+which commit 1dc836d does (run full-1dc836d, below).
+
+Full run at one and a half times the margin
+-------------------------------------------
+
+Commit 1dc836d (a side branch on 26d258c) repairs both fast sessions to
+15 ps. It was built with ``make signoff THREADS=14`` in a clone whose build
+folder held a copy of run full-fd8d3da's results (run full-1dc836d). Its
+detailed route was killed twice by the kernel's out-of-memory killer, once
+beside run full-26d258c's hold ECO route and once beside its sign-off, and
+on the third start its detailed route waited until run signoff-567c1c7's
+sign-off had ended.
+
+================  ==========================  ==================
+session           margin                      hold buffers
+================  ==========================  ==================
+clock stage       10 ps                       7,071
+func FF           15 ps                       1,706
+shift FF          15 ps                       3,483
+SS, both modes    10 ps                       0
+================  ==========================  ==================
+
+Global routing had 882,031 um of wire (907,111 um in run full-26d258c) and
+no overflow, and detailed routing ended with 0 markers after the 7th
+iteration. ``scripts/cell_mix.tcl`` on the routed database before the hold
+ECO: 12,270 hold buffers, 894.5 um2, 6.99% of standard-cell area (SLVT
+9.09% of cells). Setup at SS after the ECO stage was +26.9 ps. Hold after
+routing and the ECO stage:
+
+================  =====================
+session           worst, failing
+================  =====================
+func FF           -5.7 ps, 8
+func SS           +12.4 ps, 0
+shift FF          -4.2 ps, 9
+shift SS          +14.0 ps, 0
+================  =====================
+
+The hold ECO stage planned 32 endpoints (at its 3 ps margin at FF), put in
+their delay cells, and routed 64 split nets and the 1,261 nets of the 750
+cells beside the new ones again. The router went from 3,587 markers to 1,720, 1,671, 1,547
+and 1,542, and stayed at 1,542 from the 5th to the 64th iteration: 646
+shorts, 617 end-of-line keep-out, 136 metal spacing, 92 end-of-line
+spacing, 31 cut spacing and 20 cut shorts, 715 of them on M2, 417 on M3 and
+280 on M4, and 132 against ``VDD`` or ``VSS``. Nearly all lie in a band from
+y = 80 to 120 um and x = 60 to 180 um, along the top of the line SRAMs. The
+run was stopped there, before sign-off, and its cause was not looked into.
+
+So one and a half times the margin brings the share to 7.0% on the routed
+block and leaves the hold ECO 32 endpoints, but the stage's incremental
+route cannot close them. The flow keeps twice the margin at FF, and the
+share stands in ``signoff/pending`` at run full-26d258c's 11.27%. What is
+left to try is the hold ECO itself: routing its cells in several smaller
+passes, keeping them out of the crowded band above the line SRAMs, or
+destroying every wire in a window around each new cell.

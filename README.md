@@ -61,7 +61,7 @@ Closed in release 1.1:
 
 Open (figures and causes in `signoff/pending`, `runs/full_26d258c.rst` and `runs/hold_margin_trial.rst`):
 - Register skew on `core_clk` (94.2 ps at SS, 80.2 ps at TT) and `ctl_clk` (85.8 ps at SS) against 80, and core insertion delay (369.2 ps against 350). The leaf skew step judges latencies with placement parasitics and moves a unit at most 30 um.
-- Hold-buffer share 11.27% against 10%. The fast-corner hold sessions repair to twice the flow's margin, which puts a buffer on most scan chain links. At the flow's margin the share fell to 5.94%, but the hold ECO stage's incremental route could not close the 79 endpoints that routing then left; with one and a half times the margin in func alone, the shift session took over the same links. A run at one and a half times the margin in both fast sessions (run `full-1dc836d`, `runs/hold_margin_trial.rst`) is the fourth attempt.
+- Hold-buffer share 11.27% against 10%. The fast-corner hold sessions repair to twice the flow's margin, which puts a buffer on most scan chain links. At the flow's margin the share fell to 5.94%, but the hold ECO stage's incremental route could not close the 79 endpoints that routing then left, and with one and a half times the margin in func alone the shift session took over the same links. At one and a half times the margin in both fast sessions (run `full-1dc836d`) the share was 7.0% on the routed block, but the hold ECO stage's route then stayed at 1,542 markers on 32 endpoints (`runs/hold_margin_trial.rst`).
 - tst_clk's register skew (163.1 ps at SS) in shift mode, where it drives all three trees; shift timing is met with over 1 ns of setup slack and positive hold.
 - Three mutants of signoff's draw survive in the tuner. They change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone (`runs/mutants_release.rst`). The fourth survivor of release 1.0, in lookup, is caught by `test=fill` now.
 
