@@ -83,6 +83,13 @@ its record gives the rest.
 
 Other runs:
 
+- ``.ci/run`` from a clean clone with an empty HOME and ``THREADS=4``: 8 of
+  8 steps passed on 567c1c7 (release 1.1) in 20 min 11 s beside run
+  signoff-567c1c7's sign-off, and on a6a5e8d in 18 min 13 s with the machine
+  otherwise idle.
+- ``make handoff`` and ``make check-handoff`` in the clone of run
+  signoff-567c1c7: all four views and the LEF against the GDS pass, see
+  full_26d258c.rst.
 - The bench on the RTL with each of the four mutants that survived release
   1.0 applied by hand: the fill run now catches the lookup mutant, and the
   three tuner mutants give the RTL's logs, see mutants_release.rst.
