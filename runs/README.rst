@@ -35,6 +35,7 @@ cts-a8d1241       clock tree          .          .           .          .       
 cts-0008f70       hold sessions       .          .           +10.0      .                  .      4.75%, core skew 81.7 ps     hold_rework.rst
 full-6f2278b      global route        .          .           .          .                  .      stopped in antenna check     full_6f2278b.rst
 route-ebe15a1     global route        +50.1      .           +10.2      none               .      4.62% hold buffers           full_6f2278b.rst
+full-a0a95d2      GDS, sign-off       +17.9      0           +1.0       none               0      4.64% hold buffers           full_a0a95d2.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -160,3 +161,11 @@ ebe15a1 in a clone whose build folder held full-6f2278b's synthesis,
 floorplan and placement; its WNS and hold columns are the flow's figures
 after global-route repair (setup at SS, hold at FF, both corners in one
 session).
+
+Run full-a0a95d2 is ``make signoff THREADS=14`` from a clean clone of
+a0a95d2, the release 1.2 commit, with an empty build folder; its WNS and
+hold columns are the sign-off figures (setup at SS in func, hold at FF in
+shift), and it gives ``SIGNOFF FAIL`` on one item, register clock pin slew
+at TT (61.1 ps on 3 pins against 60). ``make handoff``, ``make
+check-handoff``, ``make hold-table`` and ``make pictures`` ran on its final
+database. Its global route gave the same figures as run route-ebe15a1.

@@ -79,8 +79,8 @@ in 30 moves, ctl from 93.5 to 83.1 in 4 and lnk from 80.5 to 80.1 in 5
 (scratch test of the pass alone on 1 thread). In the flow of runs
 full-6f2278b and route-ebe15a1 it took core from 94.3 to 82.6 ps in 9 moves,
 ctl from 87.5 to 53.8 in 5 and lnk from 78.3 to 50.3 in 7. None of the runs
-used the BUFx4 in front of an early unit. No routed and extracted run of the
-pass exists yet.
+used the BUFx4 in front of an early unit. The routed and extracted run of
+the pass is at the end of this record.
 
 Core insertion stays over 350 ps. At the global route of run cts-0008f70 the
 latest core register stood at 388.6 ps against 392.3 in run full-717e92d, so
@@ -123,3 +123,27 @@ cts-0008f70, legs balanced  353.9 to 435.7 (81.8)   344.8 to 442.7 (97.9)
 The step aimed 104 ps on the lnk leg and 92 ps on the ctl leg and put in two
 delay cells on each (101.8 and 97.0 ps). The shift session at FF then took
 1,126 buffers against 4,193 in run full-717e92d.
+
+Routed result
+-------------
+
+Run full-a0a95d2 (``runs/full_a0a95d2.rst``), the release 1.2 run of
+record, read by ``make metrics`` on its extraction, at SS (earliest to
+latest register, and the spread), in ps:
+
+=========  ==========================  ==========================
+domain     release 1.1, full-26d258c   release 1.2, full-a0a95d2
+=========  ==========================  ==========================
+core_clk   275.0 to 369.2 (94.2)       280.7 to 364.1 (83.4)
+ctl_clk    322.2 to 408.0 (85.8)       331.6 to 381.8 (50.2)
+lnk_clk    235.7 to 311.1 (75.4)       237.6 to 294.3 (56.7)
+tst_clk    232.5 to 395.6 (163.1)      308.5 to 406.9 (98.4)
+=========  ==========================  ==========================
+
+The ctl and lnk domains meet 80 ps. Core misses by 3.4 ps at SS and meets at
+TT (70.1 ps). Its latest register, ``dm_sent[7]``, and the insertion delay
+(364.1 ps against 350) are still set by the deep south-west end of the
+register tree. ``tst_clk`` in shift spreads 98.4 ps, against 81.9 ps on the clock stage's
+estimate. Sign-off failed one clock item that release 1.1 met: register clock
+pin slew at TT is 61.1 ps on 3 pins, the worst of them behind an ICGx5 that
+drives its registers directly.

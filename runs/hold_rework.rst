@@ -135,6 +135,36 @@ Run full-6f2278b, ``make signoff THREADS=14`` from a clean clone of 6f2278b,
 stopped at global routing because the clock stage had left ``scan_en``
 unbuffered (``runs/full_6f2278b.rst``). With that fixed (commit ebe15a1),
 run route-ebe15a1 gave 9,724 hold buffers, 576.2 um2 or 4.62% of cell area,
-at global route, and +10.2 ps of hold at FF there. No routed, extracted run
-of the reworked flow exists yet, so the movement table has not been taken on
-one, and the hold ECO stage has not been seen on it.
+at global route, and +10.2 ps of hold at FF there.
+
+Run full-a0a95d2, ``make signoff THREADS=14`` from a clean clone of the
+release 1.2 commit, is the routed run of record (``runs/full_a0a95d2.rst``).
+The hold ECO stage found 31 endpoints under the margin on the routed
+extraction, put in 55 HB cells and routed them with no marker. ``make
+hold-table`` on its final database gives, by endpoint class (buffers, with
+release 1.1's layout, run full-717e92d, beside it):
+
+================  ==============  ============  ==============  ============
+class             before, count   before, um2   after, count    after, um2
+================  ==============  ============  ==============  ============
+link, same net    6,031           439.7         0               0.0
+link, other net   1,747           127.4         1,681           98.0
+SRAM pin          2,251           164.1         1,671           104.6
+output port       546             39.8          13              0.8
+register D        969             70.6          1,121           66.8
+other logic       6,223           453.7         4,839           282.7
+mixed             2,972           216.7         454             26.6
+all               20,739          1,511.9       9,779           579.5
+share             11.27%                        4.64%
+================  ==============  ============  ==============  ============
+
+By session, the 9,779 buffers came from the clock stage (5,540), func FF
+(3,064), shift FF (1,085) and the stages after the clock stage (90, the
+hold ECO's 55 among them); the slow sessions added none. The share is that
+of ``scripts/cell_mix.tcl`` in ``make metrics``. In the table's slack part,
+hold slack at FF moved from the placement estimate to the extraction by
+-35.1 to +40.7 ps per endpoint (median +0.7 to +3.4 ps by class). Register
+and logic endpoints moved by -35.1 ps at worst, against -24.6 ps on the
+release 1.1 layout, so the 20 ps margin for them was left as it is. No
+endpoint missed on the signed-off extraction: sign-off reads hold at FF
++3.7 ps in func and +1.0 ps in shift.
