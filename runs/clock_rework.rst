@@ -145,5 +145,5 @@ TT (70.1 ps). Its latest register, ``dm_sent[7]``, and the insertion delay
 (364.1 ps against 350) are still set by the deep south-west end of the
 register tree. ``tst_clk`` in shift spreads 98.4 ps, against 81.9 ps on the clock stage's
 estimate. Sign-off failed one clock item that release 1.1 met: register clock
-pin slew at TT is 61.1 ps on 3 pins, the worst of them behind an ICGx5 that
+pin slew at TT is 61.1 ps on 3 pins, all three behind one ICGx5 that
 drives its registers directly.

@@ -17,12 +17,15 @@ Verdict
 
 ``SIGNOFF FAIL``, 27 checks passed. One check failed, ``clocks``, on one
 item in two modes: register clock pin slew at TT is 61.1 ps against 60 on 3
-of 14,936 pins (worst ``u_rsp_cdc.tags[1021]``). The worst pin hangs on the
+of 14,936 pins (worst ``u_rsp_cdc.tags[1021]``). All three pins hang on the
 net of the ICGx5 clock gate ``_112529_``, which drives its 16 registers
-directly, the farthest 25.6 um away; the other two pins were not looked up. The clock stage judges clock drivers'
-slew at SS on placement parasitics, where this gate passed, and ICGx5 is the
-largest gate that the flow uses, so the stage's upsize could not have
-mended it. The routed net was not examined further in this run. The item
+directly, the farthest 25.6 um away. An own read of that net at TT with the
+flow's extraction gives the same 61.08 ps on ``tags[1021]``, 60.86 on
+``tags[1020]`` and 60.54 on ``tags[1010]``, and 33.6 to 60.0 ps on the other
+13 pins, so the slew follows each pin's place on the routed net. The clock stage's slew step reads
+drivers at SS on placement parasitics and mends them by upsizing, which
+cannot help an ICGx5, the largest gate that the flow uses. Whether the step
+flagged this gate was not looked up. The routed net's shape was not examined further. The item
 stands in ``signoff/pending``. Release 1.1 had no pin over (55.5 ps).
 
 Not applicable: frozen, antenna, rebuilt, levels, faults and record (the

@@ -6,7 +6,7 @@ Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Ty
 
 The picture shows the final database of run `full-a0a95d2` (release 1.2) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-a0a95d2` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
-**Release 1.2: commit a0a95d2, SIGNOFF FAIL on one item, not signed off.** `make signoff THREADS=14` ran from a clean clone of a0a95d2 with an empty build folder (run `full-a0a95d2`, `runs/full_a0a95d2.rst`). The sign-off command passed 27 checks and failed one item of `clocks`: register clock pin slew at TT is 61.1 ps against 60 on 3 of 14,936 pins. The worst of them sits on a clock gate that drives its 16 registers directly. Three of the project's own checks in `make metrics` also miss: register skew at SS on `core_clk` (83.4 ps against 80), core insertion delay (364.1 ps against 350) and `tst_clk` skew in shift (98.4 ps). Each stands in `signoff/pending` with its cause. The hold-buffer share is met at 4.64% (9,779 buffers, 579.6 um2), against 11.27% in release 1.1. Register skew on `ctl_clk` (50.2 ps) and `lnk_clk` (56.7 ps) is met too. `make handoff` and `make check-handoff` ran on the same database, and all four views lie in the window. Since an item fails and items are pending, `signoff run --release` was not run.
+**Release 1.2: commit a0a95d2, SIGNOFF FAIL on one item, not signed off.** `make signoff THREADS=14` ran from a clean clone of a0a95d2 with an empty build folder (run `full-a0a95d2`, `runs/full_a0a95d2.rst`). The sign-off command passed 27 checks and failed one item of `clocks`: register clock pin slew at TT is 61.1 ps against 60 on 3 of 14,936 pins. All three sit on one clock gate that drives its 16 registers directly. Three of the project's own checks in `make metrics` also miss: register skew at SS on `core_clk` (83.4 ps against 80), core insertion delay (364.1 ps against 350) and `tst_clk` skew in shift (98.4 ps). Each stands in `signoff/pending` with its cause. The hold-buffer share is met at 4.64% (9,779 buffers, 579.6 um2), against 11.27% in release 1.1. Register skew on `ctl_clk` (50.2 ps) and `lnk_clk` (56.7 ps) is met too. `make handoff` and `make check-handoff` ran on the same database, and all four views lie in the window. Since an item fails and items are pending, `signoff run --release` was not run.
 
 The release 1.2 flow (commit ebe15a1) reworks hold repair and the clock trees at the causes that a hold table of the release 1.1 layout showed (`runs/hold_rework.rst`, `runs/clock_rework.rst`):
 - Hold repair uses HB1xp67 in RVT.
@@ -73,7 +73,7 @@ Closed in release 1.1:
 Added in release 1.2: hold repair with HB1xp67, chain links on one clock net held to the flow's margin, a pass on each domain's extreme clock units, and delay cells on the test legs of the root muxes. Together they meet the hold-buffer share (4.64%) and the skew on `ctl_clk` and `lnk_clk`, and the hold ECO stage routes clean.
 
 Open (figures and causes in `signoff/pending`, `runs/full_a0a95d2.rst`, `runs/hold_rework.rst` and `runs/clock_rework.rst`):
-- Clock pin slew at TT: 61.1 ps against 60 on 3 register pins (sign-off item `clocks`). The worst pin hangs on a clock gate (ICGx5, the largest that the flow uses) that drives its 16 registers directly. The clock stage judges driver slew at SS on placement parasitics, where this gate passed.
+- Clock pin slew at TT: 61.1 ps against 60 on 3 register pins (sign-off item `clocks`). All three hang on one clock gate (ICGx5, the largest that the flow uses) that drives its 16 registers directly. The clock stage's slew step reads drivers at SS on placement parasitics and mends them by upsizing, which cannot help the largest gate.
 - Register skew on `core_clk`: 83.4 ps at SS against 80 (70.1 at TT). Core insertion delay: 364.1 ps against 350. Both are set by the late south-west registers under the register tree's root at (153, 69) um, which is fed from the root mux on the west edge. The extreme-unit pass moves the early end more than the late one. No pin or root move was tried.
 - `tst_clk` register skew in shift: 98.4 ps at SS (163.1 in release 1.1). With the test legs balanced, it is now the core tree's own spread. Shift timing is met with over 1 ns of setup slack and positive hold.
 - Three mutants of signoff's draw survive in the tuner. They change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone (`runs/mutants_release.rst`). The fourth survivor of release 1.0, in lookup, is caught by `test=fill` now.
