@@ -746,7 +746,7 @@ The clock stage is built as follows.
   three buffered root nets only. The AO22 mux alone drove the trunk with a
   slew of about 200 ps at SS.
 - Synthesis gives one clock gate to each enable, and some held over 500
-  registers. Every gate of more than 16 registers is cloned, the registers
+  registers. Every gate of more than 12 registers is cloned, the registers
   are split among the clones by location, and every gate is an ICGx5 that
   drives its registers directly. The tree builder takes the gates as sinks,
   in clusters of at most four gates within 40 um.

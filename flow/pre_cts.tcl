@@ -24,11 +24,15 @@ utl::info FLW 931 "[llength $::pfc_macro_clocks] macro clock pins taken off the 
 
 # CLOCK GATE CLONES
 # Synthesis gives one clock gate to each enable, and some enables hold over 500 registers spread across the die.
-# Their gated trees came out 300 ps deeper than those of small gates. Each gate with more than 16 registers, or
-# with registers spread over more than 40 um, is cloned, the registers are split among the clones by halving
-# their spread, and every gate then drives its registers directly. Gated nets of up to 150 um in run
+# Their gated trees came out 300 ps deeper than those of small gates. Each gate with more than gate_size
+# registers, or with registers spread over more than 40 um, is cloned, the registers are split among the clones
+# by halving their spread, and every gate then drives its registers directly. Gated nets of up to 150 um in run
 # full-07751bd left 335 clock pins over the 60 ps slew limit at TT.
-set gate_size 16
+# On the routed block of run full-a0a95d2 (gate_size 16), the worst clock pin slews at TT all sat on gates with
+# 16 registers: 61.1 ps on an ICGx5 and 58.2 ps on an ICGx8DC, 16 such gates over 40 ps, and no gate of 12 or
+# fewer over 40 ps. The clock stage's estimate at SS read 52.1 ps on the 61.1 ps net and hardly changes with the
+# wire layer given, so the slew step of cts_skew.tcl cannot find these nets. The limit is now 12 registers a gate.
+set gate_size 12
 set gate_span 40000
 set db [ord::get_db]
 
