@@ -187,6 +187,19 @@ if {$step eq "build"} {
   }
   utl::info FLW 984 "$neighbours cells beside the new ones, [dict size $touched] nets routed again"
 
+  # Run full-a2e5f9d stopped here after three rounds of DRT-1231, each on the scan enable pin of a flop 6 to
+  # 94 um from any new cell, although the router's pin access had reported no pin without an access point. The
+  # scan enable nets are routed again whole: scan_en is held constant in each mode, and shift setup has over 1 ns.
+  set enables 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [dict exists $touched [[$enable getNet] getName]]} continue
+    dict set touched [[$enable getNet] getName] 1
+    incr enables
+  }
+  utl::info FLW 988 "$enables scan enable nets routed again"
+
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -200,7 +213,7 @@ if {$step eq "build"} {
   set droute_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -file $droute_log [list detailed_route {*}$droute_args]} message]} break
-    if {$attempt == 3 || ![regexp {DRT-1231} $message]} { utl::error FLW 977 "detailed routing failed: $message" }
+    if {$attempt == 6 || ![regexp {DRT-1231} $message]} { utl::error FLW 977 "detailed routing failed: $message" }
     set file [open $droute_log]
     set cleared 0
     foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {

@@ -76,30 +76,52 @@ proc tree_ranges {} {
 # tst_clk enters the core and lnk root muxes on their A1 legs, and the ctl mux takes it from the core root, so a
 # delay on the core leg moves the ctl tree too. The legs carry a clock only in shift mode. The delays are chosen
 # in steps of 4 ps to give the smallest spread of shift latencies over every register.
+
+# ROUTED MOVEMENT
+# The placement estimate puts every clock wire on M5. From this report after the delay cells to the routed
+# extraction, shift latencies at SS moved by -35.4 to -33.9 ps on the core tree, -8.9 to -5.8 ps on the lnk
+# tree and +1.7 to +3.3 ps on the ctl tree in run full-a0a95d2 (earliest and latest register), and by -31.5
+# to -28.2, -6.3 to -3.8 and -3.1 to -0.8 ps in run full-a2e5f9d (routed, before its hold ECO). So the lnk
+# and ctl trees, balanced onto the core tree's range here, ended up to 15 ps above it (tst_clk skew 98.4 and
+# 95.3 ps against the core tree's own 83.4 and 87.4). The delays are chosen on ranges moved by each tree's mean
+# movement over both runs.
+set movement {core -32.3 lnk -6.2 ctl 0.3}
 set ranges [tree_ranges]
 foreach tree $trees {
   lassign [dict get $ranges $tree] low high
   utl::info FLW 981 "$tree tree in shift at SS: [format %.1f $low] to [format %.1f $high] ps"
+  set shift [dict get $movement $tree]
+  dict set ranges $tree [list [expr {$low + $shift}] [expr {$high + $shift}]]
 }
 lassign [dict get $ranges core] core_low core_high
 lassign [dict get $ranges lnk] lnk_low lnk_high
 lassign [dict get $ranges ctl] ctl_low ctl_high
+proc cost_below {cost best} {
+  foreach a $cost b [lrange $best 0 [llength $cost]-1] {
+    if {$a != $b} { return [expr {$a < $b}] }
+  }
+  return 0
+}
 set best {}
 for {set core 0} {$core <= 200} {incr core 4} {
   for {set lnk 0} {$lnk <= 200} {incr lnk 4} {
     for {set ctl 0} {$ctl <= 200} {incr ctl 4} {
       set high [expr {max($core_high + $core, $ctl_high + $core + $ctl, $lnk_high + $lnk)}]
       set low [expr {min($core_low + $core, $ctl_low + $core + $ctl, $lnk_low + $lnk)}]
-      set cost [list [expr {round($high - $low)}] [expr {$core + $lnk + $ctl}]]
-      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
-          ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
-        set best [concat $cost $core $lnk $ctl]
-      }
+      # Among equal spreads, each tree's range as near the middle of the whole as it can be, so that an error
+      # in the movement above moves no tree past either end; then the least delay.
+      set middle [expr {($high + $low) / 2.0}]
+      set off_centre [expr {round(abs(($core_low + $core_high) / 2.0 + $core - $middle) +
+        abs(($ctl_low + $ctl_high) / 2.0 + $core + $ctl - $middle) +
+        abs(($lnk_low + $lnk_high) / 2.0 + $lnk - $middle))}]
+      set cost [list [expr {round($high - $low)}] $off_centre [expr {$core + $lnk + $ctl}]]
+      if {$best eq "" || [cost_below $cost $best]} { set best [concat $cost $core $lnk $ctl] }
     }
   }
 }
-lassign $best spread total core_delay lnk_delay ctl_delay
-utl::info FLW 982 "aimed delays: core leg $core_delay, lnk leg $lnk_delay, ctl leg $ctl_delay ps, spread $spread ps"
+lassign $best spread off_centre total core_delay lnk_delay ctl_delay
+utl::info FLW 982 "aimed delays: core leg $core_delay, lnk leg $lnk_delay, ctl leg $ctl_delay ps, spread $spread ps\
+  after the movement, trees $off_centre ps off the middle in all"
 
 # DELAY CELLS
 # Cells go in front of the mux leg one by one, largest first. A cell that overshoots the remaining delay by more
