@@ -187,19 +187,6 @@ if {$step eq "build"} {
   }
   utl::info FLW 984 "$neighbours cells beside the new ones, [dict size $touched] nets routed again"
 
-  # Run full-a2e5f9d stopped here after three rounds of DRT-1231, each on the scan enable pin of a flop 6 to
-  # 94 um from any new cell, although the router's pin access had reported no pin without an access point. The
-  # scan enable nets are routed again whole: scan_en is held constant in each mode, and shift setup has over 1 ns.
-  set enables 0
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set enable [$inst findITerm SE]
-    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [dict exists $touched [[$enable getNet] getName]]} continue
-    dict set touched [[$enable getNet] getName] 1
-    incr enables
-  }
-  utl::info FLW 988 "$enables scan enable nets routed again"
-
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -207,8 +194,12 @@ if {$step eq "build"} {
   global_route -end_incremental
 
   # A net that was not touched can lose its pin access next to a new cell, which stops the router (DRT-1231).
-  # Such nets lose their wires too, and the router runs again. The stored access points can't be reused with
-  # -no_pin_access, because the router then crashes on the new cells, which have none.
+  # Such nets lose their wires too, and the router runs again. Run full-a2e5f9d stopped after three attempts,
+  # each on the scan enable pin of a flop 6 to 94 um from any new cell. Rerouting all 1,505 scan enable nets on
+  # its database took the first attempt past those pins, but it stopped in its third iteration on a scan input
+  # pin, after twice the time. So the router gets six attempts, and only the reported nets are routed again.
+  # The stored access points can't be reused with -no_pin_access, because the router then crashes on the new
+  # cells, which have none.
   set droute_log $::env(REPORTS_DIR)/5_5_eco_hold_droute.log
   set droute_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
