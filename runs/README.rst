@@ -36,6 +36,7 @@ cts-0008f70       hold sessions       .          .           +10.0      .       
 full-6f2278b      global route        .          .           .          .                  .      stopped in antenna check     full_6f2278b.rst
 route-ebe15a1     global route        +50.1      .           +10.2      none               .      4.62% hold buffers           full_6f2278b.rst
 full-a0a95d2      GDS, sign-off       +17.9      0           +1.0       none               0      4.64% hold buffers           full_a0a95d2.rst
+full-a2e5f9d      hold ECO            +24.3      0           -13.2      none               1231   4.47% hold buffers           full_a2e5f9d.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -169,3 +170,11 @@ shift), and it gives ``SIGNOFF FAIL`` on one item, register clock pin slew
 at TT (61.1 ps on 3 pins against 60). ``make handoff``, ``make
 check-handoff``, ``make hold-table`` and ``make pictures`` ran on its final
 database. Its global route gave the same figures as run route-ebe15a1.
+
+Run full-a2e5f9d is ``make signoff THREADS=14`` from a clean clone of
+a2e5f9d with an empty build folder. It stopped in the hold ECO's build, whose
+detailed router ended three attempts with DRT-1231 (its DRC column) on scan
+enable pins away from the new cells. Its WNS column is func setup at SS after
+the setup ECO, and its hold column the worst FF hold before the hold ECO
+(func). The routed database's own reads (clock pin slew, latencies) are in
+its record.

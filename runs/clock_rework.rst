@@ -147,3 +147,104 @@ register tree. ``tst_clk`` in shift spreads 98.4 ps, against 81.9 ps on the cloc
 estimate. Sign-off failed one clock item that release 1.1 met: register clock
 pin slew at TT is 61.1 ps on 3 pins, all three behind one ICGx5 that
 drives its registers directly.
+
+Clock pin slew behind clock gates
+---------------------------------
+
+Release 1.2 failed the sign-off item on register clock pin slew at TT (61.1
+ps on 3 pins, run full-a0a95d2). An own read of every clock driver of that
+run's routed block at TT, with sign-off's TT extraction, by the number of
+registers that a clock gate drives directly:
+
+=========  =====  ==================  =============
+registers  gates  worst pin slew, ps  gates over 40
+=========  =====  ==================  =============
+1 to 4     233    21.5                0
+5 to 8     411    26.0                0
+9 to 12    469    30.5                0
+13 to 15   20     31.9                0
+16         199    61.1                16
+=========  =====  ==================  =============
+
+Every pin over 40 ps sat behind a gate of 16 registers (16 gates, among them
+two ICGx8DC that the slew step had upsized, at 58.2 and 57.8 ps). The worst
+gate, ``_112529_``, read 52.1 ps at SS on the clock stage's placement
+estimate, under the step's 58 ps threshold, and the estimate did not change
+when the clock wire layer was set to M2, M3, M4 or M5 or left at the
+platform's value. The step cannot find such a net, so the cause was removed
+in the clock gate split instead: a gate now takes at most 12 registers
+(``flow/pre_cts.tcl``), which added 219 clones (1,287 against 1,068). On
+the routed database of run full-a2e5f9d (before its hold ECO, with the
+flow's extraction) the worst register clock pin slew at TT was 54.1 ps, on
+a lnk leaf buffer, and no clock gate drove a pin over 45 ps. That run
+stopped in the hold ECO (``runs/full_a2e5f9d.rst``), so sign-off has not
+judged it.
+
+Late south-west subtree
+-----------------------
+
+On the extracted block of run full-a0a95d2, 4 core registers lie above
+356.3 ps at SS and set the skew (without them it would be 75.6 ps), and all
+88 core registers later than 340 ps sit in the south-west corner, on leaf
+buffers 307 to 321 of one subtree. The clock path to the latest,
+``dm_sent[7]`` (364.1 ps), runs from the root buffer through seven BUFx12
+levels; below the fifth level it takes a 16.5 ps wire to a BUFx12 that
+drives 29.7 fF in 36.0 ps, a 13.2 ps wire to a repair buffer (BUFx16f) and
+the leaf buffer, 115 ps from the fourth level's output against 46 ps on the
+path to the earliest register.
+
+The same four registers were the latest on the clock-stage estimate of run
+full-a2e5f9d (407.7 ps at SS, 24 ps after the next), so the estimate saw
+them, and the extreme-unit pass picked them first. For each, the best net
+within reach was a level-five net 44 um away or the subtree's own upper net;
+its move broke the clock slew limit on the estimate or made the range wider,
+the move was taken back, and the unit was not tried again. No core move was
+kept (84.7 ps at the clock stage).
+
+Two remedies were tried on that run's clock-stage database, with the pass
+alone on the core domain (scratch runs, placement estimate at SS, every
+move timed on a new estimate):
+
+- Upsizing the drivers above a late unit that cannot move. The subtree's
+  BUFx12 at the second level to BUFx16f took the latest register from 407.0
+  to 402.4 ps, the leaf buffer from BUFx8 to BUFx12 from 407.0 to 406.5 ps,
+  and the repair buffer from BUFx16f to BUFx24 made it later (406.5 to
+  412.1 ps). The resizer's own cell swap without a new estimate read 8.1 and
+  33.4 ps of gain on the last two, because the swapped nets lost their
+  parasitics. This was not taken into the flow: the late end is set by the
+  subtree's wires, not its drivers.
+- Trying the three best nets in turn. The second net took each of the four
+  late registers (onto ``clknet_leaf_303_core_ck_regs`` and the leaf net of
+  the clock gate tree beside them), and the pass then moved the earliest
+  units. In 10 picks and 25 trials the core range went from 322.9 to 407.0
+  ps (84.0) to 325.5 to 383.2 ps (57.7) on the estimate. This is in the flow
+  from commit ff9fb31 (``flow/cts_extremes.tcl``), with at most 40 trials a
+  domain, since each trial takes about a minute. It has not been routed yet.
+
+``tst_clk`` after routing
+-------------------------
+
+From the clock stage's report after the test-leg delay cells to the routed
+extraction, shift latencies at SS moved as follows (earliest and latest
+register of each tree, in ps):
+
+=========  ======================  ======================
+tree       full-a0a95d2            full-a2e5f9d
+=========  ======================  ======================
+core       -35.4, -33.9            -31.5, -28.2
+lnk        -5.8, -8.9              -6.3, -3.8
+ctl        +3.3, +1.7              -3.1, -0.8
+=========  ======================  ======================
+
+The test legs are balanced on the estimate, so the lnk and ctl trees ended
+7 to 15 ps above the core tree's range on the routed blocks, and
+``tst_clk`` skew came out at 98.4 and 95.3 ps against the core tree's own
+83.4 and 87.4 ps. From commit ff9fb31, ``flow/tst_balance.tcl`` aims the
+legs on ranges moved by each tree's mean movement (core -32.3, lnk -6.2,
+ctl +0.3 ps) and, among equal spreads, puts each tree's range nearest the
+middle of the whole. A scratch clock stage of the same placement, with the
+first movement figures (run full-a0a95d2 alone), aimed 88 ps on the lnk leg
+and 68 on the ctl leg (92.1 and 78.3 ps put in). With the mean movement its
+estimate gives core 308.8 to 392.8, lnk 340.3 to 386.9 and ctl 334.8 to
+386.8 ps, both trees inside the core tree's range. ``tst_clk`` skew then
+follows the core tree's own spread.

@@ -23,9 +23,12 @@ directly, the farthest 25.6 um away. An own read of that net at TT with the
 flow's extraction gives the same 61.08 ps on ``tags[1021]``, 60.86 on
 ``tags[1020]`` and 60.54 on ``tags[1010]``, and 33.6 to 60.0 ps on the other
 13 pins, so the slew follows each pin's place on the routed net. The clock stage's slew step reads
-drivers at SS on placement parasitics and mends them by upsizing, which
-cannot help an ICGx5, the largest gate that the flow uses. Whether the step
-flagged this gate was not looked up. The routed net's shape was not examined further. The item
+drivers at SS on placement parasitics and mends them by upsizing. A later
+read (``runs/clock_rework.rst``, section Clock pin slew behind clock gates)
+found that it had not flagged this gate, which read 52.1 ps on its estimate,
+and that it had upsized two other gates of 16 registers to ICGx8DC (58.2 and
+57.8 ps routed). An earlier version of this record called the ICGx5 the
+largest gate, which was wrong. The routed net's shape was not examined further. The item
 stands in ``signoff/pending``. Release 1.1 had no pin over (55.5 ps).
 
 Not applicable: frozen, antenna, rebuilt, levels, faults and record (the

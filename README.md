@@ -17,6 +17,11 @@ The release 1.2 flow (commit ebe15a1) reworks hold repair and the clock trees at
 
 The hold ECO stage then had 31 endpoints left, and it routed its 55 cells with no marker.
 
+**After release 1.2 (no new release yet).** Commit a2e5f9d splits clock gates at 12 registers instead of 16, since every clock pin over 40 ps of routed slew at TT in release 1.2 sat behind a gate of 16. Its `make signoff THREADS=14` from a clean clone (run `full-a2e5f9d`, `runs/full_a2e5f9d.rst`) stopped after 4 hours in the hold ECO: the detailed router ended three attempts with DRT-1231 on scan enable pins away from the new cells. So it has no sign-off verdict. Before the stop, its routed database read 54.1 ps of worst clock pin slew at TT (own read, flow's extraction), core skew 87.3 ps and core insertion 370.3 ps at SS. Four south-west registers alone set both figures (core spans 62.0 ps and ends at 345.0 ps without them). Commits ff9fb31 and 1d09fbb change the flow again, and have not been run in full:
+- The extreme-unit pass tries the three best nets in turn, where it tried only the best. On that run's clock stage this moved all four registers, and core went from 84.0 to 57.7 ps on the estimate.
+- The test legs are aimed on latencies moved by the routed movement of two runs.
+- The hold ECO gives its router six attempts where it had three. A scratch build on that run's database also rerouted every scan enable net. It got past the three pins but stopped on a scan input pin in its third iteration, after twice the time, so 1d09fbb dropped that part. Its second attempt was stopped unfinished. Whether six attempts are enough is not known.
+
 **Release 1.1: commit 567c1c7, SIGNOFF PASS from the sign-off command, not signed off.** The sign-off command gave `SIGNOFF PASS` with 28 checks passed on runs `full-26d258c` and `signoff-567c1c7`. Four own checks missed: hold-buffer share 11.27%, register skew at SS of 94.2 ps on `core_clk` and 85.8 ps on `ctl_clk`, core insertion delay 369.2 ps, and `tst_clk` skew in shift of 163.1 ps (`runs/full_26d258c.rst`). Release 1.2 meets two of these and brings the other three closer. But it fails the clock pin slew item, which release 1.1 met (55.5 ps), so neither release is signed off. Release 1.0 (fd8d3da) had missed clock pin slew on two registers (63.5 ps).
 
 **RTL freeze.** The RTL is frozen at commit f0ea674. From its synthesis the standard cells take 9,318 um2 and the macros 10,429 um2, so a starting utilization of 56% gives a core of 230.0 x 153.36 um (3:2, rows of 0.27 um) and a die of 234.32 x 157.68 um, 36,948 um2 ("Hilversum-PFC specification", section Core area). An RTL change now needs a reason from a report, a review or a failing test.
@@ -72,10 +77,10 @@ Closed in release 1.1:
 
 Added in release 1.2: hold repair with HB1xp67, chain links on one clock net held to the flow's margin, a pass on each domain's extreme clock units, and delay cells on the test legs of the root muxes. Together they meet the hold-buffer share (4.64%) and the skew on `ctl_clk` and `lnk_clk`, and the hold ECO stage routes clean.
 
-Open (figures and causes in `signoff/pending`, `runs/full_a0a95d2.rst`, `runs/hold_rework.rst` and `runs/clock_rework.rst`):
-- Clock pin slew at TT: 61.1 ps against 60 on 3 register pins (sign-off item `clocks`). All three hang on one clock gate (ICGx5, the largest that the flow uses) that drives its 16 registers directly. The clock stage's slew step reads drivers at SS on placement parasitics and mends them by upsizing, which cannot help the largest gate.
-- Register skew on `core_clk`: 83.4 ps at SS against 80 (70.1 at TT). Core insertion delay: 364.1 ps against 350. Both are set by the late south-west registers under the register tree's root at (153, 69) um, which is fed from the root mux on the west edge. The extreme-unit pass moves the early end more than the late one. No pin or root move was tried.
-- `tst_clk` register skew in shift: 98.4 ps at SS (163.1 in release 1.1). With the test legs balanced, it is now the core tree's own spread. Shift timing is met with over 1 ns of setup slack and positive hold.
+Open (figures and causes in `signoff/pending`, `runs/full_a0a95d2.rst`, `runs/full_a2e5f9d.rst`, `runs/hold_rework.rst` and `runs/clock_rework.rst`):
+- Clock pin slew at TT: 61.1 ps against 60 on 3 register pins (sign-off item `clocks`, release 1.2). All three hang on one clock gate that drives its 16 registers directly, which the clock stage's slew step could not find on placement parasitics. The gate split at 12 registers (a2e5f9d) gave 54.1 ps on a routed database, but no run with it has reached sign-off.
+- Register skew on `core_clk`: 83.4 ps at SS against 80 (70.1 at TT). Core insertion delay: 364.1 ps against 350. In both release 1.2 and run full-a2e5f9d, four south-west registers at the end of one subtree set both figures, 24 ps after all others. The extreme-unit pass kept no move for them, because it tried only the best net. The three-net trial (ff9fb31) moves them on the clock stage but has not been routed. No pin or root move was tried.
+- `tst_clk` register skew in shift: 98.4 ps at SS (163.1 in release 1.1, 95.3 on run full-a2e5f9d's routed database). The lnk and ctl trees end up to 15 ps above the core tree's range after routing, because the test legs are balanced on the placement estimate. From ff9fb31 the legs are aimed on the measured movement; the skew then follows the core tree's own spread.
 - Three mutants of signoff's draw survive in the tuner. They change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone (`runs/mutants_release.rst`). The fourth survivor of release 1.0, in lookup, is caught by `test=fill` now.
 
 ## Tools
@@ -88,7 +93,7 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit ff9fb31 it passed all eight steps in 32 min 48 s with `THREADS=4` from a clean clone with an empty HOME, beside a scratch hold ECO build on 14 threads. Commit 1d09fbb and the record commits after it change only `flow/eco_hold.tcl`, which CI does not run, and documents. For commit a2e5f9d it passed all eight steps in 32 min 38 s with `THREADS=4` from a clean clone with an empty HOME, beside that commit's full run (its synthesis and clock stage). For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
 
 `make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
