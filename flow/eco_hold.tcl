@@ -194,17 +194,31 @@ if {$step eq "build"} {
   global_route -end_incremental
 
   # A net that was not touched can lose its pin access next to a new cell, which stops the router (DRT-1231).
-  # Such nets lose their wires too, and the router runs again. Run full-a2e5f9d stopped after three attempts,
-  # each on the scan enable pin of a flop 6 to 94 um from any new cell. Rerouting all 1,505 scan enable nets on
-  # its database took the first attempt past those pins, but it stopped in its third iteration on a scan input
-  # pin, after twice the time. So the router gets six attempts, and only the reported nets are routed again.
-  # The stored access points can't be reused with -no_pin_access, because the router then crashes on the new
-  # cells, which have none.
+  # The router raises it where a net that it rips up keeps a wire on a pin whose access points all lie outside
+  # the worker's box, so the points that it computes on the routed block differ from those of the wire. Run
+  # full-a2e5f9d stopped after three attempts, each on the scan enable pin of a flop 6 to 94 um from any new
+  # cell, and a fourth, with all 1,505 scan enable nets routed again, on a scan input pin. So after the first
+  # such stop every signal net loses its wires and is routed again on its global-route guides, as the block was
+  # first routed; each later stop reroutes only the reported nets, up to six attempts in all. The stored access
+  # points can't be reused with -no_pin_access, because the router then crashes on the new cells, which have
+  # none.
   set droute_log $::env(REPORTS_DIR)/5_5_eco_hold_droute.log
   set droute_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1]
+  set rerouted 0
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -file $droute_log [list detailed_route {*}$droute_args]} message]} break
     if {$attempt == 6 || ![regexp {DRT-1231} $message]} { utl::error FLW 977 "detailed routing failed: $message" }
+    if {!$rerouted} {
+      set rerouted 1
+      set guided 0
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[llength [$net getGuides]] > 0} { incr guided }
+      }
+      utl::warn FLW 988 "DRT-1231 in attempt $attempt: every signal net is routed again, $guided on their guides"
+      continue
+    }
     set file [open $droute_log]
     set cleared 0
     foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
