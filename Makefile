@@ -19,7 +19,7 @@ help:
 	@echo "make cts         clock gate clones, clock trees, SRAM taps, timing repair"
 	@echo "make route       global and detailed routing, fill"
 	@echo "make eco         setup repair on the routed block by SLVT swaps, hold checked in each mode"
-	@echo "make eco_hold    hold repair on the routed block by delay cells, routed again incrementally"
+	@echo "make eco_hold    hold repair on the routed block by delay cells, routed again, in rounds while hold misses"
 	@echo "make gds         final report and GDS"
 	@echo "make signoff     the block to GDS, then the sign-off command and the own checks"
 	@echo "make handoff     GDS, LEF, netlist, SPEF, Liberty and SDC by mode and corner in build/handoff"

@@ -6,8 +6,20 @@ if {$step in {plan report}} {
   set mode $::env(PFC_ECO_HOLD_MODE)
   set corner $::env(PFC_ECO_HOLD_CORNER)
 }
-set plan_file $results/5_5_eco_hold_plan.txt
-set spef $results/5_5_eco_hold.spef
+# A round after the first starts from the database and extraction that the round before it left (copied by the
+# stage as 5_5_eco_hold_roundN.odb), and keeps its plan and extraction in files of its own.
+set round [expr {[info exists ::env(PFC_ECO_HOLD_ROUND)] ? $::env(PFC_ECO_HOLD_ROUND) : 1}]
+set suffix [expr {$round == 1 ? "" : "_round$round"}]
+set plan_file $results/5_5_eco_hold_plan$suffix.txt
+set spef $results/5_5_eco_hold$suffix.spef
+if {$round == 1} {
+  set source_db $results/5_3_fillcell.odb
+  set source_spef $results/5_4_eco.spef
+} else {
+  set before [expr {$round - 1}]
+  set source_db $results/5_5_eco_hold_round$before.odb
+  set source_spef $results/5_5_eco_hold[expr {$before == 1 ? "" : "_round$before"}].spef
+}
 
 # Delay cells from least to most delay, so that a chain can be sized to the endpoint's miss.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
@@ -19,15 +31,16 @@ set hold_margin [expr {$corner eq "fast" ? 3 : 0}]
 
 # DATABASE
 # Planning and building start from the router's database with the setup ECO's swaps, so that the stage always
-# runs again from the same point. The report reads what the build wrote.
+# runs again from the same point; a later round starts from what the round before built. The report reads what
+# the build wrote.
 if {$step eq "report"} {
   read_db $results/5_route.odb
 } else {
-  read_db $results/5_3_fillcell.odb
+  read_db $source_db
 }
 set block [ord::get_db_block]
 
-if {$step ne "report"} {
+if {$step ne "report" && $round == 1} {
   set swaps [open $results/5_4_eco_swaps.txt]
   while {[gets $swaps line] >= 0} {
     lassign $line name routed twin
@@ -248,7 +261,7 @@ if {$step eq "build"} {
 # the ECO'd database once for all its sessions.
 source $::env(PFC_FLOW)/routed_rc.tcl
 if {$step eq "plan"} {
-  read_spef $results/5_4_eco.spef
+  read_spef $source_spef
 } else {
   read_routed_spef $spef
 }

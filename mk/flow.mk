@@ -96,20 +96,31 @@ eco: route
 # other cell locked, and the nets that they split lose their wires. The router still runs pin access and its
 # first iteration over the whole block (on 4 threads, 23 minutes and then 13 GB before a tenth of the tiles), so
 # the build runs on every thread, and the clock stage's fast hold sessions repair to twice the flow margin so
-# that few endpoints are left for it.
+# that few endpoints are left for it. Rerouting moves the hold of nets beside the new cells: in run
+# full-233e33c two endpoints that the plan had left at 3.1 ps or more missed by up to 2.4 ps after the build.
+# So while a report session finds an endpoint under zero, another round plans and builds on what the last one
+# left, up to three rounds.
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
+ECO_HOLD_ROUNDS = 1 2 3
 ECO_HOLD_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
-eco_hold_session = $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_$(1)_$(subst :,_,$(2)) PFC_ECO_HOLD_STEP=$(1) \
-	PFC_ECO_HOLD_MODE=$(word 1,$(subst :, ,$(2))) PFC_ECO_HOLD_CORNER=$(word 2,$(subst :, ,$(2)))
+eco_hold_session = $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_$(1)_$(subst :,_,$(2))$$suffix PFC_ECO_HOLD_STEP=$(1) \
+	PFC_ECO_HOLD_ROUND=$$round PFC_ECO_HOLD_MODE=$(word 1,$(subst :, ,$(2))) PFC_ECO_HOLD_CORNER=$(word 2,$(subst :, ,$(2)))
 .PHONY: eco_hold
 eco_hold: eco
 	$(KEEP) check $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
 	test -e $(FLOW_RESULTS)/5_5_eco_hold.done || { \
-		rm -f $(FLOW_RESULTS)/5_5_*; \
-		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build PFC_ECO_HOLD_STEP=build || exit 1; \
-		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
+		rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_LOGS)/5_5_*; \
+		for round in $(ECO_HOLD_ROUNDS); do \
+			suffix=; [ $$round = 1 ] || suffix=_round$$round; \
+			$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
+				PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
+			$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
+			grep -q -E 'FLW-0974\] after .* hold: worst .*, [1-9][0-9]* failing endpoints' \
+				$(FLOW_LOGS)/5_5_eco_hold_report_*$$suffix.log || break; \
+			cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco_hold_round$$round.odb; \
+		done; \
 		touch $(FLOW_RESULTS)/5_5_eco_hold.done; }
 	$(KEEP) done $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
 
