@@ -37,6 +37,7 @@ full-6f2278b      global route        .          .           .          .       
 route-ebe15a1     global route        +50.1      .           +10.2      none               .      4.62% hold buffers           full_6f2278b.rst
 full-a0a95d2      GDS, sign-off       +17.9      0           +1.0       none               0      4.64% hold buffers           full_a0a95d2.rst
 full-a2e5f9d      hold ECO            +24.3      0           -13.2      none               1231   4.47% hold buffers           full_a2e5f9d.rst
+full-233e33c      GDS, sign-off       +13.2      0           +3.0       none               0      4.42% hold buffers           full_233e33c.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -178,3 +179,16 @@ enable pins away from the new cells. Its WNS column is func setup at SS after
 the setup ECO, and its hold column the worst FF hold before the hold ECO
 (func). The routed database's own reads (clock pin slew, latencies) are in
 its record.
+
+Run full-233e33c is ``make signoff THREADS=14`` from a clean clone of
+233e33c with an empty build folder (``flow/eco_hold.tcl`` of 11cb954 copied
+in before its hold ECO, whose changed branch was not taken). Its first pass
+gave ``SIGNOFF FAIL`` on hold in shift at FF (-2.4 ps on 2 endpoints) and on
+a pending row with nothing under it. The same clone at 8d63791 then ran
+``make signoff THREADS=14`` again in its build folder: synthesis to the
+setup ECO were kept by the stage check, and the hold ECO (two rounds), the
+final stage, sign-off and the own checks ran again. Its WNS and hold
+columns are the sign-off figures of that second pass (setup at SS in func,
+hold at FF in shift), and it gives ``SIGNOFF PASS`` with 27 checks. ``make
+handoff``, ``make check-handoff`` and ``make pictures`` ran on its final
+database.

@@ -248,3 +248,23 @@ and 68 on the ctl leg (92.1 and 78.3 ps put in). With the mean movement its
 estimate gives core 308.8 to 392.8, lnk 340.3 to 386.9 and ctl 334.8 to
 386.8 ps, both trees inside the core tree's range. ``tst_clk`` skew then
 follows the core tree's own spread.
+
+Release 1.3
+-----------
+
+Run full-233e33c (``runs/full_233e33c.rst``) is the first full run with the
+gate split at 12 registers, the three-net extreme-unit pass and the aimed
+test legs. On the placement estimate at SS the pass took core from 84.7 to
+59.0 ps in 15 moves (run full-a2e5f9d: no move kept), lnk from 56.9 to 52.3
+and ctl from 87.5 to 46.2. The legs were aimed at 76 ps (lnk) and 64 ps
+(ctl) and got 92.1 and 78.3 ps, the same cells as the scratch stage above.
+After them the estimate gave core 342.4 to 401.3, lnk 345.4 to 398.1 and ctl
+334.5 to 380.7 ps in shift (66.9 ps spread).
+
+On the final database with the flow's extraction (``make metrics``), core
+skew is 67.2 ps and core insertion 351.3 ps at SS (83.4 and 364.1 in
+release 1.2), and clock pin slew at TT 53.0 ps (sign-off). ``tst_clk`` skew
+in shift is 82.7 ps at SS, 15.5 ps over the core domain's spread in func, so the
+aimed legs did not bring it down to that spread. The trees' routed shift
+ranges were not read one by one on this run, so whether the lnk or the ctl
+tree, or the legs' overshoot, sets the excess is not known.
