@@ -253,8 +253,8 @@ marked planned does not exist yet.
        beside the root mux; the figure is measured on the routed block and
        stands in the pending list if it misses.
      - insertion delay from the skew script on run full-fd8d3da: core 368.9 ps
-       at SS, over the limit by 18.9 ps, which stays open in the pending
-       list
+       at SS, over the limit by 18.9 ps; on run full-233e33c (release 1.3)
+       351.3 ps, over by 1.3 ps, which stays open in the pending list
    * - DR-21
      - The core port registers of the memory-controller side stand in a
        strip along the south edge, far from the tree's root, so they arrive

@@ -51,7 +51,10 @@ Second pass: ``SIGNOFF PASS``, 27 checks passed::
 ``lock`` is not applicable here because the clone had no locked limits
 beside it, so nothing was compared. ``signoff run signoff/pfc.toml
 --release`` was not run, since two own checks miss (below) and stand in
-``signoff/pending``.
+``signoff/pending``. Nor is the run the clean run of one commit that a
+release asks for, since its second pass kept the first pass's results up to
+the setup ECO. A clean ``make signoff`` of 8d63791 or later has not been
+run.
 
 ==============================  ==============================================
 figure                          full-233e33c, second pass

@@ -10,7 +10,7 @@ The picture shows the final database of run `full-233e33c` (release 1.3) with ev
 - core insertion delay, 351.3 ps at SS against 350;
 - `tst_clk` register skew in shift, 82.7 ps at SS against 80.
 
-So the block is not signed off, and `signoff run --release` was not run. Against release 1.2:
+So the block is not signed off, and `signoff run --release` was not run. Nor is this the clean run of one commit that a release asks for: the second pass reused the first pass's results up to the setup ECO, which the stage check found unchanged in content. A clean `make signoff` of 8d63791 or later, from an empty build folder, has not been run. Against release 1.2:
 - clock pin slew at TT went from 61.1 to 53.0 ps (the gate split at 12 registers, a2e5f9d);
 - core skew went from 83.4 to 67.2 ps and core insertion from 364.1 to 351.3 ps, with the extreme-unit pass trying three nets (ff9fb31);
 - `tst_clk` skew went from 98.4 to 82.7 ps, with the test legs aimed on the routed movement (ff9fb31);
