@@ -151,4 +151,30 @@ shift SS    +0.0 to +6.4        -19.3 to +1.4
 shift FF    +0.0 to +7.0        -7.8 to +0.5
 ==========  ==================  ==================
 
-Not run on this database: ``make hold-table``.
+Hold buffers
+------------
+
+``make hold-table`` with ``FLOW_RESULTS`` set to this run's results gives,
+by endpoint class (buffers and um2; release 1.1 is run full-717e92d, as in
+``runs/hold_rework.rst``):
+
+================  ================  ================  ================
+class             release 1.1       release 1.2       release 1.3
+================  ================  ================  ================
+link, same net    6,031, 439.7      0, 0.0            0, 0.0
+link, other net   1,747, 127.4      1,681, 98.0       1,879, 109.6
+SRAM pin          2,251, 164.1      1,671, 104.6      1,493, 95.6
+output port       546, 39.8         13, 0.8           60, 3.5
+register D        969, 70.6         1,121, 66.8       984, 59.2
+other logic       6,223, 453.7      4,839, 282.7      4,435, 259.2
+mixed             2,972, 216.7      454, 26.6         475, 27.8
+all               20,739, 1,511.9   9,779, 579.5      9,326, 554.8
+share             11.27%            4.64%             4.42%
+================  ================  ================  ================
+
+By session, the 9,326 buffers came from the clock stage (5,101), func FF
+(2,971), shift FF (1,109), shift SS (12) and the stages after the clock
+stage (133: global-route repair and the hold ECO's two rounds). Hold slack
+at FF moved from the placement estimate to the extraction by -36.6 to
++41.7 ps per endpoint (median +0.7 to +2.0 ps by class, +24.6 ps on output
+ports).
