@@ -266,5 +266,17 @@ skew is 67.2 ps and core insertion 351.3 ps at SS (83.4 and 364.1 in
 release 1.2), and clock pin slew at TT 53.0 ps (sign-off). ``tst_clk`` skew
 in shift is 82.7 ps at SS, 15.5 ps over the core domain's spread in func, so the
 aimed legs did not bring it down to that spread. The trees' routed shift
-ranges were not read one by one on this run, so whether the lnk or the ctl
-tree, or the legs' overshoot, sets the excess is not known.
+ranges were not read one by one on this run. Moved by the mean routed
+movement that aimed the legs (core -32.3, lnk -6.2, ctl +0.3 ps), the
+estimate after the legs predicts core 310.1 to 369.0, lnk 339.2 to 391.9 and
+ctl 334.8 to 381.0 ps, a spread of 81.8 ps, against the 82.7 ps measured. So
+the lnk and ctl legs' overshoot (16.1 and 14.3 ps) would account for the
+excess.
+
+From the commit after this run, ``flow/tst_balance.tcl`` takes the last
+delay cell out again where it overshoots by more than it was to add. Run on
+this run's clock-stage database (``4_1_cts.odb``, scratch folder, about 2.5
+minutes) it ended the legs at 72.0 ps (lnk, aim 76) and 58.8 ps (ctl, aim
+64), one cell each, and with the same movement predicts core 310.1 to 369.0,
+lnk 321.5 to 374.2 and ctl 317.3 to 363.5 ps, a spread of 64.1 ps. That is a
+prediction on the estimate; it has not been routed.

@@ -77,7 +77,7 @@ Added in release 1.3: clock gates of at most 12 registers, an extreme-unit pass 
 
 Open (figures and causes in `signoff/pending`, `runs/full_233e33c.rst` and `runs/clock_rework.rst`):
 - Core insertion delay: 351.3 ps at SS against 350 (282.3 at TT). The register tree's root sits at (153, 69) um and is reached from the root mux on the west edge, with up to six BUFx12 levels back west to the south-west registers. The extreme-unit pass brought the late end in (364.1 ps in release 1.2), but no pin or root move was tried.
-- `tst_clk` register skew in shift: 82.7 ps at SS against 80 (59.0 at TT; 98.4 in release 1.2). The trees' routed shift latencies were not read one by one on this run. The test-leg delay cells overshot their aim on the estimate by up to 16 ps (lnk aimed 76, got 92.1; ctl aimed 64, got 78.3), since the last cell is the smallest even where it overshoots.
+- `tst_clk` register skew in shift: 82.7 ps at SS against 80 (59.0 at TT; 98.4 in release 1.2). The test-leg delay cells overshot their aim by up to 16 ps (lnk aimed 76, got 92.1; ctl aimed 64, got 78.3), since the last cell is the smallest even where it overshoots; with the measured routed movement the estimate predicts 81.8 ps from those legs. Since the commit after this run's records, `flow/tst_balance.tcl` takes the last cell out where it overshoots by more than it was to add. On this run's clock stage that ends the legs at 72.0 and 58.8 ps and predicts 64.1 ps. It has not been routed.
 - The worst electrical slew is 315.3 ps at SS against 320, on an input buffer's pin (224.7 ps in release 1.2). Its cause was not read.
 - The hold ECO's fallback after a DRT-1231 stop (every signal net rerouted on its guides, 11cb954) has not been taken by any run.
 - Three mutants of signoff's draw survive in the tuner. They change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone (`runs/mutants_release.rst`). The fourth survivor of release 1.0, in lookup, is caught by `test=fill` now.
