@@ -13,6 +13,35 @@ foreach name {core lnk ctl} {
   $driver setPlacementStatus PLACED
 }
 
+# UPPER CORE LEVELS
+# Below its root buffer the core tree has the heads of its two branches and four levels of H-tree branch
+# buffers, every one a BUFx12 with 6 to 26 fF of load, and each core register sits below exactly five of them.
+# Core insertion missed by 1.3 ps in run full-233e33c, and about 1,800 registers lay within 15 ps of the latest
+# on its clock-stage estimate, so the late end is the tree's depth and not a few units. As BUFx16f the five
+# levels (71 cells) took that clock stage's core range from 324.6 to 383.5 ps at SS to 305.9 to 365.0 on the
+# placement estimate, its spread unchanged; BUFx24 gained nothing, and upsizing every buffer that drives only
+# buffers widened the spread by 6 ps (runs/clock_rework.rst, section Upper core levels).
+set level_nets [list [[[$block findInst u_clk_rst.u_core_mux.u_mux.root_buf] findITerm Y] getNet]]
+set upper_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set upsized 0
+for {set level 1} {$level <= 5} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} continue
+      lappend next [[$inst findITerm Y] getNet]
+      if {[[$inst getMaster] getName] eq "BUFx12_ASAP7_75t_SL"} {
+        $inst swapMaster $upper_master
+        incr upsized
+      }
+    }
+  }
+  set level_nets $next
+}
+utl::info FLW 989 "$upsized core tree buffers in the five levels below the root buffer now BUFx16f"
+
 # MACRO AND DIVIDER CLOCKS
 source $::env(PFC_FLOW)/cts_taps.tcl
 source $::env(PFC_FLOW)/cts_span.tcl

@@ -280,3 +280,50 @@ minutes) it ended the legs at 72.0 ps (lnk, aim 76) and 58.8 ps (ctl, aim
 64), one cell each, and with the same movement predicts core 310.1 to 369.0,
 lnk 321.5 to 374.2 and ctl 317.3 to 363.5 ps, a spread of 64.1 ps. That is a
 prediction on the estimate; it has not been routed.
+
+Upper core levels
+-----------------
+
+Scratch sessions on run full-233e33c's clock-stage database (after the
+test-leg step of the next commit), placement estimate at SS, func mode.
+The core tree's latest register there was at 383.5 ps, and 189 registers
+lay within 10 ps of it, 1,812 within 15 and 5,397 within 20, so the late end
+is not a few units that a move could take. The path to the latest runs from
+the root mux (30.0 ps) and the root buffer (24.9 ps) over the trunk (47.6 ps
+of wire, 144.7 ps of slew at its end) into the head of the register branch
+(40.5 ps) and then six BUFx12 and BUFx8 levels of 27 to 43 ps each, with
+wires of 3 to 23 ps between them. Global routing of the same database, with
+its parasitics, read the latest register at 378.8 ps.
+
+Below the root buffer, each of the tree's two branches (registers, and the
+clock gates) has a head and four levels of H-tree branch buffers, all
+BUFx12 with 6 to 26 fF of load, and every core register sits below exactly
+five of them. Swapping those buffers, level by level from the second:
+
+=========================================  ==========================
+cells swapped                              core range at SS, ps
+=========================================  ==========================
+none                                       324.6 to 383.5 (58.9)
+level 2, to BUFx16f                        319.5 to 378.4 (58.9)
+levels 2 and 3                             315.5 to 374.4 (58.9)
+levels 2 to 4                              311.2 to 370.9 (59.6)
+levels 2 to 5                              309.3 to 368.3 (59.1)
+levels 1 to 5 (71 cells)                   305.9 to 365.0 (59.1)
+levels 1 to 5, to BUFx24                   329.7 to 389.6 (59.9)
+every BUFx12 that drives only buffers      301.6 to 366.4 (64.8)
+(69 core cells)
+=========================================  ==========================
+
+BUFx16f on the five levels moves the whole core range 18.5 ps earlier and
+leaves its spread as it was. BUFx24's input load costs more than its drive
+gains. The rule by load type also takes some buffers of the sixth level and
+misses some of the fifth, and widens the spread by 5.9 ps. On the same
+database it moved ctl by 5 ps and lnk by 11 ps, whose insertion delays are
+within their limits, so only the core tree is swapped. The core range moving
+earlier against ctl leaves ctl-to-core setup at +269 ps and makes
+core-to-ctl setup better; core-to-ctl hold is repaired at FF by the clock
+stage's single-corner session as before.
+
+From the next commit, ``flow/post_cts.tcl`` swaps the five levels right
+after the tree is built, before the timing repair and the skew passes. The
+routed result is in the next run's record.
