@@ -250,11 +250,13 @@ marked planned does not exist yet.
        limit, and routed wire adds to it.
      - medium
      - The trunk and branches are SLVT and the root buffer is a BUFx16f
-       beside the root mux; the figure is measured on the routed block and
-       stands in the pending list if it misses.
+       beside the root mux, and from release 1.4 the five core levels below
+       it are BUFx16f (``flow/post_cts.tcl``); the figure is measured on the
+       routed block and stands in the pending list if it misses.
      - insertion delay from the skew script on run full-fd8d3da: core 368.9 ps
        at SS, over the limit by 18.9 ps; on run full-233e33c (release 1.3)
-       351.3 ps, over by 1.3 ps, which stays open in the pending list
+       351.3 ps, over by 1.3 ps; on run full-ce560e5 (release 1.4, the upper
+       five core levels as BUFx16f) 327.2 ps, 22.8 ps under the limit
    * - DR-21
      - The core port registers of the memory-controller side stand in a
        strip along the south edge, far from the tree's root, so they arrive

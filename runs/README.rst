@@ -38,6 +38,8 @@ route-ebe15a1     global route        +50.1      .           +10.2      none    
 full-a0a95d2      GDS, sign-off       +17.9      0           +1.0       none               0      4.64% hold buffers           full_a0a95d2.rst
 full-a2e5f9d      hold ECO            +24.3      0           -13.2      none               1231   4.47% hold buffers           full_a2e5f9d.rst
 full-233e33c      GDS, sign-off       +13.2      0           +3.0       none               0      4.42% hold buffers           full_233e33c.rst
+levels-233e33c    clock tree (trial)  .          .           .          .                  .      core latest 365.0 ps         clock_rework.rst
+full-ce560e5      GDS, sign-off       +26.7      0           +2.1       none               0      4.71% hold buffers           full_ce560e5.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -192,3 +194,18 @@ columns are the sign-off figures of that second pass (setup at SS in func,
 hold at FF in shift), and it gives ``SIGNOFF PASS`` with 27 checks. ``make
 handoff``, ``make check-handoff`` and ``make pictures`` ran on its final
 database.
+
+Run levels-233e33c is a set of scratch sessions on run full-233e33c's
+clock-stage database that swapped the core tree's upper levels to larger
+buffers and read the core range on the placement estimate (its area column
+is the latest core register at SS with the five levels as BUFx16f, against
+383.5 ps before). It led to commit ce560e5.
+
+Run full-ce560e5 is ``make signoff THREADS=14`` from a clean clone of
+ce560e5 with an empty build folder, the run of record of release 1.4. Its
+WNS and hold columns are the sign-off figures (setup at SS in func, the
+worst hold at FF, in both modes), and it gives ``SIGNOFF PASS`` with 28
+checks, every own check passing. ``make handoff``, ``make check-handoff``,
+``make pictures`` and ``make hold-table`` ran on its final database. A clean
+run of 0dd20ca started before it was stopped in its clock stage, when the
+trial above came in, and left no result.

@@ -325,5 +325,36 @@ core-to-ctl setup better; core-to-ctl hold is repaired at FF by the clock
 stage's single-corner session as before.
 
 From the next commit, ``flow/post_cts.tcl`` swaps the five levels right
-after the tree is built, before the timing repair and the skew passes. The
-routed result is in the next run's record.
+after the tree is built, before the timing repair and the skew passes.
+
+Release 1.4
+-----------
+
+Run full-ce560e5 (``runs/full_ce560e5.rst``) is the first full run with the
+upper core levels as BUFx16f (71 cells) and with the test legs' last cell
+taken out where it overshoots. On the final database with the flow's
+extraction (``make metrics``), at SS:
+
+=========================  ==============  ==============
+figure                     release 1.3     release 1.4
+=========================  ==============  ==============
+core insertion             351.3           327.2
+core skew                  67.2            60.7
+ctl skew                   50.4            49.7
+lnk skew                   55.5            54.2
+``tst_clk`` skew, shift    82.7            63.9
+ctl insertion              382.9           382.2
+lnk insertion              297.1           298.4
+``tst_clk`` insertion      393.4           357.4
+=========================  ==============  ==============
+
+The core range moved 24.1 ps earlier at its late end on the extraction,
+against 18.5 ps on the scratch estimate, and its spread fell by 6.5 ps
+(the extreme-unit pass kept 14 moves, 83.2 to 56.9 ps on the estimate). A
+read of the routed database before the hold ECO (the setup ECO's
+extraction, scratch session) gave the core registers at 265.7 to 326.5 ps,
+with 139 of them within 10 ps of the latest. The test legs got 54.9 ps (lnk,
+aim 56) and 43.4 ps (ctl, aim 44). The estimate after them, moved by the
+mean routed movement, predicted 65.9 ps of ``tst_clk`` spread; the
+extraction gave 63.9 ps. The trees' routed shift ranges were not read one
+by one.

@@ -2,63 +2,61 @@
 
 Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Type 3 memory expander. It sits between the CXL.mem transaction layer (north, `lnk_clk`, 500 MHz) and the memory controller (south, `core_clk`, 850 MHz). Reads hit a 16 KiB prefetch buffer, attach to an in-flight prefetch or demand read, or go to the controller. A best-offset and a signature-path prefetcher propose lines, and a SARSA tuner sets the prefetch degree every 512 demand reads. The block is one flat level, `pfc`, in ASAP7 with 14 SRAM macros, following "CAPO: Enhancing CXL-based Memory Expanders with Adaptive Prefetching" (sections 4.2 and 4.3) in fixed point.
 
-![pfc standard cells by unit, run full-233e33c](runs/pfc_units.png)
+![pfc standard cells by unit, run full-ce560e5](runs/pfc_units.png)
 
-The picture shows the final database of run `full-233e33c` (release 1.3) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-233e33c` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
+The picture shows the final database of run `full-ce560e5` (release 1.4) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-ce560e5` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
-**Release 1.3: commit 8d63791, SIGNOFF PASS from the sign-off command, not signed off.** Run `full-233e33c` (`runs/full_233e33c.rst`) is `make signoff THREADS=14` from a clean clone of 233e33c with an empty build folder. Its first pass failed two items. One was hold in shift at FF, -2.4 ps on 2 endpoints, which the hold ECO's rerouting had moved after its plan. The other was the pending row on clock pin slew, under which nothing failed any more. Commit 8d63791 repeats the hold ECO in rounds while an endpoint misses, and removes that row. The same clone, brought to 8d63791, ran `make signoff THREADS=14` again in its build folder. The stage check kept synthesis to the setup ECO, whose inputs were unchanged, and ran the hold ECO (two rounds), the final stage, sign-off and the own checks again. The sign-off command gave `SIGNOFF PASS` with 27 checks passed. Two own checks in `make metrics` still miss, and stand in `signoff/pending`:
-- core insertion delay, 351.3 ps at SS against 350;
-- `tst_clk` register skew in shift, 82.7 ps at SS against 80.
+**Release 1.4: commit ce560e5, SIGNOFF PASS, every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` ran on the record commit (result in the run's record). Against release 1.3:
+- core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
+- `tst_clk` register skew in shift went from 82.7 to 63.9 ps, with the test legs' last delay cell taken out where it overshoots (0dd20ca);
+- core skew went from 67.2 to 60.7 ps, and func setup at SS from +13.2 to +26.7 ps;
+- the hold-buffer share went from 4.42% to 4.71%.
 
-So the block is not signed off, and `signoff run --release` was not run. Nor is this the clean run of one commit that a release asks for: the second pass reused the first pass's results up to the setup ECO, which the stage check found unchanged in content. A clean `make signoff` of 8d63791 or later, from an empty build folder, has not been run. Against release 1.2:
-- clock pin slew at TT went from 61.1 to 53.0 ps (the gate split at 12 registers, a2e5f9d);
-- core skew went from 83.4 to 67.2 ps and core insertion from 364.1 to 351.3 ps, with the extreme-unit pass trying three nets (ff9fb31);
-- `tst_clk` skew went from 98.4 to 82.7 ps, with the test legs aimed on the routed movement (ff9fb31);
-- the hold-buffer share is 4.42%.
+**Release 1.3: commit 8d63791, SIGNOFF PASS from the sign-off command, not signed off.** Run `full-233e33c` (`runs/full_233e33c.rst`) gave `SIGNOFF PASS` with 27 checks on its second pass, which kept the first pass's results up to the setup ECO, so it was not the clean run of one commit that a release asks for. Two own checks missed: core insertion delay (351.3 ps) and `tst_clk` skew in shift (82.7 ps). Against release 1.2 it met clock pin slew (53.0 ps) and core skew (67.2 ps).
 
 **Release 1.2: commit a0a95d2, SIGNOFF FAIL on one item, not signed off.** Run `full-a0a95d2` (`runs/full_a0a95d2.rst`) failed one item of `clocks`: register clock pin slew at TT, 61.1 ps against 60 on 3 pins behind one clock gate of 16 registers. Own checks missed core skew (83.4 ps), core insertion (364.1 ps) and `tst_clk` skew (98.4 ps). Its flow (ebe15a1) reworked hold repair and the clock trees (`runs/hold_rework.rst`, `runs/clock_rework.rst`): HB1xp67 hold cells in RVT, `scan_en` at 0 in func repair, chain links held to the flow's margin, a pass on extreme clock units, and delay cells on the test legs of the root muxes. Run `full-a2e5f9d` (`runs/full_a2e5f9d.rst`), on the gate split alone, stopped in the hold ECO on DRT-1231. Since 11cb954 the hold ECO's router first reroutes every signal net on its guides after such a stop, but no run has taken that branch yet.
 
-**Release 1.1: commit 567c1c7, SIGNOFF PASS from the sign-off command, not signed off.** The sign-off command gave `SIGNOFF PASS` with 28 checks passed on runs `full-26d258c` and `signoff-567c1c7`. Four own checks missed: hold-buffer share 11.27%, register skew at SS of 94.2 ps on `core_clk` and 85.8 ps on `ctl_clk`, core insertion delay 369.2 ps, and `tst_clk` skew in shift of 163.1 ps (`runs/full_26d258c.rst`). Release 1.2 met two of these and brought the other three closer, but failed the clock pin slew item, which release 1.1 met (55.5 ps). Release 1.3 meets all but core insertion and `tst_clk` skew. Release 1.0 (fd8d3da) had missed clock pin slew on two registers (63.5 ps).
+**Release 1.1: commit 567c1c7, SIGNOFF PASS from the sign-off command, not signed off.** The sign-off command gave `SIGNOFF PASS` with 28 checks passed on runs `full-26d258c` and `signoff-567c1c7`. Four own checks missed: hold-buffer share 11.27%, register skew at SS of 94.2 ps on `core_clk` and 85.8 ps on `ctl_clk`, core insertion delay 369.2 ps, and `tst_clk` skew in shift of 163.1 ps (`runs/full_26d258c.rst`). Release 1.2 met two of these and brought the other three closer, but failed the clock pin slew item, which release 1.1 met (55.5 ps). Release 1.3 met all but core insertion and `tst_clk` skew, and release 1.4 meets all. Release 1.0 (fd8d3da) had missed clock pin slew on two registers (63.5 ps).
 
 **RTL freeze.** The RTL is frozen at commit f0ea674. From its synthesis the standard cells take 9,318 um2 and the macros 10,429 um2, so a starting utilization of 56% gives a core of 230.0 x 153.36 um (3:2, rows of 0.27 um) and a die of 234.32 x 157.68 um, 36,948 um2 ("Hilversum-PFC specification", section Core area). An RTL change now needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Every figure is from the layout of run `full-233e33c` (release 1.3): a clean `make signoff THREADS=14` of 233e33c, whose hold ECO and later stages ran again on commit 8d63791 in the same build folder (`runs/full_233e33c.rst`), unless the row names another run.
+Every figure is from the layout of run `full-ce560e5` (release 1.4): a clean `make signoff THREADS=14` of ce560e5 with an empty build folder (`runs/full_ce560e5.rst`), unless the row names another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | PASS, 27 checks passed; the run's first pass (flow of 233e33c) failed hold in shift at FF by 2.4 ps on 2 endpoints; release 1.2 failed clock pin slew | full-233e33c, 8d63791 |
-| setup, both modes, SS, TT and FF | met at 850 MHz | func +13.2 ps at SS, +193.2 ps at TT, +269.9 ps at FF; shift over +1,035 ps | full-233e33c, 8d63791 |
-| hold, both modes, SS, TT and FF | met | func +22.2 ps at SS, +11.9 ps at TT, +3.3 ps at FF; shift +16.1, +8.1, +3.0 ps; output hold +38.6 ps at FF and above | full-233e33c, 8d63791 |
-| equivalence, final netlist | equal to synthesis and RTL | equal to both (9 of 47,646 RTL compare points rest on 20,000 random cycles) | full-233e33c, 8d63791 |
-| gate-level runs | pass | every test passes on the synthesized and the final netlist | full-233e33c, 8d63791 |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: every pin on its net | full-233e33c, 8d63791 |
-| power | (workload run) | 87.0 mW at TT on the workload (estimate: typical-only macro views) | full-233e33c, 8d63791 |
-| IR drop | 3% per rail | VSS 1.92%, VDD 1.83% (static) | full-233e33c, 8d63791 |
-| response rate, `bench_rsp_gbps` | at least 32.0 GB/s | 32.00 (workload), 32.00 (all-miss at the 40 ns round trip), on the RTL | full-233e33c, 8d63791 |
-| prefetch effectiveness | (sustained run, against the model) | accuracy 0.675, coverage 0.387, 405 useful prefetches, degree 8; best offset 3 | full-233e33c, 8d63791 |
+| sign-off | `SIGNOFF PASS` | PASS, 28 checks passed (`lock` among them); release 1.3 passed only on a second pass, release 1.2 failed clock pin slew | full-ce560e5, ce560e5 |
+| setup, both modes, SS, TT and FF | met at 850 MHz | func +26.7 ps at SS, +183.5 ps at TT, +259.2 ps at FF; shift over +1,048 ps | full-ce560e5, ce560e5 |
+| hold, both modes, SS, TT and FF | met | func +12.5 ps at SS, +7.0 ps at TT, +2.1 ps at FF; shift +3.2, +3.6, +2.1 ps; output hold +35.9 ps at FF and above | full-ce560e5, ce560e5 |
+| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-ce560e5, ce560e5 |
+| gate-level runs | pass | every test passes on the synthesized and the final netlist (`gatesim`, 24 of 24 items) | full-ce560e5, ce560e5 |
+| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: every pin on its net | full-ce560e5, ce560e5 |
+| power | (workload run) | 87.2 mW at TT on the workload (estimate: typical-only macro views) | full-ce560e5, ce560e5 |
+| IR drop | 3% per rail | VSS 1.92%, VDD 1.83% (static) | full-ce560e5, ce560e5 |
+| response rate, `bench_rsp_gbps` | at least 32.0 GB/s | 32.00 (workload), 32.00 (all-miss at the 40 ns round trip), on the RTL | full-ce560e5, ce560e5 |
+| prefetch effectiveness | (sustained run, against the model) | accuracy 0.675, coverage 0.387, 405 useful prefetches, degree 8; best offset 3 | full-ce560e5, ce560e5 |
 | tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 23.87 GB/s) | runs/synth_depth.rst, 5aa661c |
-| cells | about 50,000 | 65,826 after synthesis, 60,699 without buffers and ties (14,936 registers, in run full-a0a95d2 of the same RTL); 82,245 at the end (9,326 of them hold buffers) | full-233e33c, 8d63791 |
-| outline | 3:2 at 56% starting utilization | core 229.986 x 153.36 um, die 234.32 x 157.68 um (36,947.6 um2), 56.0% at the start, 65.2% at the end | full-233e33c, 8d63791 |
-| SLVT share | at most 35% of cells | 11.09% synthesized, 10.24% final | full-233e33c, 8d63791 |
-| hold-buffer share | under 10% of cell area | 4.42% (9,326 buffers, 554.9 um2); 11.27% in release 1.1 | full-233e33c, 8d63791 |
-| clock skew | 80 ps per domain | core 67.2, ctl 50.4, lnk 55.5 ps at SS; core 59.0, ctl 39.2, lnk 43.4 ps at TT (routed, extracted); tst_clk in shift **82.7** ps at SS, 59.0 at TT | full-233e33c, 8d63791 |
-| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 31.8, ctl 39.5, lnk 27.5 ps at SS | full-233e33c, 8d63791 |
-| insertion delay | 350 ps (420 ps on ctl_clk) | **core 351.3**, ctl 382.9, lnk 297.1 ps at SS; tst_clk 393.4 ps in shift (held to 420) | full-233e33c, 8d63791 |
-| clock pin slew | 60 ps at TT | 53.0 ps, 0 of 14,936 register pins over (61.1 ps in release 1.2) | full-233e33c, 8d63791 |
-| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 26.4 ps (response-FIFO bank 6 read clock) | full-233e33c, 8d63791 |
-| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 724,725 um of wire, 0 router markers, 0 after each hold ECO round | full-233e33c, 8d63791 |
-| electrical | slew at most 320 ps | no pin over (worst 315.3 ps at SS, an input buffer; 224.7 ps in release 1.2) | full-233e33c, 8d63791 |
-| scan | full scan, 8 chains | 14,935 of 14,936 flops (the divider flop is left out), all 8 chains shift on the routed netlist | full-233e33c, 8d63791 |
-| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on RTL and synthesized netlist | full-233e33c, 8d63791 |
-| coverage | 90% of lines and branches | 99.3% lines, 97.2% branches | full-233e33c, 8d63791 |
-| mutants | 85% (main), 70% (control) | 93% (28 of 30), 95% (19 of 20); the 3 survivors, in the tuner, change no output | full-233e33c, 8d63791 |
-| hand-off views | models within tolerance of the block | all four views within the window (model minus block -57.7 to +7.0 ps over 2,572 slacks each); LEF equals GDS | full-233e33c, 8d63791 |
+| cells | about 50,000 | 65,826 after synthesis, 60,699 without buffers and ties (14,936 registers); 82,878 at the end (9,965 of them hold buffers) | full-ce560e5, ce560e5 |
+| outline | 3:2 at 56% starting utilization | core 229.986 x 153.36 um, die 234.32 x 157.68 um (36,947.6 um2), 56.0% at the start, 65.3% at the end | full-ce560e5, ce560e5 |
+| SLVT share | at most 35% of cells | 11.09% synthesized, 10.12% final | full-ce560e5, ce560e5 |
+| hold-buffer share | under 10% of cell area | 4.71% (9,965 buffers, 592.7 um2); 11.27% in release 1.1 | full-ce560e5, ce560e5 |
+| clock skew | 80 ps per domain | core 60.7, ctl 49.7, lnk 54.2 ps at SS; core 51.6, ctl 38.5, lnk 43.6 ps at TT (routed, extracted); tst_clk in shift 63.9 ps at SS, 54.9 at TT | full-ce560e5, ce560e5 |
+| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 28.5, ctl 38.9, lnk 26.2 ps at SS | full-ce560e5, ce560e5 |
+| insertion delay | 350 ps (420 ps on ctl_clk) | core 327.2, ctl 382.2, lnk 298.4 ps at SS; tst_clk 357.4 ps in shift (held to 420) | full-ce560e5, ce560e5 |
+| clock pin slew | 60 ps at TT | 49.1 ps, 0 of 14,936 register pins over | full-ce560e5, ce560e5 |
+| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 27.6 ps (response-FIFO bank 6 read clock) | full-ce560e5, ce560e5 |
+| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 725,243 um of wire, 0 router markers, 0 after the hold ECO | full-ce560e5, ce560e5 |
+| electrical | slew at most 320 ps | no pin over (worst 255.6 ps at SS; 315.3 ps on an input buffer in release 1.3) | full-ce560e5, ce560e5 |
+| scan | full scan, 8 chains | 14,935 of 14,936 flops (the divider flop is left out), all 8 chains shift on the routed netlist | full-ce560e5, ce560e5 |
+| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on RTL and synthesized netlist | full-ce560e5, ce560e5 |
+| coverage | 90% of lines and branches | 99.3% lines, 97.2% branches | full-ce560e5, ce560e5 |
+| mutants | 85% (main), 70% (control) | 93% (28 of 30), 95% (19 of 20); the 3 survivors, in the tuner, change no output | full-ce560e5, ce560e5 |
+| hand-off views | models within tolerance of the block | all four views within the window (model minus block -53.9 to +5.4 ps over 2,572 slacks each); LEF equals GDS | full-ce560e5, ce560e5 |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
 | tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,017,837 states) | make model, a1ce7d5 |
 
-Bold figures miss their target. Run names are explained in `runs/README.rst`, and the release's record is `runs/full_233e33c.rst` (release 1.2: `runs/full_a0a95d2.rst`, release 1.1: `runs/full_26d258c.rst`). Every figure above comes from a run of the commit named.
+No figure misses its target. Run names are explained in `runs/README.rst`, and the release's record is `runs/full_ce560e5.rst` (release 1.3: `runs/full_233e33c.rst`, release 1.2: `runs/full_a0a95d2.rst`, release 1.1: `runs/full_26d258c.rst`). Every figure above comes from a run of the commit named.
 
 ## What is closed and what is open
 
@@ -69,16 +67,17 @@ Closed in release 1.1:
 - The self-checking testbench with its runs, unit benches, coverage and mutants (all in CI).
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow from synthesis to GDS in `make signoff`: scan swap and stitch, clock gate cloning, three budgeted clock trees with SRAM taps, a leaf skew step and a limit on a leaf's far loads, scan chains reordered by clock net, timing repair, hold sessions by mode and corner, routing, fill, a setup ECO by Vt swaps and a hold ECO by delay cells on the routed block, and GDS.
 - Every check of the sign-off command, which gave `SIGNOFF PASS` with 28 passed on runs `full-26d258c` and `signoff-567c1c7`. That block was not signed off, because own checks missed.
-- Hand-off views from the final database (`make handoff`) and their check (`make check-handoff`), which passes on all four views of releases 1.1, 1.2 and 1.3.
+- Hand-off views from the final database (`make handoff`) and their check (`make check-handoff`), which passes on all four views of releases 1.1, 1.2, 1.3 and 1.4.
 
 Added in release 1.2: hold repair with HB1xp67, chain links on one clock net held to the flow's margin, a pass on each domain's extreme clock units, and delay cells on the test legs of the root muxes. Together they meet the hold-buffer share (4.64%) and the skew on `ctl_clk` and `lnk_clk`, and the hold ECO stage routes clean.
 
 Added in release 1.3: clock gates of at most 12 registers, an extreme-unit pass that tries three nets, test legs aimed on the routed movement, and a hold ECO in rounds. Together they meet clock pin slew (53.0 ps), core skew (67.2 ps) and sign-off in full.
 
-Open (figures and causes in `signoff/pending`, `runs/full_233e33c.rst` and `runs/clock_rework.rst`):
-- Core insertion delay: 351.3 ps at SS against 350 (282.3 at TT). The register tree's root sits at (153, 69) um and is reached from the root mux on the west edge, with up to six BUFx12 levels back west to the south-west registers. The extreme-unit pass brought the late end in (364.1 ps in release 1.2), but no pin or root move was tried.
-- `tst_clk` register skew in shift: 82.7 ps at SS against 80 (59.0 at TT; 98.4 in release 1.2). The test-leg delay cells overshot their aim by up to 16 ps (lnk aimed 76, got 92.1; ctl aimed 64, got 78.3), since the last cell is the smallest even where it overshoots; with the measured routed movement the estimate predicts 81.8 ps from those legs. Since the commit after this run's records, `flow/tst_balance.tcl` takes the last cell out where it overshoots by more than it was to add. On this run's clock stage that ends the legs at 72.0 and 58.8 ps and predicts 64.1 ps. It has not been routed.
-- The worst electrical slew is 315.3 ps at SS against 320, on an input buffer's pin (224.7 ps in release 1.2). Its cause was not read.
+Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs whose last cell comes out where it overshoots. Together they meet core insertion delay (327.2 ps) and `tst_clk` skew in shift (63.9 ps), so every own check passes.
+
+Open, with nothing in `signoff/pending`:
+- The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
+- The hold-buffer share rose from 4.42% to 4.71% between releases 1.3 and 1.4 (317 more in the clock stage, 277 more in the shift session at FF); the cause was not read endpoint by endpoint.
 - The hold ECO's fallback after a DRT-1231 stop (every signal net rerouted on its guides, 11cb954) has not been taken by any run.
 - Three mutants of signoff's draw survive in the tuner. They change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone (`runs/mutants_release.rst`). The fourth survivor of release 1.0, in lookup, is caught by `test=fill` now.
 
@@ -92,7 +91,7 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit 3c63d17 it passed all eight steps in 12 min 39 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it. For commit 8d63791 it passed all eight steps in 20 min 44 s with `THREADS=4` from a clean clone with an empty HOME, beside the release 1.3 run's hold ECO. The record commits after it change only documents and run records. For commit ff9fb31 it passed all eight steps in 32 min 48 s with `THREADS=4` from a clean clone with an empty HOME, beside a scratch hold ECO build on 14 threads. Commit 1d09fbb and the record commits after it change only `flow/eco_hold.tcl`, which CI does not run, and documents. For commit a2e5f9d it passed all eight steps in 32 min 38 s with `THREADS=4` from a clean clone with an empty HOME, beside that commit's full run (its synthesis and clock stage). For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit ce560e5 (release 1.4) it passed all eight steps in 19 min 18 s with `THREADS=4` from a clean clone with an empty HOME, beside the release run's clock stage; the record commits after it change only documents, run records and the pending list. For commit 3c63d17 it passed all eight steps in 12 min 39 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it. For commit 8d63791 it passed all eight steps in 20 min 44 s with `THREADS=4` from a clean clone with an empty HOME, beside the release 1.3 run's hold ECO. The record commits after it change only documents and run records. For commit ff9fb31 it passed all eight steps in 32 min 48 s with `THREADS=4` from a clean clone with an empty HOME, beside a scratch hold ECO build on 14 threads. Commit 1d09fbb and the record commits after it change only `flow/eco_hold.tcl`, which CI does not run, and documents. For commit a2e5f9d it passed all eight steps in 32 min 38 s with `THREADS=4` from a clean clone with an empty HOME, beside that commit's full run (its synthesis and clock stage). For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
 
 `make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
