@@ -206,6 +206,8 @@ ce560e5 with an empty build folder, the run of record of release 1.4. Its
 WNS and hold columns are the sign-off figures (setup at SS in func, the
 worst hold at FF, in both modes), and it gives ``SIGNOFF PASS`` with 28
 checks, every own check passing. ``make handoff``, ``make check-handoff``,
-``make pictures`` and ``make hold-table`` ran on its final database. A clean
+``make pictures`` and ``make hold-table`` ran on its final database, and
+``signoff run signoff/pfc.toml --release`` on the record commit gave
+``SIGNOFF PASS`` with 29 checks. A clean
 run of 0dd20ca started before it was stopped in its clock stage, when the
 trial above came in, and left no result.

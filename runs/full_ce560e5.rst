@@ -38,6 +38,16 @@ Verdict
 
 ``lock`` passed (3 of 3 items): the project's locked copies equal the lock.
 
+With ``runs/signoff.csv`` from this run committed (6d7d1ae) and the pending
+list empty, ``signoff run signoff/pfc.toml -j 14 --release`` ran in the same
+clone at commit 6d7d1ae on the same build folder (17 minutes)::
+
+    SIGNOFF PASS pfc: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
+Its ``record`` check passed 29 of 29 items (the run's main figures within
+2% of ``runs/signoff.csv``), and its report marks the run as a release.
+
 ==============================  ==============================================
 figure                          full-ce560e5
 ==============================  ==============================================

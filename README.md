@@ -6,7 +6,7 @@ Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Ty
 
 The picture shows the final database of run `full-ce560e5` (release 1.4) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-ce560e5` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
-**Release 1.4: commit ce560e5, SIGNOFF PASS, every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` ran on the record commit (result in the run's record). Against release 1.3:
+**Release 1.4: commit ce560e5, signed off: SIGNOFF PASS, the release bars pass, and every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` then ran on the record commit 6d7d1ae, on the same build folder, and gave `SIGNOFF PASS` with 29 checks passed, its `record` check among them. Against release 1.3:
 - core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
 - `tst_clk` register skew in shift went from 82.7 to 63.9 ps, with the test legs' last delay cell taken out where it overshoots (0dd20ca);
 - core skew went from 67.2 to 60.7 ps, and func setup at SS from +13.2 to +26.7 ps;
@@ -26,7 +26,7 @@ Every figure is from the layout of run `full-ce560e5` (release 1.4): a clean `ma
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | PASS, 28 checks passed (`lock` among them); release 1.3 passed only on a second pass, release 1.2 failed clock pin slew | full-ce560e5, ce560e5 |
+| sign-off | `SIGNOFF PASS` | PASS, 28 checks passed (`lock` among them); with `--release` on the record commit 6d7d1ae, PASS with 29 (`record` among them); release 1.3 passed only on a second pass, release 1.2 failed clock pin slew | full-ce560e5, ce560e5 |
 | setup, both modes, SS, TT and FF | met at 850 MHz | func +26.7 ps at SS, +183.5 ps at TT, +259.2 ps at FF; shift over +1,048 ps | full-ce560e5, ce560e5 |
 | hold, both modes, SS, TT and FF | met | func +12.5 ps at SS, +7.0 ps at TT, +2.1 ps at FF; shift +3.2, +3.6, +2.1 ps; output hold +35.9 ps at FF and above | full-ce560e5, ce560e5 |
 | equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-ce560e5, ce560e5 |
@@ -91,7 +91,7 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit ce560e5 (release 1.4) it passed all eight steps in 19 min 18 s with `THREADS=4` from a clean clone with an empty HOME, beside the release run's clock stage; the record commits after it change only documents, run records and the pending list. For commit 3c63d17 it passed all eight steps in 12 min 39 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it. For commit 8d63791 it passed all eight steps in 20 min 44 s with `THREADS=4` from a clean clone with an empty HOME, beside the release 1.3 run's hold ECO. The record commits after it change only documents and run records. For commit ff9fb31 it passed all eight steps in 32 min 48 s with `THREADS=4` from a clean clone with an empty HOME, beside a scratch hold ECO build on 14 threads. Commit 1d09fbb and the record commits after it change only `flow/eco_hold.tcl`, which CI does not run, and documents. For commit a2e5f9d it passed all eight steps in 32 min 38 s with `THREADS=4` from a clean clone with an empty HOME, beside that commit's full run (its synthesis and clock stage). For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit ce9cf8c (release 1.4's records) it passed all eight steps in 17 min 33 s with `THREADS=4` from a clean clone with an empty HOME, beside the release bars' sign-off run. For commit ce560e5 (release 1.4) it passed all eight steps in 19 min 18 s with `THREADS=4`, beside the release run's clock stage. The commits after ce9cf8c change only documents. For commit 3c63d17 it passed all eight steps in 12 min 39 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it. For commit 8d63791 it passed all eight steps in 20 min 44 s with `THREADS=4` from a clean clone with an empty HOME, beside the release 1.3 run's hold ECO. The record commits after it change only documents and run records. For commit ff9fb31 it passed all eight steps in 32 min 48 s with `THREADS=4` from a clean clone with an empty HOME, beside a scratch hold ECO build on 14 threads. Commit 1d09fbb and the record commits after it change only `flow/eco_hold.tcl`, which CI does not run, and documents. For commit a2e5f9d it passed all eight steps in 32 min 38 s with `THREADS=4` from a clean clone with an empty HOME, beside that commit's full run (its synthesis and clock stage). For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
 
 `make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
