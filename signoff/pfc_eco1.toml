@@ -1,0 +1,34 @@
+include = "signoff/pfc.common.toml"
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/pfc/results/asap7/pfc/base/1_2_yosys.v"
+odb = "build/eco1/db/6_final.odb"
+gds = "build/eco1/db/6_final.gds"
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/pfc/results/asap7/pfc/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "PF_LIMIT is added as an ECO on release 1.4's routed block, so its ports, pins, outline, placement and clock tree stay as they were"
+# Placeholder: the cells that the ECO adds and removes, by name as the check prints them, go here once the
+# ECO estimate gives them. Until then every added or removed cell fails the check.
+except = []
+
+# ECO TARGETS
+# Placeholder bounds: those on added and removed cells and rerouted nets come from the ECO estimate.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
