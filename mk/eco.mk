@@ -67,3 +67,11 @@ eco-synth-diff: eco-synth
 .PHONY: eco1
 eco1: eco-synth
 
+# OWN CHECKS ON THE ECO DATABASE
+# Those of make metrics, on the ECO's final database, with its synthesized netlist and its patched sources for
+# the four-state runs. The ECO leaves release 1.4's floorplan as it is, so the starting utilization is read there.
+.PHONY: metrics-eco1
+metrics-eco1:
+	$(MAKE) --no-print-directory -k metrics METRICS_DIR=$(BUILD)/metrics_eco1 METRICS_RESULTS=$(ECO_DB) \
+		NETLIST=$(ECO_RESULTS)/1_2_yosys.v XPROP_SOURCES=$(ECO_SRC) \
+		FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOORPLAN_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v

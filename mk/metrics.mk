@@ -4,6 +4,7 @@ METRICS_RESULTS ?= $(FLOW_RESULTS)
 OPENROAD_RUN = openroad -no_splash -exit
 
 NETLIST ?= $(METRICS_RESULTS)/1_2_yosys.v
+FLOORPLAN_NETLIST ?= $(NETLIST)
 FINAL_NETLIST ?= $(METRICS_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(METRICS_RESULTS)/scan_chains.txt
 FLOORPLAN_ODB ?= $(METRICS_RESULTS)/2_floorplan.odb
@@ -14,15 +15,17 @@ CLOCK_MODES ?= func shift
 CLOCK_CORNERS := SS TT FF
 SDC_func ?= constraints/func.sdc
 SDC_shift ?= constraints/shift.sdc
+XPROP_SOURCES ?=
+xprop_sources = $(if $(XPROP_SOURCES),--sources $(XPROP_SOURCES))
 
 .PHONY: metrics metrics-xprop metrics-xprop-rtl metrics-scan metrics-clock metrics-cells
 metrics: metrics-xprop metrics-xprop-rtl metrics-scan metrics-clock metrics-cells
 
 metrics-xprop:
-	scripts/xprop_run.sh $(NETLIST) $(METRICS_DIR)/xprop
+	scripts/xprop_run.sh $(xprop_sources) $(NETLIST) $(METRICS_DIR)/xprop
 
 metrics-xprop-rtl:
-	scripts/xprop_run.sh --rtl $(METRICS_DIR)/xprop_rtl
+	scripts/xprop_run.sh $(xprop_sources) --rtl $(METRICS_DIR)/xprop_rtl
 
 metrics-scan:
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(METRICS_DIR)/scan
@@ -35,7 +38,7 @@ metrics-clock:
 
 metrics-cells:
 	@status=0; \
-	ODB=$(FLOORPLAN_ODB) STAGE=floorplan SYNTH_NETLIST=$(NETLIST) $(OPENROAD_RUN) scripts/cell_mix.tcl || status=1; \
+	ODB=$(FLOORPLAN_ODB) STAGE=floorplan SYNTH_NETLIST=$(FLOORPLAN_NETLIST) $(OPENROAD_RUN) scripts/cell_mix.tcl || status=1; \
 	ODB=$(FINAL_ODB) STAGE=final $(OPENROAD_RUN) scripts/cell_mix.tcl || status=1; \
 	exit $$status
 

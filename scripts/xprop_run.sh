@@ -2,7 +2,15 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: xprop_run.sh NETLIST OUTDIR | xprop_run.sh --rtl OUTDIR"
+usage="usage: xprop_run.sh [--sources DIR] NETLIST OUTDIR | xprop_run.sh [--sources DIR] --rtl OUTDIR"
+
+# The testbench and, with --rtl, the design come from DIR (a patched copy of the sources), else from the
+# repository.
+sources=$root
+if [ "${1:-}" = --sources ]; then
+  sources=$(cd "${2:-}" 2>/dev/null && pwd) || { echo "xprop_run: no source folder ${2:-}" >&2; sources=; }
+  shift 2 || shift $#
+fi
 if [ "${1:-}" = --rtl ]; then
   prefix=xprop_rtl
 else
@@ -18,15 +26,15 @@ fail() {
   exit 1
 }
 
-[ $# -eq 2 ] || fail "$usage"
+[ $# -eq 2 ] && [ -n "$sources" ] || fail "$usage"
 out=$2
 mkdir -p "$out" || fail "cannot make $out"
 command -v iverilog >/dev/null && command -v vvp >/dev/null || fail "Icarus Verilog is not installed"
 
 # SOURCES
 if [ "$prefix" = xprop_rtl ]; then
-  design=$(cd "$root" && python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('design.json'))['files']))") \
-    || fail "cannot read design.json"
+  design=$(cd "$sources" && python3 -c "import json; print(' '.join('$sources/' + f for f in json.load(open('design.json'))['files']))") \
+    || fail "cannot read $sources/design.json"
 else
   [ -s "$1" ] || fail "no netlist at $1"
   design=$(readlink -f "$1")
@@ -37,7 +45,7 @@ fi
 models=$("$root/scripts/cell_models.sh" "$out/models") || fail "cannot prepare the models"
 
 # COMPILE
-if ! iverilog -g2012 -I "$root/tb" -s pfc_xprop_tb -o "$out/xprop.vvp" "$root/tb/xprop/pfc_xprop_tb.sv" $design $models \
+if ! iverilog -g2012 -I "$sources/tb" -s pfc_xprop_tb -o "$out/xprop.vvp" "$sources/tb/xprop/pfc_xprop_tb.sv" $design $models \
     > "$out/compile.log" 2>&1; then
   grep -v 'sorry:' "$out/compile.log" | head -20 >&2
   fail "Icarus cannot compile the $([ $prefix = xprop ] && echo netlist || echo RTL); see $out/compile.log"
