@@ -148,11 +148,17 @@ test-restitch:
 	tests/check_restitch_fails.sh $(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
-# The block is rebuilt to GDS, then judged by the sign-off command and the project's own scripts. Both run even
-# when the first fails, and every own check runs even when an earlier one fails.
+# The block is rebuilt to GDS, then judged by the sign-off command and the project's own scripts. The ECO of
+# release 1.5 is then built on that database and judged in the same way. Every part runs even when an earlier
+# one fails, and so does every own check. A failed part leaves a mark that fails the target at the end. The
+# parts are separate lines, so that make -n lists the sign-off runs instead of starting them.
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
 .PHONY: signoff
 signoff: gds
-	status=0; \
-	signoff run signoff/pfc.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory -k metrics || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/pfc.toml -j $(THREADS) --record || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k metrics || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco1 || touch $(SIGNOFF_FAILED)
+	signoff run signoff/pfc_eco1.toml -j $(THREADS) --record || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k metrics-eco1 || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
