@@ -1,12 +1,14 @@
 # HAND-OFF VIEWS
-# Built from the final database and its siblings. With FLOW_RESULTS given on the command line they are taken as
-# they stand, otherwise the block is first brought to GDS. Up to three sessions run at once, one thread each,
-# and each has a flow variant of its own, so that their run-time copies of the libraries stay apart.
+# Built from a final database and its siblings as they stand, and no stage of the flow is run for them. The
+# database is release 1.5's, the ECO's, unless HANDOFF_RESULTS (or FLOW_RESULTS on the command line) names
+# another, such as release 1.4's in build/pfc/results/asap7/pfc/base. Up to three sessions run at once, one
+# thread each, and each has a flow variant of its own, so that their run-time copies of the libraries stay apart.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUT = $(abspath $(HANDOFF_DIR))
-HANDOFF_FROM = $(if $(filter command line,$(origin FLOW_RESULTS)),,gds)
+HANDOFF_RESULTS ?= $(if $(filter command line,$(origin FLOW_RESULTS)),$(FLOW_RESULTS),$(ECO_DB))
+HANDOFF_DB := $(abspath $(HANDOFF_RESULTS))
 HANDOFF_VIEWS = func_ss func_ff shift_ss shift_ff
-HANDOFF_RUN = $(ORFS) WORK_HOME=$(HANDOFF_OUT)/work NUM_CORES=1 run HANDOFF_RESULTS=$(FLOW_RESULTS) \
+HANDOFF_RUN = $(ORFS) WORK_HOME=$(HANDOFF_OUT)/work NUM_CORES=1 run HANDOFF_RESULTS=$(HANDOFF_DB) \
 	HANDOFF_DIR=$(HANDOFF_OUT)
 RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -14,10 +16,15 @@ RC_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(if $(filter ss,$(word 2,$(subst _, ,$(1)))),slow,fast)
 
-.PHONY: handoff handoff-files check-handoff test-handoff
+.PHONY: handoff handoff-database handoff-files check-handoff test-handoff
 .PRECIOUS: $(HANDOFF_OUT)/work/pfc_%/reference.tcl $(HANDOFF_OUT)/work/pfc_%/margins.tcl \
 	$(HANDOFF_OUT)/work/pfc_%/driver.tcl
-handoff: $(HANDOFF_FROM)
+# The database is looked for here rather than named as a prerequisite, so that no rule can rebuild it.
+handoff-database:
+	@missing=$$(for file in $(addprefix $(HANDOFF_DB)/6_final.,odb gds v spef); do [ -s $$file ] || echo $$file; done); \
+	[ -z "$$missing" ] || { echo "handoff: no final database in $(HANDOFF_DB), missing:" $$missing; exit 1; }
+
+handoff: handoff-database
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/work
 	$(MAKE) --no-print-directory -j3 handoff-files
@@ -26,18 +33,18 @@ handoff: $(HANDOFF_FROM)
 handoff-files: $(HANDOFF_OUT)/pfc.gds $(HANDOFF_OUT)/pfc.v $(HANDOFF_OUT)/pfc.lef $(HANDOFF_OUT)/pfc_ss.spef \
 	$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_OUT)/pfc_$(view).lib $(HANDOFF_OUT)/pfc_$(view).sdc)
 
-$(HANDOFF_OUT)/pfc.gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_OUT)/pfc.gds: $(HANDOFF_DB)/6_final.gds
 	cp $< $@
 
-$(HANDOFF_OUT)/pfc.v: $(FLOW_RESULTS)/6_final.v
+$(HANDOFF_OUT)/pfc.v: $(HANDOFF_DB)/6_final.v
 	cp $< $@
 
-$(HANDOFF_OUT)/pfc.lef: $(FLOW_RESULTS)/6_final.odb scripts/handoff_lef.tcl
+$(HANDOFF_OUT)/pfc.lef: $(HANDOFF_DB)/6_final.odb scripts/handoff_lef.tcl
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl FLOW_VARIANT=lef RUN_LOG_NAME_STEM=handoff_lef
 
 # The kit's extraction rules hold one RC corner, which sign-off extracts for SS and FF alike, so the flow's
 # extraction serves both. A second corner in the rules would need an extraction of its own.
-$(HANDOFF_OUT)/pfc_ss.spef: $(FLOW_RESULTS)/6_final.spef
+$(HANDOFF_OUT)/pfc_ss.spef: $(HANDOFF_DB)/6_final.spef
 	test "$$(grep -c '^DensityModel' $(RC_RULES))" = 1
 	cp $< $(HANDOFF_OUT)/pfc_ss.spef
 	cp $< $(HANDOFF_OUT)/pfc_ff.spef
@@ -82,13 +89,13 @@ $(HANDOFF_OUT)/pfc_%.sdc: $(HANDOFF_OUT)/work/pfc_%/margins.tcl $(HANDOFF_OUT)/p
 CHECK_OPTIMISM_PS ?= 12
 CHECK_PESSIMISM_PS ?= 75
 CHECK_RUN = $(ORFS) WORK_HOME=$(HANDOFF_OUT)/work NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/check_handoff.tcl \
-	CHECK_ROOT=$(CURDIR) CHECK_RESULTS=$(FLOW_RESULTS) CHECK_WORK=$(HANDOFF_OUT)/check
+	CHECK_ROOT=$(CURDIR) CHECK_RESULTS=$(HANDOFF_DB) CHECK_WORK=$(HANDOFF_OUT)/check
 
 # The top is read by sta, which needs no technology LEF.
 CHECK_TOP = CHECK_ROLE=top FLOW_HOME=$(FLOW_HOME) CHECK_ROOT=$(CURDIR) CHECK_HANDOFF=$(HANDOFF_OUT) \
 	CHECK_WORK=$(HANDOFF_OUT)/check CHECK_OPTIMISM_PS=$(CHECK_OPTIMISM_PS) CHECK_PESSIMISM_PS=$(CHECK_PESSIMISM_PS)
 
-check-handoff:
+check-handoff: handoff-database
 	mkdir -p $(HANDOFF_OUT)/check
 	$(MAKE) --no-print-directory -j3 -k $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_OUT)/check/block_$(view).tsv)
 	@status=0; \
@@ -100,9 +107,9 @@ check-handoff:
 	exit $$status
 
 # The block's own timing is kept between runs of the check, since only the views change.
-$(HANDOFF_OUT)/check/block_%.tsv: $(FLOW_RESULTS)/6_final.odb scripts/check_handoff.tcl
+$(HANDOFF_OUT)/check/block_%.tsv: $(HANDOFF_DB)/6_final.odb scripts/check_handoff.tcl
 	$(CHECK_RUN) FLOW_VARIANT=check_block_$* RUN_LOG_NAME_STEM=check_block_$* CHECK_ROLE=block \
 		CHECK_MODE=$(call view_mode,$*) CHECK_CORNER=$(call view_corner,$*) > /dev/null
 
 test-handoff:
-	tests/check_handoff_fails.sh $(HANDOFF_OUT) $(FLOW_RESULTS)
+	tests/check_handoff_fails.sh $(HANDOFF_OUT) $(HANDOFF_DB)

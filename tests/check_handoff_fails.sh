@@ -15,7 +15,7 @@ cp -p "$good/pfc.v" "$good"/pfc_*.lib "$good"/pfc_*.sdc "$bad/"
 cp -p "$good"/check/block_*.tsv "$bad/check/" 2>/dev/null || true
 tests/cases/handoff_bad_views.sh "$good" "$bad"
 
-if make --no-print-directory check-handoff FLOW_RESULTS="$results" HANDOFF_DIR="$bad" > "$bad/check.log" 2>&1; then
+if make --no-print-directory check-handoff HANDOFF_RESULTS="$results" HANDOFF_DIR="$bad" > "$bad/check.log" 2>&1; then
   echo "FAIL: the hand-off check passed the bad views"
   exit 1
 fi
