@@ -23,7 +23,8 @@ eco_copy_sum = cd $(ECO_SRC) && find . -type f ! -path '*/__pycache__/*' | LC_AL
 eco-src:
 	@for patch in $(ECO_PATCHES); do [ -s $$patch ] || { echo "eco-src: $$patch is missing"; exit 1; }; done
 	@mkdir -p $(ECO_WORK)
-	@wanted=$$(sha256sum $(ECO_PATCHES) $(eco_files) mk/eco.mk scripts/eco_design.py | sha256sum | cut -d' ' -f1); \
+	@wanted=$$({ echo $(ECO_CONFIG); sha256sum $(ECO_PATCHES) $(eco_files) mk/eco.mk scripts/eco_design.py; } \
+		| sha256sum | cut -d' ' -f1); \
 	if [ -s $(ECO_DESIGN) ] && [ "$$(cat $(ECO_SRC_STAMP) 2>/dev/null)" = "$$wanted $$($(eco_copy_sum))" ]; then \
 		echo "eco-src: patches and sources unchanged, $(ECO_SRC) kept"; exit 0; fi; \
 	rm -rf $(ECO_SRC) $(ECO_DESIGN) $(ECO_SRC_STAMP); \
