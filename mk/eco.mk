@@ -8,7 +8,7 @@ ECO_DESIGN := $(ECO_WORK)/design.json
 ECO_DB := $(ECO_WORK)/db
 ECO_CONFIG := flow/eco1.mk
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) eco/bench.patch
-ECO_COPIED := rtl tb model tests/cases sram design.json
+ECO_COPIED := rtl tb model tests/cases tests/units sram design.json
 
 # PATCHED SOURCES
 # The copy is made again when the content of the patches or of the copied sources changes, whatever the files'
