@@ -129,6 +129,23 @@ The controller must keep requests to the same line in order, and it shares
 the core reset. Under load its round trip, from the ``mc_req`` transfer to
 the ``mc_rsp`` transfer, is specified as 40 ns.
 
+Prefetch cap
+------------
+
+``PF_LIMIT`` bounds the prefetch reads outstanding at the controller. A
+prefetch id (32 and up) is outstanding from the first cycle in which
+``mc_req_valid`` presents it until its return is transferred on ``mc_rsp``,
+or until a core reset. A new prefetch id is presented at a core edge only if
+fewer than ``PF_LIMIT`` prefetch ids were outstanding in the cycle before
+that edge. Outstanding prefetch ids therefore never exceed the cap, except
+that ids already outstanding when the cap is lowered complete normally.
+
+A change of ``PF_LIMIT`` applies from one core cycle after the ctl edge that
+makes it, which for a write is the edge that presents its B response on
+``axi_bvalid``. A prefetch id presented at the first core edge after that ctl
+edge may therefore still be admitted under the old value. At the reset value
+``mc_req`` and ``mc_rsp`` behave exactly as in release 1.4.
+
 Dropped returns
 ---------------
 
@@ -294,7 +311,7 @@ These are not pins, but their outcomes show in timing and in the counters.
   ``lnk_req_ready`` falls once the request FIFO fills.
 - Controller request port. A candidate is promoted only in a cycle with an
   empty demand queue, no request in TRK, a passed buffer check, a free
-  prefetch entry and no fill waiting for the tag port.
+  prefetch entry, no fill waiting for the tag port and the prefetch cap open.
 
 Resets
 ======
@@ -375,15 +392,15 @@ cycle as a write to the same register returns the old value.
   register returns ``OKAY`` and changes nothing.
 - A write to a read-only or unmapped address has no effect and returns
   ``SLVERR``, whatever ``wstrb`` is.
-- A read of an unmapped address (0x01C, 0x02C to 0x03C, 0x078 and above)
-  returns zero with ``SLVERR``.
+- A read of an unmapped address (0x02C to 0x03C, 0x078 and above) returns
+  zero with ``SLVERR``.
 - Every other access returns ``OKAY``. Reads of RW registers return the
   written bits, and unimplemented bits read zero.
 
 =========  ================  ==========  ==========  ===========================================================
 Address    Name              Access      Reset       Fields
 =========  ================  ==========  ==========  ===========================================================
-0x000      ``ID``            RO          0x50464301
+0x000      ``ID``            RO          0x50464302  [7:0] register-map revision
 0x004      ``CTRL``          RW          0xF         [0] prefetch_en, [1] bop_en, [2] spp_en, [3] tuner_en
 0x008      ``DEGREE``        RW          16          [5:0] degree in Q4 used when tuner_en is 0. A value above
                                                      32 reads back as written and is used as 32.
@@ -395,6 +412,8 @@ Address    Name              Access      Reset       Fields
                                                      this value
 0x018      ``SEED``          RW          0xACE1      [15:0] exploration LFSR seed, loaded at core reset and
                                                      when the value changes (0 loads 0xACE1)
+0x01C      ``PF_LIMIT``      RW          24          [4:0] cap on outstanding prefetch reads (see Prefetch
+                                                     cap). 0 sends no new prefetch, and 24 to 31 never bind.
 0x020      ``STATUS``        RO                      [5:0] current degree, [8] clear walk busy (SPP or tuner)
 0x024      ``BASELINE``      RO                      [15:0] latency baseline in core cycles, Q4
 0x028      ``WINDOWS``       RO                      [15:0] windows closed since core reset

@@ -314,8 +314,9 @@ a buffer check in a free tag SRAM slot, then waits for the controller port. A
 prefetch counts as sent when it is loaded into the ``mc_req`` output
 register, and its prefetch entry is created through TRK in that cycle. The
 head is loaded only when the demand queue and its push register are empty,
-no request is in TRK, its buffer check has passed, a prefetch entry is free
-and no fill is waiting for the tag port. A demand therefore attaches only to a sent prefetch, as section
+no request is in TRK, its buffer check has passed, a prefetch entry is free,
+no fill is waiting for the tag port and fewer than ``PF_LIMIT`` prefetch
+entries are in state sent. A demand therefore attaches only to a sent prefetch, as section
 4.2 of the reference requires, and a demand or write that meets an unsent one
 cancels it.
 
@@ -339,6 +340,40 @@ register until every attached read has been answered, and only then becomes
 free, one entry per cycle. Sent, filling and released entries all discard a
 candidate of their line, so a line never has two prefetch entries while one
 still answers its reads.
+
+Prefetch reads share the controller's read queue with demand reads, and at
+degree 8 up to ``TRACK_DEPTH`` of them can be outstanding ahead of later
+demand reads. ``PF_LIMIT`` caps the number of entries in state sent, which a
+core reset returns to 0. The load condition ends the block's worst setup
+path, so the cap reaches it from a flop (``cap_open``) computed one core cycle
+ahead. At every core edge ``cap_open`` is set when the count after the edge
+is below ``PF_LIMIT`` as it stood before the edge. The count is therefore
+exact, including a load and a routed return of the cycle before, while the
+setting lags by one core cycle. A new value applies to loads from the core
+cycle that starts one core edge after the ctl edge that writes it.
+
+- At 0 no candidate is loaded, and entries already sent complete normally.
+- At ``TRACK_DEPTH`` or more (24 to 31 at depth 24) the cap never binds,
+  because with every entry sent no entry is free. At its reset value of 24
+  the block behaves as release 1.4, cycle for cycle.
+- Lowering the cap below the count in flight drops and cancels nothing. Sent
+  entries complete as usual, queued candidates wait, and loads resume once
+  the count falls below the cap.
+
+While the cap holds candidates back, both prefetchers train on demand reads
+as before and the budget grows at the degree in force. The tuner closes its
+windows on demand reads and picks the degree from its own counts, which
+simply see fewer prefetches sent (``PF_SENT`` counts loaded candidates only).
+Held candidates wait in the queue, where a demand read or write of their line
+cancels them as usual. The places behind a held head stay counted, so the
+queue frees a place only when its head is loaded or cancelled. Once no place
+is free, the candidate unit waits as for any full queue (see Prefetchers and
+candidates).
+
+``PF_LIMIT`` is a ctl-domain setting like ``DEGREE``. A core reset leaves it
+alone. A ctl reset alone returns it to 24, so the cap stops binding one core
+cycle later, while prefetch entries, candidates and requests in flight are
+kept.
 
 Return path and fill buffer
 ---------------------------
@@ -460,6 +495,15 @@ Otherwise best-offset issues the trigger plus one, two and more offsets while
 the budget lasts. A proposal that finds no budget is dropped. At degree 0
 nothing new is offered, but a candidate already offered stays valid until TRK
 takes it.
+
+The candidate queue counts its places from head to tail, so a cancelled
+candidate keeps its place until the head passes it. When no place is free,
+``pfc_cand`` holds the candidate in its output register and offers no other.
+The budget still grows with every op 00 read, up to its eight lines. An SPP
+proposal waits while budget remains, SPP's lookahead takes no step while it
+waits, and a new training step replaces the waiting chain. A waiting
+best-offset stream is replaced by the next best-offset trigger. Training
+never waits for the queue.
 
 TRK discards a candidate whose line is in any demand entry, in a prefetch
 entry that is not free, or in the candidate queue. ``CTRL.prefetch_en`` low forces the degree to
@@ -596,15 +640,17 @@ same phase, so a ctl edge always reads a stable value.
 Addresses           Group
 ==================  =================================================================
 0x000               identification
-0x004 to 0x018      settings (``CTRL``, ``DEGREE``, ``WINDOW``, ``EXPLORE``,
-                    ``SPP_SAMPLE``, ``SEED``)
+0x004 to 0x01C      settings (``CTRL``, ``DEGREE``, ``WINDOW``, ``EXPLORE``,
+                    ``SPP_SAMPLE``, ``SEED``, ``PF_LIMIT``)
 0x020 to 0x028      status (``STATUS``, ``BASELINE``, ``WINDOWS``)
 0x040 to 0x074      fourteen 32-bit event counters, in the order of the ``EV_*``
                     indices
 ==================  =================================================================
 
 Fields, access and reset values are in the register map of the interface
-document.
+document. ``PF_LIMIT`` exists from release 1.5, together with revision 2 of
+the register map in ``ID[7:0]``. Release 1.4 reads revision 1 and leaves
+0x01C unmapped.
 
 Memories
 ========
