@@ -24,7 +24,7 @@ help:
 	@echo "make eco-src     release 1.5's ECO patches (eco/) applied to a copy of the sources in build/eco1/src"
 	@echo "make eco-synth   synthesis of the patched copy in build/eco1/pfc"
 	@echo "make eco-synth-diff  cells by type of the ECO's synthesis against the base synthesis"
-	@echo "make eco1        the ECO's final database in build/eco1/db"
+	@echo "make eco1        the ECO on release 1.4's routed block, to its final database in the flow variant eco1"
 	@echo "make metrics-eco1  own checks on the ECO's final database"
 	@echo "make signoff     the block to GDS and its ECO, then the sign-off command and the own checks on both"
 	@echo "make handoff     views by mode and corner in build/handoff, from the ECO's database unless"

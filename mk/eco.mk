@@ -5,7 +5,7 @@
 ECO_WORK := build/eco1
 ECO_SRC := $(ECO_WORK)/src
 ECO_DESIGN := $(ECO_WORK)/design.json
-ECO_DB := $(ECO_WORK)/db
+ECO_DB := build/pfc/results/asap7/pfc/eco1
 ECO_CONFIG := flow/eco1.mk
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) eco/bench.patch
 ECO_COPIED := rtl tb model tests/cases tests/units sram design.json
@@ -63,8 +63,8 @@ eco-synth-diff: eco-synth
 	python3 scripts/synth_diff.py $(ECO_BASE_STAT) $(ECO_REPORTS)/synth_stat.txt
 
 # DATABASE
-# The stages that write the ECO's final database into $(ECO_DB) (6_final.odb, .v, .spef and .gds, and
-# scan_chains.txt) are added to eco1 in mk/eco_db.mk.
+# The stages that write the ECO's final database into $(ECO_DB), the flow variant eco1 (6_final.odb, .v, .spef
+# and .gds, and scan_chains.txt), are added to eco1 in mk/layout_eco1.mk.
 .PHONY: eco1
 eco1: eco-synth
 

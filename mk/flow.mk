@@ -75,19 +75,27 @@ route: cts
 ECO_HOLD_SESSIONS = func:fast shift:fast shift:slow
 ECO_ROUNDS = 1 2 3
 ECO_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+# The ECO stages also serve a functional ECO in a flow variant of its own (mk/layout_eco1.mk), which sets these.
+STAGE_RESULTS = $(FLOW_RESULTS)
+STAGE_LOGS = $(FLOW_LOGS)
+STAGE_ORFS = $(ORFS)
+STAGE_ECO_RUN = $(ECO_RUN)
+define eco_setup_body
+test -e $(STAGE_RESULTS)/5_4_eco.done || { \
+	rm -f $(STAGE_RESULTS)/5_4_*; \
+	for round in $(ECO_ROUNDS); do \
+		$(STAGE_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_setup_$$round PFC_ECO_STEP=setup || exit 1; \
+		cp $(STAGE_RESULTS)/5_4_eco_swaps.txt $(STAGE_RESULTS)/5_4_eco_setup.txt; \
+		$(foreach session,$(ECO_HOLD_SESSIONS),$(STAGE_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold_$(subst :,_,$(session))_$$round \
+			PFC_ECO_STEP=hold PFC_ECO_MODE=$(word 1,$(subst :, ,$(session))) \
+			PFC_ECO_CORNER=$(word 2,$(subst :, ,$(session))) || exit 1; ) \
+		cmp -s $(STAGE_RESULTS)/5_4_eco_swaps.txt $(STAGE_RESULTS)/5_4_eco_setup.txt && break; \
+	done; \
+	$(STAGE_ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_write PFC_ECO_STEP=write && touch $(STAGE_RESULTS)/5_4_eco.done; }
+endef
 eco: route
 	$(KEEP) check $(FLOW_RESULTS) eco route 5_4_ $(ECO_INPUTS)
-	test -e $(FLOW_RESULTS)/5_4_eco.done || { \
-		rm -f $(FLOW_RESULTS)/5_4_*; \
-		for round in $(ECO_ROUNDS); do \
-			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_setup_$$round PFC_ECO_STEP=setup || exit 1; \
-			cp $(FLOW_RESULTS)/5_4_eco_swaps.txt $(FLOW_RESULTS)/5_4_eco_setup.txt; \
-			$(foreach session,$(ECO_HOLD_SESSIONS),$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_hold_$(subst :,_,$(session))_$$round \
-				PFC_ECO_STEP=hold PFC_ECO_MODE=$(word 1,$(subst :, ,$(session))) \
-				PFC_ECO_CORNER=$(word 2,$(subst :, ,$(session))) || exit 1; ) \
-			cmp -s $(FLOW_RESULTS)/5_4_eco_swaps.txt $(FLOW_RESULTS)/5_4_eco_setup.txt && break; \
-		done; \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_write PFC_ECO_STEP=write && touch $(FLOW_RESULTS)/5_4_eco.done; }
+	$(eco_setup_body)
 	$(KEEP) done $(FLOW_RESULTS) eco route 5_4_ $(ECO_INPUTS)
 
 # Hold left after the ECO is repaired by delay cells at the failing endpoints, planned in one session for each
@@ -103,25 +111,28 @@ eco: route
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
 ECO_HOLD_ROUNDS = 1 2 3
-ECO_HOLD_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
+ECO_HOLD_RUN = $(STAGE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
 eco_hold_session = $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_$(1)_$(subst :,_,$(2))$$suffix PFC_ECO_HOLD_STEP=$(1) \
 	PFC_ECO_HOLD_ROUND=$$round PFC_ECO_HOLD_MODE=$(word 1,$(subst :, ,$(2))) PFC_ECO_HOLD_CORNER=$(word 2,$(subst :, ,$(2)))
 .PHONY: eco_hold
+define eco_hold_body
+test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
+	rm -f $(STAGE_RESULTS)/5_5_* $(STAGE_LOGS)/5_5_*; \
+	for round in $(ECO_HOLD_ROUNDS); do \
+		suffix=; [ $$round = 1 ] || suffix=_round$$round; \
+		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
+		$(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
+			PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
+		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
+		grep -q -E 'FLW-0974\] after .* hold: worst .*, [1-9][0-9]* failing endpoints' \
+			$(STAGE_LOGS)/5_5_eco_hold_report_*$$suffix.log || break; \
+		cp $(STAGE_RESULTS)/5_route.odb $(STAGE_RESULTS)/5_5_eco_hold_round$$round.odb; \
+	done; \
+	touch $(STAGE_RESULTS)/5_5_eco_hold.done; }
+endef
 eco_hold: eco
 	$(KEEP) check $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
-	test -e $(FLOW_RESULTS)/5_5_eco_hold.done || { \
-		rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_LOGS)/5_5_*; \
-		for round in $(ECO_HOLD_ROUNDS); do \
-			suffix=; [ $$round = 1 ] || suffix=_round$$round; \
-			$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
-				PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
-			$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
-			grep -q -E 'FLW-0974\] after .* hold: worst .*, [1-9][0-9]* failing endpoints' \
-				$(FLOW_LOGS)/5_5_eco_hold_report_*$$suffix.log || break; \
-			cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco_hold_round$$round.odb; \
-		done; \
-		touch $(FLOW_RESULTS)/5_5_eco_hold.done; }
+	$(eco_hold_body)
 	$(KEEP) done $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
 
 final gds: eco_hold

@@ -1,0 +1,92 @@
+set results $::env(RESULTS_DIR)
+read_db $::env(PFC_ECO_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# START CELLS LOCKED
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend start_cells $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
+set_routing_layers -signal $layers
+global_route -start_incremental
+
+# NETLIST
+source $::env(PFC_FLOW)/eco1_netlist.tcl
+write_db $results/5_1_eco1_netlist.odb
+if {[info exists ::env(PFC_ECO_NETLIST_ONLY)]} exit
+
+# PLACEMENT
+# New cells start at the mean place of what they connect to, and only they move.
+set new_cells [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "NONE"} continue
+  set inst
+}]
+foreach inst $new_cells { $inst setPlacementStatus PLACED }
+detailed_placement
+foreach inst $start_cells { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set moved 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+utl::info FLW 996 "[llength $new_cells] new cells placed, [llength $start_cells] start cells locked"
+write_db $results/5_2_eco1_place.odb
+
+# NEIGHBOURS
+# Cells that abut a new one may lose pin access on their routed wires, so their nets are routed again too.
+set boxes [lmap inst $new_cells {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]
+}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near left bottom right top
+    if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+    break
+  }
+}
+set file [open $results/eco1_rerouted.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $file $name
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+close $file
+utl::info FLW 997 "[dict size $touched] nets routed again"
+
+# ROUTING
+global_route -end_incremental
+set droute_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco1_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$droute_args} message]} {
+  if {![regexp {DRT-1231} $message]} { utl::error FLW 998 "detailed routing failed: $message" }
+  # A pin without access point beside the new cells: every signal net is routed again on its guides.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::warn FLW 999 "DRT-1231: every signal net is routed again"
+  detailed_route {*}$droute_args
+}
+utl::info FLW 1000 "[detailed_route_num_drvs] router markers after the ECO"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $results/5_3_fillcell.odb

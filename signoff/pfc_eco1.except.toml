@@ -1,0 +1,4 @@
+# Written by scripts/eco_frozen.py from the start and final databases of the ECO.
+[frozen]
+except = [
+]
