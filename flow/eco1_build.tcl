@@ -20,7 +20,9 @@ global_route -start_incremental
 # NETLIST
 source $::env(PFC_FLOW)/eco1_netlist.tcl
 write_db $results/5_1_eco1_netlist.odb
-if {[info exists ::env(PFC_ECO_NETLIST_ONLY)]} exit
+# A trial may stop after the netlist or the placement.
+set stop [expr {[info exists ::env(PFC_ECO_STOP)] ? $::env(PFC_ECO_STOP) : ""}]
+if {$stop eq "netlist"} exit
 
 # PLACEMENT
 # New cells start at the mean place of what they connect to, and only they move.
@@ -29,12 +31,37 @@ set new_cells [lmap inst [$block getInsts] {
   set inst
 }]
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
+
+# NEW LOGIC
+# The copied cells have the sizes that synthesis gave them, against wires that the placement now sets. They are
+# repaired for slew and capacitance at the slow corner on the placement estimate, with every start net held by
+# dont_touch, so that only new nets are buffered and only their drivers, which are new, resized. (Held start
+# cells would stop a buffer in front of their pins, RSZ-3006.) Setup is left to the release's SLVT swaps on the
+# routed extraction.
+source $::env(PFC_FLOW)/corner_libs.tcl
+read_corner_libs slow
+set ::clock_tree_built 1
+read_sdc $::env(PFC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set held_nets [lmap net [$block getNets] {
+  if {[string match eco1_n* [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  set net
+}]
+estimate_parasitics -placement
+repair_design -verbose
+foreach net $held_nets { $net setDoNotTouch 0 }
+set new_cells [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set inst
+}]
 detailed_placement
 foreach inst $start_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose
-set moved 0
 foreach inst $new_cells {
-  set box [$inst getBBox]
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
@@ -42,6 +69,7 @@ foreach inst $new_cells {
 }
 utl::info FLW 996 "[llength $new_cells] new cells placed, [llength $start_cells] start cells locked"
 write_db $results/5_2_eco1_place.odb
+if {$stop eq "place"} exit
 
 # NEIGHBOURS
 # Cells that abut a new one may lose pin access on their routed wires, so their nets are routed again too.
@@ -83,7 +111,16 @@ if {[catch {detailed_route {*}$droute_args} message]} {
   utl::warn FLW 999 "DRT-1231: every signal net is routed again"
   detailed_route {*}$droute_args
 }
-utl::info FLW 1000 "[detailed_route_num_drvs] router markers after the ECO"
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again: diodes, then the router again, up to three rounds.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$droute_args
+  incr antenna_rounds
+}
+utl::info FLW 1000 "[detailed_route_num_drvs] router markers after the ECO, $antenna_rounds antenna rounds"
 
 # FILL
 filler_placement $::env(FILL_CELLS)
