@@ -117,8 +117,14 @@ Id use
 
 - A demand read or write uses its demand table index as id (0 to
   ``TRACK_DEPTH`` - 1). A prefetch uses 32 plus its prefetch table index.
-- A read id is outstanding from its ``mc_req`` transfer until its return is
-  accepted on ``mc_rsp``. The block does not reuse it before then.
+- A read id is outstanding from the first cycle in which ``mc_req_valid``
+  presents it until its return is transferred on ``mc_rsp``, or until a core
+  reset. The block does not reuse it before then.
+- The controller must not return a read before its ``mc_req`` transfer. The
+  block checks a return's id in the cycle after the return's transfer, so a
+  return of an id that is presented but not yet transferred is taken as that
+  read's return and is not counted in ``RETURN_DROPS``. This includes a
+  return transferred at the edge at which the id is first presented.
 - A write's id is freed when the write is loaded into the output register,
   so the next request on ``mc_req`` may carry the same id. The controller
   must return nothing for a write.
@@ -132,19 +138,26 @@ the ``mc_rsp`` transfer, is specified as 40 ns.
 Prefetch cap
 ------------
 
-``PF_LIMIT`` bounds the prefetch reads outstanding at the controller. A
-prefetch id (32 and up) is outstanding from the first cycle in which
-``mc_req_valid`` presents it until its return is transferred on ``mc_rsp``,
-or until a core reset. A new prefetch id is presented at a core edge only if
-fewer than ``PF_LIMIT`` prefetch ids were outstanding in the cycle before
-that edge. Outstanding prefetch ids therefore never exceed the cap, except
-that ids already outstanding when the cap is lowered complete normally.
+``PF_LIMIT`` bounds the prefetch ids (32 and up) outstanding at the
+controller, as defined in Id use. A new prefetch id is presented at a core
+edge only if fewer than ``PF_LIMIT`` prefetch ids were outstanding in the
+cycle before that edge. Outstanding prefetch ids therefore never exceed the
+cap, except that ids already outstanding when the cap is lowered complete
+normally.
+
+The block counts a prefetch read against the cap until its return is routed,
+which is in the cycle after the return's transfer at the earliest. A new
+prefetch id that the return makes room for is therefore presented two core
+edges after that transfer at the earliest. If the controller takes every
+request and withholds its returns, and candidates wait with no demand read
+or write queued, outstanding prefetch ids reach min(``PF_LIMIT``, 24).
 
 A change of ``PF_LIMIT`` applies from one core cycle after the ctl edge that
 makes it, which for a write is the edge that presents its B response on
 ``axi_bvalid``. A prefetch id presented at the first core edge after that ctl
 edge may therefore still be admitted under the old value. At the reset value
-``mc_req`` and ``mc_rsp`` behave exactly as in release 1.4.
+and the built depth of 24, ``mc_req`` and ``mc_rsp`` behave exactly as in
+release 1.4 (the specification's Prefetch entries covers other depths).
 
 Dropped returns
 ---------------
@@ -157,7 +170,7 @@ back-to-back returns are taken at two in every three core cycles.
 A return whose id is not outstanding is accepted, dropped and counted in
 ``RETURN_DROPS``. This covers an unknown id, the id of a write, an id above
 the table depth (24 to 31 and 56 to 63 at depth 24) and an id from before a
-core reset that has not been sent again. A return for a read orphaned by a link reset is outstanding, so
+core reset that has not been presented again. A return for a read orphaned by a link reset is outstanding, so
 it is accepted and releases its entries without a response and without a
 count. Reads from after the reset that attached to it are answered.
 
@@ -413,7 +426,8 @@ Address    Name              Access      Reset       Fields
 0x018      ``SEED``          RW          0xACE1      [15:0] exploration LFSR seed, loaded at core reset and
                                                      when the value changes (0 loads 0xACE1)
 0x01C      ``PF_LIMIT``      RW          24          [4:0] cap on outstanding prefetch reads (see Prefetch
-                                                     cap). 0 sends no new prefetch, and 24 to 31 never bind.
+                                                     cap). 0 sends no new prefetch, and at depth 24 the
+                                                     values 24 to 31 never bind.
 0x020      ``STATUS``        RO                      [5:0] current degree, [8] clear walk busy (SPP or tuner)
 0x024      ``BASELINE``      RO                      [15:0] latency baseline in core cycles, Q4
 0x028      ``WINDOWS``       RO                      [15:0] windows closed since core reset

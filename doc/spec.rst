@@ -353,9 +353,13 @@ setting lags by one core cycle. A new value applies to loads from the core
 cycle that starts one core edge after the ctl edge that writes it.
 
 - At 0 no candidate is loaded, and entries already sent complete normally.
-- At ``TRACK_DEPTH`` or more (24 to 31 at depth 24) the cap never binds,
-  because with every entry sent no entry is free. At its reset value of 24
-  the block behaves as release 1.4, cycle for cycle.
+- At 24 to 31 the cap never binds at the built depth of 24, because with
+  every entry sent no entry is free. At its reset value the block then
+  behaves as release 1.4, cycle for cycle.
+- The reset value of 24 and the five-bit field are sized for
+  ``TRACK_DEPTH`` = 24 and do not follow the parameter. At a larger depth the
+  reset value would bind, and at 32 every value would. The RTL keeps them as
+  they are, since no other depth is built.
 - Lowering the cap below the count in flight drops and cancels nothing. Sent
   entries complete as usual, queued candidates wait, and loads resume once
   the count falls below the cap.
@@ -381,7 +385,8 @@ Return path and fill buffer
 A return is captured in a pin register at the south edge and routed in the
 next cycle:
 
-- Unknown id (not outstanding). Dropped and counted (``EV_RETURN_DROP``).
+- Unknown id (no entry of that id in state sent, so not outstanding at the
+  ports). Dropped and counted (``EV_RETURN_DROP``).
   This covers ids above the table depth, ids of writes and ids from before a
   core reset.
 - Prefetch return, not voided, with a fill-buffer line free. The line moves
