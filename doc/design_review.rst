@@ -11,7 +11,9 @@ review of the budgeted clock structure of the specification's section Clock
 trees and hold, made from the requirements and the specification alone.
 
 Test names are runs of the top-level testbench (``+test=NAME``). A cover
-marked planned does not exist yet.
+marked planned does not exist yet. From release 1.5 the ctl reset test runs
+first in ``test=rst_ctl,limit`` and the prefetch cap test follows it in the
+same run, because the testbench has twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +187,7 @@ marked planned does not exist yet.
      - high
      - Both edges of every reset are synchronized, and the reset must be
        held for 16 core cycles with all clocks running.
-     - ``test=rst_core``, ``test=rst_lnk``, ``test=rst_ctl``
+     - ``test=rst_core``, ``test=rst_lnk``, ``test=rst_ctl,limit``
    * - DR-16
      - With both corners loaded, OpenSTA gives the divided ``ctl_clk`` the
        slow corner's latency up to the divider at the fast corner too. A
@@ -300,3 +302,111 @@ marked planned does not exist yet.
        no wrong bit, shift hold +3.6 ps at FF and +19.1 ps at SS; tst_clk's
        register skew is 165.0 ps at SS, over the 80 ps that the skew script
        applies to every clock
+
+Prefetch cap (release 1.5)
+==========================
+
+Release 1.5 adds ``PF_LIMIT`` as a functional ECO on release 1.4's routed
+block. Rows R1 to R6 are the findings of a review of its specification, its
+interface and the ECO plan. R1, R5 and R6 changed the ECO planner and its
+make targets, and R2 to R4 changed only the documents.
+
+The cap test, ``limit``, also runs alone as ``test=limit``. A port monitor
+in every run counts the prefetch ids outstanding at the controller and fails
+when a new one appears while the count is not below ``PF_LIMIT``. Every
+check was seen to fail on release 1.4's RTL or on a testbench copy broken on
+purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Each new flop was to be clocked from the leaf net of its nearest chain
+       register, and many leaves near the new flops come from clock gates
+       (entry and ``mc_req`` address registers, ``WINDOW``, ``SEED``). With
+       ``pf_limit`` on the ``SEED`` gate's leaf, a write of 2 without a
+       ``SEED`` write gives no edge, so ``PF_LIMIT`` reads 24 and nothing is
+       capped. With ``cap_open`` on an entry-address gate's leaf and
+       ``PF_LIMIT`` at 2, a third prefetch is presented. Equivalence finds
+       it only after the whole ECO has been routed.
+     - serious
+     - The planner takes the nearest chain register on the new flop's own
+       ungated clock, and stops with an error before placement if the
+       routed clock leaf of that register has a clock gate above it.
+     - ``scripts/eco_cones.py`` clock-gate check, and ``test=csr`` and
+       ``test=rst_ctl,limit`` on the ECO's final netlist
+   * - R2
+     - ``TRACK_DEPTH`` is legal from 16 to 32, but ``PF_LIMIT`` has five
+       bits and resets to 24. At depth 32, with 24 entries sent and 8 free,
+       release 1.4 loads the head candidate and release 1.5 holds it. So the
+       reset value does not give release 1.4's behaviour above depth 24, and
+       at 32 no value does.
+     - minor
+     - None in the RTL, because only depth 24 is built. The specification
+       states that the reset value and the field are sized for depth 24 and
+       that at a larger depth the reset value would bind.
+     - none, since the testbench runs at depth 24 only
+   * - R3
+     - The interface defined an outstanding prefetch id twice, from the
+       ``mc_req`` transfer and from the first cycle in which the id is
+       presented. A return of id 40 between its presentation and its
+       transfer is then a drop counted in ``RETURN_DROPS`` under one and the
+       entry's return under the other, so one of two testbench checks fails
+       whatever the RTL does.
+     - minor
+     - Id use defines an outstanding read id once, from the first cycle in
+       which ``mc_req_valid`` presents it until its return is transferred,
+       and the cap uses that definition. A return of an id presented but not
+       yet transferred is taken as that read's return, and the controller
+       must not send one.
+     - the port monitor of every run, which counts from the first
+       ``mc_req`` cycle. No test returns an id before its transfer.
+   * - R4
+     - The cap was bounded from above only. A mutant that closes the cap
+       one entry early stops at 3 prefetch ids outstanding with
+       ``PF_LIMIT`` at 4, and meets every stated port rule. The interface
+       did not say that a return stays counted until the cycle after its
+       transfer.
+     - minor
+     - The interface states that with returns withheld and candidates
+       waiting, outstanding prefetch ids reach min(``PF_LIMIT``, 24), and
+       that a return counts until it is routed, in the cycle after its
+       transfer at the earliest.
+     - ``test=rst_ctl,limit`` and ``test=limit``, in which caps 4 and 1
+       load prefetches and reach the cap, cap 0 loads none, and a write of
+       3 in the first cycle after a ctl reset reaches exactly 3. The monitor
+       bounds from above only, so the two-edge delay after a return is not
+       checked.
+   * - R5
+     - A cone was cut wherever a patched net matched a routed net on 32,768
+       random patterns. A net ``X & any_free``, where ``any_free`` is 0 only
+       with all 24 entry-free bits 0, matches ``X`` on every pattern, so the
+       cut drops the free-entry term and a prefetch can be loaded with no
+       free entry. Equivalence finds it only after the routed ECO.
+     - minor
+     - The simulation only proposes cut points. ABC proves each one equal
+       to its routed net, with registers, ports and SRAM outputs as free
+       inputs, and a cut point that is not proved is not used, so the copy
+       goes deeper there.
+     - cut-point proof in ``scripts/eco_cones.py``, and equivalence in the
+       ECO's sign-off
+   * - R6
+     - The plan drew its patterns with no stated seed, so a net near the
+       filter's threshold can change the cut between runs. The copied and
+       removed cells then change, and a clean ``make signoff`` fails
+       [frozen] on a fixed ``except`` list. The plan also started from the
+       database of run full-ce560e5, not from the one that ``make``
+       rebuilds.
+     - minor
+     - Each source's patterns are seeded from its name. ``make`` writes
+       the ``except`` list (``signoff/pfc_eco1.except.toml``) from the start
+       and final databases of the same run and says when it differs from
+       the committed list. [frozen] starts from the database that the same
+       ``make signoff`` rebuilds.
+     - ``make eco1-frozen``
