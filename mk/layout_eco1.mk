@@ -27,6 +27,12 @@ eco1-plan: $(FLOW_RESULTS)/6_final.odb eco-synth
 		mv $(ECO1_RESULTS)/eco1_plan.txt.part $(ECO1_RESULTS)/eco1_plan.txt; }
 	head -8 $(ECO1_RESULTS)/eco1_report.txt
 
+# PLANNER SELF-TEST
+# Tiny cases in tests/cases, no build needed. The false endpoint case is a known miss of the planner.
+.PHONY: test-eco-cones
+test-eco-cones:
+	FLOW_HOME=$(FLOW_HOME) tests/eco_cones_fails.sh
+
 # The stages below take the paths of the variant; the recipes are the release's own (mk/flow.mk).
 eco1-db: STAGE_RESULTS = $(ECO1_RESULTS)
 eco1-db: STAGE_LOGS = $(ECO1_LOGS)

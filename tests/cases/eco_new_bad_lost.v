@@ -1,0 +1,23 @@
+module eco_case(clk, start, stop, mask, busy);
+  input clk;
+  input start;
+  input stop;
+  input [7:0] mask;
+  output busy;
+  wire [7:0] mask;
+  INVx1_ASAP7_75t_R _80_ (.A(start), .Y(_40_));
+  DFFHQNx1_ASAP7_75t_L \armed$_DFF_P_  (.CLK(clk), .D(_40_), .QN(_41_));
+  DFFHQNx1_ASAP7_75t_L \hold$_DFF_P_  (.CLK(clk), .D(stop), .QN(_42_));
+  INVx1_ASAP7_75t_R _81_ (.A(_42_), .Y(_43_));
+  AND2x2_ASAP7_75t_R _84_ (.A(_41_), .B(_43_), .Y(_44_));
+  DFFHQNx1_ASAP7_75t_L \fire$_DFF_P_  (.CLK(clk), .D(_44_), .QN(_45_));
+  BUFx2_ASAP7_75t_R _85_ (.A(_45_), .Y(busy));
+  DFFHQNx1_ASAP7_75t_L \status[0]$_DFF_P_  (.CLK(clk), .D(mask[0]), .QN(_60_));
+  DFFHQNx1_ASAP7_75t_L \status[1]$_DFF_P_  (.CLK(clk), .D(mask[1]), .QN(_61_));
+  DFFHQNx1_ASAP7_75t_L \status[2]$_DFF_P_  (.CLK(clk), .D(mask[2]), .QN(_62_));
+  DFFHQNx1_ASAP7_75t_L \status[3]$_DFF_P_  (.CLK(clk), .D(mask[3]), .QN(_63_));
+  DFFHQNx1_ASAP7_75t_L \status[4]$_DFF_P_  (.CLK(clk), .D(mask[4]), .QN(_64_));
+  DFFHQNx1_ASAP7_75t_L \status[5]$_DFF_P_  (.CLK(clk), .D(mask[5]), .QN(_65_));
+  DFFHQNx1_ASAP7_75t_L \status[6]$_DFF_P_  (.CLK(clk), .D(mask[6]), .QN(_66_));
+  DFFHQNx1_ASAP7_75t_L \status[7]$_DFF_P_  (.CLK(clk), .D(mask[7]), .QN(_67_));
+endmodule
