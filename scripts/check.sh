@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-$(nproc)}
 PLACED=build/pfc/results/asap7/pfc/base/3_place.odb
 LOGS=build/ci
-STEPS="units signoff-function eco1-function place signoff-early check-floorplan test-floorplan check-restitch test-restitch"
+STEPS="units test-eco-cones signoff-function eco1-function place signoff-early check-floorplan test-floorplan check-restitch test-restitch"
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
 
@@ -43,6 +43,7 @@ eco_function() {
 
 (
   step units make units UNITS_THREADS=$function_threads INFRA_THREADS=$function_threads
+  step test-eco-cones make test-eco-cones
   step signoff-function signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage \
     -j $function_threads --out build/ci/signoff
   step eco1-function eco_function $function_threads

@@ -358,7 +358,7 @@ def cone_verilog(netlist, library, module, outputs, inputs, shared):
         text = library[master]["func"][pin]
         expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
         expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: wire(conns[match.group(1)]), expression)
-        expression = re.sub(r"\b1\b", "1'b1", re.sub(r"\b0\b", "1'b0", expression))
+        expression = re.sub(r"\b([01])\b", lambda match: "1'b" + match.group(1), expression)
         lines.append(f"  assign {wire(net)} = {expression};")
         work.extend(conns[p] for p, d in library[master]["pins"].items() if d == "input")
     return wires, lines
@@ -581,6 +581,7 @@ def main():
                 work.extend(n for p, n in conns.items() if library[master]["pins"].get(p) == "output")
 
     changed = []
+    alike = []
     for key, (name, pin, net) in sorted(routed_ends.items()):
         if key.startswith("icg:"):
             new_key = f"icg:{gate_map[name]}"
@@ -591,7 +592,15 @@ def main():
         new_net = new_ends[new_key][2]
         if new_net in tainted or signature(routed_values[net]) != signature(new_values[new_net]):
             changed.append((name, pin, new_net))
-    print(f"{len(changed)} changed endpoints: " + " ".join(f"{n}/{p}" for n, p, _ in changed[:20]))
+        else:
+            alike.append((name, pin, new_net, net))
+    # The patterns miss a difference that only a rare input shows, such as a compare with a constant of mixed
+    # bits, so every endpoint that they found alike is proved, and one that is not proved counts as changed.
+    failed = prove([(new_net, net) for name, pin, new_net, net in alike], new, routed, library, arguments.work)
+    changed.extend((name, pin, new_net) for name, pin, new_net, net in alike if new_net in failed)
+    changed.sort()
+    print(f"{len(changed)} changed endpoints, {len(failed)} of them found by the proof: "
+          + " ".join(f"{n}/{p}" for n, p, _ in changed[:20]))
     lost = sorted(name for name in routed.insts if routed.kind(name) in ("ff", "latch")
                   and name not in new.insts)
     if lost:

@@ -15,19 +15,22 @@ reason = "PF_LIMIT is added as an ECO on release 1.4's routed block, so its port
 # writes from the start and final databases.
 
 # ECO TARGETS
-# Placeholder bounds: those on added and removed cells and rerouted nets come from the ECO estimate.
+# The planner's estimate on release 1.4's database (scripts/eco_cones.py, runs/eco1.rst): 552 cells copied from
+# the patched netlist and 336 left dead. Added and removed cells may reach twice that, hold and slew repair
+# included, and no start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1104
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 672
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# The build routes again the changed nets and those of every cell within 1 um of a new one.
 [[goal]]
 figure = "nets_rerouted"
 max = 0
