@@ -5,22 +5,20 @@ set dbu [$block getDbUnitsPerMicron]
 
 # START CELLS LOCKED
 remove_fillers
-set start_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend start_cells $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
-set_routing_layers -signal $layers
+set start_cells [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set inst
+}]
+foreach inst $start_cells { $inst setPlacementStatus LOCKED }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
 global_route -start_incremental
 
 # NETLIST
 source $::env(PFC_FLOW)/eco1_netlist.tcl
 write_db $results/5_1_eco1_netlist.odb
-# A trial may stop after the netlist or the placement.
+# A trial may stop after the netlist, the placement or the choice of nets to route again.
 set stop [expr {[info exists ::env(PFC_ECO_STOP)] ? $::env(PFC_ECO_STOP) : ""}]
 if {$stop eq "netlist"} exit
 
@@ -72,21 +70,37 @@ write_db $results/5_2_eco1_place.odb
 if {$stop eq "place"} exit
 
 # NEIGHBOURS
-# Cells that abut a new one may lose pin access on their routed wires, so their nets are routed again too.
-set boxes [lmap inst $new_cells {
+# Cells that abut a new one may lose pin access on their routed wires, so their nets are routed again too. The
+# new cells are binned on a 10 um grid, and each cell is compared only with those in its own bins.
+set bin [expr {10 * $dbu}]
+set bins [dict create]
+foreach inst $new_cells {
   set box [$inst getBBox]
-  list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]
-}]
+  set near [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+  for {set x [expr {[lindex $near 0] / $bin}]} {$x <= [lindex $near 2] / $bin} {incr x} {
+    for {set y [expr {[lindex $near 1] / $bin}]} {$y <= [lindex $near 3] / $bin} {incr y} { dict lappend bins $x,$y $near }
+  }
+}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  foreach near $boxes {
-    lassign $near left bottom right top
-    if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  set nears {}
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      if {[dict exists $bins $x,$y]} { lappend nears {*}[dict get $bins $x,$y] }
     }
-    break
+  }
+  set beside 0
+  foreach near $nears {
+    lassign $near left bottom right top
+    if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+      set beside 1
+      break
+    }
+  }
+  if {!$beside} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
   }
 }
 set file [open $results/eco1_rerouted.txt w]
@@ -97,6 +111,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $file
 utl::info FLW 997 "[dict size $touched] nets routed again"
+if {$stop eq "neighbours"} exit
 
 # ROUTING
 global_route -end_incremental

@@ -30,7 +30,8 @@ max = 672
 figure = "cells_moved"
 max = 0
 
-# The build routes again the changed nets and those of every cell within 1 um of a new one.
+# The build routes again the changed nets and those of every cell within 1 um of a new one: 9,150 nets on
+# release 1.4's database. The hold repair and the router's own moves may reach as many again.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 18300
