@@ -393,9 +393,15 @@ purpose.
      - The simulation only proposes cut points. ABC proves each one equal
        to its routed net, with registers, ports and SRAM outputs as free
        inputs, and a cut point that is not proved is not used, so the copy
-       goes deeper there.
-     - cut-point proof in ``scripts/eco_cones.py``, and equivalence in the
-       ECO's sign-off
+       goes deeper there. The same holds for endpoints: the planner's
+       self-test showed a register whose new input differs only under a
+       16-input compare with mixed bits, which the patterns judged
+       unchanged. Every endpoint that the patterns find alike is now proved
+       the same way, on one miter of the whole block, and one that is not
+       proved counts as changed.
+     - cut-point and endpoint proofs in ``scripts/eco_cones.py``, the
+       self-test ``make test-eco-cones`` (cases false-cut and
+       false-endpoint, in CI), and equivalence in the ECO's sign-off
    * - R6
      - The plan drew its patterns with no stated seed, so a net near the
        filter's threshold can change the cut between runs. The copied and

@@ -30,32 +30,9 @@ set new_cells [lmap inst [$block getInsts] {
 }]
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
 
-# NEW LOGIC
-# The copied cells have the sizes that synthesis gave them, against wires that the placement now sets. They are
-# repaired for slew and capacitance at the slow corner on the placement estimate, with every start net held by
-# dont_touch, so that only new nets are buffered and only their drivers, which are new, resized. (Held start
-# cells would stop a buffer in front of their pins, RSZ-3006.) Setup is left to the release's SLVT swaps on the
-# routed extraction.
-source $::env(PFC_FLOW)/corner_libs.tcl
-read_corner_libs slow
-set ::clock_tree_built 1
-read_sdc $::env(PFC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-set held_nets [lmap net [$block getNets] {
-  if {[string match eco1_n* [$net getName]] || [$net isDoNotTouch]} continue
-  $net setDoNotTouch 1
-  set net
-}]
-estimate_parasitics -placement
-repair_design -verbose
-foreach net $held_nets { $net setDoNotTouch 0 }
-set new_cells [lmap inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set inst
-}]
+# The copied cells keep the sizes that synthesis gave them. A slew repair here (repair_design with every start
+# net held by dont_touch) put 8 buffers on 4 new nets, but the database that it left hung filler_placement in
+# the instance name table, so it is not run; slew is judged at sign-off.
 detailed_placement
 foreach inst $start_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -137,8 +114,5 @@ while {[check_antennas] && $antenna_rounds < 3} {
 }
 utl::info FLW 1000 "[detailed_route_num_drvs] router markers after the ECO, $antenna_rounds antenna rounds"
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $results/5_3_fillcell.odb
+# The fill goes in a session of its own (flow/eco1_fill.tcl), which reads the routed database afresh.
+write_db $results/5_3_eco1_route.odb

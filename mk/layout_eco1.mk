@@ -11,7 +11,7 @@ ECO1_LIBERTY = $(foreach group,SIMPLE_RVT_TT_nldm_211120.lib.gz AO_RVT_TT_nldm_2
 	OA_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz SEQ_RVT_TT_nldm_220123.lib, \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
 ECO1_SCAN_MAP = $(foreach drive,1 2 3,DFFHQNx$(drive)_ASAP7_75t_L=SDFHx$(drive)_ASAP7_75t_L)
-ECO1_INPUTS = flow/eco1_dump.tcl flow/eco1_netlist.tcl flow/eco1_build.tcl scripts/eco_cones.py \
+ECO1_INPUTS = flow/eco1_dump.tcl flow/eco1_netlist.tcl flow/eco1_build.tcl flow/eco1_fill.tcl scripts/eco_cones.py \
 	$(ECO_INPUTS) $(ECO_HOLD_INPUTS) $(FINAL_INPUTS) $(FLOW_RESULTS)/.stamp_final $(ECO1_NETLIST)
 
 .PHONY: eco1-plan eco1-db
@@ -41,9 +41,11 @@ eco1-db: STAGE_ECO_RUN = $(ECO1_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/
 eco1-db: $(FLOW_RESULTS)/6_final.odb eco-synth
 	$(KEEP) check $(ECO1_RESULTS) eco1 none "" $(ECO1_INPUTS)
 	$(MAKE) --no-print-directory eco1-plan
-	test -e $(ECO1_RESULTS)/5_3_fillcell.odb || \
+	test -e $(ECO1_RESULTS)/5_3_eco1_route.odb || \
 		$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_build.tcl RUN_LOG_NAME_STEM=5_3_eco1_build \
 			PFC_ECO_START=$(FLOW_RESULTS)/6_final.odb PFC_ECO_PLAN=$(ECO1_RESULTS)/eco1_plan.txt
+	test -e $(ECO1_RESULTS)/5_3_fillcell.odb || \
+		$(ECO1_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/eco1_fill.tcl RUN_LOG_NAME_STEM=5_3_eco1_fill
 	$(eco_setup_body)
 	$(eco_hold_body)
 	test -e $(ECO1_RESULTS)/6_final.gds || { \

@@ -6,6 +6,12 @@ Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Ty
 
 The picture shows the final database of run `full-ce560e5` (release 1.4) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-ce560e5` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
+**Release 1.5: PF_LIMIT by a functional ECO on release 1.4's routed block; see the status below.** Release 1.5 adds one register, `PF_LIMIT` at 0x01C (reset 24, ID revision 2), which caps the prefetch entries in state sent, so that firmware can bound the prefetch reads that stand in the memory controller's read queue ahead of demand reads ("Hilversum-PFC specification", section Prefetch entries; interface, section Registers). At its reset value the block behaves as release 1.4, cycle for cycle, and every bench figure is unchanged. The change is an ECO in the sense of the requirements:
+- the RTL, bench, reference models and test cases of release 1.4 stay as they are, and `make gds` still rebuilds release 1.4's database: a clean clone of f2cc82d with an empty build folder (run `rebuild-f2cc82d`) gave a `6_final.odb` byte for byte equal to that of run `full-ce560e5`;
+- the change is the patches in `eco/` (RTL, reference models, bench), which `make eco-src` applies to a copy and `make eco-synth` synthesizes with the frozen script;
+- `make eco1` copies the fan-in cones of the 82 registers whose next state changed from that netlist into release 1.4's final database (552 cells in, 336 dead cells out, 11 new registers in the scan chains of their clocks), places the new cells with every start cell locked, routes the changed nets and their neighbours, and repairs setup and hold with the release's own ECO stages (`scripts/eco_cones.py`, `flow/eco1_build.tcl`, `mk/layout_eco1.mk`);
+- `signoff/pfc_eco1.toml` judges it with the same locked limits, a `[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree of release 1.4, and goals on the cells added, removed and moved and the nets rerouted.
+
 **Release 1.4: commit ce560e5, signed off: SIGNOFF PASS, the release bars pass, and every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` then ran on the record commit 6d7d1ae, on the same build folder, and gave `SIGNOFF PASS` with 29 checks passed, its `record` check among them. Against release 1.3:
 - core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
 - `tst_clk` register skew in shift went from 82.7 to 63.9 ps, with the test legs' last delay cell taken out where it overshoots (0dd20ca);
