@@ -40,6 +40,9 @@ full-a2e5f9d      hold ECO            +24.3      0           -13.2      none    
 full-233e33c      GDS, sign-off       +13.2      0           +3.0       none               0      4.42% hold buffers           full_233e33c.rst
 levels-233e33c    clock tree (trial)  .          .           .          .                  .      core latest 365.0 ps         clock_rework.rst
 full-ce560e5      GDS, sign-off       +26.7      0           +2.1       none               0      4.71% hold buffers           full_ce560e5.rst
+rebuild-f2cc82d   GDS                 .          .           .          none               .      6_final.odb as full-ce560e5  eco1.rst
+hold-233e33c      hold sessions       .          .           .          .                  .      9,326 to 9,965 explained     hold_rise.rst
+eco1-f6324c0      ECO detailed route  .          .           .          .                  .      552 cells in, 336 out        eco1.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of

@@ -12,6 +12,8 @@ The picture shows the final database of run `full-ce560e5` (release 1.4) with ev
 - `make eco1` copies the fan-in cones of the 82 registers whose next state changed from that netlist into release 1.4's final database (552 cells in, 336 dead cells out, 11 new registers in the scan chains of their clocks), places the new cells with every start cell locked, routes the changed nets and their neighbours, and repairs setup and hold with the release's own ECO stages (`scripts/eco_cones.py`, `flow/eco1_build.tcl`, `mk/layout_eco1.mk`);
 - `signoff/pfc_eco1.toml` judges it with the same locked limits, a `[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree of release 1.4, and goals on the cells added, removed and moved and the nets rerouted.
 
+Release 1.5 is not signed off at this commit. Its design and bench pass on the patched copy (CI step `eco1-function`), and a trial of the ECO's netlist stage passed `equiv`, but the ECO's routed database and its sign-off run are still being made (`runs/eco1.rst`), so `signoff/pending` lists them.
+
 **Release 1.4: commit ce560e5, signed off: SIGNOFF PASS, the release bars pass, and every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` then ran on the record commit 6d7d1ae, on the same build folder, and gave `SIGNOFF PASS` with 29 checks passed, its `record` check among them. Against release 1.3:
 - core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
 - `tst_clk` register skew in shift went from 82.7 to 63.9 ps, with the test legs' last delay cell taken out where it overshoots (0dd20ca);
@@ -83,7 +85,7 @@ Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs
 
 Open, with nothing in `signoff/pending`:
 - The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
-- The hold-buffer share rose from 4.42% to 4.71% between releases 1.3 and 1.4 (317 more in the clock stage, 277 more in the shift session at FF); the cause was not read endpoint by endpoint.
+- The hold-buffer share rose from 4.42% to 4.71% between releases 1.3 and 1.4. Release 1.3's clock stage, rebuilt from release 1.4's placement, shows the cause (`runs/hold_rise.rst`): the BUFx16f levels sped up the clock-gate branch by about 10 ps at FF but the register branch, which clocks the SRAMs and the ungated registers, by only 5, and the shorter test legs moved the lnk and ctl trees 17 ps earlier in shift. The clock stage gained 701 buffers and the route stage 62 fewer. No remedy was tried.
 - The hold ECO's fallback after a DRT-1231 stop (every signal net rerouted on its guides, 11cb954) has not been taken by any run.
 - Three mutants of signoff's draw survive in the tuner. They change no output, so no test can catch them, and they stay in signoff's count because its proof of no change does not finish on them. The `STEP_GAMMA` and `STEP_OLD` mutants load `gamma_q` and `q_old` in other steps of the same window-end program, but the registers that feed them are written only before step 9 or at step 41, so the values read at steps 37 and 40 are unchanged. Bit 13 of the TD error does not take part in its sign test, which is bit 19 alone (`runs/mutants_release.rst`). The fourth survivor of release 1.0, in lookup, is caught by `test=fill` now.
 
