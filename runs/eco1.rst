@@ -69,4 +69,76 @@ Attempts
   (``repair_design`` with every start net held by dont_touch, 8 buffers on 4
   new nets) was therefore taken out, and the fill moved into a session of its
   own (e8a8317).
-- Third ECO run (e8a8317, 19:38): in progress at the time of this record.
+- Third ECO run (e8a8317, 19:38): the build placed the 552 cells and routed
+  9,127 nets again. The router then stopped twice on DRT-1231 in its second
+  iteration, on the scan pins of two flops that the build had not touched::
+
+      [ERROR DRT-1231] Pin u_return.ret_data\[168\]$_DFFE_PP_/SE does not have access point
+      [ERROR DRT-1231] Pin u_track.cq_addr\[59\]$_DFFE_PP_/SI does not have access point
+      [WARNING FLW-0999] DRT-1231: every signal net is routed again
+
+  The fallback routed every signal net again on its guides (43 minutes), and
+  after 64 iterations 915 markers were left: 421 end-of-line keep-outs, 203
+  shorts, 174 metal spacing, 77 end-of-line spacing, 38 cut spacing and 2 cut
+  shorts, most on M3 beside the VDD and VSS rails, and the nets with most
+  markers are net11433, net11426, net11428 (32, 29 and 27). The fill then hung
+  again in a session of its own, in the same place as in the second run. The
+  run was stopped there, so the setup and hold ECO stages, the final stage,
+  the sign-off run on the final database, the own checks and the hand-off
+  views of release 1.5 were not run.
+
+Routed ECO database before repair
+---------------------------------
+
+A sign-off run of some checks on the third run's routed database before
+fill (``5_3_eco1_route.odb``), with a scratch copy of ``signoff/pfc_eco1.toml``
+that names it and an ``except`` list written by ``scripts/eco_frozen.py`` from
+it (fillers included, since it is not filled), is below. It is not the
+release's database: no setup or hold repair has run on it.
+
+====================  ===========================================================
+check                 result on ``5_3_eco1_route.odb`` (third run, before repair)
+====================  ===========================================================
+equiv                 PASS, 6 of 6 items: the final netlist equals the patched
+                      synthesized netlist
+placement             PASS, 4 of 4 items
+frozen                PASS, 7 of 7 items, with an ``except`` list of the 336
+                      removed cells and the 11 new registers; a first list that
+                      also named the added cells and the fillers failed, since
+                      the check fails on a name that matches no change
+goals                 cells added 552 (at most 1,104), removed 336 (at most
+                      672), moved 0, resized 0: met; nets rerouted 52,011
+                      against 18,300: missed, because the DRT-1231 fallback
+                      routed every signal net again
+slack                 hold met in both modes at SS, TT and FF before any hold
+                      ECO; setup missed in func: -709.3 ps at SS on 1,386
+                      endpoints (``u_track.cq_head[0]`` to ``cq_count[4]``),
+                      -197.2 ps at TT, -19.7 ps at FF (from ``mc_req_ready``);
+                      shift setup met
+electrical            12 of 13 items missed: 445 pins over the 320 ps slew limit
+                      at SS, worst ``eco1_233/C`` at 1,312 ps, and 6 pins over
+                      their capacitance limit, worst
+                      ``u_clk_rst.u_core_rst_sync.released`` at 85.9 fF against
+                      46.1 and ``eco1_450/Y`` at 40.8 against 23.0
+====================  ===========================================================
+
+Causes, as far as read:
+
+- The slew and setup misses come from the copied cells at the sizes that
+  synthesis gave them, on wires that the placement made long, now that the slew
+  repair is out. The worst setup path is the candidate-queue count, whose new
+  logic waits on the slow slews.
+- The capacitance misses come from the cut points: among routed nets of equal
+  function the planner takes the one nearest the logic, so a copied gate can
+  hang on the driver of a net that release 1.4 had buffered for its fanout (the
+  core reset synchronizer's output). A cut on the buffered copy nearest the new
+  cell would avoid it. This was not tried.
+- The DRT-1231 stop and the 915 markers left by the fallback, and the
+  filler_placement hang in the instance name table, were not diagnosed further.
+  The second run, with the slew repair, routed with 0 markers.
+
+Not run on release 1.5: the setup and hold ECO stages, the final stage and GDS,
+``signoff run signoff/pfc_eco1.toml`` on a final database, ``make
+metrics-eco1``, the hand-off views and their check, and coverage and mutants
+on the patched design. The ECO's design and bench pass on the patched copy in
+CI (step ``eco1-function``).

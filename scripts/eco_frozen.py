@@ -18,7 +18,7 @@ def cells(path):
 
 
 def toml_list(names):
-    return "[\n" + "".join(f'  "{name}",\n' for name in names) + "]"
+    return "[\n" + "".join(f"  '{name}',\n" for name in names) + "]"
 
 
 def main():
@@ -42,10 +42,16 @@ def main():
     print(f"cells_moved {len(moved)}")
     for name in moved[:20]:
         print(f"  moved {name} {start[name]} {final[name]}")
+    # The [frozen] check counts a removed start cell against placement and a new register against the clock
+    # tree, and fails on a listed name that matches no change, so only those are listed. Fill is left out.
+    physical = ("FILLER", "DECAP", "TAPCELL")
+    listed = [name for name in removed if not start[name][0].startswith(physical)]
+    listed += [name for name in added if final[name][0].startswith(("SDF", "DFF", "DLL", "DHL", "ICG"))]
+    print(f"except_listed {len(listed)}")
     with open(arguments.toml, "w") as file:
         file.write("# Written by scripts/eco_frozen.py from the start and final databases of the ECO.\n")
         file.write("[frozen]\n")
-        file.write(f"except = {toml_list(added + removed)}\n")
+        file.write(f"except = {toml_list(sorted(listed))}\n")
 
 
 if __name__ == "__main__":
