@@ -31,8 +31,8 @@ set new_cells [lmap inst [$block getInsts] {
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
 
 # The copied cells keep the sizes that synthesis gave them. A slew repair here (repair_design with every start
-# net held by dont_touch) put 8 buffers on 4 new nets, but the database that it left hung filler_placement in
-# the instance name table, so it is not run; slew is judged at sign-off.
+# net held by dont_touch, 8 buffers on 4 new nets) was taken out when its database hung filler_placement, but
+# the database without it hung there too (runs/eco1.rst), so the repair belongs back in.
 detailed_placement
 foreach inst $start_cells { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -12,7 +12,11 @@ The picture shows the final database of run `full-ce560e5` (release 1.4) with ev
 - `make eco1` copies the fan-in cones of the 82 registers whose next state changed from that netlist into release 1.4's final database (552 cells in, 336 dead cells out, 11 new registers in the scan chains of their clocks), places the new cells with every start cell locked, routes the changed nets and their neighbours, and repairs setup and hold with the release's own ECO stages (`scripts/eco_cones.py`, `flow/eco1_build.tcl`, `mk/layout_eco1.mk`);
 - `signoff/pfc_eco1.toml` judges it with the same locked limits, a `[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree of release 1.4, and goals on the cells added, removed and moved and the nets rerouted.
 
-Release 1.5 is not signed off at this commit. Its design and bench pass on the patched copy (CI step `eco1-function`), and a trial of the ECO's netlist stage passed `equiv`, but the ECO's routed database and its sign-off run are still being made (`runs/eco1.rst`), so `signoff/pending` lists them.
+**Release 1.5 is not signed off: it has no final database yet.** What stands (`runs/eco1.rst`, `signoff/pending`):
+- the specification and interface carry `PF_LIMIT`, and a fresh review of the change (findings R1 to R6 in `doc/design_review.rst`) was worked into the documents, the bench and the planner;
+- on the patched copy the design and bench pass with release 1.4's figures (`bench_rsp_gbps` 32.0; accuracy 0.675, coverage 0.387, 405 useful, degree 8), and the cap tests at 0, 1 and 4, the cap lowered in flight and a ctl reset alone pass (CI step `eco1-function`); coverage and mutants were not run on the patched design;
+- the ECO's routed database before repair (run `eco1-e8a8317`) passes `equiv` against the patched netlist, `placement`, and `frozen` (no start cell moved, ports, pins, pin order, outline and clock tree kept; 552 cells added and 336 removed, within the goals of 1,104 and 672);
+- it misses routing (915 markers after the router's DRT-1231 fallback rerouted every net), setup in func (-709.3 ps at SS), slew (445 pins) and the rerouted-net goal (52,011 against 18,300), and its fill step hung, so the setup and hold ECO stages, the final stage, the sign-off run of `pfc_eco1`, its own checks and the hand-off views were not run. The hand-off views and integration notes therefore stay those of release 1.4.
 
 **Release 1.4: commit ce560e5, signed off: SIGNOFF PASS, the release bars pass, and every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` then ran on the record commit 6d7d1ae, on the same build folder, and gave `SIGNOFF PASS` with 29 checks passed, its `record` check among them. Against release 1.3:
 - core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
@@ -30,7 +34,7 @@ Release 1.5 is not signed off at this commit. Its design and bench pass on the p
 
 ## Targets and measured results
 
-Every figure is from the layout of run `full-ce560e5` (release 1.4): a clean `make signoff THREADS=14` of ce560e5 with an empty build folder (`runs/full_ce560e5.rst`), unless the row names another run.
+Release 1.5 has no final database yet, so the table is release 1.4's. Every figure is from the layout of run `full-ce560e5` (release 1.4): a clean `make signoff THREADS=14` of ce560e5 with an empty build folder (`runs/full_ce560e5.rst`), unless the row names another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -81,9 +85,13 @@ Added in release 1.2: hold repair with HB1xp67, chain links on one clock net hel
 
 Added in release 1.3: clock gates of at most 12 registers, an extreme-unit pass that tries three nets, test legs aimed on the routed movement, and a hold ECO in rounds. Together they meet clock pin slew (53.0 ps), core skew (67.2 ps) and sign-off in full.
 
+Added for release 1.5, not signed off: `PF_LIMIT` in the specification, interface, review, patches and bench, the ECO planner with its proofs and self-test, the ECO stages on the routed block (`make eco1`) and the sign-off configuration `pfc_eco1`; the hold-buffer rise of release 1.4 explained (`runs/hold_rise.rst`).
+
 Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs whose last cell comes out where it overshoots. Together they meet core insertion delay (327.2 ps) and `tst_clk` skew in shift (63.9 ps), so every own check passes.
 
-Open, with nothing in `signoff/pending`:
+Open for release 1.5, in `signoff/pending`: the ECO's final database, its sign-off run and its own checks (above and `runs/eco1.rst`). Next steps there: the slew repair back in (the second ECO run routed with 0 markers with it), cut points on the buffered copy of a net nearest the new cell, and the cause of the fill step's hang.
+
+Open in release 1.4, with nothing pending:
 - The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
 - The hold-buffer share rose from 4.42% to 4.71% between releases 1.3 and 1.4. Release 1.3's clock stage, rebuilt from release 1.4's placement, shows the cause (`runs/hold_rise.rst`): the BUFx16f levels sped up the clock-gate branch by about 10 ps at FF but the register branch, which clocks the SRAMs and the ungated registers, by only 5, and the shorter test legs moved the lnk and ctl trees 17 ps earlier in shift. The clock stage gained 701 buffers and the route stage 62 fewer. No remedy was tried.
 - The hold ECO's fallback after a DRT-1231 stop (every signal net rerouted on its guides, 11cb954) has not been taken by any run.
@@ -91,7 +99,7 @@ Open, with nothing in `signoff/pending`:
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, plus OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, `tclsh` and GNU make. `make model` also needs rumur and cpp (Debian packages `rumur` and `cpp`), and the own checks use `openroad`, `iverilog` and `klayout`.
+The project needs the machine's `signoff` command, which is its sign-off, plus OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, `tclsh` and GNU make. The ECO planner (`scripts/eco_cones.py`) also uses Yosys's ABC (`yosys-abc`). `make model` also needs rumur and cpp (Debian packages `rumur` and `cpp`), and the own checks use `openroad`, `iverilog` and `klayout`.
 
 ## Test command
 
@@ -99,9 +107,9 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`: the clock stage's reorder run on the placed database, every functional pin's driver compared) with its failing case. It ends with a line of passed and failed steps. For commit ce9cf8c (release 1.4's records) it passed all eight steps in 17 min 33 s with `THREADS=4` from a clean clone with an empty HOME, beside the release bars' sign-off run. For commit ce560e5 (release 1.4) it passed all eight steps in 19 min 18 s with `THREADS=4`, beside the release run's clock stage. The commits after ce9cf8c change only documents. For commit 3c63d17 it passed all eight steps in 12 min 39 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it. For commit 8d63791 it passed all eight steps in 20 min 44 s with `THREADS=4` from a clean clone with an empty HOME, beside the release 1.3 run's hold ECO. The record commits after it change only documents and run records. For commit ff9fb31 it passed all eight steps in 32 min 48 s with `THREADS=4` from a clean clone with an empty HOME, beside a scratch hold ECO build on 14 threads. Commit 1d09fbb and the record commits after it change only `flow/eco_hold.tcl`, which CI does not run, and documents. For commit a2e5f9d it passed all eight steps in 32 min 38 s with `THREADS=4` from a clean clone with an empty HOME, beside that commit's full run (its synthesis and clock stage). For commit 7dab5a3 it passed all eight steps in 31 min 14 s with `THREADS=4` from a clean clone with an empty HOME, with no other run beside it (placement 21 minutes, the sign-off steps 25), so CI is now over the 20 minutes of earlier commits. For commit a0a95d2 (release 1.2) it passed all eight steps in 34 min 2 s with `THREADS=4` from a clean clone with an empty HOME. It ran beside the release's ECO stages, whose hold ECO routed on every thread, and the flow through placement took 25 minutes of that. For commit e055b2d it passed all eight steps in 19 min 32 s with `THREADS=4` from a clean clone with an empty HOME, beside another run's clock stage. For commit 567c1c7 (release 1.1) it passed all eight steps in 20 min 11 s with `THREADS=4` from a clean clone with an empty HOME, beside the release's sign-off run and another run's global route on the same machine; for fd8d3da (release 1.0) it took 20 min 47 s.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, the ECO planner's self-test (`make test-eco-cones`), `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy (`make eco-src`) with `signoff run signoff/pfc_eco1.toml --only design,bench`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit e8a8317 it passed all ten steps in 31 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the ECO run's router on 14 threads; the ECO's step took 583 s of that. For commit f2cc82d (release 1.4, eight steps) it took 12 min 10 s with `THREADS=14` alone. Earlier figures are in the run records.
 
-`make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
+`make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks, then the ECO (`make eco1`), `signoff run signoff/pfc_eco1.toml` and the own checks on the ECO's database (`make metrics-eco1`) (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
 ## Repository
 
