@@ -43,6 +43,7 @@ full-ce560e5      GDS, sign-off       +26.7      0           +2.1       none    
 rebuild-f2cc82d   GDS                 .          .           .          none               .      6_final.odb as full-ce560e5  eco1.rst
 hold-233e33c      hold sessions       .          .           .          .                  .      9,326 to 9,965 explained     hold_rise.rst
 eco1-f6324c0      ECO detailed route  .          .           .          .                  .      552 cells in, 336 out        eco1.rst
+eco1-e8a8317      ECO detailed route  -709.3     -200,200    +2.7       .                  915    552 in, 336 out, no fill     eco1.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of

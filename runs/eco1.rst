@@ -111,10 +111,14 @@ goals                 cells added 552 (at most 1,104), removed 336 (at most
                       against 18,300: missed, because the DRT-1231 fallback
                       routed every signal net again
 slack                 hold met in both modes at SS, TT and FF before any hold
-                      ECO; setup missed in func: -709.3 ps at SS on 1,386
+                      ECO (worst +2.7 ps, func at FF); setup missed in func:
+                      -709.3 ps at SS on 1,386
                       endpoints (``u_track.cq_head[0]`` to ``cq_count[4]``),
                       -197.2 ps at TT, -19.7 ps at FF (from ``mc_req_ready``);
                       shift setup met
+clocks                14 of 16 items passed; clock pin slew missed at TT in
+                      both modes: 154.9 ps against 60 on 10 of 14,947 pins,
+                      worst ``cfg_pf_limit[1]/CLK``
 electrical            12 of 13 items missed: 445 pins over the 320 ps slew limit
                       at SS, worst ``eco1_233/C`` at 1,312 ps, and 6 pins over
                       their capacitance limit, worst
@@ -128,6 +132,11 @@ Causes, as far as read:
   synthesis gave them, on wires that the placement made long, now that the slew
   repair is out. The worst setup path is the candidate-queue count, whose new
   logic waits on the slow slews.
+- The clock pin slew comes from the new registers: each hangs on the clock leaf
+  of its chain neighbour, but is placed at the mean of its logic, which for
+  ``cfg_pf_limit`` lies far from the ctl leaf it was given. A leaf chosen near
+  the register's legal place, or the register held near its leaf, would avoid
+  it. This was not tried.
 - The capacitance misses come from the cut points: among routed nets of equal
   function the planner takes the one nearest the logic, so a copied gate can
   hang on the driver of a net that release 1.4 had buffered for its fanout (the

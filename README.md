@@ -16,7 +16,7 @@ The picture shows the final database of run `full-ce560e5` (release 1.4) with ev
 - the specification and interface carry `PF_LIMIT`, and a fresh review of the change (findings R1 to R6 in `doc/design_review.rst`) was worked into the documents, the bench and the planner;
 - on the patched copy the design and bench pass with release 1.4's figures (`bench_rsp_gbps` 32.0; accuracy 0.675, coverage 0.387, 405 useful, degree 8), and the cap tests at 0, 1 and 4, the cap lowered in flight and a ctl reset alone pass (CI step `eco1-function`); coverage and mutants were not run on the patched design;
 - the ECO's routed database before repair (run `eco1-e8a8317`) passes `equiv` against the patched netlist, `placement`, and `frozen` (no start cell moved, ports, pins, pin order, outline and clock tree kept; 552 cells added and 336 removed, within the goals of 1,104 and 672);
-- it misses routing (915 markers after the router's DRT-1231 fallback rerouted every net), setup in func (-709.3 ps at SS), slew (445 pins) and the rerouted-net goal (52,011 against 18,300), and its fill step hung, so the setup and hold ECO stages, the final stage, the sign-off run of `pfc_eco1`, its own checks and the hand-off views were not run. The hand-off views and integration notes therefore stay those of release 1.4.
+- it misses routing (915 markers after the router's DRT-1231 fallback rerouted every net), setup in func (-709.3 ps at SS), slew (445 pins), clock pin slew on the new registers (154.9 ps at TT on 10 pins) and the rerouted-net goal (52,011 against 18,300), and its fill step hung, so the setup and hold ECO stages, the final stage, the sign-off run of `pfc_eco1`, its own checks and the hand-off views were not run. The hand-off views and integration notes therefore stay those of release 1.4.
 
 **Release 1.4: commit ce560e5, signed off: SIGNOFF PASS, the release bars pass, and every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` then ran on the record commit 6d7d1ae, on the same build folder, and gave `SIGNOFF PASS` with 29 checks passed, its `record` check among them. Against release 1.3:
 - core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
