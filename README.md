@@ -107,7 +107,7 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, the ECO planner's self-test (`make test-eco-cones`), `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy (`make eco-src`) with `signoff run signoff/pfc_eco1.toml --only design,bench`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit e8a8317 it passed all ten steps in 31 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the ECO run's router on 14 threads; the ECO's step took 583 s of that. For commit f2cc82d (release 1.4, eight steps) it took 12 min 10 s with `THREADS=14` alone. Earlier figures are in the run records.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, the ECO planner's self-test (`make test-eco-cones`), `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy (`make eco-src`) with `signoff run signoff/pfc_eco1.toml --only design,bench`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 53553c5 it passed all ten steps in 17 min 56 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it; the ECO's step took 566 s of that. For commit e8a8317 it passed all ten steps in 31 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the ECO run's router on 14 threads; the ECO's step took 583 s of that. For commit f2cc82d (release 1.4, eight steps) it took 12 min 10 s with `THREADS=14` alone. Earlier figures are in the run records.
 
 `make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks, then the ECO (`make eco1`), `signoff run signoff/pfc_eco1.toml` and the own checks on the ECO's database (`make metrics-eco1`) (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
