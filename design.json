@@ -51,7 +51,7 @@
       "+test=fill",
       "+test=rst_core",
       "+test=rst_lnk",
-      "+test=rst_ctl",
+      "+test=rst_ctl,limit",
       "+test=csr",
       "+test=tuner",
       "+test=spp",

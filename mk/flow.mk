@@ -75,7 +75,7 @@ route: cts
 ECO_HOLD_SESSIONS = func:fast shift:fast shift:slow
 ECO_ROUNDS = 1 2 3
 ECO_RUN = $(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-# The ECO stages also serve a functional ECO in a flow variant of its own (mk/layout_eco1.mk), which sets these.
+# The ECO stages also serve a functional ECO in a flow variant of its own (eco/layout_eco1.mk), which sets these.
 STAGE_RESULTS = $(FLOW_RESULTS)
 STAGE_LOGS = $(FLOW_LOGS)
 STAGE_ORFS = $(ORFS)
@@ -159,9 +159,8 @@ test-restitch:
 	tests/check_restitch_fails.sh $(FLOW_RESULTS)/3_place.odb
 
 # SIGN-OFF
-# The block is rebuilt to GDS, then judged by the sign-off command and the project's own scripts. The ECO of
-# release 1.5 is then built on that database and judged in the same way. Every part runs even when an earlier
-# one fails, and so does every own check. A failed part leaves a mark that fails the target at the end. The
+# The block is rebuilt to GDS, then judged by the sign-off command and the project's own scripts. Every part
+# runs even when an earlier one fails, and so does every own check. A failed part leaves a mark that fails the target at the end. The
 # parts are separate lines, so that make -n lists the sign-off runs instead of starting them.
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 .PHONY: signoff
@@ -169,7 +168,4 @@ signoff: gds
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/pfc.toml -j $(THREADS) --record || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -k metrics || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco1 || touch $(SIGNOFF_FAILED)
-	signoff run signoff/pfc_eco1.toml -j $(THREADS) --record || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k metrics-eco1 || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)

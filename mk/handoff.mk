@@ -1,11 +1,10 @@
 # HAND-OFF VIEWS
 # Built from a final database and its siblings as they stand, and no stage of the flow is run for them. The
-# database is release 1.5's, the ECO's, unless HANDOFF_RESULTS (or FLOW_RESULTS on the command line) names
-# another, such as release 1.4's in build/pfc/results/asap7/pfc/base. Up to three sessions run at once, one
+# database is the flow's final one unless HANDOFF_RESULTS names another. Up to three sessions run at once, one
 # thread each, and each has a flow variant of its own, so that their run-time copies of the libraries stay apart.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_OUT = $(abspath $(HANDOFF_DIR))
-HANDOFF_RESULTS ?= $(if $(filter command line,$(origin FLOW_RESULTS)),$(FLOW_RESULTS),$(ECO_DB))
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_DB := $(abspath $(HANDOFF_RESULTS))
 HANDOFF_VIEWS = func_ss func_ff shift_ss shift_ff
 HANDOFF_RUN = $(ORFS) WORK_HOME=$(HANDOFF_OUT)/work NUM_CORES=1 run HANDOFF_RESULTS=$(HANDOFF_DB) \

@@ -21,6 +21,7 @@ class Track:
         self.ordered = defaultdict(int)
         self.holder = None
         self.reserved = 0
+        self.limit = DEPTH
 
     # SMALL FUNCTIONS
     def allocate(self, table):
@@ -112,6 +113,8 @@ class Track:
             raise Violation("promotion is not at the candidate head")
         if any(e.get("state") == "queued" for e in self.demand.values()):
             raise Violation("promotion ahead of a queued demand")
+        if sum(1 for e in self.prefetch.values() if e["state"] == "sent") >= self.limit:
+            raise Violation("promotion with PF_LIMIT entries sent")
         self.candidates.pop(0)
         p = self.allocate(self.prefetch)
         self.prefetch[p] = {"line": line, "state": "sent", "void": False}
@@ -221,6 +224,10 @@ class Track:
             outcome += self.free_prefetch(parent[1])
         return " ".join(outcome)
 
+    def set_limit(self, value):
+        self.limit = value
+        return f"limit {value}"
+
     def reset(self):
         for entry in self.demand.values():
             if entry["kind"] == "read":
@@ -253,6 +260,8 @@ def run(path):
                 outcome = track.answer(int(args[0][1:]))
             elif verb == "reset":
                 outcome = track.reset()
+            elif verb == "limit":
+                outcome = track.set_limit(int(args[0]))
             else:
                 raise Violation(f"unknown event {verb}")
         except Violation as error:

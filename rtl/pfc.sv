@@ -233,6 +233,8 @@ module pfc
   logic                         pf_free_any;
   logic [IDX_W-1:0]             pf_free_index;
   logic                         trk_busy;
+  logic [4:0]                   cfg_pf_limit;
+  logic                         cap_open;
   logic                         send_demand;
   logic                         send_prefetch;
   logic [DEPTH-1:0]             dm_valid;
@@ -282,6 +284,7 @@ module pfc
     .reset          (core_reset),
     .lnk_reset_core (lnk_reset_core),
     .epoch          (epoch),
+    .cfg_pf_limit   (cfg_pf_limit),
     .req_valid      (req_valid),
     .req_pop        (req_pop),
     .req_op         (req_op),
@@ -322,6 +325,7 @@ module pfc
     .pf_free_any    (pf_free_any),
     .pf_free_index  (pf_free_index),
     .trk_busy       (trk_busy),
+    .cap_open       (cap_open),
     .send_demand    (send_demand),
     .send_prefetch  (send_prefetch),
     .dm_valid       (dm_valid),
@@ -458,6 +462,7 @@ module pfc
     .pf_free_index (pf_free_index),
     .trk_busy      (trk_busy),
     .fill_tag_wait (fill_tag_wait),
+    .cap_open      (cap_open),
     .send_demand   (send_demand),
     .send_prefetch (send_prefetch),
     .mc_req_valid  (mc_req_valid),
@@ -539,7 +544,8 @@ module pfc
     .cfg_window      (cfg_window),
     .cfg_explore     (cfg_explore),
     .cfg_spp_sample  (cfg_spp_sample),
-    .cfg_seed        (cfg_seed)
+    .cfg_seed        (cfg_seed),
+    .cfg_pf_limit    (cfg_pf_limit)
   );
 
   // PREFETCHERS

@@ -47,7 +47,8 @@ module pfc_csr
   output logic [12:0]       cfg_window,
   output logic [5:0]        cfg_explore,
   output logic [3:0]        cfg_spp_sample,
-  output logic [15:0]       cfg_seed
+  output logic [15:0]       cfg_seed,
+  output logic [4:0]        cfg_pf_limit
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -61,12 +62,13 @@ module pfc_csr
   localparam logic [9:0] A_EXPLORE = 10'h004;
   localparam logic [9:0] A_SPP_SAMPLE = 10'h005;
   localparam logic [9:0] A_SEED = 10'h006;
+  localparam logic [9:0] A_PF_LIMIT = 10'h007;
   localparam logic [9:0] A_STATUS = 10'h008;
   localparam logic [9:0] A_BASELINE = 10'h009;
   localparam logic [9:0] A_WINDOWS = 10'h00A;
   localparam logic [9:0] A_COUNTERS = 10'h010;
 
-  localparam logic [31:0] ID_VALUE = 32'h5046_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5046_4302;
 
   // CORE SIDE EVENT PAIRS
   // ctl_phase equals the divider flop, so a control edge comes at each core
@@ -136,7 +138,7 @@ module pfc_csr
 
   always_comb begin
     case (aw_word)
-      A_CTRL, A_DEGREE, A_WINDOW, A_EXPLORE, A_SPP_SAMPLE, A_SEED:
+      A_CTRL, A_DEGREE, A_WINDOW, A_EXPLORE, A_SPP_SAMPLE, A_SEED, A_PF_LIMIT:
         write_error = 1'b0;
       default:
         write_error = 1'b1;
@@ -175,6 +177,7 @@ module pfc_csr
 
   // SETTINGS
   logic [3:0] ctrl;
+  logic [4:0] pf_limit;
 
   always_ff @(posedge ctl_ck) begin
     if (ctl_reset) begin
@@ -184,6 +187,7 @@ module pfc_csr
       cfg_explore <= 6'd8;
       cfg_spp_sample <= 4'd8;
       cfg_seed <= 16'hACE1;
+      pf_limit <= 5'd24;
     end else if (write_fire) begin
       case (aw_word)
         A_CTRL: begin
@@ -214,6 +218,10 @@ module pfc_csr
           if (w_strb[1])
             cfg_seed[15:8] <= w_data[15:8];
         end
+        A_PF_LIMIT: begin
+          if (w_strb[0])
+            pf_limit <= w_data[4:0];
+        end
         default: ;
       endcase
     end
@@ -223,6 +231,7 @@ module pfc_csr
   assign cfg_bop_en = ctrl[1];
   assign cfg_spp_en = ctrl[2];
   assign cfg_tuner_en = ctrl[3];
+  assign cfg_pf_limit = pf_limit;
 
   // READ CHANNEL
   logic        ar_full;
@@ -253,6 +262,8 @@ module pfc_csr
         read_value[3:0] = cfg_spp_sample;
       A_SEED:
         read_value[15:0] = cfg_seed;
+      A_PF_LIMIT:
+        read_value[4:0] = pf_limit;
       A_STATUS: begin
         read_value[5:0] = status_degree;
         read_value[8] = status_walk_busy;

@@ -8,6 +8,7 @@ module pfc_track
   input  logic                         reset,
   input  logic                         lnk_reset_core,
   output logic                         epoch,
+  input  logic [4:0]                   cfg_pf_limit,
 
   // RD
   input  logic                         req_valid,
@@ -58,6 +59,7 @@ module pfc_track
   output logic                         pf_free_any,
   output logic [IDX_W-1:0]             pf_free_index,
   output logic                         trk_busy,
+  output logic                         cap_open,
   input  logic                         send_demand,
   input  logic                         send_prefetch,
 
@@ -102,6 +104,7 @@ module pfc_track
 );
 
   localparam int COUNT_W = 6;
+  localparam int SENT_W = $clog2(DEPTH + 1);
 
   // LINK EPOCH
   logic lnk_reset_last;
@@ -413,6 +416,36 @@ module pfc_track
       if (pf_free_onehot[p]) begin
         pf_addr[p] <= cq_head_addr;
       end
+    end
+  end
+
+  // PREFETCH CAP
+  // The cap is decided one cycle ahead from the count after this edge, so the
+  // load condition takes a flop and no compare. send_prefetch arrives late, so
+  // it only selects between two compares made without it.
+  logic [SENT_W-1:0] sent_count;    // entries in state sent
+  logic              sent_leave;
+  logic [SENT_W-1:0] sent_kept;
+  logic              open_after_load;
+  logic              open_after_idle;
+
+  // A prefetch return is routed only while its entry is sent, so a move
+  // always clears one pf_sent bit.
+  assign sent_leave = move_valid && move_prefetch;
+  assign sent_kept = sent_count - SENT_W'(sent_leave);
+  assign open_after_load = COUNT_W'(sent_kept) + 1'b1 < COUNT_W'(cfg_pf_limit);
+  assign open_after_idle = COUNT_W'(sent_kept) < COUNT_W'(cfg_pf_limit);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_count <= '0;
+      cap_open <= 1'b0;
+    end else if (send_prefetch) begin
+      sent_count <= sent_kept + 1'b1;
+      cap_open <= open_after_load;
+    end else begin
+      sent_count <= sent_kept;
+      cap_open <= open_after_idle;
     end
   end
 

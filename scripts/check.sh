@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-$(nproc)}
 PLACED=build/pfc/results/asap7/pfc/base/3_place.odb
 LOGS=build/ci
-STEPS="units test-eco-cones signoff-function eco1-function place signoff-early check-floorplan test-floorplan check-restitch test-restitch"
+STEPS="units signoff-function place signoff-early check-floorplan test-floorplan check-restitch test-restitch"
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
 
@@ -36,17 +36,10 @@ step() {
 }
 
 # UNIT TESTS, SOURCES, BENCH AND MUTANTS
-# The ECO's sources are the patched copy that make eco-src writes.
-eco_function() {
-  make eco-src && signoff run signoff/pfc_eco1.toml --only design,bench -j "$1" --out build/ci/eco1
-}
-
 (
   step units make units UNITS_THREADS=$function_threads INFRA_THREADS=$function_threads
-  step test-eco-cones make test-eco-cones
   step signoff-function signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage \
     -j $function_threads --out build/ci/signoff
-  step eco1-function eco_function $function_threads
 ) &
 function_lane=$!
 

@@ -16,11 +16,12 @@ localparam logic [11:0] REG_WINDOW = 12'h00C;
 localparam logic [11:0] REG_EXPLORE = 12'h010;
 localparam logic [11:0] REG_SPP_SAMPLE = 12'h014;
 localparam logic [11:0] REG_SEED = 12'h018;
+localparam logic [11:0] REG_PF_LIMIT = 12'h01C;
 localparam logic [11:0] REG_STATUS = 12'h020;
 localparam logic [11:0] REG_BASELINE = 12'h024;
 localparam logic [11:0] REG_WINDOWS = 12'h028;
 localparam logic [11:0] REG_COUNTERS = 12'h040;
-localparam logic [31:0] ID_VALUE = 32'h5046_4301;
+localparam logic [31:0] ID_VALUE = 32'h5046_4302;
 
 // PORTS
 logic core_clk = 1'b0;

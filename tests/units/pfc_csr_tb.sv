@@ -44,6 +44,7 @@ module pfc_csr_tb;
   logic [5:0] cfg_explore;
   logic [3:0] cfg_spp_sample;
   logic [15:0] cfg_seed;
+  logic [4:0] cfg_pf_limit;
 
   pfc_csr dut (.*);
 
@@ -177,13 +178,16 @@ module pfc_csr_tb;
   endtask
 
   task automatic check_defaults();
-    expect_read(12'h000, 32'h5046_4301, 2'b00);
+    expect_read(12'h000, 32'h5046_4302, 2'b00);
     expect_read(12'h004, 32'hF, 2'b00);
     expect_read(12'h008, 32'd16, 2'b00);
     expect_read(12'h00C, 32'd512, 2'b00);
     expect_read(12'h010, 32'd8, 2'b00);
     expect_read(12'h014, 32'd8, 2'b00);
     expect_read(12'h018, 32'hACE1, 2'b00);
+    expect_read(12'h01C, 32'd24, 2'b00);
+    if (cfg_pf_limit !== 5'd24)
+      fail("cfg_pf_limit after reset");
     for (int index = 0; index < EV_N; index++)
       expect_read(12'h040 + 12'(4 * index), 32'd0, 2'b00);
   endtask
@@ -212,7 +216,7 @@ module pfc_csr_tb;
     int guard;
     logic [1:0] resp;
     logic [11:0] addrs[6] = '{12'h008, 12'h000, 12'h010, 12'h01C, 12'h014, 12'h008};
-    logic [1:0] resps[6] = '{2'b00, 2'b10, 2'b00, 2'b10, 2'b00, 2'b00};
+    logic [1:0] resps[6] = '{2'b00, 2'b10, 2'b00, 2'b00, 2'b00, 2'b00};
     logic [31:0] datas[6] = '{32'd5, 32'd1, 32'd9, 32'd3, 32'd4, 32'd40};
     int aw_index, w_index;
     aw_index = 0;
@@ -258,6 +262,7 @@ module pfc_csr_tb;
     expect_read(12'h008, 32'd40, 2'b00);
     expect_read(12'h010, 32'd9, 2'b00);
     expect_read(12'h014, 32'd4, 2'b00);
+    expect_read(12'h01C, 32'd3, 2'b00);
     $display("back-to-back: 6 writes, %0d ctl cycles", guard);
   endtask
 
@@ -297,12 +302,16 @@ module pfc_csr_tb;
     expect_write(12'h014, 32'hFF, 4'hF, 2'b00);
     expect_read(12'h014, 32'hF, 2'b00);
     expect_write(12'h000, 32'h0, 4'hF, 2'b10);
-    expect_read(12'h000, 32'h5046_4301, 2'b00);
+    expect_read(12'h000, 32'h5046_4302, 2'b00);
     expect_write(12'h040, 32'h7, 4'hF, 2'b10);
     expect_write(12'h020, 32'h7, 4'hF, 2'b10);
-    expect_write(12'h01C, 32'h7, 4'hF, 2'b10);
+    expect_write(12'h01C, 32'hFFFF_FFE7, 4'hF, 2'b00);
     expect_write(12'hFFC, 32'h7, 4'hF, 2'b10);
-    expect_read(12'h01C, 32'h0, 2'b10);
+    expect_read(12'h01C, 32'h7, 2'b00);
+    if (cfg_pf_limit !== 5'd7)
+      fail("cfg_pf_limit");
+    expect_write(12'h01C, 32'h1F, 4'hE, 2'b00);
+    expect_read(12'h01C, 32'h7, 2'b00);
     expect_read(12'h02C, 32'h0, 2'b10);
     expect_read(12'h078, 32'h0, 2'b10);
     expect_read(12'h07C, 32'h0, 2'b10);
@@ -347,12 +356,14 @@ module pfc_csr_tb;
 
     // CORE RESET ALONE
     expect_write(12'h004, 32'h6, 4'hF, 2'b00);
+    expect_write(12'h01C, 32'h5, 4'hF, 2'b00);
     core_rst_n = 0;
     #40000;
     if (ctl_reset !== 0)
       fail("ctl_reset during a core reset");
     core_rst_n = 1;
     expect_read(12'h004, 32'h6, 2'b00);
+    expect_read(12'h01C, 32'h5, 2'b00);
     check_counters("after core reset");
 
     // CTL RESET ALONE IN MID TRAFFIC
