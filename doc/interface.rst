@@ -384,9 +384,10 @@ The ctl reset is asserted three to five core cycles after ``ctl_rst_n``
 falls. The AXI ready signals are low from the first ctl edge at which it is
 sampled until one ctl cycle after it is released, within 4 ctl cycles after
 ``ctl_rst_n`` rises. Core events in that time are not counted. If
-``ctl_rst_n`` was low during a core reset, the ctl reset acts at the first ctl
-edge after the core reset ends, and the ready signals rise two ctl edges
-later.
+``ctl_rst_n`` was low during a core reset and rose no later than
+``core_rst_n``, the ctl reset acts at the first ctl edge after the core reset
+ends, and the AXI ready signals are high from the second, so the first
+transfer can be at the third.
 
 Registers
 =========
@@ -396,9 +397,10 @@ decoded. The write address and data channels may arrive in either order or
 together. Each is held in a one-entry register, and its ready stays low from
 the transfer until the write has been performed. The write is performed when
 both are held and the B slot is free, so no response is ever dropped. Read
-data comes from a register one ctl cycle after the AR transfer. The block
-takes one write and one read every two ctl cycles. A read in the same ctl
-cycle as a write to the same register returns the old value.
+data is loaded at the first ctl edge after the AR transfer at which the R
+channel is free (``axi_rvalid`` low or ``axi_rready`` high), and holds the
+register as it stood before that edge. The block takes one write and one read
+every two ctl cycles.
 
 - ``wstrb`` lanes 0 and 1 are honoured. No setting has bits above 15, so
   lanes 2 and 3 have no effect. A write with ``wstrb`` of zero to a RW
@@ -437,7 +439,8 @@ Address    Name              Access      Reset       Fields
 0x04C      ``PF_ATTACHES``   RO          0           reads attached to a prefetch entry
 0x050      ``DM_ATTACHES``   RO          0           reads attached to a demand entry
 0x054      ``PF_SENT``       RO          0           prefetches loaded into the ``mc_req`` output register
-0x058      ``PF_USEFUL``     RO          0           hits on a way whose used bit is set (first read of a prefetch)
+0x058      ``PF_USEFUL``     RO          0           hits on a way whose used bit is set (first hit on a line
+                                                     after its fill)
 0x05C      ``CAND_CANCELS``  RO          0           TRK cycles in which a read miss or a write cancelled a candidate
 0x060      ``PF_VOIDS``      RO          0           writes that voided a prefetch entry not voided before
 0x064      ``FILL_DROPS``    RO          0           prefetch returns not voided but not filled, fill buffer full

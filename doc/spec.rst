@@ -414,7 +414,8 @@ fill runs at a time in the whole buffer, taking the two fill lines in turn:
 
 1. The tag row of the set is read (one tag slot). The victim is the lowest
    invalid way, otherwise the tree-PLRU way, and its valid and used bits are
-   cleared in that cycle.
+   cleared in that cycle. The PLRU bits are touched by every buffer hit and by
+   every commit.
 2. Both line SRAMs are written at ``{way, set}`` in a cycle without a hit
    read in DAT.
 3. The tag row is written back with the new tag in the victim way (one tag
@@ -529,11 +530,14 @@ Windows
 
 A window closes in the core cycle in which the count of demand reads (op 00
 and 10) reaches ``WINDOW``, clamped to 64 to 4,096, and that cycle's events
-belong to it. Counting starts when the clear walk ends. Over a window the
-tuner counts reads, core cycles (20 bits, saturating), writes, useful hits
-(first reads of a prefetched buffered line), late hits (reads attached to a
-prefetch entry), prefetches sent, backend busy cycles (``mc_req`` transfers
-or stall cycles) and the sum of outstanding demand reads per cycle. When the
+belong to it. If ``WINDOW`` is lowered to or below the reads already counted,
+the window closes without waiting for another read. Counting starts when the
+clear walk ends. Over a window the tuner counts reads, core cycles (20 bits,
+saturating), writes, useful hits (first hits on a line after its fill), late
+hits (reads attached to a prefetch entry), prefetches sent, backend busy
+cycles (``mc_req`` transfers or stall cycles) and the outstanding sum. The
+outstanding sum is the sum per cycle of demand reads loaded into the
+``mc_req`` output register whose return has not yet been routed. When the
 cycle count saturates, the other per-cycle counts stop with it. The event
 inputs are registered once at the tuner. The update is a fixed program of 42
 steps with two restoring dividers, and the new degree reaches the candidate
@@ -546,7 +550,8 @@ epsilon decay. Phases 2 to 31 are policy windows. The degree chosen at the
 end of phase 31 is held over the two probes and applied from phase 2, and the
 SARSA chain steps over them, so a probe's reward is never credited to an
 action. The first window after a core reset is a warm-up. The first policy
-window after it runs at the ``DEGREE`` setting and records no action.
+window after a core reset, or after a window that closed while ``tuner_en`` or
+``prefetch_en`` was low, runs at the ``DEGREE`` setting and records no action.
 
 State and reward
 ----------------
@@ -597,13 +602,15 @@ the tuner encodes S, chooses A' from the row of S as read, and adds alpha
 
 - Greedy choice takes Moderate if it is at least both others, else Low if it
   is at least Aggressive, else Aggressive.
-- Epsilon is 24 bits, from 0.10 down to a floor of 0.01, multiplied by 0.9990
-  after each policy window.
-- The 16-bit Fibonacci LFSR (x^16 + x^14 + x^13 + x^11 + 1) is loaded from
-  ``SEED`` at core reset and whenever the setting changes, with 0 loading
-  0xACE1. Each policy window draws two words of 16 steps each. The first
-  explores when it is below epsilon, and bits [7:0] of the second choose Low
-  below 85, Moderate below 170 and Aggressive otherwise.
+- Epsilon is a 24-bit fraction, starting at 1,677,722 (0.10) with a floor of
+  167,772 (0.01). After each policy window it decays by e/1024 + e/65536 +
+  e/131072, each term truncated, which is about 0.9990 of e.
+- The 16-bit Fibonacci LFSR (x^16 + x^14 + x^13 + x^11 + 1) shifts right, and
+  bit 15 takes the XOR of bits 0, 2, 3 and 5. It is loaded from ``SEED`` at
+  core reset and whenever the setting changes, with 0 loading 0xACE1. Each
+  policy window draws two words of 16 steps each. The first explores when it
+  is below epsilon[23:8], and bits [7:0] of the second choose Low below 85,
+  Moderate below 170 and Aggressive otherwise.
 - The confidence c is 0 when the margin of A' over the better of the other two
   is not positive, else ``floor(16 x margin / (|Q(A')| + |runner-up|))``.
 - The degree in Q4 is c/4 for Low (0 to 4), 8 + c/4 for Moderate (8 to 12)
@@ -614,8 +621,9 @@ Baseline and micro-explore
 --------------------------
 
 Only the measurement window updates the baseline. The first one sets B = L,
-and later ones add 51/256 (about 0.2) of L - B. The reference keeps a baseline
-table indexed by read and write pressure. The block keeps one value, which
+and later ones move B towards L by d/8 + d/16 + d/128 + d/256 with
+``d = |L - B|``, each term truncated (51/256 of d, about 0.2). The reference
+keeps a baseline table indexed by read and write pressure. The block keeps one value, which
 ``BASELINE`` shows.
 
 Consecutive policy windows at degree 0 are counted (probes neither count nor
@@ -881,10 +889,12 @@ Port slots
 
 - Tag SRAM. 850 M slots per second, of which lookups at the link rate take
   500 M. A prefetched line costs three slots (buffer check and fill steps 1
-  and 3), so the remaining 350 M allow 117 M prefetched lines per second
-  (7.5 GB/s) at the full request rate, and more at lower request rates. The
-  commit also needs a cycle without a request of its set in TAG or TRK, which
-  costs little with 64 sets.
+  and 3), so the remaining 350 M bound the tag port at 117 M prefetched lines
+  per second (7.5 GB/s) at the full request rate, and more at lower request
+  rates. While reads miss at the full link rate no prefetch is loaded, since
+  each cycle without a request in TRK follows a miss that holds the push
+  register. The commit also needs a cycle without a request of its set in TAG
+  or TRK, which costs little with 64 sets.
 - Line SRAMs and the response-FIFO write port. 500 M of 850 M slots per
   second at the link rate.
 - SPP tables. 850 M slots per second each, and a training step uses two

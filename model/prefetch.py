@@ -195,7 +195,7 @@ class Buffer:
         return None
 
     def hit(self, line):
-        # Returns None on a miss, else whether this was the first read of the prefetched line.
+        # Returns None on a miss, else whether this was the first hit on the line after its fill.
         place = self.find(line)
         if place is None:
             return None
