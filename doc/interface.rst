@@ -350,8 +350,9 @@ the first edge at which its internal reset is sampled.
        freezes with its state.
      - A request presented in the first link cycle after ``core_rst_n``
        rises is held until ``lnk_req_ready`` rises, and is then served as a
-       miss on an empty buffer. ``ctl_clk_o`` restarts with the settings and
-       counters that it held.
+       miss on an empty buffer. ``ctl_clk_o`` restarts with the settings
+       that it held, and the counters go on from their values before the
+       reset.
    * - lnk
      - ``lnk_req_ready`` and ``lnk_rsp_valid`` fall and both crossing FIFOs
        are flushed. Reads accepted before the reset get no response. Writes
@@ -456,4 +457,8 @@ ctl edge. The counters are 32 bits, wrap, and are cleared by a ctl reset
 only. Each counts one core-domain event per core cycle at most, and an event
 reaches its counter within 4 core cycles after the pipeline stage that causes
 it. Once the block has been idle for 16 ctl cycles, every counter equals the
-number of its events since the last ctl reset, modulo 2\ :sup:`32`.
+number of its events since the last ctl reset, modulo 2\ :sup:`32`. A core
+reset keeps the counters. Every event caused up to the core cycle in which
+``core_rst_n`` falls is counted. Events of the next two core cycles may be
+counted or not, depending on the phase of ``ctl_clk_o`` and on the reset
+synchronizer.

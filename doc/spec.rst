@@ -649,6 +649,15 @@ so every counter receives an increment of 0 to 2 per ctl cycle, and every
 event is counted once. The status values are copied into core flops in the
 same phase, so a ctl edge always reads a stable value.
 
+The pair registers have no core reset. A core reset stops the divider before
+the ctl edge that would take the last pair, so that pair is held through the
+reset and added at the first ctl edge after it. Only a half pair loaded at
+the first core edge that samples ``core_reset`` can be dropped, and it holds
+events caused after ``core_rst_n`` fell. At power-up the pair is unknown until
+its first load. The ctl reset, applied with the core reset at power-up,
+covers the first ctl edge after the core reset and keeps that value out of
+the counters.
+
 ==================  =================================================================
 Addresses           Group
 ==================  =================================================================

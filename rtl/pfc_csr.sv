@@ -75,6 +75,9 @@ module pfc_csr
   // edge where it is low. The pair sums and the status copies are loaded only
   // at the other core edges, so every control edge reads a settled value, in
   // zero-delay simulation as well.
+  // The pairs have no core reset. A core reset stops the divider before the
+  // control edge that would take the last pair, so that pair is held through
+  // the reset and taken by the first control edge after it.
   logic                      ctl_phase;
   logic [EV_N-1:0]           ev_first;
   logic [EV_N-1:0][1:0]      ev_pair;
@@ -84,26 +87,30 @@ module pfc_csr
   logic [15:0]               status_windows;
 
   always_ff @(posedge core_ck) begin
-    if (core_reset) begin
+    if (core_reset)
       ctl_phase <= 1'b0;
-      ev_first <= '0;
-      ev_pair <= '0;
+    else
+      ctl_phase <= ~ctl_phase;
+
+    if (!ctl_phase) begin
+      ev_first <= ev;
+    end else begin
+      for (int index = 0; index < EV_N; index++)
+        ev_pair[index] <= {1'b0, ev_first[index]} + {1'b0, ev[index]};
+    end
+  end
+
+  always_ff @(posedge core_ck) begin
+    if (core_reset) begin
       status_degree <= '0;
       status_walk_busy <= 1'b0;
       status_baseline <= '0;
       status_windows <= '0;
-    end else begin
-      ctl_phase <= ~ctl_phase;
-      if (!ctl_phase) begin
-        ev_first <= ev;
-      end else begin
-        for (int index = 0; index < EV_N; index++)
-          ev_pair[index] <= {1'b0, ev_first[index]} + {1'b0, ev[index]};
-        status_degree <= stat_degree;
-        status_walk_busy <= stat_walk_busy;
-        status_baseline <= stat_baseline;
-        status_windows <= stat_windows;
-      end
+    end else if (ctl_phase) begin
+      status_degree <= stat_degree;
+      status_walk_busy <= stat_walk_busy;
+      status_baseline <= stat_baseline;
+      status_windows <= stat_windows;
     end
   end
 

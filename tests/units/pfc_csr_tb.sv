@@ -58,13 +58,15 @@ module pfc_csr_tb;
   // EVENT SOURCE
   // The bench drives on falling edges, because in Verilator a task's
   // nonblocking drive at a rising edge reaches the design's flops on that edge.
+  // No event is sent while core_reset is asserted, as the core's event flops
+  // are cleared by it.
   longint expected[EV_N];
   int     event_percent = 0;
   bit     burst = 0;
 
   always @(negedge core_ck) begin
     for (int index = 0; index < EV_N; index++)
-      ev[index] = $urandom_range(99) < event_percent;
+      ev[index] = $urandom_range(99) < event_percent && !core_reset;
     if (burst) begin
       ev[EV_DEMAND_READ] = 1;
       ev[EV_RESPONSE] = 1;
@@ -365,6 +367,22 @@ module pfc_csr_tb;
     expect_read(12'h004, 32'h6, 2'b00);
     expect_read(12'h01C, 32'h5, 2'b00);
     check_counters("after core reset");
+
+    // EVENTS UP TO A CORE RESET
+    // core_rst_n falls in the first and then in the second core cycle of a
+    // ctl cycle, with every event in every core cycle until core_reset rises.
+    for (int phase = 0; phase < 2; phase++) begin
+      event_percent = 100;
+      repeat (40) @(negedge core_ck);
+      while (ctl_clk_o !== (phase == 0))
+        @(negedge core_ck);
+      core_rst_n = 0;
+      #40000;
+      event_percent = 0;
+      core_rst_n = 1;
+      ctl_cycles(20);
+      check_counters(phase == 0 ? "core reset just after a ctl edge" : "core reset one core cycle after a ctl edge");
+    end
 
     // CTL RESET ALONE IN MID TRAFFIC
     event_percent = 50;
