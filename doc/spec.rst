@@ -262,9 +262,13 @@ in TAG and TRK:
 - for a read, a response-FIFO place is free. The count of reserved places
   covers reads popped whose response has not yet been pushed or dropped.
 
-Releases in the same cycle are not counted, which is conservative by one
-cycle. A buffer hit in WR has priority at the response-FIFO write port, so WR
-never waits.
+A request popped in RD allocates in TRK two cycles later, so an entry
+whose answer is certain in the pop cycle or the next one is counted as free.
+An answer is certain in the next cycle when the pin register holds a known
+demand return and no buffer hit is in DAT, because the return register then
+holds a demand return or a prefetch return with reads still attached. A
+write's entry is counted as free once it has been released. A buffer hit in
+WR has priority at the response-FIFO write port, so WR never waits.
 
 A request has TRK to itself. A candidate promotion and a candidate insert
 use TRK only in cycles without a request, and may share such a cycle. A
@@ -400,6 +404,9 @@ next cycle:
   logic. A prefetch return in the return register
   releases its entry at once, and counts ``EV_FILL_DROP`` unless it was
   voided.
+- A return leaves the return register in the cycle of its last answer, or at
+  once if nothing is attached to a prefetch return. A fill line is freed in
+  the same way once its fill has finished.
 
 ``mc_rsp_ready`` is a flop that is high when the pin register or the return
 register will be free after the edge. Back-to-back returns with one answer
@@ -859,17 +866,22 @@ the method given here.
 Tracking depth
 --------------
 
-On all-miss traffic each read holds its demand entry for the controller round
-trip plus about 5 ns of pipeline. One line per 2 ns link cycle needs
-``TRACK_DEPTH`` x 2 ns to cover that time.
+On all-miss traffic each read holds its demand entry, as RD counts it, for
+the controller round trip plus five core cycles (5.9 ns) of pipeline. These
+are the four cycles from the pop to the ``mc_req`` transfer and the cycle
+from the ``mc_rsp`` transfer to the pop that may reuse the entry. One line
+per 2 ns link cycle needs ``TRACK_DEPTH`` x 2 ns to cover that time.
 
 ===============  ===============  ==================  ================
 ``TRACK_DEPTH``  Entries x 2 ns   Round trip covered  Against 40 ns
 ===============  ===============  ==================  ================
-16               32 ns            27 ns               fails
-24               48 ns            43 ns               meets
-32               64 ns            59 ns               meets
+16               32 ns            26 ns               fails
+24               48 ns            42 ns               meets
+32               64 ns            58 ns               meets
 ===============  ===============  ==================  ================
+
+At depth 24 the full rate holds up to a round trip of 35 core cycles
+(41.2 ns) and falls below it at 36.
 
 The smallest depth that covers the 40 ns round trip is 23, so the choice by
 cell count is made within 24 to 32.

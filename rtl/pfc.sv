@@ -258,6 +258,7 @@ module pfc
   logic                         free_valid;
   logic [IDX_W-1:0]             free_index;
   logic                         rsp_release;
+  logic                         answer_ahead;
   logic                         train_valid;
   logic [ADDR_W-1:0]            train_addr;
   logic                         st_demand_read;
@@ -290,6 +291,7 @@ module pfc
     .req_op         (req_op),
     .rsp_space      (rsp_space),
     .rsp_release    (rsp_release),
+    .answer_ahead   (answer_ahead),
     .fill_hold      (fill_hold),
     .tag_valid      (tag_valid),
     .tag_op         (tag_op),
@@ -422,6 +424,7 @@ module pfc
     .free_valid        (free_valid),
     .free_index        (free_index),
     .rsp_release       (rsp_release),
+    .answer_ahead      (answer_ahead),
     .wr_valid          (wr_valid),
     .wr_htag           (wr_htag),
     .wr_epoch          (wr_epoch),

@@ -40,6 +40,7 @@ module pfc_return
   output logic                         free_valid,
   output logic [IDX_W-1:0]             free_index,
   output logic                         rsp_release,
+  output logic                         answer_ahead,   // answer certain next cycle unless WR holds the port
 
   // HIT IN WR
   input  logic                         wr_valid,
@@ -102,6 +103,7 @@ module pfc_return
   logic [LINE_W-1:0] ret_data;
   logic              ret_done;
   logic [DEPTH-1:0]  ret_attached;
+  logic              ret_last;
   logic [DEPTH-1:0]  ret_vector;
 
   logic [SLOTS-1:0]             slot_valid;
@@ -110,6 +112,9 @@ module pfc_return
   logic [SLOTS-1:0][LINE_W-1:0] slot_data;
   logic [SLOTS-1:0][DEPTH-1:0]  slot_attached;
   logic [SLOTS-1:0]             slot_has;
+  logic [SLOTS-1:0]             slot_last;
+  logic [SLOTS-1:0]             slot_answer;
+  logic [SLOTS-1:0]             slot_done;
   logic [SLOTS-1:0]             slot_release;
   logic                         slot_free_any;
   logic                         slot_new;
@@ -247,6 +252,12 @@ module pfc_return
     end
   end
 
+  // at most one attached entry left
+  assign ret_last = lowest_set(TRACK_MAX'(ret_attached)) == TRACK_MAX'(ret_attached);
+  for (genvar s = 0; s < SLOTS; s++) begin : g_last
+    assign slot_last[s] = lowest_set(TRACK_MAX'(slot_attached[s])) == TRACK_MAX'(slot_attached[s]);
+  end
+
   assign ret_has = ret_valid && (!ret_prefetch || |ret_attached);
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     assign slot_has[s] = slot_valid[s] && |slot_attached[s];
@@ -281,6 +292,8 @@ module pfc_return
 
   assign answer_onehot = DEPTH'(lowest_set(TRACK_MAX'(answer_vector)));
   assign answer_valid = port_free && (ret_has || slot_has[0] || slot_has[1]);
+  assign slot_answer[0] = answer_valid && use_slot0;
+  assign slot_answer[1] = answer_valid && !use_ret && !use_slot0;
 
   always_comb begin
     answer_index = '0;
@@ -293,7 +306,16 @@ module pfc_return
     end
   end
 
-  assign ret_done = ret_valid && !(|ret_attached) && (ret_prefetch || (use_ret && answer_valid));
+  // A source ends in the cycle of its last answer, which clears the entry
+  // that would otherwise keep it attached for one more cycle.
+  assign ret_done = ret_valid && (ret_prefetch ? ret_last && (answer_valid || !(|ret_attached)) : !(|ret_attached) && answer_valid);
+  for (genvar s = 0; s < SLOTS; s++) begin : g_done
+    assign slot_done[s] = slot_valid[s] && slot_filled[s] && slot_last[s] && (slot_answer[s] || !(|slot_attached[s]));
+  end
+
+  // A demand return in the pin register gives an answer in the next cycle,
+  // either its own or one for the return it waits behind.
+  assign answer_ahead = pin_valid && pin_demand && pin_known;
 
   assign rsp_push = wr_valid ? wr_epoch == epoch : answer_valid && !answer_drop;
   assign rsp_data = wr_valid ? wr_data : answer_data;
@@ -307,11 +329,11 @@ module pfc_return
     slot_release = '0;
     free_valid = 1'b0;
     free_index = ret_index;
-    if (ret_valid && ret_prefetch && !(|ret_attached)) begin
+    if (ret_prefetch && ret_done) begin
       free_valid = 1'b1;
     end else begin
       for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (slot_valid[s] && slot_filled[s] && !(|slot_attached[s])) begin
+        if (slot_done[s]) begin
           slot_release = SLOTS'(1) << s;
           free_valid = 1'b1;
           free_index = slot_index[s];

@@ -16,6 +16,7 @@ module pfc_track
   input  logic [1:0]                   req_op,
   input  logic [SPACE_W-1:0]           rsp_space,
   input  logic                         rsp_release,
+  input  logic                         answer_ahead,
   input  logic                         fill_hold,
 
   // TAG
@@ -141,15 +142,35 @@ module pfc_track
   // RD ADMISSION
   // Every request in TAG or TRK may still take a demand entry, and every read
   // holds a response-FIFO place from here until it is written or dropped.
+  // A request popped now allocates in TRK two cycles later, so an answer
+  // that is certain in this cycle or the next has freed its entry by then.
+  // Both come from flops and one table lookup, and the later one only
+  // selects between two compares.
   logic [COUNT_W-1:0] dm_used;
   logic [SPACE_W-1:0] reserved;
   logic               trk_req;
+  logic               answer_next;    // certain answer in the next cycle
+  logic               answer_now;     // certain answer in this cycle
+  logic [COUNT_W-1:0] dm_claimed;
   logic               entries_free;
   logic               place_free;
   logic               req_write;
   logic               pop_read;
 
-  assign entries_free = (COUNT_W'(dm_used) + COUNT_W'(tag_valid) + COUNT_W'(trk_req)) < COUNT_W'(DEPTH);
+  // ev_buffer_hit is the registered TRK hit, so it marks a line in DAT that
+  // takes the response port in the next cycle.
+  assign answer_next = answer_ahead && !ev_buffer_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_now <= 1'b0;
+    end else begin
+      answer_now <= answer_next;
+    end
+  end
+
+  assign dm_claimed = COUNT_W'(dm_used) + COUNT_W'(tag_valid) + COUNT_W'(trk_req) - COUNT_W'(answer_now);
+  assign entries_free = dm_claimed < COUNT_W'(DEPTH) || (answer_next && dm_claimed == COUNT_W'(DEPTH));
   assign place_free = reserved < rsp_space;
   assign req_write = req_op == OP_WRITE || req_op == OP_WRITE_NT;
   assign req_pop = req_valid && !fill_hold && entries_free && (req_write || place_free);
