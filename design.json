@@ -46,14 +46,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=allmiss",
+      "+test=allmiss,bubble",
       "+test=sameline",
-      "+test=fill",
-      "+test=rst_core",
+      "+test=fill,return_burst",
+      "+test=rst_core,rst_count",
       "+test=rst_lnk",
       "+test=rst_ctl,limit",
       "+test=csr",
-      "+test=tuner",
+      "+test=tuner,spp_ahead",
       "+test=spp",
       "+test=random +seed=1",
       "+test=testmode"

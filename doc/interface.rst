@@ -99,9 +99,18 @@ Latency and rate
 - The request FIFO holds 8 requests, and with its pin and output registers
   at most 10 requests are in the crossing.
 
-The testbench's workload run prints ``FIGURE rsp_gbps``. It is 64 bytes times
-the lines returned in a steady window of link cycles with ``lnk_rsp_ready``
-high, divided by the window at 2 ns per cycle. The target is 32.0.
+The testbench's workload run prints ``FIGURE rsp_gbps``. In its window the
+host offers one read per link cycle (stream reads, reads of fresh lines and
+op 10 reads, with the writes of the mix kept before and after the window)
+and holds ``lnk_rsp_ready`` high in every cycle from the warm-up on. The
+controller returns each read 40 ns (34 core cycles) after its ``mc_req``
+transfer. The figure is 64 bytes times the lines transferred on ``lnk_rsp``
+in a steady window of 2,000 link cycles, divided by the whole window at 2 ns
+per cycle. The all-miss run measures the same way over 3,000 link cycles,
+once with op 00 and once with op 10 reads of fresh lines at the reset
+settings (``rsp_miss_gbps``, ``rsp_miss_nt_gbps``). The target is 32.0 for
+every one of them. Host back-pressure is tested apart, against the rule for
+the empty cycle after ``lnk_rsp_ready`` was low.
 
 Controller port
 ===============

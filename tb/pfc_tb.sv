@@ -183,6 +183,7 @@ module pfc_tb;
   int pending_returns[$];
   int held_serials[$];
   bit hold_page[longint unsigned];
+  bit hold_all = 1'b0;             // the controller keeps every new read's return back
   int stale_pool[$];
   int inject_queue[$];             // serials to return again, or -(id + 1) for a return with no read behind it
 
@@ -253,6 +254,7 @@ module pfc_tb;
   bit host_reset = 1'b0;
   bit window_on = 1'b0;
   longint window_cycles = 0;
+  longint window_ready = 0;
   longint window_lines = 0;
 
   // CONTROLLER CONTROLS
@@ -400,6 +402,37 @@ module pfc_tb;
     writes_in_flight.delete();
   endfunction
 
+  // BUBBLE RULE
+  // While lines wait in the response FIFO, a cycle with lnk_rsp_ready high finds no line only as the single empty
+  // cycle that may follow a run of cycles with lnk_rsp_ready low. The held line goes in the first ready cycle, so
+  // the empty one is the first or second ready cycle after the run.
+  bit bubble_on = 1'b0;
+  int bubble_since_low = 0;
+  int bubble_empty = 0;
+  longint bubble_lows = 0;
+  longint bubble_empties = 0;
+  longint bubble_lines = 0;
+
+  function automatic void bubble_check();
+    if (!lnk_rsp_ready) begin
+      if (bubble_since_low > 0)
+        bubble_lows++;
+      bubble_since_low = 0;
+      bubble_empty = 0;
+      return;
+    end
+    bubble_since_low++;
+    if (lnk_rsp_valid === 1'b1) begin
+      bubble_lines++;
+      return;
+    end
+    bubble_empty++;
+    bubble_empties++;
+    if (bubble_empty > 1 || bubble_since_low > 2)
+      fail($sformatf("lnk_rsp_valid low in ready cycle %0d after lnk_rsp_ready was low, empty cycle %0d of that run, with lines waiting in the response FIFO",
+                     bubble_since_low, bubble_empty));
+  endfunction
+
   initial begin : host
     forever begin
       @(negedge lnk_clk);
@@ -470,9 +503,12 @@ module pfc_tb;
       if (armed && lnk_rsp_valid === 1'b1 && lnk_rsp_ready)
         check_response(lnk_rsp_tag, lnk_rsp_data);
       if (window_on) begin
-        window_cycles += lnk_rsp_ready;
+        window_cycles++;
+        window_ready += lnk_rsp_ready;
         window_lines += (lnk_rsp_valid === 1'b1) && lnk_rsp_ready;
       end
+      if (bubble_on)
+        bubble_check();
     end
   end
 
@@ -551,6 +587,10 @@ module pfc_tb;
   int presenting_serial = 0;
   bit return_taken = 1'b0;
   longint prefetch_returns = 0;
+  bit burst_on = 1'b0;             // core cycles of a burst of returns, from the first presented to the last taken
+  longint burst_first = -1;
+  longint burst_last = -1;
+  int burst_taken = 0;
 
   function automatic void controller_reset();
     if (keep_stale) begin
@@ -657,7 +697,7 @@ module pfc_tb;
       read.due = state.last_due;
     state.last_due = read.due;
     read.core_epoch = core_epoch;
-    read.held = mc_req_op == MC_PREFETCH && hold_page.exists(page_of(line));
+    read.held = hold_all || (mc_req_op == MC_PREFETCH && hold_page.exists(page_of(line)));
     read.returned = 1'b0;
     backend[serial] = read;
     id_serial[mc_req_id] = serial;
@@ -817,9 +857,15 @@ module pfc_tb;
       end
       mc_rsp_valid = presenting;
       return_taken = presenting && (mc_rsp_ready === 1'b1);
+      if (burst_on && presenting && burst_first < 0)
+        burst_first = core_cycle;
       if (return_taken) begin
         prefetch_returning = mc_rsp_id;
         complete_return();
+        if (burst_on) begin
+          burst_taken++;
+          burst_last = core_cycle;
+        end
       end
     end
   end
@@ -1109,6 +1155,10 @@ module pfc_tb;
 
   // RESETS
   task automatic pulse_core_reset();
+    core_reset_for(RESET_WIDTH);
+  endtask
+
+  task automatic core_reset_for(input realtime width);
     reset_count++;
     core_epoch++;
     page_trained.delete();
@@ -1117,7 +1167,7 @@ module pfc_tb;
       line_state[line].backend_demands = 0;
     end
     core_rst_n = 1'b0;
-    #(RESET_WIDTH);
+    #(width);
     core_rst_n = 1'b1;
   endtask
 
@@ -1155,6 +1205,8 @@ module pfc_tb;
   longint unsigned pool_lines[$];
   int pool_write_pct = 35;
   int offset_limit = 64;           // mixed traffic stays below this line offset, leaving the upper sets alone
+  bit mixed_writes = 1'b1;
+  logic [1:0] miss_op = HOST_READ;
 
   function automatic longint unsigned fresh_page();
     return draw(traffic_random) & 40'hFF_FFFF_FFFF;
@@ -1176,7 +1228,7 @@ module pfc_tb;
     longint unsigned line;
     case (traffic)
       TRAFFIC_MIXED: begin
-        roll = pick(traffic_random, 100);
+        roll = pick(traffic_random, mixed_writes ? 100 : 93);
         if (roll < 72) begin
           stream = pick(traffic_random, 4);
           if (stream_offset[stream] >= offset_limit)
@@ -1201,7 +1253,7 @@ module pfc_tb;
       end
       TRAFFIC_MISS: begin
         line = fresh_line();
-        request_queue.push_back({HOST_READ, line[45:0]});
+        request_queue.push_back({miss_op, line[45:0]});
       end
       TRAFFIC_POOL: begin
         line = pool_lines[pick(traffic_random, pool_lines.size())];
@@ -1262,26 +1314,35 @@ module pfc_tb;
     end
   endtask
 
+  // Lines taken per link cycle over every cycle of the window, whatever lnk_rsp_ready does
   task automatic window_rate(input int cycles, output real rate);
     @(negedge lnk_clk);
     window_lines = 0;
     window_cycles = 0;
+    window_ready = 0;
     window_on = 1'b1;
     wait_lnk(cycles);
     window_on = 1'b0;
     rate = (window_cycles == 0) ? 0.0 : 64.0 * real'(window_lines) / (LNK_PERIOD * real'(window_cycles));
-    $display("rate: %0d lines in %0d link cycles with lnk_rsp_ready high", window_lines, window_cycles);
+    $display("rate: %0d lines in %0d link cycles, lnk_rsp_ready high in %0d", window_lines, window_cycles,
+             window_ready);
   endtask
 
+  // The link rate holds only while the host takes every line, so lnk_rsp_ready stays high from the warm-up on.
   task automatic measure_rate(input int cycles, input string figure);
     real rate;
+    if (rsp_ready_pct < 100)
+      fail("bench: the rate is measured with lnk_rsp_ready held high");
     window_rate(cycles, rate);
     if (figure.len() > 0)
       $display("FIGURE %s %0.2f", figure, rate);
     else
       $display("rate: %0.2f GB/s", rate);
+    if (window_ready != window_cycles)
+      fail($sformatf("lnk_rsp_ready was low in %0d of the %0d cycles of a rate window", window_cycles - window_ready,
+                     window_cycles));
     if (rate < 32.0)
-      fail($sformatf("%0.2f GB/s in a window with lnk_rsp_ready high, below the 32.0 GB/s link rate", rate));
+      fail($sformatf("%0.2f GB/s with lnk_rsp_ready held high, below the 32.0 GB/s link rate", rate));
   endtask
 
   // PREFETCH CAPTURE
@@ -1453,29 +1514,37 @@ module pfc_tb;
   // TESTS
 
   // The tuner closes a window every 128 reads here, so that its probe windows are over before the measurement.
+  // A write takes a request slot and gets no response, so the window carries the read part of the mix alone,
+  // one read per link cycle, and the writes run before and after it.
   task automatic test_workload();
     csr_write(REG_WINDOW, 32'd128);
-    rsp_ready_pct = 82;
     traffic = TRAFFIC_MIXED;
     #(3000.0);
+    mixed_writes = 1'b0;
+    #(400.0);
     measure_rate(2000, "rsp_gbps");
+    mixed_writes = 1'b1;
+    #(1000.0);
     traffic = TRAFFIC_OFF;
-    rsp_ready_pct = 100;
     drain(5000.0);
     check_counters();
   endtask
 
+  // Every read is of a fresh line at the settings from reset, first with op 00 and then with op 10, and the
+  // controller returns each 34 core cycles after its transfer.
   task automatic test_allmiss();
     int held[4];
-    csr_write(REG_CTRL, 32'h0);
-    no_prefetch = 1'b1;
-    rsp_ready_pct = 90;
     traffic = TRAFFIC_MISS;
     #(1500.0);
-    measure_rate(2000, "rsp_miss_gbps");
+    measure_rate(3000, "rsp_miss_gbps");
+    miss_op = HOST_READ_NT;
+    #(400.0);
+    measure_rate(3000, "rsp_miss_nt_gbps");
     traffic = TRAFFIC_OFF;
-    rsp_ready_pct = 100;
+    miss_op = HOST_READ;
     drain(5000.0);
+    csr_write(REG_CTRL, 32'h0);
+    no_prefetch = 1'b1;
 
     // FULL RESPONSE FIFO AT EACH POINTER PHASE
     // lnk_rsp_ready stays low until the slice takes no more requests and every read has returned, so the
@@ -1503,6 +1572,39 @@ module pfc_tb;
     end
     if (count_mc_demands != count_reads)
       fail($sformatf("%0d reads of fresh lines made %0d backend reads", count_reads, count_mc_demands));
+    check_counters();
+  endtask
+
+  // HOST BACK-PRESSURE
+  // The response FIFO is filled with lnk_rsp_ready low and then drained with lnk_rsp_ready low in a share of the
+  // cycles at random. The rule is checked over the first 56 lines, so that eight or more still wait behind.
+  task automatic test_bubble();
+    int percent[4];
+    longint first;
+    percent = '{75, 50, 90, 25};
+    csr_write(REG_CTRL, 32'h0);
+    no_prefetch = 1'b1;
+    foreach (percent[round]) begin
+      rsp_ready_pct = 0;
+      for (int index = 0; index < 80; index++)
+        push_request(HOST_READ, fresh_line());
+      `BENCH_WAIT(lnk_req_valid && lnk_req_ready === 1'b0 && pending_returns.size() == 0 && mc_req_valid !== 1'b1,
+                  3000.0, "the response FIFO to fill")
+      wait_core(20);
+      first = count_responses;
+      bubble_since_low = 0;
+      bubble_empty = 0;
+      rsp_ready_pct = percent[round];
+      bubble_on = 1'b1;
+      `BENCH_WAIT(count_responses - first >= 56, 3000.0, "56 lines under back-pressure")
+      bubble_on = 1'b0;
+      rsp_ready_pct = 100;
+      drain(5000.0);
+    end
+    $display("bubble: %0d lines, %0d empty ready cycles after %0d runs of lnk_rsp_ready low", bubble_lines,
+             bubble_empties, bubble_lows);
+    if (bubble_lows < 20)
+      fail($sformatf("setup: only %0d runs of lnk_rsp_ready low with lines waiting", bubble_lows));
     check_counters();
   endtask
 
@@ -2098,7 +2200,6 @@ module pfc_tb;
     offset_limit = 64;
     csr_write(REG_CTRL, 32'h0);
     traffic = TRAFFIC_MISS;
-    rsp_ready_pct = 90;
     #(400.0);
     measure_rate(400, "");
     traffic = TRAFFIC_OFF;
@@ -3747,6 +3848,190 @@ module pfc_tb;
                      late_share, model_late_share, LATE_TOLERANCE));
   endtask
 
+  // SPP LOOKAHEAD ON A STREAM
+  // Best-offset learns sequential streams with SPP off. Then, with both prefetchers at 8 lines per read, streams
+  // at one read every 4 link cycles run through four pages that SPP does not sample and four that it does. On
+  // the sampled pages SPP's lookahead must reach 8 lines ahead, which is 64 ns of lead against the 40 ns round
+  // trip, so all but the first few reads of each page hit a prefetched line, as they do under best-offset.
+  localparam int AHEAD_READS = 256;
+
+  task automatic stream_pages(input bit sampled, output longint useful, output longint sent);
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned page;
+    read_counters(earlier);
+    for (int count = 0; count < 4; count++) begin
+      do
+        page = fresh_page();
+      while ((page_hash(page) < 4'd8) != sampled);
+      for (int offset = 0; offset < 64; offset++) begin
+        push_request(HOST_READ, (page << 6) | longint'(offset));
+        wait_lnk(4);
+      end
+    end
+    drain(5000.0);
+    read_counters(later);
+    useful = later[C_PF_USEFUL] - earlier[C_PF_USEFUL];
+    sent = later[C_PF_SENT] - earlier[C_PF_SENT];
+    $display("spp_ahead: %s pages, %0d reads, PF_SENT %0d, PF_USEFUL %0d, PF_ATTACHES %0d",
+             sampled ? "sampled" : "unsampled", later[C_DEMAND_READS] - earlier[C_DEMAND_READS], sent, useful,
+             later[C_PF_ATTACHES] - earlier[C_PF_ATTACHES]);
+  endtask
+
+  task automatic test_spp_ahead();
+    longint unsigned page;
+    longint useful[2];
+    longint sent[2];
+    csr_write(REG_DEGREE, 32'd32);
+    csr_write(REG_SPP_SAMPLE, 32'd8);
+    csr_write(REG_CTRL, 32'h3);
+    for (int count = 0; count < 34; count++) begin
+      page = fresh_page();
+      for (int offset = 0; offset < 64; offset++) begin
+        push_request(HOST_READ, (page << 6) | longint'(offset));
+        wait_lnk(2);
+      end
+    end
+    drain(5000.0);
+    csr_write(REG_CTRL, 32'h7);
+    stream_pages(1'b0, useful[0], sent[0]);
+    stream_pages(1'b1, useful[1], sent[1]);
+    $display("FIGURE spp_ahead_useful %0d", useful[1]);
+    if (4 * useful[0] < 3 * AHEAD_READS)
+      fail($sformatf("PF_USEFUL %0d on %0d stream reads of pages that SPP does not sample, below three quarters",
+                     useful[0], AHEAD_READS));
+    if (4 * useful[1] < 3 * AHEAD_READS)
+      fail($sformatf("PF_USEFUL %0d on %0d stream reads of SPP-sampled pages (%0d prefetches sent), below three quarters",
+                     useful[1], AHEAD_READS, sent[1]));
+    check_counters();
+  endtask
+
+  // COUNTERS ACROSS A CORE RESET
+  // An op 10 read waits on mc_req with mc_req_ready low, so that MC_STALLS counts every core cycle. core_rst_n
+  // falls a quarter core cycle after the core edge that raises ctl_clk_o, and in the second pass one core edge
+  // later. Every stall before the fall must be counted. The next three edges come before the reset has reached
+  // mc_req_valid for certain, so their stalls may count.
+  task automatic test_rst_count();
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    longint stalls;
+    string side;
+    for (int phase = 0; phase < 2; phase++) begin
+      csr_read(REG_COUNTERS + 12'(4 * C_MC_STALLS), counted_before);
+      mc_block = 1'b1;
+      stalls = count_stalls;
+      push_request(HOST_READ_NT, fresh_line());
+      `BENCH_WAIT(count_stalls - stalls >= 21, 1000.0, "21 stall cycles on mc_req")
+      @(posedge ctl_clk_o);
+      if (phase == 1)
+        @(posedge core_clk);
+      #(core_period / 4.0);
+      stalls = count_stalls - stalls;
+      core_reset_for(45.0);
+      mc_block = 1'b0;
+      drain(3000.0);
+      wait_core(40);
+      csr_read(REG_COUNTERS + 12'(4 * C_MC_STALLS), counted_after);
+      if (phase == 0)
+        side = "after";
+      else
+        side = "before";
+      $display("rst_count: core_rst_n fell just %s a rising edge of ctl_clk_o after %0d stall cycles, MC_STALLS rose by %0d",
+               side, stalls, counted_after - counted_before);
+      if (counted_after - counted_before < stalls || counted_after - counted_before > stalls + 3)
+        fail($sformatf("MC_STALLS rose by %0d across a core reset just %s a ctl_clk_o rise, for %0d stalls before it and up to 3 after",
+                       counted_after - counted_before, side, stalls));
+    end
+  endtask
+
+  // BACK-TO-BACK RETURNS
+  // A stream of 12 reads leaves prefetches of its page outstanding, some with a read attached, and ten op 10
+  // reads follow. All are held, then returned back to back. Two prefetch returns without a read go first, so
+  // that both fill lines are taken, and those with a read follow in every second place, so that they meet a
+  // full fill buffer. The demand returns come last. With one response or none per return, the returns must be
+  // taken at two in every three core cycles, counted from the edge that presents the first to the edge that
+  // takes the last.
+  task automatic test_return_burst();
+    longint unsigned page;
+    int order[$];
+    int attached[$];
+    int demands[$];
+    int returns;
+    int limit;
+    longint demand_reads;
+    bit has_read;
+    csr_write(REG_CTRL, 32'h7);
+    csr_write(REG_DEGREE, 32'd32);
+    csr_write(REG_SPP_SAMPLE, 32'd15);
+    wait_walk();
+    do
+      page = fresh_page();
+    while (page_hash(page) == 4'hF);
+    hold_page[page] = 1'b1;
+    for (int offset = 0; offset < 12; offset++) begin
+      push_request(HOST_READ, (page << 6) | longint'(offset));
+      wait_lnk(10);
+    end
+    `BENCH_WAIT(pending_returns.size() == held_returns() && request_queue.size() == 0 && mc_req_valid !== 1'b1,
+                2000.0, "the stream's demand returns")
+    wait_core(100);
+    csr_write(REG_PF_LIMIT, 32'd0);
+    hold_all = 1'b1;
+    demand_reads = count_mc_demands;
+    for (int index = 0; index < 10; index++)
+      push_request(HOST_READ_NT, fresh_line());
+    `BENCH_WAIT(count_mc_demands - demand_reads == 10 && pending_returns.size() == held_returns()
+                && mc_req_valid !== 1'b1, 2000.0, "the op 10 reads at the controller")
+    wait_core(20);
+    hold_all = 1'b0;
+    hold_page.delete(page);
+
+    // ORDER
+    foreach (pending_returns[index]) begin
+      BackendRead read;
+      read = backend[pending_returns[index]];
+      has_read = 1'b0;
+      foreach (host_reads[tag]) begin
+        if (host_reads[tag].line == read.line)
+          has_read = 1'b1;
+      end
+      if (read.op != MC_PREFETCH)
+        demands.push_back(pending_returns[index]);
+      else if (has_read)
+        attached.push_back(pending_returns[index]);
+      else
+        order.push_back(pending_returns[index]);
+    end
+    returns = order.size() + attached.size() + demands.size();
+    $display("return_burst: %0d prefetch returns without a read, %0d with one, %0d demand returns", order.size(),
+             attached.size(), demands.size());
+    if (order.size() < 2 || attached.size() < 2 || demands.size() != 10)
+      fail("setup: the held returns do not cover both fill lines, attached prefetches and ten demand reads");
+    foreach (attached[index])
+      order.insert(2 + 2 * index < order.size() ? 2 + 2 * index : order.size(), attached[index]);
+    foreach (demands[index])
+      order.push_back(demands[index]);
+
+    // BURST
+    burst_first = -1;
+    burst_taken = 0;
+    burst_on = 1'b1;
+    foreach (order[index])
+      release_return(order[index], core_cycle + 1 + index);
+    `BENCH_WAIT(burst_taken >= returns, 2000.0, "the held returns to be taken")
+    burst_on = 1'b0;
+    limit = (3 * returns + 1) / 2;
+    $display("FIGURE return_burst_cycles %0d", burst_last - burst_first + 1);
+    $display("return_burst: %0d returns taken in %0d core cycles, at most %0d allowed", burst_taken,
+             burst_last - burst_first + 1, limit);
+    if (burst_last - burst_first + 1 > limit)
+      fail($sformatf("%0d back-to-back returns took %0d core cycles, more than %0d at two in every three",
+                     burst_taken, burst_last - burst_first + 1, limit));
+    csr_write(REG_PF_LIMIT, 32'd24);
+    drain(3000.0);
+    check_counters();
+  endtask
+
   // The spp run replays both traces after its directed part, each from a core and ctl reset, so that each trace
   // meets empty tables, the reset settings and cleared counters, as the model does.
   task automatic restart_slice();
@@ -3781,6 +4066,10 @@ module pfc_tb;
       "prefetch": test_prefetch();
       "bop": test_best_offset();
       "random": test_random_traffic();
+      "bubble": test_bubble();
+      "spp_ahead": test_spp_ahead();
+      "rst_count": test_rst_count();
+      "return_burst": test_return_burst();
       "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", name));
     endcase
