@@ -489,15 +489,43 @@ their trigger.
   learn an offset of 6.
 - Signature-path (``pfc_spp``) keeps its signature table in a 256x32 macro and
   its pattern table in a 256x64 macro. A training step reads and writes each
-  table, at most one step every two cycles, and a lookahead step reads the
-  pattern table in a cycle free of training. SPP trains only on
+  table, at most one step every two cycles. SPP trains only on
   pages whose 4-bit page hash (the page number folded by XOR) is below
   ``SPP_SAMPLE``. A sampled access that finds the four-entry training queue
   full is dropped, and that table row's page history starts again, so no
   delta that skips an access is learned. Turning ``spp_en`` off restarts
-  every page history. The signature is 12 bits. Lookahead runs to a depth of
-  the degree rounded up to whole lines, while the path confidence stays at
-  0.25 or more and inside the page, and is off at degree 0.
+  every page history. The signature is 12 bits.
+
+SPP follows one lookahead chain at a time. A chain starts from a training
+with a signature-table hit, at the trained offset (the chain's base) with a
+path confidence of 1.0. Each lookahead step reads the pattern-table row of
+the chain's signature, takes the delta with the highest count, and proposes
+the line at that delta from the last one proposed. Lookahead runs to a depth
+of the degree rounded up to whole lines ahead of the base, while the path
+confidence stays at 0.25 or more and inside the page, and is off at degree 0.
+A step that fails either test ends the chain.
+
+The chain computes one step more than its depth and holds that step's proposal
+until the stream moves the base. A sampled read on the chain's page that reads
+the first line proposed beyond the base makes that line the base as it enters
+the training queue, which releases the held proposal at once and lets the
+chain take its next step, with its path confidence and last proposed line
+kept. A kept chain's new proposal thus reaches TRK five cycles after its read,
+one cycle after a best-offset candidate. The read's own training then keeps
+the chain, as does a training on the chain's page that reads the base again. A
+read that enters the queue in the cycle of another training's last step is
+checked in its own last step instead. Any other training with a
+signature-table hit starts a new chain. When steps of the old chain are still
+in flight, the new chain waits for them in a pending slot, and the old chain's
+steps propose nothing if the new one is on the same page. On a regular stream
+the chain therefore stays the full depth ahead of the stream.
+
+Lookahead steps read the pattern table in cycles in which no training step
+uses it, and a step is issued at most every two cycles, because the next
+signature is known one cycle after the read. A step takes five cycles from
+its read to its proposal. At most two steps are in flight, counting a
+proposal that waits in SPP's output register, and a step that finds that
+register full waits for it.
 
 ``pfc_cand`` turns the degree into a budget. Each op 00 demand read adds the
 degree in quarter lines, and a candidate is issued for every whole line, up
@@ -513,10 +541,9 @@ The candidate queue counts its places from head to tail, so a cancelled
 candidate keeps its place until the head passes it. When no place is free,
 ``pfc_cand`` holds the candidate in its output register and offers no other.
 The budget still grows with every op 00 read, up to its eight lines. An SPP
-proposal waits while budget remains, SPP's lookahead takes no step while it
-waits, and a new training step replaces the waiting chain. A waiting
-best-offset stream is replaced by the next best-offset trigger. Training
-never waits for the queue.
+proposal waits while budget remains, and lookahead stops behind it as
+described above. A waiting best-offset stream is replaced by the next
+best-offset trigger. Training never waits for the queue.
 
 TRK discards a candidate whose line is in any demand entry, in a prefetch
 entry that is not free, or in the candidate queue. ``CTRL.prefetch_en`` low forces the degree to
@@ -921,7 +948,14 @@ Port slots
 - SPP tables. 850 M slots per second each, and a training step uses two
   slots of each table. With the default ``SPP_SAMPLE`` of 8 about half of
   500 M demand reads train, which uses 500 M slots and leaves 350 M
-  pattern-table slots for lookahead.
+  pattern-table slots for lookahead. Training has priority, and a lookahead
+  step takes any slot that training leaves free. A chain needs one step for
+  every read of the stream it follows, and more to get ahead. A single
+  stream read every 4 link cycles (125 M reads per second) leaves 600 M
+  slots, so its chain gets ahead by about one step per read and stays the
+  full depth ahead. A single stream read every 2 link cycles (250 M) leaves
+  350 M slots, but with two steps in flight the chain takes only about one
+  step per read, so it follows that stream one line ahead.
 
 Timing margins
 --------------
@@ -1178,8 +1212,9 @@ delays with no wait for a port:
 Step                                           Core cycles
 =============================================  ==============
 read at TRK to a best-offset candidate insert  4
-read at TRK to the first SPP candidate insert  11, then 5 per
+read at TRK to the first SPP candidate insert  11, then 3 per
                                                lookahead step
+read at TRK to a kept chain's next insert      5
 candidate insert to controller acceptance      6
 acceptance to the return at the pins           34 (40 ns)
 return to the fill commit                      6
@@ -1189,8 +1224,10 @@ window close to the new degree                 44
 A read that reaches TRK after the acceptance and before the commit is a late
 hit, and one before the acceptance cancels the candidate. Best-offset
 candidates are issued ahead of SPP's in the budget of each read, because
-SPP's lookahead delivers later. A lookahead chain always runs to its depth,
-and the SPP training queue never overflows at this read rate. Stalls,
+SPP's lookahead delivers later. The model keeps and starts lookahead chains
+as SPP does, and a chain always takes its steps up to the depth, since
+free pattern-table slots are not counted. The SPP training queue never
+overflows at this read rate. Stalls,
 writes and the tag-port priorities are left out, since the trace has none
 and leaves the ports mostly idle.
 

@@ -15,7 +15,8 @@ LINK_NS = 2.0
 ROUND_TRIP = round(40.0 / CORE_NS)   # controller acceptance to return at the pins
 BOP_DELAY = 4                        # training flop, trigger, proposal register, TRK slot of the insert
 SPP_DELAY = 11                       # training queue, both table steps, first lookahead step, TRK slot
-SPP_STEP = 5                         # one more lookahead step
+SPP_KEPT = 5                         # read at TRK to a kept chain's next insert
+SPP_STEP = 3                         # one more lookahead step, issued every two or four cycles
 SEND_DELAY = 6                       # TRK slot, buffer check (tag slot, compare), queue head, mc_req load, acceptance
 FILL_DELAY = 1 + 5                   # acceptance, then pin register, routing and the three fill steps
 SENT_SPAN = ROUND_TRIP + 1           # state sent, acceptance to the return routed
@@ -108,6 +109,8 @@ class SignaturePath:
         self.sample = sample
         self.signatures = {}
         self.patterns = [[[0, 0] for _ in range(SLOTS)] + [0] for _ in range(256)]
+        self.chain = None
+        self.kept = False
 
     @staticmethod
     def pattern_row(signature):
@@ -132,8 +135,34 @@ class SignaturePath:
             slots[victim][0] = delta
             slots[victim][1] = 1
 
+    def walk(self, depth):
+        # Extends the chain to depth steps ahead of its base and returns the new proposals. A step that finds
+        # no delta, leaves the page or falls below the threshold ends the chain.
+        chain = self.chain
+        proposals = []
+        while len(chain["path"]) < depth:
+            pattern = self.patterns[self.pattern_row(chain["signature"])]
+            best = max(range(SLOTS), key=lambda i: (pattern[i][1], -i))
+            step, count = pattern[best]
+            if count == 0:
+                self.chain = None
+                break
+            confidence = chain["confidence"] * (16 * count // pattern[SLOTS]) // 16
+            offset = chain["reach"] + step
+            if confidence < CONF_MIN or not 0 <= offset < PAGE_LINES:
+                self.chain = None
+                break
+            chain["confidence"] = confidence
+            chain["reach"] = offset
+            chain["path"].append(offset)
+            chain["signature"] = ((chain["signature"] << 3) ^ (step & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
+            proposals.append(((chain["page"] << 6) | offset, confidence))
+        return proposals
+
     def train(self, page, offset, depth):
-        # Returns the lookahead proposals as (line, confidence), nearest first.
+        # Returns the lookahead proposals as (line, confidence), nearest first. A training on the chain's page
+        # that reads its base again or the first offset on its path keeps the chain, and any other starts a new
+        # chain from the training.
         row = page_fold(page)
         tag = (page >> 8) & 0x1FFF
         entry = self.signatures.get(row)
@@ -146,21 +175,17 @@ class SignaturePath:
             self.learn(signature, delta)
             signature = ((signature << 3) ^ (delta & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
         self.signatures[row] = (tag, offset, signature)
-        proposals = []
-        confidence = CONF_ONE
-        while len(proposals) < depth:
-            pattern = self.patterns[self.pattern_row(signature)]
-            best = max(range(SLOTS), key=lambda i: (pattern[i][1], -i))
-            step, count = pattern[best]
-            if count == 0:
-                break
-            confidence = confidence * (16 * count // pattern[SLOTS]) // 16
-            offset += step
-            if confidence < CONF_MIN or not 0 <= offset < PAGE_LINES:
-                break
-            proposals.append(((page << 6) | offset, confidence))
-            signature = ((signature << 3) ^ (step & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
-        return proposals
+        chain = self.chain
+        self.kept = chain is not None and chain["page"] == page
+        if self.kept and offset == chain["base"]:
+            return []
+        if self.kept and chain["path"] and offset == chain["path"][0]:
+            chain["base"] = chain["path"].pop(0)
+        else:
+            self.kept = False
+            self.chain = {"page": page, "base": offset, "reach": offset, "path": [], "signature": signature,
+                          "confidence": CONF_ONE}
+        return self.walk(depth)
 
 
 class Buffer:
@@ -331,7 +356,8 @@ class PrefetchPath:
             self.spp_last = confidence
             if self.tokens:
                 self.tokens -= 1
-                self.offer(candidate, now + SPP_DELAY + SPP_STEP * step)
+                delay = SPP_KEPT if self.spp.kept else SPP_DELAY
+                self.offer(candidate, now + delay + SPP_STEP * step)
 
     # DEMAND READ AT TRK
     def read(self, line, now, stream):

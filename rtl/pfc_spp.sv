@@ -59,6 +59,7 @@ module pfc_spp
   logic [QUEUE_N-1:0][PAGE_W-1:0] queue_page;
   logic [QUEUE_N-1:0][5:0]        queue_offset;
   logic [QUEUE_N-1:0]             queue_resync;
+  logic [QUEUE_N-1:0]             queue_confirmed;
   logic [1:0]                     queue_head;
   logic [1:0]                     queue_tail;
   logic [2:0]                     queue_count;
@@ -73,6 +74,7 @@ module pfc_spp
   logic [PAGE_W-1:0]   b_page;
   logic [5:0]          b_offset;
   logic                b_resync;
+  logic                b_confirmed;
   logic [7:0]          b_index;
   logic [31:0]         st_rdata;
   logic                st_hit;
@@ -84,6 +86,7 @@ module pfc_spp
   logic              c_valid;
   logic              c_learn;
   logic              c_lookahead;
+  logic              c_confirmed;
   logic [6:0]        c_delta;
   logic [7:0]        c_pt_index;
   logic [SIG_W-1:0]  c_signature;
@@ -103,32 +106,51 @@ module pfc_spp
   // LOOKAHEAD
   logic              la_active;
   logic [PAGE_W-1:0] la_page;
-  logic [5:0]        la_offset;
-  logic [SIG_W-1:0]  la_signature;
+  logic [5:0]        la_base;         // last offset of the stream that the chain follows
+  logic [5:0]        la_reach;        // offset reached by the steps read so far
+  logic [SIG_W-1:0]  la_signature;    // signature of the next step to issue
   logic [8:0]        la_conf;
-  logic [3:0]        la_depth;
+  logic [3:0]        la_depth;        // steps issued ahead of la_base, up to one more than la_limit
   logic [3:0]        la_limit;
+  logic              la_room;         // at most one step in flight or proposal waiting
   logic              la_issue;
   logic              la_read;
   logic              la_lookup;
   logic              la_scale;
   logic              la_eval;
-  logic              la_found;
-  logic [6:0]        la_delta;
+  logic              la_pass;
+  logic              la_wait;
+  logic              la_hold;
+  logic              la_end;
+  logic              la_drained;
   logic [4:0]        la_ratio;
   logic [3:0]        la_count;
   logic [3:0]        la_total;
+  logic [7:0]        lookup_offset;
+  logic [7:0]        scale_offset;
   logic [3:0]        best_count;
   logic [6:0]        best_delta;
+  logic [7:0]        reach_next;
   logic [12:0]       conf_product;
   logic [8:0]        conf_next;
   logic [7:0]        offset_next;
   logic              la_emit;
-  logic              in_flight;
+  logic              same_page;
+  logic              confirm;         // a sampled access reads the first offset on the path
+  logic              advance;
+  logic              step_back;       // a training in stage C moves la_base
+  logic              keep;
+  logic              renew;
   logic              load_chain;
   logic              load_from_c;
-  logic              la_superseded;   // a newer training on the chain's page arrived mid-step
+  logic              la_superseded;   // a diverging training on the chain's page waits in the pending slot
   logic [3:0]        degree_limit;
+
+  // PATH, offsets proposed ahead of la_base
+  logic [15:0][5:0]  path_offset;     // holds la_limit plus one, so nine at the largest degree
+  logic [3:0]        path_head;
+  logic [3:0]        path_tail;
+  logic [3:0]        path_count;
 
   // WALK
   logic [7:0] walk_count;
@@ -214,6 +236,7 @@ module pfc_spp
       queue_page[queue_tail] <= in_page;
       queue_offset[queue_tail] <= in_addr[PAGE_LINE_W-1:0];
       queue_resync[queue_tail] <= resync_rows[in_index];
+      queue_confirmed[queue_tail] <= confirm;
     end
   end
 
@@ -231,6 +254,7 @@ module pfc_spp
       b_page <= head_page;
       b_offset <= queue_offset[queue_head];
       b_resync <= queue_resync[queue_head];
+      b_confirmed <= queue_confirmed[queue_head];
       b_index <= page_fold(head_page);
     end
   end
@@ -269,6 +293,7 @@ module pfc_spp
       c_signature <= signature_next;
       c_page <= b_page;
       c_offset <= b_offset;
+      c_confirmed <= b_confirmed;
     end
   end
 
@@ -317,15 +342,39 @@ module pfc_spp
   end
 
   // LOOKAHEAD
-  // One step takes five cycles: pattern-table read, slot choice, ratio, confidence product, decision.
-  // A training that offers a new chain while a step is in flight waits in the pending slot, so
-  // the step still delivers its candidate.
+  // A step takes five cycles: pattern-table read, slot choice, ratio, confidence product, decision.
+  // The next step is issued two cycles after the last, from the signature and offset formed in the
+  // read cycle, and the decision of each step sees the confidence of the step before it. Steps in
+  // flight plus a waiting proposal are at most two, so a step that finds the proposal register full
+  // is the only one in flight and waits in its decision cycle.
+  //
+  // The chain runs one step beyond la_limit and holds that step's proposal in its decision cycle
+  // until the stream moves la_base, because a step started by the stream's read would reach TRK
+  // seven cycles after a best-offset candidate and come late at one read every 4 link cycles. A
+  // new chain waiting in the pending slot drops the held step.
+  //
+  // A sampled access that reads the first offset on the path moves la_base as it enters the queue,
+  // so that the next step starts before its training, and its training then keeps the chain. An
+  // access that enters beside a training in stage C is checked in stage C instead. Any other
+  // training starts a new chain, from the pending slot once the steps in flight are done.
   assign restart = c_valid && c_lookahead && cfg_spp_en && degree != '0;
-  assign in_flight = la_read || la_lookup || la_scale || la_eval;
-  assign load_chain = (restart || pend_valid) && (!in_flight || la_eval);
-  assign load_from_c = restart;
+  assign confirm = push && !c_valid && la_active && !pend_valid && in_page == la_page && path_count != '0
+                && in_addr[PAGE_LINE_W-1:0] == path_offset[path_head];
+  assign same_page = c_page == la_page;
+  assign advance = !c_confirmed && path_count != '0 && c_offset == path_offset[path_head];
+  assign keep = restart && la_active && !pend_valid && same_page && (c_confirmed || advance || c_offset == la_base);
+  assign step_back = keep && advance;
+  assign renew = restart && !keep;
+  assign la_pass = conf_next >= CONF_MIN && offset_next[7:6] == 2'b00;
+  assign la_wait = la_depth > la_limit;
+  assign la_hold = la_eval && !la_superseded && la_pass && (la_wait ? !pend_valid : spp_valid);
+  assign la_drained = !la_read && !la_lookup && !la_scale && !la_hold;
+  assign load_chain = (renew || pend_valid) && la_drained;
+  assign load_from_c = renew;
   assign degree_limit = 4'((7'(degree) + 7'd3) >> 2);
-  assign la_issue = la_active && !in_flight && !spp_valid && !b_valid && !c_valid && la_depth < la_limit;
+  assign la_room = !(la_lookup && la_scale) && !(la_eval && spp_valid)
+                && !((la_lookup || la_scale) && (la_eval || spp_valid));
+  assign la_issue = la_active && !pend_valid && !b_valid && !c_valid && !la_read && la_depth <= la_limit && la_room;
 
   always_comb begin
     logic [1:0] low_pair;
@@ -344,13 +393,16 @@ module pfc_spp
     end
   end
 
+  assign reach_next = {2'b00, la_reach} + {best_delta[6], best_delta};
+
+  // An empty slot gives a ratio of zero, so the step ends the chain in its decision.
   assign conf_product = (la_ratio[0] ? 13'(la_conf) : 13'd0)
                       + (la_ratio[1] ? 13'({la_conf, 1'b0}) : 13'd0)
                       + (la_ratio[2] ? 13'({la_conf, 2'b00}) : 13'd0)
                       + (la_ratio[3] ? 13'({la_conf, 3'b000}) : 13'd0)
                       + (la_ratio[4] ? 13'({la_conf, 4'b0000}) : 13'd0);
-  assign la_emit = la_eval && la_found && !la_superseded && conf_next >= CONF_MIN && !offset_next[7]
-                && !offset_next[6];
+  assign la_emit = la_eval && !la_hold && !la_superseded && !la_wait && la_pass;
+  assign la_end = la_eval && !la_superseded && !la_pass;
 
   always_ff @(posedge clk) begin
     if (reset || !cfg_spp_en || degree == '0) begin
@@ -362,21 +414,21 @@ module pfc_spp
       la_superseded <= 1'b0;
       pend_valid <= 1'b0;
     end else begin
-      la_read <= la_issue;
-      la_lookup <= la_read;
-      la_scale <= la_lookup;
-      la_eval <= la_scale;
+      la_read <= la_issue && !la_end;
+      la_lookup <= la_read && !la_end;
+      la_scale <= la_lookup && !la_end;
+      la_eval <= la_scale || la_hold;
       if (load_chain) begin
         la_active <= 1'b1;
-      end else if (la_eval && !la_emit) begin
+      end else if (la_end) begin
         la_active <= 1'b0;
       end
       if (load_chain) begin
         la_superseded <= 1'b0;
-      end else if (restart && c_page == la_page) begin
+      end else if (renew && same_page) begin
         la_superseded <= 1'b1;
       end
-      if (restart && !load_chain) begin
+      if (renew && !load_chain) begin
         pend_valid <= 1'b1;
       end else if (load_chain) begin
         pend_valid <= 1'b0;
@@ -385,7 +437,7 @@ module pfc_spp
   end
 
   always_ff @(posedge clk) begin
-    if (restart && !load_chain) begin
+    if (renew && !load_chain) begin
       pend_page <= c_page;
       pend_offset <= c_offset;
       pend_signature <= c_signature;
@@ -393,35 +445,73 @@ module pfc_spp
     end
   end
 
+  // CHAIN
   always_ff @(posedge clk) begin
     if (load_chain) begin
       la_page <= load_from_c ? c_page : pend_page;
-      la_offset <= load_from_c ? c_offset : pend_offset;
+      la_base <= load_from_c ? c_offset : pend_offset;
+      la_reach <= load_from_c ? c_offset : pend_offset;
       la_signature <= load_from_c ? c_signature : pend_signature;
       la_limit <= load_from_c ? degree_limit : pend_limit;
       la_conf <= CONF_ONE;
       la_depth <= '0;
-    end else if (la_emit) begin
-      la_offset <= offset_next[5:0];
-      la_signature <= {la_signature[SIG_W-4:0], 3'b000} ^ {5'b00000, la_delta};
-      la_conf <= conf_next;
-      la_depth <= la_depth + 4'd1;
+    end else begin
+      if (la_read) begin
+        la_reach <= reach_next[5:0];
+        la_signature <= {la_signature[SIG_W-4:0], 3'b000} ^ {5'b00000, best_delta};
+      end
+      if (la_emit) begin
+        la_conf <= conf_next;
+      end
+      if (confirm) begin
+        la_base <= in_addr[PAGE_LINE_W-1:0];
+      end else if (step_back) begin
+        la_base <= c_offset;
+      end
+      if (keep) begin
+        la_limit <= degree_limit;
+      end
+      la_depth <= la_depth + 4'(la_issue) - 4'(confirm || step_back);
+    end
+  end
+
+  // PATH
+  always_ff @(posedge clk) begin
+    if (reset || load_chain) begin
+      path_head <= '0;
+      path_tail <= '0;
+      path_count <= '0;
+    end else begin
+      if (la_read) begin
+        path_tail <= path_tail + 4'd1;
+      end
+      if (confirm || step_back) begin
+        path_head <= path_head + 4'd1;
+      end
+      path_count <= path_count + 4'(la_read) - 4'(confirm || step_back);
     end
   end
 
   always_ff @(posedge clk) begin
     if (la_read) begin
-      la_found <= best_count != '0;
-      la_delta <= best_delta;
+      path_offset[path_tail] <= reach_next[5:0];
+    end
+  end
+
+  // STEP STAGES
+  always_ff @(posedge clk) begin
+    if (la_read) begin
       la_count <= best_count;
       la_total <= pt_rdata[63:60];
+      lookup_offset <= reach_next;
     end
     if (la_lookup) begin
       la_ratio <= ratio_of(la_total, la_count);
+      scale_offset <= lookup_offset;
     end
     if (la_scale) begin
       conf_next <= 9'(conf_product >> 4);
-      offset_next <= {2'b00, la_offset} + {la_delta[6], la_delta};
+      offset_next <= scale_offset;
     end
   end
 
