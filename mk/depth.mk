@@ -11,7 +11,7 @@ rate-depth16:
 	sed 's/parameter int TRACK_DEPTH = 24/parameter int TRACK_DEPTH = 16/' rtl/pfc.sv > $(DEPTH_WORK)/pfc.sv
 	grep -q 'parameter int TRACK_DEPTH = 16' $(DEPTH_WORK)/pfc.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 \
-		--top-module pfc_tb --Mdir $(DEPTH_WORK)/obj -o bench sram/*.v \
+		--top-module pfc_tb --Mdir $(DEPTH_WORK)/obj -o bench -Itb sram/*.v \
 		-v $(DEPTH_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v -v $(DEPTH_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 		$(DEPTH_RTL) $(DEPTH_WORK)/pfc.sv tb/pfc_tb.sv > $(DEPTH_WORK)/build.log 2>&1 || (tail -20 $(DEPTH_WORK)/build.log; exit 1)
 	-$(DEPTH_WORK)/obj/bench +test=allmiss +period_ns=1.176 > $(DEPTH_WORK)/allmiss.log 2>&1
