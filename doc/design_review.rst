@@ -306,10 +306,12 @@ same run, because the testbench has twelve runs at most.
 Prefetch cap (release 1.5)
 ==========================
 
-Release 1.5 adds ``PF_LIMIT`` as a functional ECO on release 1.4's routed
-block. Rows R1 to R6 are the findings of a review of its specification, its
+Release 1.5 added ``PF_LIMIT`` as a functional ECO on release 1.4's routed
+block, and release 1.6 takes it into the RTL and lays the block out again.
+Rows R1 to R6 are the findings of a review of its specification, its
 interface and the ECO plan. R1, R5 and R6 changed the ECO planner and its
-make targets, and R2 to R4 changed only the documents.
+make targets, which stay in ``eco/`` and run at commit 39dfd74, and R2 to R4
+changed only the documents.
 
 The cap test, ``limit``, also runs alone as ``test=limit``. A port monitor
 in every run counts the prefetch ids outstanding at the controller and fails
@@ -401,7 +403,8 @@ purpose.
        proved counts as changed.
      - cut-point and endpoint proofs in ``scripts/eco_cones.py``, the
        self-test ``make test-eco-cones`` (cases false-cut and
-       false-endpoint, in CI), and equivalence in the ECO's sign-off
+       false-endpoint, in CI up to commit 39dfd74), and equivalence in the
+       ECO's sign-off
    * - R6
      - The plan drew its patterns with no stated seed, so a net near the
        filter's threshold can change the cut between runs. The copied and

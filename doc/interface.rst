@@ -173,8 +173,9 @@ Dropped returns
 
 A return is taken into a pin register and routed in the next cycle.
 ``mc_rsp_ready`` is a flop that is high when the pin register or the return
-register will be free after the edge. With one response per return,
-back-to-back returns are taken at two in every three core cycles.
+register will be free after the edge. With one response per return, and
+while no buffer hit takes the response-FIFO write port, back-to-back returns
+are taken at two in every three core cycles.
 
 A return whose id is not outstanding is accepted, dropped and counted in
 ``RETURN_DROPS``. This covers an unknown id, the id of a write, an id above
@@ -339,7 +340,8 @@ Resets
 ======
 
 Each reset port is held low for at least the minimum pulse given in the
-specification, with all clocks running. The internal reset is asserted and released two to three edges of
+specification, with all clocks running. At power-up ``ctl_rst_n`` must be low
+while ``core_rst_n`` is low, so that the counters start at zero. The internal reset is asserted and released two to three edges of
 its clock after the port changes (core edges for the ctl reset, which is
 synchronized on the core clock). Every ready and valid at the pins falls at
 the first edge at which its internal reset is sampled.
@@ -465,9 +467,9 @@ which a core reset clears, as it stood 2 to 3 core cycles before the read's
 ctl edge. The counters are 32 bits, wrap, and are cleared by a ctl reset
 only. Each counts one core-domain event per core cycle at most, and an event
 reaches its counter within 4 core cycles after the pipeline stage that causes
-it. Once the block has been idle for 16 ctl cycles, every counter equals the
-number of its events since the last ctl reset, modulo 2\ :sup:`32`. A core
-reset keeps the counters. Every event caused up to the core cycle in which
-``core_rst_n`` falls is counted. Events of the next two core cycles may be
-counted or not, depending on the phase of ``ctl_clk_o`` and on the reset
-synchronizer.
+it. A core reset keeps the counters. Every event caused up to the core cycle
+in which ``core_rst_n`` falls is counted, and events of the next two core
+cycles may be counted or not, depending on the phase of ``ctl_clk_o`` and on
+the reset synchronizer. Once the block has been idle for 16 ctl cycles, every
+counter equals the number of its events since the last ctl reset, modulo
+2\ :sup:`32`, give or take those two cycles at each core reset.

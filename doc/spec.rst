@@ -405,8 +405,11 @@ next cycle:
   releases its entry at once, and counts ``EV_FILL_DROP`` unless it was
   voided.
 - A return leaves the return register in the cycle of its last answer, or at
-  once if nothing is attached to a prefetch return. A fill line is freed in
-  the same way once its fill has finished.
+  once if nothing is attached to a prefetch return. A fill line leaves in the
+  cycle of its last answer if its fill has finished. A fill line whose reads
+  were all answered before its fill finished is freed in the cycle after the
+  fill, or one cycle later when the return register frees a prefetch entry
+  in that cycle.
 
 ``mc_rsp_ready`` is a flop that is high when the pin register or the return
 register will be free after the edge. Back-to-back returns with one answer

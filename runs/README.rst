@@ -149,7 +149,9 @@ Other runs:
   form): lock, design and bench pass, ``bench_rsp_gbps`` 32.00, mutants open
   at 24 of 30 (main draw) and 17 of 20 (control), see mutants_first.rst.
 - ``make rate-depth16`` (commit 5aa661c): 23.87 GB/s on all-miss traffic at 16
-  entries, see synth_depth.rst.
+  entries, counted only in cycles with ``lnk_rsp_ready`` high while the host
+  refused 10% of cycles. Measured again with ``lnk_rsp_ready`` held high on
+  commit 2401ac3: 22.31 GB/s, see synth_depth.rst.
 
 Run full-717e92d is ``make gds THREADS=11`` from a clean clone of 717e92d,
 stopped after GDS, to read the release's layout again. Its WNS and hold

@@ -20,13 +20,16 @@ smallest legal depth is over the planned 50,000 cells, so 24 is the depth
 nearest the plan within 24 to 32 and stays. Depth 16 is below the floor that
 the link rate sets at the 40 ns controller round trip (design review DR-3).
 ``make rate-depth16`` builds the bench on a copy of the top with 16 entries,
-because the bench may not override the parameter. On commit 5aa661c its
-all-miss run falls short, as expected::
+because the bench may not override the parameter. Its all-miss run holds
+``lnk_rsp_ready`` high in every cycle of a 3,000-cycle window, with the
+controller returning each read 34 core cycles (40 ns) after its ``mc_req``
+transfer. On commit 2401ac3 it falls short, as expected::
 
-    FIGURE rsp_miss_gbps 23.87
-    BENCH ERROR at 5652.437 ns: 23.87 GB/s in a window with lnk_rsp_ready high, below the 32.0 GB/s link rate
+    FIGURE rsp_miss_gbps 22.31
+    BENCH ERROR at 7642.437 ns: 22.31 GB/s with lnk_rsp_ready held high, below the 32.0 GB/s link rate
+    FIGURE rsp_miss_nt_gbps 22.36
 
-At 24 entries the same run gives 32.00 GB/s.
+At 24 entries the same run gives 32.00 GB/s with op 00 and op 10 reads.
 
 The flow's own synthesis (ASAP7 mapping, clock gates, ABC timing script) gave
 67,820 cells at depth 24, of which 14,891 flops, 266 clock gates and 8,700
