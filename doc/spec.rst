@@ -509,32 +509,60 @@ confidence stays at 0.25 or more and inside the page, and is off at degree 0.
 A step that fails either test ends the chain.
 
 The chain computes one step more than its depth and holds that step's proposal
-until the stream moves the base. A sampled read on the chain's page that reads
-the first line proposed beyond the base makes that line the base as it enters
-the training queue, which releases the held proposal at once and lets the
-chain take its next step, with its path confidence and last proposed line
-kept. A kept chain's new proposal thus reaches TRK five cycles after its read,
-one cycle after a best-offset candidate. The read's own training then keeps
-the chain, as does a training on the chain's page that reads the base again. A
-read that enters the queue in the cycle of another training's last step is
-checked in its own last step instead. Any other training with a
+until the stream moves the base. The step beyond the depth is issued only when
+no earlier step is before its decision, so the held step is always the last
+one in flight and every proposal before it has been made. A lower degree takes
+effect at the next training that keeps the chain, but while more than one step
+is in flight the depth falls no lower than one line below the newest step.
+
+A read on the chain's page that reads the first line proposed beyond the base
+makes that line the base in the cycle after TRK, from the training flops. This
+releases the held proposal in the same cycle and lets the chain take its next
+step, with its path confidence and last proposed line kept. A kept chain's new
+proposal thus reaches TRK four cycles after its read, as a best-offset
+candidate does. The base moves even when the read finds the training queue
+full. The read's own training then keeps the chain, as does a training on the
+chain's page that reads the base again. A read that meets another training in
+stage C in that cycle, or one that arrives before the step for its line has
+read the pattern table, is checked in its own stage C instead, and only when
+its training hits the signature table. Any other training with a
 signature-table hit starts a new chain. When steps of the old chain are still
 in flight, the new chain waits for them in a pending slot, and the old chain's
-steps propose nothing if the new one is on the same page. On a regular stream
-the chain therefore stays the full depth ahead of the stream.
+steps propose nothing if the new one is on the same page.
 
-Lookahead steps read the pattern table in cycles in which no training step
-uses it, and a step is issued at most every two cycles, because the next
-signature is known one cycle after the read. A step takes five cycles from
-its read to its proposal. At most two steps are in flight, counting a
-proposal that waits in SPP's output register, and a step that finds that
-register full waits for it.
+A lookahead step is issued in a cycle in which no training is in stage B or C,
+whether or not that training uses the pattern table, and at most every two
+cycles, because the next signature is known one cycle after the read. A step
+takes five cycles from its read to its decision. Steps in flight and proposals
+waiting in SPP's two output places are at most three before an issue, and a
+step that finds both places full waits in its decision cycle.
+
+The chain follows one stream. On a single sampled stream read every 4 link
+cycles (125 M reads per second) or more slowly, a new chain reaches the full
+depth within about as many reads as the depth and then stays there. A
+prefetch is in the buffer before its read only when the depth in read
+intervals covers about 55 core cycles at the 40 ns round trip. That is about
+53 cycles from a read at TRK to the fill commit of the prefetch it releases,
+with the waits for tag slots at this rate, plus the two cycles by which the
+later read's tag lookup precedes TRK. So the depth of 8 lines at degree 32
+covers one read every 8 link cycles or more slowly. At one read every 4 link
+cycles it falls short by about one cycle, and most of those prefetches are
+late hits. At one read every 2
+link cycles the trainings come closer than the steps, almost every training
+starts a new chain, and SPP proposes little. Two sampled streams read in turn
+start a new chain at every training, so each gets only the first steps of a
+fresh chain. Above 425 M sampled reads per second, which the full request
+rate reaches on a single sampled page or over many pages at ``SPP_SAMPLE`` 14
+or more, the training queue overflows and lookahead takes no step.
 
 ``pfc_cand`` turns the degree into a budget. Each op 00 demand read adds the
 degree in quarter lines, and a candidate is issued for every whole line, up
 to eight in hand. An SPP proposal is preferred when its path confidence is at
 least the best-offset score. A best-offset trigger on a page that SPP
-samples is left to SPP while SPP's last confidence is at least that score.
+samples is left to SPP once SPP's last proposal taken was a line of that page,
+while that proposal's confidence is at least the trigger's score. Best-offset
+thus serves the first reads of each new page while SPP's chain there gets
+ahead.
 Otherwise best-offset issues the trigger plus one, two and more offsets while
 the budget lasts. A proposal that finds no budget is dropped. At degree 0
 nothing new is offered, but a candidate already offered stays valid until TRK
@@ -952,13 +980,13 @@ Port slots
   slots of each table. With the default ``SPP_SAMPLE`` of 8 about half of
   500 M demand reads train, which uses 500 M slots and leaves 350 M
   pattern-table slots for lookahead. Training has priority, and a lookahead
-  step takes any slot that training leaves free. A chain needs one step for
-  every read of the stream it follows, and more to get ahead. A single
-  stream read every 4 link cycles (125 M reads per second) leaves 600 M
-  slots, so its chain gets ahead by about one step per read and stays the
-  full depth ahead. A single stream read every 2 link cycles (250 M) leaves
-  350 M slots, but with two steps in flight the chain takes only about one
-  step per read, so it follows that stream one line ahead.
+  step is blocked in both training stages of every sampled read. A chain
+  needs one step for every read of the stream it follows, and more to get
+  ahead. A single stream read every 4 link cycles (125 M reads per second)
+  leaves about 4.8 of every 6.8 cycles to lookahead, so a new chain takes
+  two to three steps per read until it is the full depth ahead. A single
+  stream read every 2 link cycles (250 M) leaves about 1.4 of every 3.4
+  cycles, and its trainings restart the chain.
 
 Timing margins
 --------------
@@ -1215,9 +1243,9 @@ delays with no wait for a port:
 Step                                           Core cycles
 =============================================  ==============
 read at TRK to a best-offset candidate insert  4
-read at TRK to the first SPP candidate insert  11, then 3 per
+read at TRK to the first SPP candidate insert  13, then 2 per
                                                lookahead step
-read at TRK to a kept chain's next insert      5
+read at TRK to a kept chain's next insert      4
 candidate insert to controller acceptance      6
 acceptance to the return at the pins           34 (40 ns)
 return to the fill commit                      6

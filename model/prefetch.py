@@ -14,9 +14,9 @@ CORE_NS = 1.176
 LINK_NS = 2.0
 ROUND_TRIP = round(40.0 / CORE_NS)   # controller acceptance to return at the pins
 BOP_DELAY = 4                        # training flop, trigger, proposal register, TRK slot of the insert
-SPP_DELAY = 11                       # training queue, both table steps, first lookahead step, TRK slot
-SPP_KEPT = 5                         # read at TRK to a kept chain's next insert
-SPP_STEP = 3                         # one more lookahead step, issued every two or four cycles
+SPP_DELAY = 13                       # training queue, both table steps, first lookahead step, TRK slot
+SPP_KEPT = 4                         # read at TRK to a kept chain's next insert, as for best-offset
+SPP_STEP = 2                         # one more lookahead step, issued every two cycles
 SEND_DELAY = 6                       # TRK slot, buffer check (tag slot, compare), queue head, mc_req load, acceptance
 FILL_DELAY = 1 + 5                   # acceptance, then pin register, routing and the three fill steps
 SENT_SPAN = ROUND_TRIP + 1           # state sent, acceptance to the return routed
@@ -257,6 +257,7 @@ class PrefetchPath:
         self.fraction = 0
         self.tokens = 0
         self.spp_last = 0
+        self.spp_last_page = None
         self.candidates = {}        # line: (send, filled), not yet sent
         self.prefetches = {}        # line: (sent, filled)
         self.demands = {}           # line: returned
@@ -341,9 +342,10 @@ class PrefetchPath:
         if self.degree == 0:
             return
 
-        # Best-offset runs first, one cycle after training, and SPP's lookahead delivers later.
+        # Best-offset runs first, one cycle after training, and SPP's lookahead delivers later. A page is
+        # left to SPP once SPP has proposed a line of it.
         stream_conf = self.bop.score << 3
-        owned = sampled and self.spp_last >= stream_conf
+        owned = sampled and self.spp_last_page == page and self.spp_last >= stream_conf
         if bop_on and not owned:
             target = offset + self.bop.offset
             step = 0
@@ -354,6 +356,7 @@ class PrefetchPath:
                 step += 1
         for step, (candidate, confidence) in enumerate(proposals):
             self.spp_last = confidence
+            self.spp_last_page = candidate >> 6
             if self.tokens:
                 self.tokens -= 1
                 delay = SPP_KEPT if self.spp.kept else SPP_DELAY

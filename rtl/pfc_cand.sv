@@ -46,6 +46,7 @@ module pfc_cand
   logic [7:0]        trigger_next;
   logic              spp_owned;
   logic [8:0]        spp_last_conf;
+  logic [PAGE_W-1:0] spp_last_page;
 
   // CHOICE
   logic can_load;
@@ -87,10 +88,18 @@ module pfc_cand
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (spp_valid && spp_ready) begin
+      spp_last_page <= spp_addr[ADDR_W-1:PAGE_LINE_W];
+    end
+  end
+
   // BEST-OFFSET STREAM
-  // A trigger on a page that SPP samples is left to SPP while its last path confidence is at
-  // least the best offset's score.
+  // A trigger on a page that SPP samples is left to SPP once SPP has proposed a line of that page,
+  // while its last path confidence is at least the best offset's score. Best-offset covers the
+  // first reads of a page while SPP's chain there is still getting ahead.
   assign spp_owned = cfg_spp_en && page_sample(bop_addr[ADDR_W-1:PAGE_LINE_W]) < cfg_spp_sample
+                  && bop_addr[ADDR_W-1:PAGE_LINE_W] == spp_last_page
                   && spp_last_conf >= {1'b0, bop_score, 3'b000};
   assign trigger_next = {2'b00, bop_addr[PAGE_LINE_W-1:0]} + {bop_offset[6], bop_offset};
   assign stream_next = {2'b00, stream_line} + {stream_step[6], stream_step};

@@ -49,6 +49,7 @@ module pfc_spp
 
   // INPUT
   logic              in_valid;
+  logic              in_confirmed;
   logic [ADDR_W-1:0] in_addr;
   logic [PAGE_W-1:0] in_page;
   logic [3:0]        in_hash;
@@ -112,7 +113,12 @@ module pfc_spp
   logic [8:0]        la_conf;
   logic [3:0]        la_depth;        // steps issued ahead of la_base, up to one more than la_limit
   logic [3:0]        la_limit;
-  logic              la_room;         // at most one step in flight or proposal waiting
+  logic [2:0]        la_load;
+  logic              la_room;         // at most two steps in flight or proposals waiting before an issue
+  logic [2:0]        la_flight;
+  logic [3:0]        limit_floor;
+  logic [3:0]        limit_next;
+  logic              out_space;
   logic              la_issue;
   logic              la_read;
   logic              la_lookup;
@@ -136,7 +142,7 @@ module pfc_spp
   logic [7:0]        offset_next;
   logic              la_emit;
   logic              same_page;
-  logic              confirm;         // a sampled access reads the first offset on the path
+  logic              confirm;         // a read of the chain's page reads the first offset on the path
   logic              advance;
   logic              step_back;       // a training in stage C moves la_base
   logic              keep;
@@ -145,6 +151,11 @@ module pfc_spp
   logic              load_from_c;
   logic              la_superseded;   // a diverging training on the chain's page waits in the pending slot
   logic [3:0]        degree_limit;
+
+  // SECOND PROPOSAL PLACE
+  logic              skid_valid;
+  logic [ADDR_W-1:0] skid_addr;
+  logic [8:0]        skid_conf;
 
   // PATH, offsets proposed ahead of la_base
   logic [15:0][5:0]  path_offset;     // holds la_limit plus one, so nine at the largest degree
@@ -177,8 +188,10 @@ module pfc_spp
   always_ff @(posedge clk) begin
     if (reset) begin
       in_valid <= 1'b0;
+      in_confirmed <= 1'b0;
     end else begin
       in_valid <= train_valid;
+      in_confirmed <= confirm;
     end
   end
 
@@ -236,7 +249,7 @@ module pfc_spp
       queue_page[queue_tail] <= in_page;
       queue_offset[queue_tail] <= in_addr[PAGE_LINE_W-1:0];
       queue_resync[queue_tail] <= resync_rows[in_index];
-      queue_confirmed[queue_tail] <= confirm;
+      queue_confirmed[queue_tail] <= in_confirmed;
     end
   end
 
@@ -345,36 +358,47 @@ module pfc_spp
   // A step takes five cycles: pattern-table read, slot choice, ratio, confidence product, decision.
   // The next step is issued two cycles after the last, from the signature and offset formed in the
   // read cycle, and the decision of each step sees the confidence of the step before it. Steps in
-  // flight plus a waiting proposal are at most two, so a step that finds the proposal register full
-  // is the only one in flight and waits in its decision cycle.
+  // flight plus waiting proposals are at most three, so a step that finds both proposal places
+  // full is the last one in flight and waits in its decision cycle.
   //
   // The chain runs one step beyond la_limit and holds that step's proposal in its decision cycle
   // until the stream moves la_base, because a step started by the stream's read would reach TRK
-  // seven cycles after a best-offset candidate and come late at one read every 4 link cycles. A
-  // new chain waiting in the pending slot drops the held step.
+  // five cycles after a best-offset candidate and come late at one read every 4 link cycles. The
+  // step beyond la_limit is issued only when no earlier step is before its decision, and la_limit
+  // falls no lower than the steps in flight allow, so the held step is always the last in flight.
+  // A new chain waiting in the pending slot drops the held step.
   //
-  // A sampled access that reads the first offset on the path moves la_base as it enters the queue,
-  // so that the next step starts before its training, and its training then keeps the chain. An
-  // access that enters beside a training in stage C is checked in stage C instead. Any other
-  // training starts a new chain, from the pending slot once the steps in flight are done.
+  // A read that reads the first offset on the path moves la_base in its training flop cycle and
+  // releases the held step in the same cycle, so that its proposal reaches TRK with a best-offset
+  // candidate. Its training then keeps the chain. A read beside a training in stage C is checked
+  // in its own stage C instead. Any other training starts a new chain, from the pending slot once
+  // the steps in flight are done.
   assign restart = c_valid && c_lookahead && cfg_spp_en && degree != '0;
-  assign confirm = push && !c_valid && la_active && !pend_valid && in_page == la_page && path_count != '0
-                && in_addr[PAGE_LINE_W-1:0] == path_offset[path_head];
+  assign confirm = train_valid && cfg_spp_en && !walk_busy && !c_valid && la_active && !pend_valid
+                && train_addr[ADDR_W-1:PAGE_LINE_W] == la_page && path_count != '0
+                && train_addr[PAGE_LINE_W-1:0] == path_offset[path_head];
   assign same_page = c_page == la_page;
   assign advance = !c_confirmed && path_count != '0 && c_offset == path_offset[path_head];
   assign keep = restart && la_active && !pend_valid && same_page && (c_confirmed || advance || c_offset == la_base);
   assign step_back = keep && advance;
   assign renew = restart && !keep;
   assign la_pass = conf_next >= CONF_MIN && offset_next[7:6] == 2'b00;
-  assign la_wait = la_depth > la_limit;
-  assign la_hold = la_eval && !la_superseded && la_pass && (la_wait ? !pend_valid : spp_valid);
+  assign la_wait = confirm ? 5'(la_depth) > 5'(la_limit) + 5'd1 : la_depth > la_limit;
+  assign out_space = !(spp_valid && skid_valid);
+  assign la_hold = la_eval && !la_superseded && la_pass && (la_wait ? !pend_valid : !out_space);
   assign la_drained = !la_read && !la_lookup && !la_scale && !la_hold;
   assign load_chain = (renew || pend_valid) && la_drained;
   assign load_from_c = renew;
   assign degree_limit = 4'((7'(degree) + 7'd3) >> 2);
-  assign la_room = !(la_lookup && la_scale) && !(la_eval && spp_valid)
-                && !((la_lookup || la_scale) && (la_eval || spp_valid));
-  assign la_issue = la_active && !pend_valid && !b_valid && !c_valid && !la_read && la_depth <= la_limit && la_room;
+  assign la_load = 3'(la_lookup) + 3'(la_scale) + 3'(la_eval) + 3'(spp_valid) + 3'(skid_valid);
+  assign la_room = la_load <= 3'd2;
+  assign la_issue = la_active && !pend_valid && !b_valid && !c_valid && !la_read && la_depth <= la_limit && la_room
+                 && (la_depth != la_limit || !(la_lookup || la_scale));
+
+  // A lower degree takes effect down to one line below the newest step when more than one is in flight.
+  assign la_flight = 3'(la_read) + 3'(la_lookup) + 3'(la_scale) + 3'(la_eval) + 3'(la_issue);
+  assign limit_floor = (la_flight > 3'd1 && la_depth + 4'(la_issue) != '0) ? la_depth + 4'(la_issue) - 4'd1 : '0;
+  assign limit_next = (degree_limit > limit_floor) ? degree_limit : limit_floor;
 
   always_comb begin
     logic [1:0] low_pair;
@@ -401,7 +425,7 @@ module pfc_spp
                       + (la_ratio[2] ? 13'({la_conf, 2'b00}) : 13'd0)
                       + (la_ratio[3] ? 13'({la_conf, 3'b000}) : 13'd0)
                       + (la_ratio[4] ? 13'({la_conf, 4'b0000}) : 13'd0);
-  assign la_emit = la_eval && !la_hold && !la_superseded && !la_wait && la_pass;
+  assign la_emit = la_eval && !la_superseded && !la_wait && la_pass && out_space;
   assign la_end = la_eval && !la_superseded && !la_pass;
 
   always_ff @(posedge clk) begin
@@ -417,7 +441,7 @@ module pfc_spp
       la_read <= la_issue && !la_end;
       la_lookup <= la_read && !la_end;
       la_scale <= la_lookup && !la_end;
-      la_eval <= la_scale || la_hold;
+      la_eval <= (la_scale && !la_end) || la_hold;
       if (load_chain) begin
         la_active <= 1'b1;
       end else if (la_end) begin
@@ -460,16 +484,16 @@ module pfc_spp
         la_reach <= reach_next[5:0];
         la_signature <= {la_signature[SIG_W-4:0], 3'b000} ^ {5'b00000, best_delta};
       end
-      if (la_emit) begin
+      if (la_emit || la_hold) begin
         la_conf <= conf_next;
       end
       if (confirm) begin
-        la_base <= in_addr[PAGE_LINE_W-1:0];
+        la_base <= train_addr[PAGE_LINE_W-1:0];
       end else if (step_back) begin
         la_base <= c_offset;
       end
       if (keep) begin
-        la_limit <= degree_limit;
+        la_limit <= limit_next;
       end
       la_depth <= la_depth + 4'(la_issue) - 4'(confirm || step_back);
     end
@@ -516,20 +540,26 @@ module pfc_spp
   end
 
   // PROPOSAL
+  // The output register loads only when empty, so its enables come from flops and la_emit. A
+  // proposal behind a full output register waits in the second place.
   always_ff @(posedge clk) begin
     if (reset) begin
       spp_valid <= 1'b0;
-    end else if (la_emit) begin
-      spp_valid <= 1'b1;
-    end else if (spp_ready) begin
-      spp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      spp_valid <= spp_valid ? !spp_ready : (skid_valid || la_emit);
+      skid_valid <= (skid_valid && spp_valid) || (la_emit && (spp_valid || skid_valid));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (la_emit) begin
-      spp_addr <= {la_page, offset_next[5:0]};
-      spp_conf <= conf_next;
+    if (!spp_valid) begin
+      spp_addr <= skid_valid ? skid_addr : {la_page, offset_next[5:0]};
+      spp_conf <= skid_valid ? skid_conf : conf_next;
+    end
+    if (la_emit && (spp_valid || skid_valid)) begin
+      skid_addr <= {la_page, offset_next[5:0]};
+      skid_conf <= conf_next;
     end
   end
 
