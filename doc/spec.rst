@@ -318,11 +318,13 @@ a buffer check in a free tag SRAM slot, then waits for the controller port. A
 prefetch counts as sent when it is loaded into the ``mc_req`` output
 register, and its prefetch entry is created through TRK in that cycle. The
 head is loaded only when the demand queue and its push register are empty,
-no request is in TRK, its buffer check has passed, a prefetch entry is free,
-no fill is waiting for the tag port and fewer than ``PF_LIMIT`` prefetch
-entries are in state sent. A demand therefore attaches only to a sent prefetch, as section
-4.2 of the reference requires, and a demand or write that meets an unsent one
-cancels it.
+no request is in TRK, its buffer check has passed, a prefetch entry is free
+and fewer than ``PF_LIMIT`` prefetch entries are in state sent. A demand
+therefore attaches only to a sent prefetch, as section 4.2 of the reference
+requires, and a demand or write that meets an unsent one cancels it. Fills do
+not hold the head back. A load does not use the tag port, and the line of a
+queued candidate never has a filling entry, because TRK discards such a
+candidate.
 
 ===========  ==============================================  ==============================================
 State        Entered when                                    Left when
@@ -444,6 +446,14 @@ and if step 1 is already done the victim way just stays invalid. A read whose
 TRK saw the victim still valid has its DAT read before step 2, because hit
 reads have priority at the line SRAM port.
 
+A fill waiting in the other fill line starts step 1 in the cycle after a
+commit, and a candidate buffer check may take the tag port while a commit
+waits for its set. A commit held back by a read of its own line therefore
+delays neither the next fill nor the candidate queue. Otherwise, on a stream
+whose prefetches arrive just in time, each commit would wait for its own read
+and make the next fill late as well, and every later prefetch of the stream
+would be a late hit.
+
 A fill step that has waited seven cycles for the tag port stops RD from
 popping until it is granted, so a steady stream of lookups cannot starve the
 fills. Only prefetched lines are filled. A buffer hit leaves the line in
@@ -540,15 +550,14 @@ step that finds both places full waits in its decision cycle.
 The chain follows one stream. On a single sampled stream read every 4 link
 cycles (125 M reads per second) or more slowly, a new chain reaches the full
 depth within about as many reads as the depth and then stays there. A
-prefetch is in the buffer before its read only when the depth in read
-intervals covers about 55 core cycles at the 40 ns round trip. That is about
-53 cycles from a read at TRK to the fill commit of the prefetch it releases,
-with the waits for tag slots at this rate, plus the two cycles by which the
-later read's tag lookup precedes TRK. So the depth of 8 lines at degree 32
-covers one read every 8 link cycles or more slowly. At one read every 4 link
-cycles it falls short by about one cycle, and most of those prefetches are
-late hits. At one read every 2
-link cycles the trainings come closer than the steps, almost every training
+prefetch is in the buffer before its read when the depth in read intervals
+covers about 51 core cycles at the 40 ns round trip. That is about 48 cycles
+from a read at TRK to the fill commit of the prefetch it releases (insert at
+4, acceptance at about 9, return at about 43), plus three cycles, because the
+commit must come before the later read pops from RD, two cycles ahead of its
+TRK. So the depth of 8 lines at degree 32 covers one read every 4 link cycles
+(54.4 core cycles) with about three cycles to spare. At one read every 2 link
+cycles the trainings come closer than the steps, almost every training
 starts a new chain, and SPP proposes little. Two sampled streams read in turn
 start a new chain at every training, so each gets only the first steps of a
 fresh chain. Above 425 M sampled reads per second, which the full request
@@ -1104,8 +1113,8 @@ four minutes on four threads.
      - 2 lines, 2 demand and 2 prefetch entries, 1 candidate, 1 set of 1 way,
        1 fill-buffer line, 2 response places, 2 controller slots, 1 write per
        line
-     - 1,017,837
-     - 174 s, with the liveness pass
+     - 1,012,329
+     - 158 s on 2 threads, with the liveness pass
 
 The message model merges RD, TAG and TRK into one atomic step, and a message
 that a state does not expect is an error. The pipeline model takes one rule

@@ -371,7 +371,6 @@ module pfc
   logic              fill_write_req;
   logic [LINE_W-1:0] fill_data;
   logic              fill_write_grant;
-  logic              fill_tag_wait;
 
   pfc_buffer u_buffer (
     .clk              (core_ck),
@@ -437,7 +436,6 @@ module pfc
     .fill_write_req    (fill_write_req),
     .fill_data         (fill_data),
     .fill_write_grant  (fill_write_grant),
-    .fill_tag_wait     (fill_tag_wait),
     .rsp_push          (rsp_push),
     .rsp_data          (rsp_data),
     .rsp_tag           (rsp_tag),
@@ -464,7 +462,6 @@ module pfc
     .pf_free_any   (pf_free_any),
     .pf_free_index (pf_free_index),
     .trk_busy      (trk_busy),
-    .fill_tag_wait (fill_tag_wait),
     .cap_open      (cap_open),
     .send_demand   (send_demand),
     .send_prefetch (send_prefetch),

@@ -122,12 +122,13 @@ module pfc_lookup
   // TAG PORT ARBITRATION
   // A commit waits while a request of its set is in TAG or TRK. The request in
   // TAG holds a way match from before the tag write, and the one in TRK could
-  // attach to or void the entry in the commit cycle.
+  // attach to or void the entry in the commit cycle. A buffer check takes the
+  // idle port while the commit waits, so the candidate queue keeps moving.
   assign fill_set = fill_addr[SET_W-1:0];
   assign fill_same_set = (tag_valid && tag_set == fill_set) || (trk_valid && trk_set == fill_set);
   assign fill_read_grant = fill_read_req && !rd_pop;
   assign fill_commit_grant = fill_commit_req && !rd_pop && !fill_same_set;
-  assign check_grant = check_req && !rd_pop && !fill_read_req && !fill_commit_req;
+  assign check_grant = check_req && !rd_pop && !fill_read_req && !fill_commit_grant;
 
   assign tag_ce = rd_pop || fill_read_grant || fill_commit_grant || check_grant;
   assign tag_we = fill_commit_grant;
@@ -135,7 +136,7 @@ module pfc_lookup
   always_comb begin
     if (rd_pop) begin
       tag_index = rd_addr[SET_W-1:0];
-    end else if (fill_read_req || fill_commit_req) begin
+    end else if (fill_read_req || fill_commit_grant) begin
       tag_index = fill_set;
     end else begin
       tag_index = check_addr[SET_W-1:0];

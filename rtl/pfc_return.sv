@@ -57,7 +57,6 @@ module pfc_return
   output logic                         fill_write_req,
   output logic [LINE_W-1:0]            fill_data,
   input  logic                         fill_write_grant,
-  output logic                         fill_tag_wait,
 
   // RESPONSE FIFO
   output logic                         rsp_push,
@@ -351,17 +350,19 @@ module pfc_return
   assign fill_read_req = fill_state == FILL_READ && !fill_voided;
   assign fill_write_req = fill_state == FILL_LINE && !fill_voided;
   assign fill_commit_req = fill_state == FILL_COMMIT && !fill_voided;
-  assign fill_tag_wait = fill_read_req || fill_commit_req;
   assign fill_data = slot_data[fill_slot];
   assign fill_finish = (fill_state != FILL_IDLE && fill_voided) || (fill_commit_req && fill_commit_grant);
   assign commit_valid = fill_finish;
   assign commit_index = fill_entry;
 
+  // A fill waiting in the other line starts its tag read in the cycle after a
+  // commit. Otherwise a commit held back by a read of its own line would leave
+  // the next fill too late for the next read of the stream, and so on.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_state <= FILL_IDLE;
     end else if (fill_finish) begin
-      fill_state <= FILL_IDLE;
+      fill_state <= (|slot_pending) ? FILL_READ : FILL_IDLE;
     end else begin
       case (fill_state)
         FILL_IDLE: begin
@@ -386,7 +387,7 @@ module pfc_return
   end
 
   always_ff @(posedge clk) begin
-    if (fill_state == FILL_IDLE) begin
+    if (fill_state == FILL_IDLE || fill_finish) begin
       fill_slot <= !slot_pending[0];
       fill_entry <= slot_pending[0] ? slot_index[0] : slot_index[1];
       fill_addr <= pf_addr[slot_pending[0] ? slot_index[0] : slot_index[1]];

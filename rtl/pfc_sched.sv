@@ -22,7 +22,6 @@ module pfc_sched
   input  logic              pf_free_any,
   input  logic [IDX_W-1:0]  pf_free_index,
   input  logic              trk_busy,
-  input  logic              fill_tag_wait,
   input  logic              cap_open,
   output logic              send_demand,
   output logic              send_prefetch,
@@ -118,7 +117,7 @@ module pfc_sched
   // prefetch entry is written through TRK in the cycle it is loaded.
   assign can_load = !mc_req_valid || mc_req_ready;
   assign take_demand = !queue_empty || push_valid;
-  assign take_prefetch = !take_demand && cq_head_ready && pf_free_any && !trk_busy && !fill_tag_wait && cap_open;
+  assign take_prefetch = !take_demand && cq_head_ready && pf_free_any && !trk_busy && cap_open;
   assign send_demand = can_load && take_demand;
   assign send_prefetch = can_load && take_prefetch;
 

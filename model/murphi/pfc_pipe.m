@@ -569,11 +569,7 @@ begin
   end;
 
   -- PROMOTION AND INSERT TAKE TRK WHEN NO REQUEST DOES
-  if !trk_stage.valid & !mc_valid & old_queue_count = 0 & free_prefetch() < PREFETCHES
-     & !exists q: PrefetchId do
-         old_prefetch[q].state = P_FILLING & old_prefetch[q].in_buffer & !old_prefetch[q].void
-         & (old_prefetch[q].step = F_WAIT | old_prefetch[q].step = F_WRITTEN)
-       end then
+  if !trk_stage.valid & !mc_valid & old_queue_count = 0 & free_prefetch() < PREFETCHES then
     for c: CandidateId do
       if !promote & candidate[c].valid & candidate[c].checked then
         p := free_prefetch();
