@@ -47,7 +47,7 @@
     "plusargs": [
       "+test=workload",
       "+test=allmiss,bubble",
-      "+test=sameline",
+      "+test=sameline,spp_depth",
       "+test=fill,return_burst",
       "+test=rst_core,rst_count",
       "+test=rst_lnk",

@@ -3906,6 +3906,150 @@ module pfc_tb;
     check_counters();
   endtask
 
+  // SPP LOOKAHEAD DEPTH
+  // SPP alone, with the tuner off, follows one sampled sequential stream through two pages at each of degrees 4
+  // and 12 (depths of one and three lines). Once a page's chain is running, every later line of the page must be
+  // prefetched.
+  // The read interval is chosen so that the depth covers the 55 core cycles that a prefetch needs to be in the
+  // buffer before its read, so those reads must also hit. Then two sampled streams are read in turn at degrees
+  // 4 and 12. Every training starts a fresh chain there, and its steps must still reach the depth.
+  localparam int DEPTH_PAGES = 2;
+  localparam int DEPTH_STARTUP = 6;            // reads allowed for a page's chain to start, beyond the depth
+  localparam int TURN_READS = 32;
+
+  function automatic longint unsigned sampled_page();
+    longint unsigned page;
+    do
+      page = fresh_page();
+    while (page_hash(page) >= 4'd8);
+    return page;
+  endfunction
+
+  task automatic depth_run(input int degree, input int gap);
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned pages[DEPTH_PAGES];
+    bit proposed[DEPTH_PAGES][64];
+    int depth;
+    int first;
+    int missing;
+    int lowest;
+    longint reads;
+    longint useful;
+    longint sent;
+    longint allowed;
+
+    depth = (degree + 3) / 4;
+    csr_write(REG_DEGREE, 32'(degree));
+    first = prefetch_log.size();
+    read_counters(earlier);
+    foreach (pages[index]) begin
+      pages[index] = sampled_page();
+      for (int offset = 0; offset < 64; offset++) begin
+        push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+        wait_lnk(gap);
+      end
+    end
+    drain(5000.0);
+    read_counters(later);
+
+    // LINES PROPOSED
+    foreach (proposed[index, offset])
+      proposed[index][offset] = 1'b0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      foreach (pages[index]) begin
+        if (page_of(prefetch_log[entry]) == pages[index])
+          proposed[index][prefetch_log[entry] & 63] = 1'b1;
+      end
+    end
+    missing = 0;
+    lowest = 64;
+    foreach (pages[index]) begin
+      for (int offset = depth + DEPTH_STARTUP; offset < 64; offset++) begin
+        if (!proposed[index][offset]) begin
+          missing++;
+          if (offset < lowest)
+            lowest = offset;
+        end
+      end
+    end
+
+    // COUNTS
+    reads = later[C_DEMAND_READS] - earlier[C_DEMAND_READS];
+    useful = later[C_PF_USEFUL] - earlier[C_PF_USEFUL];
+    sent = later[C_PF_SENT] - earlier[C_PF_SENT];
+    allowed = DEPTH_PAGES * (depth + DEPTH_STARTUP);
+    $display("spp_depth: degree %0d, depth %0d, read every %0d link cycles: %0d reads, PF_SENT %0d, PF_USEFUL %0d, PF_ATTACHES %0d, %0d stream lines never prefetched",
+             degree, depth, gap, reads, sent, useful, later[C_PF_ATTACHES] - earlier[C_PF_ATTACHES], missing);
+    $display("FIGURE spp_depth%0d_useful %0d", degree, useful);
+    if (missing > 0)
+      fail($sformatf("degree %0d: %0d lines of the sampled streams were never prefetched, the first at offset %0d",
+                     degree, missing, lowest));
+    if (useful < reads - allowed)
+      fail($sformatf("degree %0d: PF_USEFUL %0d on %0d reads, below the %0d expected once the chains run", degree,
+                     useful, reads, reads - allowed));
+    if (sent < reads - allowed || sent > reads + DEPTH_PAGES * (depth + 1))
+      fail($sformatf("degree %0d: PF_SENT %0d on %0d reads of one stream", degree, sent, reads));
+  endtask
+
+  task automatic turn_run(input int degree);
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned pages[2];
+    int depth;
+    int first;
+    int at_depth;
+    longint reads;
+    longint sent;
+
+    depth = (degree + 3) / 4;
+    csr_write(REG_DEGREE, 32'(degree));
+    pages[0] = sampled_page();
+    pages[1] = sampled_page();
+    first = prefetch_log.size();
+    read_counters(earlier);
+    for (int offset = 0; offset < TURN_READS; offset++) begin
+      foreach (pages[index]) begin
+        push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+        wait_lnk(16);
+      end
+    end
+    drain(5000.0);
+    read_counters(later);
+
+    // The pages are read from line 0, so a page's last read before a prefetch is that many lines in.
+    at_depth = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      foreach (pages[index]) begin
+        if (page_of(prefetch_log[entry]) == pages[index]
+            && int'(prefetch_log[entry] & 63) - (prefetch_log_reads[entry] - 1) == depth)
+          at_depth++;
+      end
+    end
+    reads = later[C_DEMAND_READS] - earlier[C_DEMAND_READS];
+    sent = later[C_PF_SENT] - earlier[C_PF_SENT];
+    $display("spp_depth: two streams in turn at degree %0d: %0d reads, PF_SENT %0d, PF_USEFUL %0d, PF_ATTACHES %0d, %0d prefetches %0d lines ahead",
+             degree, reads, sent, later[C_PF_USEFUL] - earlier[C_PF_USEFUL],
+             later[C_PF_ATTACHES] - earlier[C_PF_ATTACHES], at_depth, depth);
+    $display("FIGURE spp_depth_turns%0d_sent %0d", degree, sent);
+    if (2 * sent < reads)
+      fail($sformatf("two sampled streams in turn at degree %0d: PF_SENT %0d on %0d reads, below half", degree, sent,
+                     reads));
+    if (2 * at_depth < reads)
+      fail($sformatf("two sampled streams in turn at degree %0d: %0d prefetches %0d lines ahead of their read on %0d reads, below half",
+                     degree, at_depth, depth, reads));
+  endtask
+
+  task automatic test_spp_depth();
+    csr_write(REG_CTRL, 32'h5);
+    csr_write(REG_SPP_SAMPLE, 32'd8);
+    depth_run(4, 40);
+    depth_run(12, 16);
+    turn_run(4);
+    turn_run(12);
+    check_counters();
+  endtask
+
   // COUNTERS ACROSS A CORE RESET
   // An op 10 read waits on mc_req with mc_req_ready low, so that MC_STALLS counts every core cycle. core_rst_n
   // falls a quarter core cycle after the core edge that raises ctl_clk_o, and in the second pass one core edge
@@ -4068,6 +4212,7 @@ module pfc_tb;
       "random": test_random_traffic();
       "bubble": test_bubble();
       "spp_ahead": test_spp_ahead();
+      "spp_depth": test_spp_depth();
       "rst_count": test_rst_count();
       "return_burst": test_return_burst();
       "testmode": test_testmode();
