@@ -419,3 +419,99 @@ purpose.
        the committed list. [frozen] starts from the database that the same
        ``make signoff`` rebuilds.
      - ``make eco1-frozen``
+
+Mends of release 1.6
+====================
+
+Release 1.6 mends four faults of release 1.5's RTL that were shown at the
+ports: the all-miss rate at the 40 ns round trip (RD admission now counts an
+answer that is certain in the pop cycle or the next), SPP lookahead that
+never got ahead of a stream, counter events lost at a core reset, and a
+prefetch return that held the return register one cycle after its last
+answer. The lookahead mend also needed the fill sequence: a fill commit held
+back by a read of its own line had stopped the next fill, the buffer checks
+and every prefetch send until it was granted, which kept each later prefetch
+of a stream late. The changed sections of the specification and interface
+were then
+reviewed from the requirements and the plan alone. The review worked the
+admission rule through writes, link resets with orphan answers, core reset,
+returns with several attached reads, buffer hits on the response port,
+``fill_hold`` and ``PF_LIMIT``, recomputed the Tracking depth figures, and
+worked the early end of returns and fill lines and the event pair across
+power-up, a core reset alone and a core reset during a ctl reset. It found no
+fault there. Rows M1 to M6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - The hold of the step beyond the lookahead depth was decided for the
+       whole chain. At depth 3 (degree 9 to 12) steps issue at k, k+2, k+6
+       and k+8, step 3 decides at k+10 while step 4 is in flight, is held,
+       and is overwritten by step 4 at k+11, so line base+3 is never
+       proposed and step 4 carries too high a path confidence. At depth 1
+       with two sampled streams read in turn, SPP proposes nothing, and
+       best-offset leaves those pages to SPP.
+     - serious
+     - The step beyond the depth is issued only when no earlier step is
+       before its decision, so the held step is always the last one in
+       flight. A lower degree lowers the depth no further than one line
+       below the newest step while several are in flight.
+     - ``test=spp_depth`` (degree 4 and 12, and two sampled streams at
+       degree 4), and the model comparison of ``test=spp``, which ends at
+       degree 12
+   * - M2
+     - A kept chain's proposal reached TRK six cycles after its read, two
+       after a best-offset candidate, where the specification and the
+       reference model said five and one.
+     - minor
+     - A read of the first line on the chain's path releases the held step
+       from the training flops, one cycle after TRK, so the proposal reaches
+       TRK four cycles after its read, as a best-offset candidate does. The
+       specification and the model's delay table give 13, 2 and 4 cycles.
+     - the model comparison of ``test=spp``
+   * - M3
+     - "The chain stays the full depth ahead" held only for one sampled
+       stream at about 125 M reads per second. At 250 M the chain stays one
+       line ahead, above 425 M sampled reads per second training drops and
+       lookahead takes no step, and two sampled streams read in turn never
+       keep a chain. A step was also blocked in every training cycle, not
+       only in the pattern-table slots that training uses.
+     - minor
+     - The specification states these limits and the slot rule as built.
+     - ``test=tuner,spp_ahead``, one sampled stream read every 4 link
+       cycles at the 40 ns round trip
+   * - M4
+     - A read that entered the training queue beside another training was
+       checked against the chain's path in its own last stage only when its
+       training hit the signature table, and otherwise renewed the chain.
+     - minor
+     - The specification states both conditions of the late check.
+     - none beyond the specification
+   * - M5
+     - The specification did not say in which cycle a fill line whose reads
+       were all answered before its fill finished is freed, which shows in
+       ``FILL_DROPS``, and the two-in-three return rate assumed that no
+       buffer hit takes the response-FIFO write port.
+     - minor
+     - Both are stated: such a line is freed in the cycle after the fill, or
+       one cycle later when the return register frees a prefetch entry then,
+       and the rate holds while no buffer hit takes the port.
+     - ``test=fill,return_burst``
+   * - M6
+     - The interface said that every counter equals its events since the
+       last ctl reset, and also that events of the two core cycles after
+       ``core_rst_n`` falls may be counted or not. The power-up order of the
+       resets, on which the unknown event pair depends, was given only in
+       the specification.
+     - minor
+     - The interface gives the exception of the two cycles at each core
+       reset, and states that ``ctl_rst_n`` is low while ``core_rst_n`` is
+       low at power-up.
+     - ``test=rst_core,rst_count`` at both divider phases
