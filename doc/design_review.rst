@@ -439,7 +439,9 @@ returns with several attached reads, buffer hits on the response port,
 ``fill_hold`` and ``PF_LIMIT``, recomputed the Tracking depth figures, and
 worked the early end of returns and fill lines and the event pair across
 power-up, a core reset alone and a core reset during a ctl reset. It found no
-fault there. Rows M1 to M6 are its findings.
+fault there. Rows M1 to M6 are its findings. M7 is the finding of a review of
+the fill-sequence change made the same way, which found no fault in its
+hazards.
 
 .. list-table::
    :header-rows: 1
@@ -515,3 +517,16 @@ fault there. Rows M1 to M6 are its findings.
        reset, and states that ``ctl_rst_n`` is low while ``core_rst_n`` is
        low at power-up.
      - ``test=rst_core,rst_count`` at both divider phases
+   * - M7
+     - After the fill-sequence part of the lookahead mend, the specification
+       said that a commit held back by a read of its own line delays neither
+       the next fill nor the candidate queue. It still delays the next fill by
+       the cycles it is held (a commit refused in cycles 10 and 11 moves the
+       next commit request from 13 to 15). The interface still said that
+       fills go before checks at the tag port, and a check now takes the port
+       while a commit waits for its set.
+     - minor
+     - Both documents state the rule as built, and the specification states
+       that the pipeline model leaves out a check during a waiting commit.
+     - ``test=tuner,spp_ahead`` and ``test=fill,return_burst``; the pipeline
+       model does not reach the case

@@ -321,7 +321,9 @@ Internal ports
 These are not pins, but their outcomes show in timing and in the counters.
 
 - Tag SRAM. A lookup is never delayed. A fill step or a candidate buffer check
-  waits for a cycle without a lookup, and fills go before checks. A
+  waits for a cycle without a lookup. Fills go before checks, except that a
+  check takes the port while a commit waits for a request of its set in TAG
+  or TRK. A
   prefetched line uses three slots. When a fill step has waited seven cycles,
   RD stops popping until the step is granted.
 - Line SRAMs. A hit read is never delayed. A fill write waits for a cycle

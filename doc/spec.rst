@@ -446,10 +446,12 @@ and if step 1 is already done the victim way just stays invalid. A read whose
 TRK saw the victim still valid has its DAT read before step 2, because hit
 reads have priority at the line SRAM port.
 
-A fill waiting in the other fill line starts step 1 in the cycle after a
-commit, and a candidate buffer check may take the tag port while a commit
-waits for its set. A commit held back by a read of its own line therefore
-delays neither the next fill nor the candidate queue. Otherwise, on a stream
+When a fill commits, or ends after a void, a fill waiting in the other fill
+line asks for step 1 in the next cycle, with no idle cycle between, and step 1
+is granted in a cycle without a pop. A candidate buffer check may take the tag
+port while a commit waits for its set. A commit held back by a read of its own
+line therefore delays the next fill only by the cycles it is held, and holds
+back neither the checks nor the prefetch loads. Otherwise, on a stream
 whose prefetches arrive just in time, each commit would wait for its own read
 and make the next fill late as well, and every later prefetch of the stream
 would be a late hit.
@@ -1127,7 +1129,10 @@ order, that a valid buffer line holds the latest version, that no backend read
 is sent while an outstanding read covers the same line and version, that an
 attached entry always has a live parent, and that every demand entry can be
 released. The pipeline model also checks reservations, response-FIFO overflow
-and the dropping of orphaned reads.
+and the dropping of orphaned reads. Its tag port is taken in TAG, where the
+design's is taken in RD, so a commit in the model waits only while the port is
+busy, and the model leaves out a buffer check that takes the port while a
+commit waits for a request of its set.
 
 The models found six faults in the plan as first written. Each has a case
 file of the same name in tests/cases/, which gives the events cycle by cycle
