@@ -50,7 +50,7 @@
       "+test=sameline,spp_depth",
       "+test=fill,return_burst",
       "+test=rst_core,rst_count",
-      "+test=rst_lnk",
+      "+test=rst_lnk,set_fill,spp_owner,spp_conf",
       "+test=rst_ctl,limit",
       "+test=csr",
       "+test=tuner,spp_ahead",

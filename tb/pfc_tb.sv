@@ -4176,6 +4176,180 @@ module pfc_tb;
     check_counters();
   endtask
 
+  // FILLS IN EVERY SET
+  // Best-offset alone at degree 8 prefetches ahead of sequential streams through three pages, so its lines
+  // fill every set from its offset up. A read one every 16 link cycles comes long after the fill of its line,
+  // so every prefetched line must be found in the buffer and none may also be read from the backend.
+  localparam int FILL_PAGES = 3;
+
+  task automatic test_set_fill();
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned pages[FILL_PAGES];
+    longint unsigned line;
+    bit filled[64];
+    int first;
+    int sets;
+    int repeated;
+    wait_walk();
+    train_bop();
+    csr_write(REG_DEGREE, 32'd8);
+    first = prefetch_log.size();
+    read_counters(earlier);
+    foreach (pages[index]) begin
+      pages[index] = fresh_page();
+      for (int offset = 0; offset < 64; offset++) begin
+        push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+        wait_lnk(16);
+      end
+    end
+    drain(5000.0);
+    read_counters(later);
+
+    filled = '{default: 1'b0};
+    repeated = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      line = prefetch_log[entry];
+      foreach (pages[index]) begin
+        if (page_of(line) != pages[index])
+          continue;
+        filled[line & 63] = 1'b1;
+        if (backend_demands_of(line) > 0)
+          repeated++;
+      end
+    end
+    sets = 0;
+    foreach (filled[set])
+      sets += int'(filled[set]);
+    $display("set_fill: %0d prefetches into %0d sets, BUFFER_HITS %0d, PF_USEFUL %0d, %0d prefetched lines also read from the backend",
+             later[C_PF_SENT] - earlier[C_PF_SENT], sets, later[C_BUFFER_HITS] - earlier[C_BUFFER_HITS],
+             later[C_PF_USEFUL] - earlier[C_PF_USEFUL], repeated);
+    $display("FIGURE set_fill_rereads %0d", repeated);
+    if (sets < 60)
+      fail($sformatf("the streams' prefetches reached only %0d sets", sets));
+    if (repeated > 0)
+      fail($sformatf("%0d prefetched lines of the streams were also read from the backend", repeated));
+    check_counters();
+  endtask
+
+  // SPP OWNERSHIP OF A SAMPLED PAGE
+  // Best-offset learns from stride-two streams, so its offset is even. Then both prefetchers run at degree 16
+  // on sequential streams through sampled pages whose page number has bit 12 clear. Once SPP has proposed a
+  // line of such a page, best-offset triggers there are left to SPP, whose chain stays within four lines of
+  // the base. From the eighth read of a page on, no prefetch may be more than five lines ahead of the read.
+  localparam int OWNER_PAGES = 6;
+  localparam int OWNER_REACH = 5;
+
+  task automatic test_spp_owner();
+    longint unsigned pages[OWNER_PAGES];
+    int first;
+    int far;
+    int counted;
+    int deepest;
+    int distance;
+    wait_walk();
+    train_bop();
+    csr_write(REG_DEGREE, 32'd16);
+    csr_write(REG_SPP_SAMPLE, 32'd8);
+    csr_write(REG_CTRL, 32'h7);
+    first = prefetch_log.size();
+    foreach (pages[index]) begin
+      do
+        pages[index] = sampled_page();
+      while (pages[index][12]);
+      for (int offset = 0; offset < 64; offset++) begin
+        push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+        wait_lnk(16);
+      end
+    end
+    drain(5000.0);
+
+    far = 0;
+    counted = 0;
+    deepest = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      foreach (pages[index]) begin
+        if (page_of(prefetch_log[entry]) != pages[index] || prefetch_log_reads[entry] < 8)
+          continue;
+        distance = int'(prefetch_log[entry] & 63) - (prefetch_log_reads[entry] - 1);
+        counted++;
+        if (distance > deepest)
+          deepest = distance;
+        if (distance > OWNER_REACH)
+          far++;
+      end
+    end
+    $display("spp_owner: %0d prefetches after the eighth read of a page, %0d more than %0d lines ahead, the farthest %0d",
+             counted, far, OWNER_REACH, deepest);
+    $display("FIGURE spp_owner_far %0d", far);
+    if (counted == 0)
+      fail("no prefetch on the sampled pages after their eighth read");
+    if (far > 0)
+      fail($sformatf("%0d prefetches on SPP's pages more than %0d lines ahead of the read, the farthest %0d",
+                     far, OWNER_REACH, deepest));
+    check_counters();
+  endtask
+
+  // SPP PATH CONFIDENCE
+  // SPP alone at degree 32 follows streams whose deltas are one or two lines at random, so a signature predicts
+  // its next delta about half the time. The path confidence then falls below 0.25 after two or three steps,
+  // well short of the depth of eight steps. The first half of the pages trains the tables, and on the second
+  // half no prefetch may be more than eight lines ahead of the page's last read.
+  localparam int CONF_PAGES = 8;
+  localparam int CONF_REACH = 8;
+
+  task automatic test_spp_conf();
+    longint unsigned pages[CONF_PAGES];
+    int offsets[CONF_PAGES][$];
+    int offset;
+    int first;
+    int far;
+    int counted;
+    int deepest;
+    int distance;
+    wait_walk();
+    csr_write(REG_CTRL, 32'h5);
+    csr_write(REG_SPP_SAMPLE, 32'd8);
+    csr_write(REG_DEGREE, 32'd32);
+    first = prefetch_log.size();
+    foreach (pages[index]) begin
+      pages[index] = sampled_page();
+      offset = 0;
+      while (offset < 64) begin
+        offsets[index].push_back(offset);
+        push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+        wait_lnk(16);
+        offset += chance(test_random, 50) ? 2 : 1;
+      end
+    end
+    drain(5000.0);
+
+    far = 0;
+    counted = 0;
+    deepest = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      for (int index = CONF_PAGES / 2; index < CONF_PAGES; index++) begin
+        if (page_of(prefetch_log[entry]) != pages[index] || prefetch_log_reads[entry] < 1)
+          continue;
+        distance = int'(prefetch_log[entry] & 63) - offsets[index][prefetch_log_reads[entry] - 1];
+        counted++;
+        if (distance > deepest)
+          deepest = distance;
+        if (distance > CONF_REACH)
+          far++;
+      end
+    end
+    $display("spp_conf: %0d prefetches on the trained pages, %0d more than %0d lines ahead, the farthest %0d",
+             counted, far, CONF_REACH, deepest);
+    $display("FIGURE spp_conf_far %0d", far);
+    if (counted == 0)
+      fail("no prefetch on the pages read after SPP's training");
+    if (far > 0)
+      fail($sformatf("%0d prefetches more than %0d lines ahead of the read on streams of low path confidence, the farthest %0d",
+                     far, CONF_REACH, deepest));
+    check_counters();
+  endtask
+
   // The spp run replays both traces after its directed part, each from a core and ctl reset, so that each trace
   // meets empty tables, the reset settings and cleared counters, as the model does.
   task automatic restart_slice();
@@ -4216,6 +4390,9 @@ module pfc_tb;
       "rst_count": test_rst_count();
       "return_burst": test_return_burst();
       "testmode": test_testmode();
+      "set_fill": test_set_fill();
+      "spp_owner": test_spp_owner();
+      "spp_conf": test_spp_conf();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
