@@ -4232,6 +4232,29 @@ module pfc_tb;
     check_counters();
   endtask
 
+  // PREFETCH REACH
+  // A prefetch's distance is its line offset less that of the stream's latest read when it was sent.
+  task automatic tally_reach(input int distance, input int reach, inout int counted, inout int far,
+                             inout int deepest);
+    counted++;
+    if (distance > deepest)
+      deepest = distance;
+    if (distance > reach)
+      far++;
+  endtask
+
+  task automatic judge_reach(input string test, input string pages, input int reach, input int counted,
+                             input int far, input int deepest);
+    $display("%s: %0d prefetches %s, %0d more than %0d lines ahead, the farthest %0d", test, counted, pages, far,
+             reach, deepest);
+    $display("FIGURE %s_far %0d", test, far);
+    if (counted == 0)
+      fail($sformatf("no prefetch %s", pages));
+    if (far > 0)
+      fail($sformatf("%0d prefetches %s more than %0d lines ahead of the read, the farthest %0d", far, pages, reach,
+                     deepest));
+  endtask
+
   // SPP OWNERSHIP OF A SAMPLED PAGE
   // Best-offset learns from stride-two streams, so its offset is even. Then both prefetchers run at degree 16
   // on sequential streams through sampled pages whose page number has bit 12 clear. Once SPP has proposed a
@@ -4272,21 +4295,10 @@ module pfc_tb;
         if (page_of(prefetch_log[entry]) != pages[index] || prefetch_log_reads[entry] < 8)
           continue;
         distance = int'(prefetch_log[entry] & 63) - (prefetch_log_reads[entry] - 1);
-        counted++;
-        if (distance > deepest)
-          deepest = distance;
-        if (distance > OWNER_REACH)
-          far++;
+        tally_reach(distance, OWNER_REACH, counted, far, deepest);
       end
     end
-    $display("spp_owner: %0d prefetches after the eighth read of a page, %0d more than %0d lines ahead, the farthest %0d",
-             counted, far, OWNER_REACH, deepest);
-    $display("FIGURE spp_owner_far %0d", far);
-    if (counted == 0)
-      fail("no prefetch on the sampled pages after their eighth read");
-    if (far > 0)
-      fail($sformatf("%0d prefetches on SPP's pages more than %0d lines ahead of the read, the farthest %0d",
-                     far, OWNER_REACH, deepest));
+    judge_reach("spp_owner", "on the sampled pages after their eighth read", OWNER_REACH, counted, far, deepest);
     check_counters();
   endtask
 
@@ -4332,21 +4344,10 @@ module pfc_tb;
         if (page_of(prefetch_log[entry]) != pages[index] || prefetch_log_reads[entry] < 1)
           continue;
         distance = int'(prefetch_log[entry] & 63) - offsets[index][prefetch_log_reads[entry] - 1];
-        counted++;
-        if (distance > deepest)
-          deepest = distance;
-        if (distance > CONF_REACH)
-          far++;
+        tally_reach(distance, CONF_REACH, counted, far, deepest);
       end
     end
-    $display("spp_conf: %0d prefetches on the trained pages, %0d more than %0d lines ahead, the farthest %0d",
-             counted, far, CONF_REACH, deepest);
-    $display("FIGURE spp_conf_far %0d", far);
-    if (counted == 0)
-      fail("no prefetch on the pages read after SPP's training");
-    if (far > 0)
-      fail($sformatf("%0d prefetches more than %0d lines ahead of the read on streams of low path confidence, the farthest %0d",
-                     far, CONF_REACH, deepest));
+    judge_reach("spp_conf", "on the pages read after SPP's training", CONF_REACH, counted, far, deepest);
     check_counters();
   endtask
 
