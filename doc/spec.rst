@@ -1132,7 +1132,9 @@ released. The pipeline model also checks reservations, response-FIFO overflow
 and the dropping of orphaned reads. Its tag port is taken in TAG, where the
 design's is taken in RD, so a commit in the model waits only while the port is
 busy, and the model leaves out a buffer check that takes the port while a
-commit waits for a request of its set.
+commit waits for a request of its set. It admits a read only when a demand
+entry is free without counting an answer that is certain in the next cycle,
+so the admission credit of the Request pipeline section is not checked by it.
 
 The models found six faults in the plan as first written. Each has a case
 file of the same name in tests/cases/, which gives the events cycle by cycle

@@ -44,6 +44,7 @@ rebuild-f2cc82d   GDS                 .          .           .          none    
 hold-233e33c      hold sessions       .          .           .          .                  .      9,326 to 9,965 explained     hold_rise.rst
 eco1-f6324c0      ECO detailed route  .          .           .          .                  .      552 cells in, 336 out        eco1.rst
 eco1-e8a8317      ECO detailed route  -709.3     -200,200    +2.7       .                  915    552 in, 336 out, no fill     eco1.rst
+full-2401ac3      GDS, sign-off       +19.4      0           +2.4       none               0      4.22% hold buffers           full_2401ac3.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -217,3 +218,10 @@ checks, every own check passing. ``make handoff``, ``make check-handoff``,
 ``SIGNOFF PASS`` with 29 checks. A clean
 run of 0dd20ca started before it was stopped in its clock stage, when the
 trial above came in, and left no result.
+
+Run full-2401ac3 is ``make signoff THREADS=12`` from a clean clone of
+2401ac3 with an empty build folder, the first layout with ``PF_LIMIT`` in the
+RTL and the release 1.6 mends, before the second half of the lookahead mend.
+Its WNS and hold columns are the sign-off figures. Its router column is the
+sign-off command's count on the final database; the hold ECO's router
+reported 112 markers of its own (``full_2401ac3.rst``).

@@ -2,21 +2,21 @@
 
 Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Type 3 memory expander. It sits between the CXL.mem transaction layer (north, `lnk_clk`, 500 MHz) and the memory controller (south, `core_clk`, 850 MHz). Reads hit a 16 KiB prefetch buffer, attach to an in-flight prefetch or demand read, or go to the controller. A best-offset and a signature-path prefetcher propose lines, and a SARSA tuner sets the prefetch degree every 512 demand reads. The block is one flat level, `pfc`, in ASAP7 with 14 SRAM macros, following "CAPO: Enhancing CXL-based Memory Expanders with Adaptive Prefetching" (sections 4.2 and 4.3) in fixed point.
 
-![pfc standard cells by unit, run full-ce560e5](runs/pfc_units.png)
+![pfc standard cells by unit, run full-2401ac3](runs/pfc_units.png)
 
-The picture shows the final database of run `full-ce560e5` (release 1.4) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-ce560e5` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
+The picture shows the final database of run `full-2401ac3` (release 1.6, on the first lookahead mend) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-2401ac3` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
-**Release 1.5: PF_LIMIT by a functional ECO on release 1.4's routed block; see the status below.** Release 1.5 adds one register, `PF_LIMIT` at 0x01C (reset 24, ID revision 2), which caps the prefetch entries in state sent, so that firmware can bound the prefetch reads that stand in the memory controller's read queue ahead of demand reads ("Hilversum-PFC specification", section Prefetch entries; interface, section Registers). At its reset value the block behaves as release 1.4, cycle for cycle, and every bench figure is unchanged. The change is an ECO in the sense of the requirements:
-- the RTL, bench, reference models and test cases of release 1.4 stay as they are, and `make gds` still rebuilds release 1.4's database: a clean clone of f2cc82d with an empty build folder (run `rebuild-f2cc82d`) gave a `6_final.odb` byte for byte equal to that of run `full-ce560e5`;
-- the change is the patches in `eco/` (RTL, reference models, bench), which `make eco-src` applies to a copy and `make eco-synth` synthesizes with the frozen script;
-- `make eco1` copies the fan-in cones of the 82 registers whose next state changed from that netlist into release 1.4's final database (552 cells in, 336 dead cells out, 11 new registers in the scan chains of their clocks), places the new cells with every start cell locked, routes the changed nets and their neighbours, and repairs setup and hold with the release's own ECO stages (`scripts/eco_cones.py`, `flow/eco1_build.tcl`, `mk/layout_eco1.mk`);
-- `signoff/pfc_eco1.toml` judges it with the same locked limits, a `[frozen]` table that keeps ports, pins, pin order, outline, placement and clock tree of release 1.4, and goals on the cells added, removed and moved and the nets rerouted.
+**Release 1.6: PF_LIMIT in the RTL and four mends, laid out afresh.** Release 1.6 takes `PF_LIMIT` into the RTL and mends four faults of release 1.5 that showed at the ports ("Hilversum-PFC specification", sections Request pipeline, Tracking depth, Prefetchers and candidates, Return path and fill buffer, CSR block; `doc/design_review.rst`, section Mends of release 1.6):
+- RD admission counts an entry free when its answer is certain in the pop cycle or the next, so all-miss traffic keeps 32.00 GB/s up to a controller round trip of 35 core cycles (41.2 ns), against 31.85 GB/s at 34 cycles in release 1.5;
+- SPP lookahead keeps its chain along the stream it follows and holds only its last step, and a fill commit held back by a read of its own line no longer stops the next fill, the buffer checks and the prefetch loads, so a sampled page read every 4 link cycles gets 206 useful prefetches in 256 reads, against 6 in release 1.5;
+- the core-side event pair is held through a core reset, so no counter loses the events from before `core_rst_n` falls;
+- a prefetch return and a fill line end in the cycle of their last answer, so back-to-back returns are taken at two in every three core cycles.
 
-**Release 1.5 is not signed off: it has no final database yet.** What stands (`runs/eco1.rst`, `signoff/pending`):
-- the specification and interface carry `PF_LIMIT`, and a fresh review of the change (findings R1 to R6 in `doc/design_review.rst`) was worked into the documents, the bench and the planner;
-- on the patched copy the design and bench pass with release 1.4's figures (`bench_rsp_gbps` 32.0; accuracy 0.675, coverage 0.387, 405 useful, degree 8), and the cap tests at 0, 1 and 4, the cap lowered in flight and a ctl reset alone pass (CI step `eco1-function`); coverage and mutants were not run on the patched design;
-- the ECO's routed database before repair (run `eco1-e8a8317`) passes `equiv` against the patched netlist, `placement`, and `frozen` (no start cell moved, ports, pins, pin order, outline and clock tree kept; 552 cells added and 336 removed, within the goals of 1,104 and 672);
-- it misses routing (915 markers after the router's DRT-1231 fallback rerouted every net), setup in func (-709.3 ps at SS), slew (445 pins), clock pin slew on the new registers (154.9 ps at TT on 10 pins) and the rerouted-net goal (52,011 against 18,300), and its fill step hung, so the setup and hold ECO stages, the final stage, the sign-off run of `pfc_eco1`, its own checks and the hand-off views were not run. The hand-off views and integration notes therefore stay those of release 1.4.
+The testbench measures the response rate over a window in which `lnk_rsp_ready` is high in every cycle, with the controller returning each read 40 ns after its `mc_req` transfer (interface, section Latency and rate). Host back-pressure has a test of its own.
+
+**Release 1.6 is not signed off.** Run `full-2401ac3` (`runs/full_2401ac3.rst`) is `make signoff THREADS=12` from a clean clone of 2401ac3 with an empty build folder. That commit holds `PF_LIMIT` and the first three mends but only the first half of the lookahead mend, and the second half (6a09f6f, 2cb3e3c) came while it ran, so no layout of the release's RTL exists yet. On that layout the sign-off command gave `SIGNOFF FAIL` with 23 checks passed: every physical check passed (timing in both modes at SS, TT and FF, clocks, electrical, routing, DRC, LVS, equivalence, crossings, power, IR drop), and `bench`, `gatesim`, `coverage` and `mutants` failed only on the run `tuner,spp_ahead`, which that RTL misses (47 useful prefetches where 192 are needed). Two own checks miss: `tst_clk` register skew in shift (89.5 ps at SS against 80) and the starting utilization (56.5% against the specification's 56%, since the mends and `PF_LIMIT` add cells to a core sized for the frozen RTL of release 1.1). On the release's RTL, CI passed on commit 82372da with every testbench run passing and coverage and mutants over their bars. What stays open is in `signoff/pending`.
+
+**Release 1.5: PF_LIMIT as a functional ECO on release 1.4's routed block, not completed.** Release 1.5 added one register, `PF_LIMIT` at 0x01C (reset 24, ID revision 2), which caps the prefetch entries in state sent ("Hilversum-PFC specification", section Prefetch entries; interface, section Registers), as patches in `eco/` on release 1.4's frozen RTL and an ECO on its final database: a planner that copies the changed fan-in cones and proves the cut points (`scripts/eco_cones.py`), its placement and routing with every start cell locked (`flow/eco1_*.tcl`), and a sign-off configuration with a `[frozen]` table (`signoff/pfc_eco1.toml`). Its routed database passed `equiv`, `placement` and `frozen`, but routing, setup, slew and its fill step did not close, so it never reached a final database (`runs/eco1.rst`). Release 1.6 takes `PF_LIMIT` into the RTL and lays the block out again, so these patches and scripts stay in the tree outside the build and CI, and they run at commit 39dfd74 (`make eco1` there).
 
 **Release 1.4: commit ce560e5, signed off: SIGNOFF PASS, the release bars pass, and every own check passes.** Run `full-ce560e5` (`runs/full_ce560e5.rst`) is `make signoff THREADS=14` from a clean clone of ce560e5 with an empty build folder, with nothing seeded or replaced. The sign-off command gave `SIGNOFF PASS` with 28 checks passed, `lock` among them, and every own check in `make metrics` passed, so `signoff/pending` is empty. `make handoff` and `make check-handoff` ran on the same database, and all four hand-off views lie in the window. `signoff run signoff/pfc.toml --release` then ran on the record commit 6d7d1ae, on the same build folder, and gave `SIGNOFF PASS` with 29 checks passed, its `record` check among them. Against release 1.3:
 - core insertion delay went from 351.3 to 327.2 ps at SS, with the core tree's upper five levels as BUFx16f (ce560e5, `runs/clock_rework.rst`, section Upper core levels);
@@ -34,41 +34,42 @@ The picture shows the final database of run `full-ce560e5` (release 1.4) with ev
 
 ## Targets and measured results
 
-Release 1.5 has no final database yet, so the table is release 1.4's. Every figure is from the layout of run `full-ce560e5` (release 1.4): a clean `make signoff THREADS=14` of ce560e5 with an empty build folder (`runs/full_ce560e5.rst`), unless the row names another run.
+Layout figures are from run `full-2401ac3` (`runs/full_2401ac3.rst`), the newest layout, of commit 2401ac3, whose lookahead mend is not the release's. Testbench, coverage and mutant figures are from CI on commit 82372da, which has the release's RTL. Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | PASS, 28 checks passed (`lock` among them); with `--release` on the record commit 6d7d1ae, PASS with 29 (`record` among them); release 1.3 passed only on a second pass, release 1.2 failed clock pin slew | full-ce560e5, ce560e5 |
-| setup, both modes, SS, TT and FF | met at 850 MHz | func +26.7 ps at SS, +183.5 ps at TT, +259.2 ps at FF; shift over +1,048 ps | full-ce560e5, ce560e5 |
-| hold, both modes, SS, TT and FF | met | func +12.5 ps at SS, +7.0 ps at TT, +2.1 ps at FF; shift +3.2, +3.6, +2.1 ps; output hold +35.9 ps at FF and above | full-ce560e5, ce560e5 |
-| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-ce560e5, ce560e5 |
-| gate-level runs | pass | every test passes on the synthesized and the final netlist (`gatesim`, 24 of 24 items) | full-ce560e5, ce560e5 |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: every pin on its net | full-ce560e5, ce560e5 |
-| power | (workload run) | 87.2 mW at TT on the workload (estimate: typical-only macro views) | full-ce560e5, ce560e5 |
-| IR drop | 3% per rail | VSS 1.92%, VDD 1.83% (static) | full-ce560e5, ce560e5 |
-| response rate, `bench_rsp_gbps` | at least 32.0 GB/s | 32.00 (workload), 32.00 (all-miss at the 40 ns round trip), on the RTL | full-ce560e5, ce560e5 |
-| prefetch effectiveness | (sustained run, against the model) | accuracy 0.675, coverage 0.387, 405 useful prefetches, degree 8; best offset 3 | full-ce560e5, ce560e5 |
-| tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 23.87 GB/s) | runs/synth_depth.rst, 5aa661c |
-| cells | about 50,000 | 65,826 after synthesis, 60,699 without buffers and ties (14,936 registers); 82,878 at the end (9,965 of them hold buffers) | full-ce560e5, ce560e5 |
-| outline | 3:2 at 56% starting utilization | core 229.986 x 153.36 um, die 234.32 x 157.68 um (36,947.6 um2), 56.0% at the start, 65.3% at the end | full-ce560e5, ce560e5 |
-| SLVT share | at most 35% of cells | 11.09% synthesized, 10.12% final | full-ce560e5, ce560e5 |
-| hold-buffer share | under 10% of cell area | 4.71% (9,965 buffers, 592.7 um2); 11.27% in release 1.1 | full-ce560e5, ce560e5 |
-| clock skew | 80 ps per domain | core 60.7, ctl 49.7, lnk 54.2 ps at SS; core 51.6, ctl 38.5, lnk 43.6 ps at TT (routed, extracted); tst_clk in shift 63.9 ps at SS, 54.9 at TT | full-ce560e5, ce560e5 |
-| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 28.5, ctl 38.9, lnk 26.2 ps at SS | full-ce560e5, ce560e5 |
-| insertion delay | 350 ps (420 ps on ctl_clk) | core 327.2, ctl 382.2, lnk 298.4 ps at SS; tst_clk 357.4 ps in shift (held to 420) | full-ce560e5, ce560e5 |
-| clock pin slew | 60 ps at TT | 49.1 ps, 0 of 14,936 register pins over | full-ce560e5, ce560e5 |
-| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 27.6 ps (response-FIFO bank 6 read clock) | full-ce560e5, ce560e5 |
-| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 725,243 um of wire, 0 router markers, 0 after the hold ECO | full-ce560e5, ce560e5 |
-| electrical | slew at most 320 ps | no pin over (worst 255.6 ps at SS; 315.3 ps on an input buffer in release 1.3) | full-ce560e5, ce560e5 |
-| scan | full scan, 8 chains | 14,935 of 14,936 flops (the divider flop is left out), all 8 chains shift on the routed netlist | full-ce560e5, ce560e5 |
-| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on RTL and synthesized netlist | full-ce560e5, ce560e5 |
-| coverage | 90% of lines and branches | 99.3% lines, 97.2% branches | full-ce560e5, ce560e5 |
-| mutants | 85% (main), 70% (control) | 93% (28 of 30), 95% (19 of 20); the 3 survivors, in the tuner, change no output | full-ce560e5, ce560e5 |
-| hand-off views | models within tolerance of the block | all four views within the window (model minus block -53.9 to +5.4 ps over 2,572 slacks each); LEF equals GDS | full-ce560e5, ce560e5 |
+| sign-off | `SIGNOFF PASS` | FAIL, 23 checks passed; `bench`, `gatesim`, `coverage` and `mutants` failed on that RTL's miss of `tuner,spp_ahead` only (release 1.4: PASS with 28) | full-2401ac3, 2401ac3 |
+| setup, both modes, SS, TT and FF | met at 850 MHz | func +19.4 ps at SS, +212.6 ps at TT, +287.6 ps at FF; shift over +1,023 ps | full-2401ac3, 2401ac3 |
+| hold, both modes, SS, TT and FF | met | func +36.5 ps at SS, +21.3 ps at TT, +4.3 ps at FF; shift +25.8, +13.4, +2.4 ps | full-2401ac3, 2401ac3 |
+| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-2401ac3, 2401ac3 |
+| gate-level runs | pass | 22 of 24: every run but `tuner,spp_ahead` passes on the synthesized and the final netlist | full-2401ac3, 2401ac3 |
+| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: 0 opens, 0 shorts, every port labelled | full-2401ac3, 2401ac3 |
+| power | (workload run) | 88.1 mW at TT on the workload (estimate: typical-only macro views) | full-2401ac3, 2401ac3 |
+| IR drop | 3% per rail | VSS 1.92%, VDD 1.83% (static) | full-2401ac3, 2401ac3 |
+| response rate, `bench_rsp_gbps` | at least 32.0 GB/s with `lnk_rsp_ready` held high | 32.00 (workload); 32.00 all-miss at the 40 ns round trip with op 00 and with op 10 | CI, 82372da |
+| SPP lookahead on a sampled stream | (prefetches ahead as best-offset's) | 206 useful of 256 reads at one read every 4 link cycles (best-offset pages: 204) | CI, 82372da |
+| prefetch effectiveness | (sustained run, against the model) | accuracy 0.762, coverage 0.409, 488 useful prefetches, degree 12; best offset 3 | CI, 82372da |
+| tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 22.31 GB/s, `make rate-depth16`) | runs/synth_depth.rst, 2401ac3 |
+| cells | about 50,000 | 67,245 after synthesis, 62,022 without buffers and ties (15,076 registers); 83,651 placed at the end | full-2401ac3, 2401ac3 |
+| outline | 3:2 at 56% starting utilization | core 229.986 x 153.36 um, die 234.32 x 157.68 um (36,947.6 um2); **56.5% at the start (miss)**, 65.7% at the end | full-2401ac3, 2401ac3 |
+| SLVT share | at most 35% of cells | 10.63% synthesized, 9.52% final | full-2401ac3, 2401ac3 |
+| hold-buffer share | under 10% of cell area | 4.22% | full-2401ac3, 2401ac3 |
+| clock skew | 80 ps per domain | core 59.9, ctl 16.0, lnk 39.0 ps at SS; **tst_clk in shift 89.5 ps at SS, 82.6 at TT (miss)** | full-2401ac3, 2401ac3 |
+| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 22.8, ctl 10.0, lnk 17.0 ps at SS | full-2401ac3, 2401ac3 |
+| insertion delay | 350 ps (420 ps on ctl_clk) | core 342.8, ctl 360.0, lnk 285.0 ps at SS; tst_clk 375.4 ps in shift (held to 420) | full-2401ac3, 2401ac3 |
+| clock pin slew | 60 ps at TT | 53.9 ps, 0 of 15,076 register pins over | full-2401ac3, 2401ac3 |
+| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 28.0 ps (response-FIFO bank 3 read clock) | full-2401ac3, 2401ac3 |
+| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 710,414 um of wire, 0 violations, opens or shorts in sign-off's check (the hold ECO's router reported 112 markers of its own) | full-2401ac3, 2401ac3 |
+| electrical | slew at most 320 ps | no pin over (worst 283.3 ps at FF) | full-2401ac3, 2401ac3 |
+| scan | full scan, 8 chains | 15,075 flops in the chains, all 8 chains shift on the routed netlist | full-2401ac3, 2401ac3 |
+| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on RTL and synthesized netlist | full-2401ac3, 2401ac3 |
+| coverage | 90% of lines and branches | 99.3% lines, 97.3% branches | CI, 82372da |
+| mutants | 85% (main), 70% (control) | 87% (26 of 30), 90% (18 of 20); three of the survivors have tests since 43b9b4d, not yet counted | CI, 82372da |
+| hand-off views | models within tolerance of the block | not made for release 1.6 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
-| tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,017,837 states) | make model, a1ce7d5 |
+| tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,012,329 states) | make model, 82372da |
 
-No figure misses its target. Run names are explained in `runs/README.rst`, and the release's record is `runs/full_ce560e5.rst` (release 1.3: `runs/full_233e33c.rst`, release 1.2: `runs/full_a0a95d2.rst`, release 1.1: `runs/full_26d258c.rst`). Every figure above comes from a run of the commit named.
+Two own checks miss on run `full-2401ac3`, and no layout of the release's RTL exists yet (`signoff/pending`). Run names are explained in `runs/README.rst`.
 
 ## What is closed and what is open
 
@@ -85,13 +86,22 @@ Added in release 1.2: hold repair with HB1xp67, chain links on one clock net hel
 
 Added in release 1.3: clock gates of at most 12 registers, an extreme-unit pass that tries three nets, test legs aimed on the routed movement, and a hold ECO in rounds. Together they meet clock pin slew (53.0 ps), core skew (67.2 ps) and sign-off in full.
 
-Added for release 1.5, not signed off: `PF_LIMIT` in the specification, interface, review, patches and bench, the ECO planner with its proofs and self-test, the ECO stages on the routed block (`make eco1`) and the sign-off configuration `pfc_eco1`; the hold-buffer rise of release 1.4 explained (`runs/hold_rise.rst`).
+Added for release 1.5, not completed: `PF_LIMIT` in the specification, interface, review, patches and bench, the ECO planner with its proofs and self-test, the ECO stages on the routed block and the sign-off configuration `pfc_eco1`, all at commit 39dfd74; the hold-buffer rise of release 1.4 explained (`runs/hold_rise.rst`).
 
 Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs whose last cell comes out where it overshoots. Together they meet core insertion delay (327.2 ps) and `tst_clk` skew in shift (63.9 ps), so every own check passes.
 
-Open for release 1.5, in `signoff/pending`: the ECO's final database, its sign-off run and its own checks (above and `runs/eco1.rst`). Next steps there: the slew repair back in (the second ECO run routed with 0 markers with it), cut points on the buffered copy of a net nearest the new cell, and the cause of the fill step's hang.
+Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review.
 
-Open in release 1.4, with nothing pending:
+Open for release 1.6, in `signoff/pending`:
+- No layout of the release's RTL: `make signoff` has not run on a commit with the second half of the lookahead mend. Run `full-2401ac3` shows the flow of release 1.4 closing timing and every physical check on the mended block without change, but its placement WNS was -25.3 ps and that of CI's placement of 82372da -37.8 ps (ideal clocks, placement parasitics, the same `mc_req` address path), so the release's RTL may need more of the clock stage's repair.
+- `tst_clk` register skew in shift, 89.5 ps at SS against 80 (release 1.4: 63.9 ps). The test legs were aimed on the placement estimate (64.9 ps of spread); the routed spread was not read path by path.
+- The starting utilization, 56.5% against the specification's 56%. The core was sized for the frozen RTL of release 1.1, and `PF_LIMIT` and the mends add 1,419 cells to the synthesis (67,245 against 65,826); a larger core changes the floorplan.
+- The mutant count with the three new tests has not been measured; CI measures it on the landing.
+- The hold ECO's router stopped on DRT-1231 and took the fallback that routes every signal net again. It reported 112 markers of its own (mostly clock nets with the tree's non-default rule beside the rails), while the sign-off command's routing check found 0 violations, opens and shorts and the DRC deck passed. The difference was not explained.
+
+Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); a single sampled stream read every 2 link cycles restarts SPP's chain at almost every training; two sampled streams read in turn never keep a chain; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit. Two runs of the testbench leave state that a test joined after them in the same run trips on: after `csr` the host's reads were not accepted, and after `allmiss,bubble` a test saw a prefetch while prefetching was off by its own setting. The new tests therefore join `sameline` and `rst_lnk`, and the cause was not read.
+
+Open since release 1.4:
 - The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
 - The hold-buffer share rose from 4.42% to 4.71% between releases 1.3 and 1.4. Release 1.3's clock stage, rebuilt from release 1.4's placement, shows the cause (`runs/hold_rise.rst`): the BUFx16f levels sped up the clock-gate branch by about 10 ps at FF but the register branch, which clocks the SRAMs and the ungated registers, by only 5, and the shorter test legs moved the lnk and ctl trees 17 ps earlier in shift. The clock stage gained 701 buffers and the route stage 62 fewer. No remedy was tried.
 - The hold ECO's fallback after a DRT-1231 stop (every signal net rerouted on its guides, 11cb954) has not been taken by any run.
@@ -99,7 +109,7 @@ Open in release 1.4, with nothing pending:
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, plus OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, `tclsh` and GNU make. The ECO planner (`scripts/eco_cones.py`) also uses Yosys's ABC (`yosys-abc`). `make model` also needs rumur and cpp (Debian packages `rumur` and `cpp`), and the own checks use `openroad`, `iverilog` and `klayout`.
+The project needs the machine's `signoff` command, which is its sign-off, plus OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with numpy, `tclsh` and GNU make. The ECO planner of release 1.5 (`scripts/eco_cones.py`, at commit 39dfd74) also uses Yosys's ABC (`yosys-abc`). `make model` also needs rumur and cpp (Debian packages `rumur` and `cpp`), and the own checks use `openroad`, `iverilog` and `klayout`.
 
 ## Test command
 
@@ -107,9 +117,9 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, the ECO planner's self-test (`make test-eco-cones`), `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the ECO's patched copy (`make eco-src`) with `signoff run signoff/pfc_eco1.toml --only design,bench`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 53553c5 it passed all ten steps in 17 min 56 s with `THREADS=14` from a clean clone with an empty HOME, with no other run beside it; the ECO's step took 566 s of that. For commit e8a8317 it passed all ten steps in 31 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the ECO run's router on 14 threads; the ECO's step took 583 s of that. For commit f2cc82d (release 1.4, eight steps) it took 12 min 10 s with `THREADS=14` alone. Earlier figures are in the run records.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 82372da it passed all eight steps in 43 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-2401ac3` on 12 threads; for e64bf3f, in 31 min 38 s with `THREADS=6` beside testbench runs. Earlier figures are in the run records.
 
-`make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks, then the ECO (`make eco1`), `signoff run signoff/pfc_eco1.toml` and the own checks on the ECO's database (`make metrics-eco1`) (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
+`make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
 ## Repository
 
