@@ -64,7 +64,7 @@ Layout figures are from run `full-2401ac3` (`runs/full_2401ac3.rst`), the newest
 | scan | full scan, 8 chains | 15,075 flops in the chains, all 8 chains shift on the routed netlist | full-2401ac3, 2401ac3 |
 | four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on RTL and synthesized netlist | full-2401ac3, 2401ac3 |
 | coverage | 90% of lines and branches | 99.3% lines, 97.3% branches | CI, 82372da |
-| mutants | 85% (main), 70% (control) | 87% (26 of 30), 90% (18 of 20); three of the survivors have tests since 43b9b4d, not yet counted | CI, 82372da |
+| mutants | 85% (main), 70% (control) | 93% (28 of 30), 95% (19 of 20); the 3 survivors, in the tuner, change no output (82372da: 26 of 30 and 18 of 20, before the tests of 43b9b4d) | CI, 869ee9a |
 | hand-off views | models within tolerance of the block | not made for release 1.6 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
 | tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,012,329 states) | make model, 82372da |
@@ -96,7 +96,6 @@ Open for release 1.6, in `signoff/pending`:
 - No layout of the release's RTL: `make signoff` has not run on a commit with the second half of the lookahead mend. Run `full-2401ac3` shows the flow of release 1.4 closing timing and every physical check on the mended block without change, but its placement WNS was -25.3 ps and that of CI's placement of 82372da -37.8 ps (ideal clocks, placement parasitics, the same `mc_req` address path), so the release's RTL may need more of the clock stage's repair.
 - `tst_clk` register skew in shift, 89.5 ps at SS against 80 (release 1.4: 63.9 ps). The test legs were aimed on the placement estimate (64.9 ps of spread); the routed spread was not read path by path.
 - The starting utilization, 56.5% against the specification's 56%. The core was sized for the frozen RTL of release 1.1, and `PF_LIMIT` and the mends add 1,419 cells to the synthesis (67,245 against 65,826); a larger core changes the floorplan.
-- The mutant count with the three new tests has not been measured; CI measures it on the landing.
 - The hold ECO's router stopped on DRT-1231 and took the fallback that routes every signal net again. It reported 112 markers of its own (mostly clock nets with the tree's non-default rule beside the rails), while the sign-off command's routing check found 0 violations, opens and shorts and the DRC deck passed. The difference was not explained.
 
 Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); a single sampled stream read every 2 link cycles restarts SPP's chain at almost every training; two sampled streams read in turn never keep a chain; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit. Two runs of the testbench leave state that a test joined after them in the same run trips on: after `csr` the host's reads were not accepted, and after `allmiss,bubble` a test saw a prefetch while prefetching was off by its own setting. The new tests therefore join `sameline` and `rst_lnk`, and the cause was not read.
@@ -117,7 +116,7 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 82372da it passed all eight steps in 43 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-2401ac3` on 12 threads; for e64bf3f, in 31 min 38 s with `THREADS=6` beside testbench runs. Earlier figures are in the run records.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 869ee9a it passed all eight steps in 18 min 36 s with `THREADS=14` from a clean clone with an empty HOME, alone. For commit 82372da it passed all eight steps in 43 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-2401ac3` on 12 threads; for e64bf3f, in 31 min 38 s with `THREADS=6` beside testbench runs. Earlier figures are in the run records.
 
 `make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
