@@ -2,7 +2,7 @@ set results $::env(RESULTS_DIR)
 set step $::env(PFC_ECO_HOLD_STEP)
 set mode func
 set corner slow
-if {$step in {plan report}} {
+if {$step in {legs plan report}} {
   set mode $::env(PFC_ECO_HOLD_MODE)
   set corner $::env(PFC_ECO_HOLD_CORNER)
 }
@@ -85,9 +85,13 @@ proc endpoint_pin {name} {
 }
 
 # Each buffer goes between the endpoint and what drove it, so a chain is built from its far end. The resizer
-# names it "hold" and a serial number, as its own hold buffers, so that the cell mix counts it with them.
+# names it "hold" and a serial number, as its own hold buffers, so that the cell mix counts it with them. A
+# delay cell on a test leg of a root mux is named as the clock stage names those (tst_delay).
+proc is_leg {endpoint} { string match {u_clk_rst.u_*_mux.u_mux/A1} $endpoint }
+
 proc insert_delay {endpoint cell} {
-  set buffer [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins [endpoint_pin $endpoint] -buffer_name hold]
+  set name [expr {[is_leg $endpoint] ? "tst_delay" : "hold"}]
+  set buffer [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins [endpoint_pin $endpoint] -buffer_name $name]
   set inst [$::block findInst [get_full_name $buffer]]
   if {$inst eq "NULL"} { utl::error FLW 973 "no buffer was made before $endpoint" }
   return $inst
@@ -260,7 +264,7 @@ if {$step eq "build"} {
 # Planning reads the routed extraction, on which the new short nets are left unannotated. The report extracts
 # the ECO'd database once for all its sessions.
 source $::env(PFC_FLOW)/routed_rc.tcl
-if {$step eq "plan"} {
+if {$step in {legs plan}} {
   read_spef $source_spef
 } else {
   read_routed_spef $spef
@@ -268,6 +272,162 @@ if {$step eq "plan"} {
 
 # CONSTRAINTS
 read_mode_sdc $mode
+
+# TEST LEGS
+# The clock stage aims the delay cells on the test legs on the placement estimate, moved by a routed movement
+# taken from older runs (flow/tst_balance.tcl). In run full-2401ac3 the trees moved otherwise: from that
+# stage's figures to the routed extraction, the core tree's registers by +17.0 to +30.7 ps, the lnk tree's by
+# +6.1 to -1.6 and the ctl tree's by +13.4 to +17.0, so that shift latencies at SS spread 89.5 ps over the
+# registers (the lnk tree up to 30 ps below the core tree) and 103.2 ps over the macros. So the first round
+# measures each tree in shift at SS on the routed extraction and plans more delay on its leg, and the plan
+# sessions then repair hold with those cells in place. As in the clock report, scan_en is freed, since a clock
+# gate passes no rising edge to the timer while its test enable is held.
+source $::env(PFC_ROOT)/scripts/clock_latency.tcl
+set leg_trees {core lnk ctl}
+set leg_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+
+proc leg_pin {tree} { return u_clk_rst.u_${tree}_mux.u_mux/A1 }
+
+proc leg_arrival {tree} {
+  sta::find_timing_cmd 1
+  latency [lindex [[endpoint_pin [leg_pin $tree]] vertices] 0] rise tst_clk
+}
+
+# The sinks of a tree are found forward from its root buffer through every cell that is no register and no
+# macro, up to the next root mux. A register or macro clock pin counts where the timer gives it an active edge.
+proc tree_sinks {tree} {
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
+  set root [$::block findInst u_clk_rst.u_${tree}_mux.u_mux.root_buf]
+  if {$root eq "NULL"} { utl::error FLW 989 "no root buffer of the $tree tree" }
+  set queue {}
+  foreach term [$root getITerms] { if {[$term isOutputSignal]} { lappend queue [$term getNet] } }
+  set seen {}
+  set sinks {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[string match {u_clk_rst.u_*_mux.u_mux} [$inst getName]]} continue
+      set name [$inst getName]/[[$term getMTerm] getName]
+      set is_macro [[$inst getMaster] isBlock]
+      if {$is_macro || [dict exists $registers $name]} {
+        set vertex [lindex [[sta::find_pin $name] vertices] 0]
+        set transition [active_transition $vertex]
+        if {$transition ne ""} {
+          lappend sinks [list $vertex $transition $is_macro]
+          continue
+        }
+        if {$is_macro} continue
+      }
+      # Buffers, inverters and clock gates take the clock on A or CLK, as the clock stage's walk does.
+      if {[[$term getMTerm] getName] ni {A CLK}} continue
+      foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [$out getNet] } }
+    }
+  }
+  return $sinks
+}
+
+# Earliest and latest shift latency of each tree's registers and of its macros, in ps.
+proc tree_ranges {} {
+  sta::find_timing_cmd 1
+  set ranges {}
+  foreach tree $::leg_trees {
+    set values {0 {} 1 {}}
+    foreach sink [tree_sinks $tree] {
+      lassign $sink vertex transition is_macro
+      set value [latency $vertex $transition tst_clk]
+      if {$value ne ""} { dict lappend values $is_macro $value }
+    }
+    if {[llength [dict get $values 0]] == 0} { utl::error FLW 990 "tst_clk reaches no register of the $tree tree" }
+    foreach kind {0 1} {
+      set list [dict get $values $kind]
+      dict set ranges $tree $kind [expr {[llength $list] ? [list [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]] : {}}]
+    }
+  }
+  return $ranges
+}
+
+proc report_ranges {ranges label} {
+  foreach tree $::leg_trees {
+    set text "$tree tree in shift at SS $label: registers [join [lmap v [dict get $ranges $tree 0] {format %.1f $v}] { to }] ps"
+    if {[llength [dict get $ranges $tree 1]]} {
+      append text ", macros [join [lmap v [dict get $ranges $tree 1] {format %.1f $v}] { to }] ps"
+    }
+    utl::info FLW 991 $text
+  }
+}
+
+# Spread over registers and over macros with delay added to the legs. A delay on the core leg moves the ctl tree
+# too, since the ctl mux takes tst_clk from the core root.
+proc leg_spreads {ranges core lnk ctl} {
+  set shift [dict create core $core lnk $lnk ctl [expr {$core + $ctl}]]
+  set spreads {}
+  foreach kind {0 1} {
+    set ends {}
+    foreach tree $::leg_trees {
+      foreach value [dict get $ranges $tree $kind] { lappend ends [expr {$value + [dict get $shift $tree]}] }
+    }
+    lappend spreads [expr {[llength $ends] ? [tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends] : 0}]
+  }
+  return $spreads
+}
+
+if {$step eq "legs"} {
+  unset_case_analysis [get_ports scan_en]
+  set ranges [tree_ranges]
+  report_ranges $ranges before
+  # The aim is the least larger of the two spreads; among equal ones, the least difference of the two, so that
+  # neither sits at the edge of the other's room; then the least delay. Steps of 2 ps up to 100 ps on each leg.
+  set best {}
+  for {set core 0} {$core <= 100} {incr core 2} {
+    for {set lnk 0} {$lnk <= 100} {incr lnk 2} {
+      for {set ctl 0} {$ctl <= 100} {incr ctl 2} {
+        lassign [leg_spreads $ranges $core $lnk $ctl] registers macros
+        # One key orders by the larger spread, then their difference, then the delay (at most 300 ps).
+        set key [expr {round(max($registers, $macros)) * 1000000 + round(abs($registers - $macros)) * 1000 +
+          $core + $lnk + $ctl}]
+        if {$best eq "" || $key < [lindex $best 0]} { set best [list $key $core $lnk $ctl] }
+      }
+    }
+  }
+  lassign $best - core_aim lnk_aim ctl_aim
+  lassign [leg_spreads $ranges $core_aim $lnk_aim $ctl_aim] registers macros
+  utl::info FLW 992 [format "legs aimed at +%d ps core, +%d lnk, +%d ctl: registers spread %.1f ps, macros %.1f ps" \
+    $core_aim $lnk_aim $ctl_aim $registers $macros]
+
+  # Cells go in one by one before the mux leg, largest first. A cell that overshoots what is left by more than
+  # 3 ps is swapped for the next smaller one; where even the smallest overshoots by more than it would add, it
+  # comes out again.
+  set plan [dict create]
+  foreach tree $leg_trees aim [list $core_aim $lnk_aim $ctl_aim] {
+    set start [leg_arrival $tree]
+    set chain {}
+    while {$aim - ([leg_arrival $tree] - $start) > 3} {
+      if {[llength $chain] == 8} { utl::error FLW 993 "$tree leg: 8 delay cells did not reach +$aim ps" }
+      set left [expr {$aim - ([leg_arrival $tree] - $start)}]
+      set before [leg_arrival $tree]
+      set inst [insert_delay [leg_pin $tree] [lindex $leg_cells 0]]
+      foreach cell $leg_cells {
+        replace_cell [$inst getName] [get_lib_cells */$cell]
+        if {[leg_arrival $tree] - $before <= $left + 3} break
+      }
+      if {[leg_arrival $tree] - $before - $left > $left} {
+        remove_buffers [$inst getName]
+        break
+      }
+      set chain [linsert $chain 0 [[$inst getMaster] getName]]
+    }
+    if {[llength $chain]} { dict set plan [leg_pin $tree] $chain }
+    utl::info FLW 994 [format "%s leg: %d delay cells, +%.1f ps, aimed +%d" $tree [llength $chain] \
+      [expr {[leg_arrival $tree] - $start}] $aim]
+  }
+  report_ranges [tree_ranges] after
+  write_plan $plan
+}
 
 # PLAN IN ONE MODE AND CORNER
 # The plan of the earlier sessions is applied first. Each endpoint below the margin then takes delay cells,
@@ -297,6 +457,7 @@ if {$step eq "plan"} {
   }
 
   dict for {endpoint chain} $made {
+    if {[is_leg $endpoint]} continue
     while {[llength $chain] > 0 && [setup_slack $endpoint] < $setup_margin} {
       set inst [lindex $chain end]
       set index [lsearch -exact $delay_cells [[$inst getMaster] getName]]
@@ -323,7 +484,12 @@ if {$step eq "plan"} {
 if {$step eq "report"} {
   report_figures 974 after
   foreach endpoint [lsort [dict keys [read_plan]]] {
+    if {[is_leg $endpoint]} continue
     utl::info FLW 981 [format "%s: hold %.1f ps, setup %.1f ps" $endpoint [expr {[hold_slack $endpoint]}] \
       [expr {[setup_slack $endpoint]}]]
+  }
+  if {$mode eq "shift" && $corner eq "slow"} {
+    unset_case_analysis [get_ports scan_en]
+    report_ranges [tree_ranges] "after the build"
   }
 }

@@ -108,6 +108,10 @@ eco: route
 # full-233e33c two endpoints that the plan had left at 3.1 ps or more missed by up to 2.4 ps after the build.
 # So while a report session finds an endpoint under zero, another round plans and builds on what the last one
 # left, up to three rounds.
+# The first round starts with a session that measures each clock tree in shift at SS on the routed extraction
+# and plans more delay cells on the test legs of the root muxes, so that the trees overlap (flow/eco_hold.tcl,
+# TEST LEGS); the plan sessions then repair hold with those cells in place, and the build places them as it
+# places the others.
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
 ECO_HOLD_ROUNDS = 1 2 3
@@ -120,6 +124,8 @@ test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
 	rm -f $(STAGE_RESULTS)/5_5_* $(STAGE_LOGS)/5_5_*; \
 	for round in $(ECO_HOLD_ROUNDS); do \
 		suffix=; [ $$round = 1 ] || suffix=_round$$round; \
+		{ [ $$round != 1 ] || $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_legs PFC_ECO_HOLD_STEP=legs \
+			PFC_ECO_HOLD_MODE=shift PFC_ECO_HOLD_CORNER=slow; } || exit 1; \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
 		$(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
 			PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
