@@ -903,6 +903,11 @@ The clock stage is built as follows.
   at FF), so that register skew plus the offset stays within 80 ps.
 - The response FIFO's read clocks stay on the link tree as sinks. Nearly
   every link register is gated, so no register leaf lies near them.
+- In ``shift`` each root mux takes ``tst_clk`` on its test leg, and delay
+  cells on the legs line the three trees up under one clock. The clock stage
+  aims them on the placement estimate. The hold ECO then measures each tree's
+  registers and macros at SS on the routed extraction and adds cells to the
+  legs where that narrows the spread, before it repairs hold.
 - After the tree, the scan chains are reordered so that flops on one clock
   net follow each other. Each chain keeps its flops, ends and length, and
   shift paths then cross between gated nets about 1,500 times instead of
