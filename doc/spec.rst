@@ -1099,7 +1099,8 @@ Protocol models
 
 The tracking rules (attach, cancel, void, fill and release) were model-checked
 with rumur before ``pfc_track`` was written. ``make model`` builds and runs
-both models, each with a limit of five minutes, and then runs the line model
+both models, each with a limit of five minutes, and the pipeline model's
+copy that must fail (below), and then runs the line model
 (``model/lines.py``) over the nine case files. The whole target takes about
 four minutes on four threads.
 
@@ -1120,26 +1121,33 @@ four minutes on four threads.
      - 2 lines, 2 demand and 2 prefetch entries, 1 candidate, 1 set of 1 way,
        1 fill-buffer line, 2 response places, 2 controller slots, 1 write per
        line
-     - 1,012,329
-     - 158 s on 2 threads, with the liveness pass
+     - 1,209,323
+     - 178 s, with the liveness pass
 
 The message model merges RD, TAG and TRK into one atomic step, and a message
 that a state does not expect is an error. The pipeline model takes one rule
-per core cycle, with TAG, TRK, DAT and WR, the return register, the fill
-buffer and sequence, both SRAM ports, the response-FIFO port, reservations,
-the demand queue, the ``mc_req`` register and a link reset. The controller
-keeps same-line order and may delay any operation without bound. Both models
+per core cycle, with TAG, TRK, DAT and WR, the pin and return registers, the
+fill buffer and sequence, both SRAM ports, the response-FIFO port,
+reservations, the demand queue, the ``mc_req`` register and a link reset. The
+controller keeps same-line order and may delay any operation without bound,
+and it hands over a read return only while the pin or the return register is
+free, as ``mc_rsp_ready`` allows. Both models
 check that every read returns the version of the last write before it in TRK
 order, that a valid buffer line holds the latest version, that no backend read
 is sent while an outstanding read covers the same line and version, that an
 attached entry always has a live parent, and that every demand entry can be
 released. The pipeline model also checks reservations, response-FIFO overflow
-and the dropping of orphaned reads. Its tag port is taken in TAG, where the
-design's is taken in RD, so a commit in the model waits only while the port is
-busy, and the model leaves out a buffer check that takes the port while a
-commit waits for a request of its set. It admits a read only when a demand
-entry is free without counting an answer that is certain in the next cycle,
-so the admission credit of the Request pipeline section is not checked by it.
+and the dropping of orphaned reads. Its RD admits by the rule of the Request
+pipeline section, with the credit for an answer that is certain in the next
+cycle taken from the pin register as in the design, and the model checks that
+a request in TRK always finds a demand entry free and that every answer
+counted as certain is given in its cycle. A copy built with
+``-DCREDIT_EARLY`` takes that credit one cycle early, from a demand return
+that the controller hands over rather than one in the pin register, and
+``make model`` requires it to fail the demand entry check. The model's tag
+port is taken in TAG, where the design's is taken in RD, so a commit in the
+model waits only while the port is busy, and the model leaves out a buffer
+check that takes the port while a commit waits for a request of its set.
 
 The models found six faults in the plan as first written. Each has a case
 file of the same name in tests/cases/, which gives the events cycle by cycle
@@ -1202,7 +1210,9 @@ training, PLRU and the used bit, more than one way and one set, the contents
 and tags of the crossing FIFOs, the crossings themselves, and the duration of
 a link reset, which is one atomic step. The pipeline model has one write per
 line and one fill-buffer line, because with two prefetch entries a two-line
-fill buffer can never be full. Liveness is checked as AG EF (a state with the
+fill buffer can never be full. It has as many response places as demand
+entries, so a read is admitted on the credit only while a write holds one of
+the claims. Liveness is checked as AG EF (a state with the
 entry free is always reachable), so a fill starved by an endless stream of
 hits would pass. The fill starvation guard is covered by the ``+test=fill``
 run instead, in which a read of a prefetched line reaches TRK well after its

@@ -15,8 +15,8 @@ type
 
   DemandState: enum { D_FREE, D_QUEUED, D_SENT, D_ON_PREFETCH, D_ON_DEMAND, D_RETURNED };
   PrefetchState: enum { P_FREE, P_SENT, P_FILLING, P_RELEASED };
-  FillStep: enum { F_MOVE, F_WAIT, F_CLEARED, F_WRITTEN, F_DONE };
-  ReturnState: enum { R_IDLE, R_DEMAND, R_PREFETCH_NEW, R_PREFETCH_HELD };
+  FillStep: enum { F_WAIT, F_CLEARED, F_WRITTEN, F_DONE };
+  ReturnState: enum { R_IDLE, R_DEMAND, R_PREFETCH_HELD };
   Request: enum { NO_REQUEST, READ, WRITE };
 
   Stage: record
@@ -63,8 +63,11 @@ var
   queue: array [QueueCount] of DemandId;
   queue_count: QueueCount;
 
+  pin_valid: boolean;
+  pin_id: EntryId;
   return_state: ReturnState;
   return_id: EntryId;
+  answer_now: boolean;             -- registered look-ahead credit
 
   -- BUFFER, ONE SET OF ONE WAY
   tag_row: Line;
@@ -110,19 +113,35 @@ begin
   return n;
 end;
 
--- RD pops only against free demand entries and, for a read, a response place.
-function can_pop(write: boolean): boolean;
+-- A demand return in the pin register is answered in the next cycle unless a hit in DAT takes the port.
+function answer_next(): boolean;
 begin
-  return free_demands() > (tag_stage.valid ? 1 : 0) + (trk_stage.valid ? 1 : 0)
-         & (write | reserved + fifo_count < RESPONSE_PLACES);
+  return pin_valid & pin_id < DEMANDS & !dat_stage.valid;
 end;
 
--- The controller keeps same-line order, and a read return needs the return register free.
+-- The controller keeps same-line order, and mc_rsp_ready is high while the pin or the return register is free.
 function can_serve(s: Slot): boolean;
 begin
   return s < controller_count
          & !exists e: Slot do e < s & controller[e].line = controller[s].line end
-         & (controller[s].kind = OP_WRITE | return_state = R_IDLE);
+         & (controller[s].kind = OP_WRITE | !pin_valid | return_state = R_IDLE);
+end;
+
+-- RD counts every request in TAG and TRK as holding a demand entry, and counts as free an entry whose answer is
+-- certain in this cycle or the next. A read also needs a response place.
+function can_pop(write: boolean; serve: 0..CONTROLLER_SLOTS): boolean;
+var
+  claimed: -1..DEMANDS+2;
+  ahead: boolean;
+begin
+  claimed := DEMANDS - free_demands() + (tag_stage.valid ? 1 : 0) + (trk_stage.valid ? 1 : 0)
+             - (answer_now ? 1 : 0);
+  ahead := answer_next();
+#ifdef CREDIT_EARLY
+  ahead := ahead | (serve < CONTROLLER_SLOTS & controller[serve].kind = OP_READ & !dat_stage.valid);
+#endif
+  return (claimed < DEMANDS | (ahead & claimed = DEMANDS))
+         & (write | reserved + fifo_count < RESPONSE_PLACES);
 end;
 
 function first_free_demand(): DemandId;
@@ -230,8 +249,11 @@ begin
   for p: PrefetchId do prefetch[p].state := P_FREE; end;
   for c: CandidateId do candidate[c].valid := false; end;
   queue_count := 0;
+  pin_valid := false;
+  undefine pin_id;
   return_state := R_IDLE;
   undefine return_id;
+  answer_now := false;
   undefine tag_row;
   valid := false;
   undefine line_data;
@@ -251,8 +273,8 @@ ruleset request: Request; request_line: Line; mc_ready: boolean; serve: 0..CONTR
 rule "cycle"
   (request != NO_REQUEST | request_line = 1)
   & (request != WRITE | writes_ahead(request_line) < MAX_VERSION)
-  & (request = NO_REQUEST | can_pop(request = WRITE))
   & (serve = CONTROLLER_SLOTS | can_serve(serve))
+  & (request = NO_REQUEST | can_pop(request = WRITE, serve))
   & (mc_ready -> mc_valid)
   & (insert > 0 -> !trk_stage.valid)
   & (drain -> fifo_count > 0)
@@ -261,7 +283,6 @@ var
   old_demand: array [DemandId] of Demand;
   old_prefetch: array [PrefetchId] of Prefetch;
   old_valid: boolean;
-  old_return: ReturnState;
   old_queue_count: QueueCount;
   next_tag: Stage;
   next_dat: Stage;
@@ -278,11 +299,14 @@ var
   op: Op;
   found: boolean;
   busy_fill: boolean;
+  credit: boolean;
+  slot_free: boolean;
 begin
+  credit := answer_next();
+  slot_free := fill_slots_used() < FILL_SLOTS;
   old_demand := demand;
   old_prefetch := prefetch;
   old_valid := valid;
-  old_return := return_state;
   old_queue_count := queue_count;
   valid_set := false;
   valid_clear := false;
@@ -444,61 +468,8 @@ begin
     end;
   end;
 
-  -- CONTROLLER SERVES ONE OP, SAME-LINE ORDER
-  if serve < CONTROLLER_SLOTS then
-      op := controller[serve];
-      if op.kind = OP_WRITE then
-        memory[op.line] := op.version;
-        retire(serve);
-      else
-        retire(serve);
-        return_id := op.id;
-        if op.kind = OP_READ then
-          switch old_demand[op.id].state
-          case D_SENT:
-            demand[op.id].state := D_RETURNED;
-            demand[op.id].data := memory[op.line];
-            undefine demand[op.id].closed;
-            return_state := R_DEMAND;
-          else
-            error "demand return not expected";
-          end;
-        else
-          switch old_prefetch[op.id - DEMANDS].state
-          case P_SENT:
-            prefetch[op.id - DEMANDS].state := P_FILLING;
-            prefetch[op.id - DEMANDS].data := memory[op.line];
-            prefetch[op.id - DEMANDS].step := F_MOVE;
-            prefetch[op.id - DEMANDS].in_buffer := false;
-            return_state := R_PREFETCH_NEW;
-          else
-            error "prefetch return not expected";
-          end;
-        end;
-      end;
-  end;
-
-  -- RETURN REGISTER
-  if old_return = R_PREFETCH_NEW then
-    p := return_id - DEMANDS;
-    if fill_slots_used() < FILL_SLOTS then
-      prefetch[p].in_buffer := true;
-      if old_prefetch[p].void then
-        prefetch[p].state := P_RELEASED;
-        prefetch[p].step := F_DONE;
-      else
-        prefetch[p].step := F_WAIT;
-      end;
-      return_state := R_IDLE;
-      undefine return_id;
-    else
-      prefetch[p].state := P_RELEASED;
-      prefetch[p].step := F_DONE;
-      return_state := R_PREFETCH_HELD;
-    end;
-  end;
-
   -- ANSWERS FROM RETURN REGISTER AND FILL BUFFER
+  assert !answer_now | !answered "certain answer lost to a hit";
   if !answered then
     pick := DEMANDS;
     for e: DemandId do
@@ -535,6 +506,7 @@ begin
       release_demand(pick);
     end;
   end;
+  assert !answer_now | pick < DEMANDS "certain answer not given";
 
   -- RELEASED PREFETCH ENTRIES LEAVE ONCE THEIR READS ARE ANSWERED
   for q: PrefetchId do
@@ -544,6 +516,57 @@ begin
         undefine return_id;
       end;
       release_prefetch(q);
+    end;
+  end;
+
+  -- PIN REGISTER, ROUTED IN THE CYCLE AFTER THE RETURN
+  -- A return leaves the return register in the cycle of its last answer, so the pin can follow it at once.
+  if pin_valid then
+    if pin_id < DEMANDS then
+      if return_state = R_IDLE then
+        demand[pin_id].state := D_RETURNED;
+        undefine demand[pin_id].closed;
+        return_state := R_DEMAND;
+        return_id := pin_id;
+        pin_valid := false;
+        undefine pin_id;
+      end;
+    else
+      p := pin_id - DEMANDS;
+      if !old_prefetch[p].void & slot_free then
+        prefetch[p].state := P_FILLING;
+        prefetch[p].in_buffer := true;
+        prefetch[p].step := F_WAIT;
+        pin_valid := false;
+        undefine pin_id;
+      elsif return_state = R_IDLE then
+        prefetch[p].state := P_RELEASED;
+        prefetch[p].step := F_DONE;
+        return_state := R_PREFETCH_HELD;
+        return_id := pin_id;
+        pin_valid := false;
+        undefine pin_id;
+      end;
+    end;
+  end;
+
+  -- CONTROLLER SERVES ONE OP, SAME-LINE ORDER
+  if serve < CONTROLLER_SLOTS then
+    op := controller[serve];
+    retire(serve);
+    if op.kind = OP_WRITE then
+      memory[op.line] := op.version;
+    else
+      assert !pin_valid "return taken into a full pin register";
+      pin_valid := true;
+      pin_id := op.id;
+      if op.kind = OP_READ then
+        if old_demand[op.id].state != D_SENT then error "demand return not expected"; end;
+        demand[op.id].data := memory[op.line];
+      else
+        if old_prefetch[op.id - DEMANDS].state != P_SENT then error "prefetch return not expected"; end;
+        prefetch[op.id - DEMANDS].data := memory[op.line];
+      end;
     end;
   end;
 
@@ -605,6 +628,7 @@ begin
   if drain then fifo_count := fifo_count - 1; end;
 
   -- ADVANCE
+  answer_now := credit;
   wr_stage := next_wr;
   dat_stage := next_dat;
   trk_stage := tag_stage;
@@ -635,6 +659,9 @@ end;
 -- PROPERTIES
 invariant "reservations match their holders"
   reserved = reservation_holders();
+
+invariant "demand entry free for every request in TRK"
+  trk_stage.valid -> free_demands() > 0;
 
 invariant "buffer holds the latest ordered data"
   valid -> (!isundefined(line_data) & line_data = ordered[tag_row]);
@@ -674,6 +701,12 @@ cover "read attaches to a fill at its commit step"
   & exists p: PrefetchId do
       prefetch[p].state = P_FILLING & prefetch[p].step = F_WRITTEN & prefetch[p].line = trk_stage.line
     end;
+
+cover "read admitted on an answer certain in the next cycle"
+  tag_stage.valid & !tag_stage.write & free_demands() = 0;
+
+cover "write admitted on an answer certain in the next cycle"
+  tag_stage.valid & tag_stage.write & free_demands() = 0;
 
 cover "orphaned demand entry outstanding"
   exists d: DemandId do demand[d].state = D_SENT & demand[d].orphan end;
