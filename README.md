@@ -67,7 +67,7 @@ Layout figures are from run `full-2401ac3` (`runs/full_2401ac3.rst`), the newest
 | mutants | 85% (main), 70% (control) | 93% (28 of 30), 95% (19 of 20); the 3 survivors, in the tuner, change no output (82372da: 26 of 30 and 18 of 20, before the tests of 43b9b4d) | CI, 869ee9a |
 | hand-off views | models within tolerance of the block | not made for release 1.6 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
-| tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,012,329 states) | make model, 82372da |
+| tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,209,323 states), the pipeline model with RD's look-ahead credit; its copy with the credit one cycle early fails as it must | make model, adb8d19 |
 
 Two own checks miss on run `full-2401ac3`, and no layout of the release's RTL exists yet (`signoff/pending`). Run names are explained in `runs/README.rst`.
 
@@ -90,7 +90,7 @@ Added for release 1.5, not completed: `PF_LIMIT` in the specification, interface
 
 Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs whose last cell comes out where it overshoots. Together they meet core insertion delay (327.2 ps) and `tst_clk` skew in shift (63.9 ps), so every own check passes.
 
-Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review.
+Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review; the pin register and RD's look-ahead credit in the pipeline model.
 
 Open for release 1.6, in `signoff/pending`:
 - No layout of the release's RTL: `make signoff` has not run on a commit with the second half of the lookahead mend. Run `full-2401ac3` shows the flow of release 1.4 closing timing and every physical check on the mended block without change, but its placement WNS was -25.3 ps and that of CI's placement of 82372da -37.8 ps (ideal clocks, placement parasitics, the same `mc_req` address path), so the release's RTL may need more of the clock stage's repair.
@@ -98,7 +98,7 @@ Open for release 1.6, in `signoff/pending`:
 - The starting utilization, 56.5% against the specification's 56%. The core was sized for the frozen RTL of release 1.1, and `PF_LIMIT` and the mends add 1,419 cells to the synthesis (67,245 against 65,826); a larger core changes the floorplan.
 - The hold ECO's router stopped on DRT-1231 and took the fallback that routes every signal net again. It reported 112 markers of its own (mostly clock nets with the tree's non-default rule beside the rails), while the sign-off command's routing check found 0 violations, opens and shorts and the DRC deck passed. The difference was not explained.
 
-Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); a single sampled stream read every 2 link cycles restarts SPP's chain at almost every training; two sampled streams read in turn never keep a chain; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit. Two runs of the testbench leave state that a test joined after them in the same run trips on: after `csr` the host's reads were not accepted, and after `allmiss,bubble` a test saw a prefetch while prefetching was off by its own setting. The new tests therefore join `sameline` and `rst_lnk`, and the cause was not read.
+Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); a single sampled stream read every 2 link cycles restarts SPP's chain at almost every training; two sampled streams read in turn never keep a chain; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims. Two runs of the testbench leave state that a test joined after them in the same run trips on: after `csr` the host's reads were not accepted, and after `allmiss,bubble` a test saw a prefetch while prefetching was off by its own setting. The new tests therefore join `sameline` and `rst_lnk`, and the cause was not read.
 
 Open since release 1.4:
 - The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
