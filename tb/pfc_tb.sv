@@ -55,13 +55,14 @@ module pfc_tb;
     forever #(LNK_PERIOD / 2.0) lnk_clk = ~lnk_clk;
   end
 
-  // TEST CLOCK, ONLY IN THE TEST-MODE RUN
+  // TEST CLOCK, ONLY IN THE TEST-MODE TEST
+  // It stops low once tst_running falls.
   bit tst_running = 1'b0;
   realtime tst_rise = -1.0;
 
   initial begin
-    wait (tst_running);
     forever begin
+      wait (tst_running || tst_clk);
       #(TST_PERIOD / 2.0);
       tst_clk = ~tst_clk;
       if (tst_clk)
@@ -1495,7 +1496,9 @@ module pfc_tb;
     longint unsigned page;
     int seen;
     int offset;
-    page = fresh_page();
+    do
+      page = fresh_page();
+    while (page_hash(page) == 4'hF);
     block_page = page;
     block_prefetch = 1'b1;
     seen = presented_prefetches;
@@ -1552,7 +1555,7 @@ module pfc_tb;
     // from the FIFO to each value modulo 4, so the full FIFO is seen with its read pointer at each phase.
     // Each time the slice must hold the same number of unanswered reads, 64 of them in the FIFO.
     for (int phase = 0; phase < 4; phase++) begin
-      while (count_responses % 4 != phase) begin
+      while ((count_responses - base_responses) % 4 != phase) begin
         push_request(HOST_READ, fresh_line());
         drain(2000.0);
       end
@@ -1570,8 +1573,9 @@ module pfc_tb;
       rsp_ready_pct = 100;
       drain(5000.0);
     end
-    if (count_mc_demands != count_reads)
-      fail($sformatf("%0d reads of fresh lines made %0d backend reads", count_reads, count_mc_demands));
+    if (count_mc_demands - base_mc_demands != count_reads - base_reads)
+      fail($sformatf("%0d reads of fresh lines made %0d backend reads", count_reads - base_reads,
+                     count_mc_demands - base_mc_demands));
     check_counters();
   endtask
 
@@ -1739,7 +1743,9 @@ module pfc_tb;
 
     // queued candidates: reads and writes ahead of a stream cancel them
     mc_block = 1'b1;
-    page = fresh_page();
+    do
+      page = fresh_page();
+    while (page_hash(page) == 4'hF);
     for (int offset = 0; offset < 6; offset++)
       push_request(HOST_READ, (page << 6) | longint'(offset));
     #(120.0);
@@ -1940,9 +1946,18 @@ module pfc_tb;
     int kept;
     int judged;
 
+    // The steps before leave old lines and invalid ways in some sets. Two invalid ways in one half of a set
+    // take two fills first and turn the tree away from the old lines, so the fourth fill would evict the first.
+    // A core reset empties the buffer, and the fills then take the ways in order.
+    pulse_core_reset();
+    wait_walk();
+
     read_counters(earlier);
+    // SPP_SAMPLE 15 leaves out pages of hash 15, and BOP is off here, so such a page would get no prefetch.
     for (int page = 0; page < 10; page++) begin
-      pages[page] = fresh_page();
+      do
+        pages[page] = fresh_page();
+      while (page_hash(pages[page]) == 4'hF);
       for (int step = 0; step < 64; step++) begin
         push_request(HOST_READ, (pages[page] << 6) | longint'(page % 2 ? 63 - step : step));
         wait_lnk(8);
@@ -2123,7 +2138,9 @@ module pfc_tb;
     // A stream prefetches into the upper sets of a page, which the mixed traffic below leaves alone, so those
     // lines must still hit after the reset.
     directed_prefetching();
-    page = fresh_page();
+    do
+      page = fresh_page();
+    while (page_hash(page) == 4'hF);
     for (int offset = 44; offset < 56; offset++) begin
       push_request(HOST_READ, (page << 6) | longint'(offset));
       wait_lnk(STREAM_GAP);
@@ -4363,6 +4380,64 @@ module pfc_tb;
     repeat (8) @(posedge ctl_clk_o);
   endtask
 
+  // SETTINGS OF A RUN'S START
+  // A test may end with the models stopped, the slice in test mode, a setting of its own in force or a reset that
+  // lost reads. A test joined after it gets the bench settings of a run's start back before the slice restarts.
+  task automatic restore_settings();
+    // Test mode is left under all three resets, because the root muxes change clock there.
+    if (test_mode) begin
+      core_rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      lnk_rst_n = 1'b0;
+      wait_core(4);
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      edge_watch = 1'b0;
+      hands_off = 1'b0;
+      tst_running = 1'b0;
+      core_reset_for(RESET_WIDTH);
+      lnk_rst_n = 1'b1;
+      #(RESET_WIDTH);
+      ctl_rst_n = 1'b1;
+      repeat (8) @(posedge ctl_clk_o);
+    end
+    armed = 1'b1;
+
+    // host and controller models
+    rsp_ready_pct = 100;
+    request_gap_pct = 0;
+    mc_ready_pct = 100;
+    mc_block = 1'b0;
+    latency_min = return_latency;
+    latency_max = return_latency;
+    rsp_gap_pct = 0;
+    keep_stale = 1'b0;
+    no_prefetch = 1'b0;
+    block_prefetch = 1'b0;
+    hold_all = 1'b0;
+    hold_page.delete();
+    zero_window = -1;
+    axi_wait_pct = 0;
+
+    // traffic
+    traffic = TRAFFIC_OFF;
+    pool_lines.delete();
+    pool_write_pct = 35;
+    offset_limit = 64;
+    mixed_writes = 1'b1;
+    miss_op = HOST_READ;
+
+    // tallies of tests that may run again
+    spp_pages.delete();
+    spp_start.delete();
+    spp_delta.delete();
+    policy_degrees.delete();
+    drain(5000.0);
+
+    // The slice's counters start over at the ctl reset that follows, with nothing in flight.
+    lossy_reset = 1'b0;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -4428,7 +4503,8 @@ module pfc_tb;
     armed = 1'b1;
     wait_core(4);
 
-    // A run may name several tests, separated by commas, each after a core and ctl reset but the first.
+    // A run may name several tests, separated by commas. Each but the first starts from the bench's settings at
+    // the start of a run and a core and ctl reset.
     part = "";
     foreach (test_name[index]) begin
       if (test_name[index] == ",") begin
@@ -4440,8 +4516,10 @@ module pfc_tb;
     end
     tests.push_back(part);
     foreach (tests[index]) begin
-      if (index > 0)
+      if (index > 0) begin
+        restore_settings();
         restart_slice();
+      end
       run_test(tests[index]);
     end
 

@@ -98,7 +98,9 @@ Open for release 1.6, in `signoff/pending`:
 - The starting utilization, 56.5% against the specification's 56%. The core was sized for the frozen RTL of release 1.1, and `PF_LIMIT` and the mends add 1,419 cells to the synthesis (67,245 against 65,826); a larger core changes the floorplan.
 - The hold ECO's router stopped on DRT-1231 and took the fallback that routes every signal net again. It reported 112 markers of its own (mostly clock nets with the tree's non-default rule beside the rails), while the sign-off command's routing check found 0 violations, opens and shorts and the DRC deck passed. The difference was not explained.
 
-Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); a single sampled stream read every 2 link cycles restarts SPP's chain at almost every training; two sampled streams read in turn never keep a chain; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims. Two runs of the testbench leave state that a test joined after them in the same run trips on: after `csr` the host's reads were not accepted, and after `allmiss,bubble` a test saw a prefetch while prefetching was off by its own setting. The new tests therefore join `sameline` and `rst_lnk`, and the cause was not read.
+Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); a single sampled stream read every 2 link cycles restarts SPP's chain at almost every training; two sampled streams read in turn never keep a chain; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
+
+A run of the testbench may join several tests (`+test=rst_ctl,limit`). Each test after the first gets back the bench settings of a run's start and then a core and ctl reset. Of the 441 ordered pairs of the 21 tests that the runs name, each run as one run at seed 1 on the RTL of this release, 437 pass. A joined test draws other random pages than it does alone, and `spp` and `spp_conf` also fail alone at some seeds (`spp` at 2, 6 and 9, `spp_conf` at 2 and 3), which accounts for three of the four failures. The fourth, `spp,spp`, runs past the bench's 150 us watchdog. The cause in `spp` and `spp_conf` was not read.
 
 Open since release 1.4:
 - The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
