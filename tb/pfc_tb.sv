@@ -3271,7 +3271,7 @@ module pfc_tb;
     int offset;
     int slow[6];
     int fast[6];
-    int sampled;
+    int full_rate;
     int first;
     longint unsigned bop_pages[4];
     longint unsigned line;
@@ -3279,15 +3279,23 @@ module pfc_tb;
     int distance;
     int nearest;
 
-    // Six pages with a constant delta each are read round robin, first slowly and then back to back at the full
-    // request rate with four reads of fresh lines after each, so that about half of all reads train SPP. BOP
-    // is off, so every prefetch comes from SPP. The slow pass shows which pages are sampled, and each of those
-    // must go on prefetching along its delta at the full rate.
+    // Six sampled pages with a constant delta each are read round robin, first slowly and then back to back at
+    // the full request rate with four reads of fresh lines after each, so that about half of all reads train
+    // SPP. BOP is off, so every prefetch comes from SPP. Each page must prefetch along its delta in the slow
+    // pass and go on doing so at the full rate. The pages take six different signature-table rows, because
+    // two pages on one row restart each other's history at every read.
     csr_write(REG_CTRL, 32'h5);
     csr_write(REG_DEGREE, 32'd16);
     deltas = '{1, 2, 3, -1, -2, 2};
     foreach (deltas[page]) begin
-      spp_pages.push_back(fresh_page());
+      bit shared;
+      do begin
+        line = sampled_page();
+        shared = 1'b0;
+        foreach (spp_pages[other])
+          shared |= page_fold(spp_pages[other]) == page_fold(line);
+      end while (shared);
+      spp_pages.push_back(line);
       spp_start.push_back(deltas[page] > 0 ? 0 : 63);
       spp_delta.push_back(deltas[page]);
     end
@@ -3316,19 +3324,20 @@ module pfc_tb;
     drain(10000.0);
     spp_count(first, fast);
 
-    sampled = 0;
+    // At the full rate the tag port leaves room for about one prefetched line in seven core cycles, shared by
+    // the six pages through the candidate queue in order, and a page's own read cancels its unsent candidates.
+    // So the full rate is judged over all six pages, and the slow pass page by page.
+    full_rate = 0;
     foreach (spp_pages[page]) begin
       $display("spp: page %h, delta %0d: %0d prefetches on the delta when slow, %0d at the full rate",
                spp_pages[page], spp_delta[page], slow[page], fast[page]);
-      if (slow[page] >= 2) begin
-        sampled++;
-        if (fast[page] < 2)
-          fail($sformatf("page %h with delta %0d prefetched along it when slow, but only %0d times at the full rate",
-                         spp_pages[page], spp_delta[page], fast[page]));
-      end
+      if (slow[page] < 2)
+        fail($sformatf("sampled page %h with delta %0d prefetched along it only %0d times in the slow pass",
+                       spp_pages[page], spp_delta[page], slow[page]));
+      full_rate += fast[page];
     end
-    if (sampled == 0)
-      fail("setup: no page prefetched along its delta in the slow pass");
+    if (full_rate < 2)
+      fail($sformatf("the sampled pages got only %0d prefetches along their deltas at the full rate", full_rate));
 
     // BEST OFFSET
     // BOP alone at degree 8 first sees 2,400 reads of stride two back to back, enough for a learning phase to
@@ -3422,6 +3431,14 @@ module pfc_tb;
     end
     drain(5000.0);
   endtask
+
+  function automatic logic [7:0] page_fold(input longint unsigned page);
+    logic [7:0] value;
+    value = '0;
+    for (int part = 0; part < 5; part++)
+      value ^= 8'(page >> (8 * part));
+    return value;
+  endfunction
 
   function automatic logic [3:0] page_hash(input longint unsigned page);
     logic [3:0] value;
@@ -4321,22 +4338,137 @@ module pfc_tb;
 
   // SPP PATH CONFIDENCE
   // SPP alone at degree 32 follows streams whose deltas are one or two lines at random, so a signature predicts
-  // its next delta about half the time. The path confidence then falls below 0.25 after two or three steps,
-  // well short of the depth of eight steps. The first half of the pages trains the tables, and on the second
-  // half no prefetch may be more than eight lines ahead of the page's last read.
+  // its next delta about half the time. The first half of the pages trains the tables, and the second half is
+  // checked. The bench keeps its own copy of both tables, trained on the same reads, and walks a chain from
+  // every read of a checked page, with the path confidence and the depth of eight steps. No prefetch may lie
+  // beyond the farthest line of the walks from the page's reads so far. A fixed reach would not hold, because
+  // a row that training saw with a single delta, as at the start of a page, gives a step confidence of 1.0,
+  // and a chain through such rows can run the full depth.
   localparam int CONF_PAGES = 8;
-  localparam int CONF_REACH = 8;
+  localparam int CONF_DEPTH = 8;
+
+  // SPP tables, as trained
+  bit mirror_valid[256];
+  int mirror_tag[256];
+  int mirror_offset[256];
+  int mirror_signature[256];
+  int mirror_delta[256][4];
+  int mirror_count[256][4];
+  int mirror_total[256];
+
+  function automatic void mirror_clear();
+    foreach (mirror_valid[row]) begin
+      mirror_valid[row] = 1'b0;
+      mirror_total[row] = 0;
+      foreach (mirror_count[row][slot]) begin
+        mirror_delta[row][slot] = 0;
+        mirror_count[row][slot] = 0;
+      end
+    end
+  endfunction
+
+  function automatic int pattern_row(input int signature);
+    return (signature & 255) ^ (signature >> 8);
+  endfunction
+
+  function automatic int next_signature(input int signature, input int delta);
+    return ((signature << 3) ^ (delta & 127)) & 4095;
+  endfunction
+
+  // Counts are halved when the row total is full, and a new delta replaces the least counted slot.
+  function automatic void mirror_learn(input int signature, input int delta);
+    int row;
+    int match;
+    int victim;
+    bit halve;
+    row = pattern_row(signature);
+    match = -1;
+    victim = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (match < 0 && mirror_count[row][slot] != 0 && mirror_delta[row][slot] == delta)
+        match = slot;
+      if (mirror_count[row][slot] < mirror_count[row][victim])
+        victim = slot;
+    end
+    halve = mirror_total[row] == 15;
+    if (halve) begin
+      mirror_total[row] = mirror_total[row] >> 1;
+      for (int slot = 0; slot < 4; slot++)
+        mirror_count[row][slot] = mirror_count[row][slot] >> 1;
+    end
+    mirror_total[row]++;
+    if (match >= 0) begin
+      mirror_count[row][match]++;
+    end else begin
+      mirror_delta[row][victim] = delta;
+      mirror_count[row][victim] = 1;
+    end
+  endfunction
+
+  // Trains on a read and returns the farthest offset of a chain from it, or the read's own offset when its
+  // training misses the signature table.
+  function automatic int mirror_train(input longint unsigned page, input int offset);
+    int row;
+    int tag;
+    int delta;
+    int signature;
+    int confidence;
+    int reach;
+    int best;
+    row = int'(page_fold(page));
+    tag = int'((page >> 8) & 40'h1FFF);
+    if (!mirror_valid[row] || mirror_tag[row] != tag) begin
+      mirror_valid[row] = 1'b1;
+      mirror_tag[row] = tag;
+      mirror_offset[row] = offset;
+      mirror_signature[row] = 0;
+      return offset;
+    end
+    signature = mirror_signature[row];
+    delta = offset - mirror_offset[row];
+    if (delta != 0) begin
+      mirror_learn(signature, delta);
+      signature = next_signature(signature, delta);
+    end
+    mirror_offset[row] = offset;
+    mirror_signature[row] = signature;
+
+    // WALK
+    confidence = 256;
+    reach = offset;
+    for (int step = 0; step < CONF_DEPTH; step++) begin
+      row = pattern_row(signature);
+      best = 0;
+      for (int slot = 1; slot < 4; slot++) begin
+        if (mirror_count[row][slot] > mirror_count[row][best])
+          best = slot;
+      end
+      if (mirror_count[row][best] == 0)
+        break;
+      confidence = confidence * (16 * mirror_count[row][best] / mirror_total[row]) / 16;
+      if (confidence < 64 || reach + mirror_delta[row][best] < 0 || reach + mirror_delta[row][best] > 63)
+        break;
+      reach += mirror_delta[row][best];
+      signature = next_signature(signature, mirror_delta[row][best]);
+    end
+    return reach;
+  endfunction
 
   task automatic test_spp_conf();
     longint unsigned pages[CONF_PAGES];
     int offsets[CONF_PAGES][$];
+    int reaches[CONF_PAGES][$];
     int offset;
+    int reach;
+    int step_reach;
     int first;
     int far;
     int counted;
     int deepest;
     int distance;
+    int beyond;
     wait_walk();
+    mirror_clear();
     csr_write(REG_CTRL, 32'h5);
     csr_write(REG_SPP_SAMPLE, 32'd8);
     csr_write(REG_DEGREE, 32'd32);
@@ -4344,8 +4476,13 @@ module pfc_tb;
     foreach (pages[index]) begin
       pages[index] = sampled_page();
       offset = 0;
+      reach = 0;
       while (offset < 64) begin
         offsets[index].push_back(offset);
+        step_reach = mirror_train(pages[index], offset);
+        if (step_reach > reach)
+          reach = step_reach;
+        reaches[index].push_back(reach);
         push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
         wait_lnk(16);
         offset += chance(test_random, 50) ? 2 : 1;
@@ -4356,15 +4493,29 @@ module pfc_tb;
     far = 0;
     counted = 0;
     deepest = 0;
+    beyond = 0;
     for (int entry = first; entry < prefetch_log.size(); entry++) begin
       for (int index = CONF_PAGES / 2; index < CONF_PAGES; index++) begin
         if (page_of(prefetch_log[entry]) != pages[index] || prefetch_log_reads[entry] < 1)
           continue;
+        counted++;
         distance = int'(prefetch_log[entry] & 63) - offsets[index][prefetch_log_reads[entry] - 1];
-        tally_reach(distance, CONF_REACH, counted, far, deepest);
+        if (distance > deepest)
+          deepest = distance;
+        if (int'(prefetch_log[entry] & 63) > reaches[index][prefetch_log_reads[entry] - 1]) begin
+          far++;
+          beyond = int'(prefetch_log[entry] & 63) - reaches[index][prefetch_log_reads[entry] - 1];
+        end
       end
     end
-    judge_reach("spp_conf", "on the pages read after SPP's training", CONF_REACH, counted, far, deepest);
+    $display("spp_conf: %0d prefetches on the pages read after SPP's training, %0d beyond the walks, the farthest %0d lines ahead of the read",
+             counted, far, deepest);
+    $display("FIGURE spp_conf_far %0d", far);
+    if (counted == 0)
+      fail("no prefetch on the pages read after SPP's training");
+    if (far > 0)
+      fail($sformatf("%0d prefetches on the pages read after SPP's training beyond the walks from their reads, the last by %0d lines",
+                     far, beyond));
     check_counters();
   endtask
 
