@@ -3326,7 +3326,8 @@ module pfc_tb;
 
     // At the full rate the tag port leaves room for about one prefetched line in seven core cycles, shared by
     // the six pages through the candidate queue in order, and a page's own read cancels its unsent candidates.
-    // So the full rate is judged over all six pages, and the slow pass page by page.
+    // So the full rate is judged over all six pages, at two prefetches a page on average, and the slow pass page
+    // by page.
     full_rate = 0;
     foreach (spp_pages[page]) begin
       $display("spp: page %h, delta %0d: %0d prefetches on the delta when slow, %0d at the full rate",
@@ -3336,7 +3337,7 @@ module pfc_tb;
                        spp_pages[page], spp_delta[page], slow[page]));
       full_rate += fast[page];
     end
-    if (full_rate < 2)
+    if (full_rate < 12)
       fail($sformatf("the sampled pages got only %0d prefetches along their deltas at the full rate", full_rate));
 
     // BEST OFFSET
