@@ -111,8 +111,9 @@ eco: route
 # The first round starts with a session that measures each clock tree in shift at SS on the routed extraction
 # and plans more delay cells on the test legs of the root muxes, so that the trees overlap (flow/eco_hold.tcl,
 # TEST LEGS); the plan sessions then repair hold with those cells in place, and the build places them as it
-# places the others.
-ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
+# places the others. After each build, the nets that the router's report names are routed again
+# (flow/eco_repair.tcl) before the report sessions extract the block.
+ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_repair.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
 ECO_HOLD_ROUNDS = 1 2 3
 ECO_HOLD_RUN = $(STAGE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
@@ -129,6 +130,7 @@ test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
 		$(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
 			PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
+		$(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_repair$$suffix || exit 1; \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
 		grep -q -E 'FLW-0974\] after .* hold: worst .*, [1-9][0-9]* failing endpoints' \
 			$(STAGE_LOGS)/5_5_eco_hold_report_*$$suffix.log || break; \
