@@ -45,6 +45,7 @@ hold-233e33c      hold sessions       .          .           .          .       
 eco1-f6324c0      ECO detailed route  .          .           .          .                  .      552 cells in, 336 out        eco1.rst
 eco1-e8a8317      ECO detailed route  -709.3     -200,200    +2.7       .                  915    552 in, 336 out, no fill     eco1.rst
 full-2401ac3      GDS, sign-off       +19.4      0           +2.4       none               0      4.22% hold buffers           full_2401ac3.rst
+full-7d42533      GDS, sign-off       +19.2      0           +4.0       none               0      3.93% hold buffers           full_7d42533.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
