@@ -22,6 +22,7 @@
     "rtl/pfc_sched.sv",
     "rtl/pfc_track.sv",
     "rtl/pfc_bop.sv",
+    "rtl/pfc_spp_chain.sv",
     "rtl/pfc_spp.sv",
     "rtl/pfc_cand.sv",
     "rtl/pfc_tuner.sv",

@@ -557,6 +557,7 @@ module pfc
   logic              spp_ready;
   logic [ADDR_W-1:0] spp_addr;
   logic [8:0]        spp_conf;
+  logic              spp_chain;
   logic [DEG_W-1:0]  degree;
 
   pfc_bop u_bop (
@@ -583,6 +584,7 @@ module pfc
     .spp_ready      (spp_ready),
     .spp_addr       (spp_addr),
     .spp_conf       (spp_conf),
+    .spp_chain      (spp_chain),
     .walk_busy      (spp_walk_busy)
   );
 
@@ -601,6 +603,7 @@ module pfc
     .spp_ready      (spp_ready),
     .spp_addr       (spp_addr),
     .spp_conf       (spp_conf),
+    .spp_chain      (spp_chain),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
     .cand_addr      (cand_addr)

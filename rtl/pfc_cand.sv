@@ -20,6 +20,7 @@ module pfc_cand
   output logic              spp_ready,
   input  logic [ADDR_W-1:0] spp_addr,
   input  logic [8:0]        spp_conf,
+  input  logic              spp_chain,
 
   // CANDIDATE PORT
   output logic              cand_valid,
@@ -45,8 +46,9 @@ module pfc_cand
   logic [7:0]        stream_next;
   logic [7:0]        trigger_next;
   logic              spp_owned;
-  logic [8:0]        spp_last_conf;
-  logic [PAGE_W-1:0] spp_last_page;
+  logic [1:0][8:0]        spp_last_conf;   // per SPP chain
+  logic [1:0][PAGE_W-1:0] spp_last_page;
+  logic [1:0]             spp_owner;
 
   // CHOICE
   logic can_load;
@@ -84,23 +86,29 @@ module pfc_cand
     if (reset) begin
       spp_last_conf <= '0;
     end else if (spp_valid && spp_ready) begin
-      spp_last_conf <= spp_conf;
+      spp_last_conf[spp_chain] <= spp_conf;
     end
   end
 
   always_ff @(posedge clk) begin
     if (spp_valid && spp_ready) begin
-      spp_last_page <= spp_addr[ADDR_W-1:PAGE_LINE_W];
+      spp_last_page[spp_chain] <= spp_addr[ADDR_W-1:PAGE_LINE_W];
     end
   end
 
   // BEST-OFFSET STREAM
-  // A trigger on a page that SPP samples is left to SPP once SPP has proposed a line of that page,
-  // while its last path confidence is at least the best offset's score. Best-offset covers the
-  // first reads of a page while SPP's chain there is still getting ahead.
+  // A trigger on a page that SPP samples is left to SPP once one of SPP's chains has proposed a line
+  // of that page, while that chain's last path confidence is at least the best offset's score.
+  // Best-offset covers the first reads of a page while SPP's chain there is still getting ahead.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      spp_owner[k] = bop_addr[ADDR_W-1:PAGE_LINE_W] == spp_last_page[k]
+                  && spp_last_conf[k] >= {1'b0, bop_score, 3'b000};
+    end
+  end
+
   assign spp_owned = cfg_spp_en && page_sample(bop_addr[ADDR_W-1:PAGE_LINE_W]) < cfg_spp_sample
-                  && bop_addr[ADDR_W-1:PAGE_LINE_W] == spp_last_page
-                  && spp_last_conf >= {1'b0, bop_score, 3'b000};
+                  && spp_owner != '0;
   assign trigger_next = {2'b00, bop_addr[PAGE_LINE_W-1:0]} + {bop_offset[6], bop_offset};
   assign stream_next = {2'b00, stream_line} + {stream_step[6], stream_step};
 

@@ -361,8 +361,10 @@ module pfc_return
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_state <= FILL_IDLE;
+    end else if (fill_finish && |slot_pending) begin
+      fill_state <= FILL_READ;
     end else if (fill_finish) begin
-      fill_state <= (|slot_pending) ? FILL_READ : FILL_IDLE;
+      fill_state <= FILL_IDLE;
     end else begin
       case (fill_state)
         FILL_IDLE: begin

@@ -17,6 +17,7 @@ module pfc_spp
   input  logic              spp_ready,
   output logic [ADDR_W-1:0] spp_addr,
   output logic [8:0]        spp_conf,     // path confidence, 256 = 1.0
+  output logic              spp_chain,
 
   output logic              walk_busy
 );
@@ -24,27 +25,12 @@ module pfc_spp
   localparam int QUEUE_N = 4;
   localparam int SIG_W = 12;
   localparam int ST_TAG_W = 13;
-  localparam logic [8:0] CONF_ONE = 9'd256;
-  localparam logic [8:0] CONF_MIN = 9'd64;   // prefetch threshold 0.25
+  localparam int CHAIN_N = 2;
   localparam logic [3:0] COUNT_MAX = 4'd15;
 
   // HASHES
   function automatic logic [7:0] pt_index(input logic [SIG_W-1:0] signature);
     return signature[7:0] ^ {4'b0000, signature[11:8]};
-  endfunction
-
-  // Step confidence c_delta / c_sig in sixteenths, written as a table over constant indices.
-  function automatic logic [4:0] ratio_of(input logic [3:0] total, input logic [3:0] count);
-    logic [4:0] value;
-    value = 5'd0;
-    for (int t = 1; t < 16; t++) begin
-      for (int c = 1; c <= t; c++) begin
-        if (total == 4'(t) && count == 4'(c)) begin
-          value = 5'((16 * c) / t);
-        end
-      end
-    end
-    return value;
   endfunction
 
   // INPUT
@@ -95,73 +81,36 @@ module pfc_spp
   logic [5:0]        c_offset;
   logic [63:0]       pt_rdata;
   logic [63:0]       pt_update;
-  logic              restart;
 
-  // PENDING CHAIN
-  logic              pend_valid;
-  logic [PAGE_W-1:0] pend_page;
-  logic [5:0]        pend_offset;
-  logic [SIG_W-1:0]  pend_signature;
-  logic [3:0]        pend_limit;
-
-  // LOOKAHEAD
-  logic              la_active;
-  logic [PAGE_W-1:0] la_page;
-  logic [5:0]        la_base;         // last offset of the stream that the chain follows
-  logic [5:0]        la_reach;        // offset reached by the steps read so far
-  logic [SIG_W-1:0]  la_signature;    // signature of the next step to issue
-  logic [8:0]        la_conf;
-  logic [3:0]        la_depth;        // steps issued ahead of la_base, up to one more than la_limit
-  logic [3:0]        la_limit;
-  logic [2:0]        la_load;
-  logic              la_room;         // at most two steps in flight or proposals waiting before an issue
-  logic [2:0]        la_flight;
-  logic [3:0]        limit_floor;
-  logic [3:0]        limit_next;
-  logic              out_space;
-  logic              la_issue;
-  logic              la_read;
-  logic              la_lookup;
-  logic              la_scale;
-  logic              la_eval;
-  logic              la_pass;
-  logic              la_wait;
-  logic              la_hold;
-  logic              la_end;
-  logic              la_drained;
-  logic [4:0]        la_ratio;
-  logic [3:0]        la_count;
-  logic [3:0]        la_total;
-  logic [7:0]        lookup_offset;
-  logic [7:0]        scale_offset;
-  logic [3:0]        best_count;
-  logic [6:0]        best_delta;
-  logic [7:0]        reach_next;
-  logic [12:0]       conf_product;
-  logic [8:0]        conf_next;
-  logic [7:0]        offset_next;
-  logic              la_emit;
-  logic              same_page;
-  logic              confirm;         // a read of the chain's page reads the first offset on the path
-  logic              advance;
-  logic              step_back;       // a training in stage C moves la_base
-  logic              keep;
-  logic              renew;
-  logic              load_chain;
-  logic              load_from_c;
-  logic              la_superseded;   // a diverging training on the chain's page waits in the pending slot
-  logic [3:0]        degree_limit;
-
-  // SECOND PROPOSAL PLACE
-  logic              skid_valid;
-  logic [ADDR_W-1:0] skid_addr;
-  logic [8:0]        skid_conf;
-
-  // PATH, offsets proposed ahead of la_base
-  logic [15:0][5:0]  path_offset;     // holds la_limit plus one, so nine at the largest degree
-  logic [3:0]        path_head;
-  logic [3:0]        path_tail;
-  logic [3:0]        path_count;
+  // CHAINS
+  logic                           restart;
+  logic                           confirm;
+  logic                           train_check;
+  logic [3:0]                     degree_limit;
+  logic [CHAIN_N-1:0]             chain_restart;
+  logic [CHAIN_N-1:0]             chain_confirm;
+  logic [CHAIN_N-1:0]             chain_request;
+  logic [CHAIN_N-1:0]             chain_grant;
+  logic [CHAIN_N-1:0][SIG_W-1:0]  chain_signature;
+  logic [CHAIN_N-1:0]             chain_valid;
+  logic [CHAIN_N-1:0]             chain_ready;
+  logic [CHAIN_N-1:0][ADDR_W-1:0] chain_addr;
+  logic [CHAIN_N-1:0][8:0]        chain_conf;
+  logic [CHAIN_N-1:0]             chain_active;
+  logic [CHAIN_N-1:0][PAGE_W-1:0] chain_page;
+  logic [CHAIN_N-1:0]             chain_pending;
+  logic [CHAIN_N-1:0][PAGE_W-1:0] chain_pending_page;
+  logic [CHAIN_N-1:0]             chain_match;
+  logic [CHAIN_N-1:0]             chain_idle;
+  logic                           target;
+  logic                           recent;         // chain given the latest training
+  logic                           step_last;      // chain granted the latest step
+  logic                           step_port;
+  logic                           step_pick;
+  logic                           out_last;       // chain of the latest proposal taken
+  logic                           out_pick;
+  logic [3:0]                     best_count;
+  logic [6:0]                     best_delta;
 
   // WALK
   logic [7:0] walk_count;
@@ -355,51 +304,41 @@ module pfc_spp
   end
 
   // LOOKAHEAD
-  // A step takes five cycles: pattern-table read, slot choice, ratio, confidence product, decision.
-  // The next step is issued two cycles after the last, from the signature and offset formed in the
-  // read cycle, and the decision of each step sees the confidence of the step before it. Steps in
-  // flight plus waiting proposals are at most three, so a step that finds both proposal places
-  // full is the last one in flight and waits in its decision cycle.
-  //
-  // The chain runs one step beyond la_limit and holds that step's proposal in its decision cycle
-  // until the stream moves la_base, because a step started by the stream's read would reach TRK
-  // five cycles after a best-offset candidate and come late at one read every 4 link cycles. The
-  // step beyond la_limit is issued only when no earlier step is before its decision, and la_limit
-  // falls no lower than the steps in flight allow, so the held step is always the last in flight.
-  // A new chain waiting in the pending slot drops the held step.
-  //
-  // A read that reads the first offset on the path moves la_base in its training flop cycle and
-  // releases the held step in the same cycle, so that its proposal reaches TRK with a best-offset
-  // candidate. Its training then keeps the chain. A read beside a training in stage C is checked
-  // in its own stage C instead. Any other training starts a new chain, from the pending slot once
-  // the steps in flight are done.
+  // Two chains follow two streams. A training with a signature-table hit goes to the chain on its
+  // page, or else to an idle chain, or else to the chain that was given a training least recently.
+  // The pattern table serves training first, and the two chains' steps take its free cycles in
+  // turn.
   assign restart = c_valid && c_lookahead && cfg_spp_en && degree != '0;
-  assign confirm = train_valid && cfg_spp_en && !walk_busy && !c_valid && la_active && !pend_valid
-                && train_addr[ADDR_W-1:PAGE_LINE_W] == la_page && path_count != '0
-                && train_addr[PAGE_LINE_W-1:0] == path_offset[path_head];
-  assign same_page = c_page == la_page;
-  assign advance = !c_confirmed && path_count != '0 && c_offset == path_offset[path_head];
-  assign keep = restart && la_active && !pend_valid && same_page && (c_confirmed || advance || c_offset == la_base);
-  assign step_back = keep && advance;
-  assign renew = restart && !keep;
-  assign la_pass = conf_next >= CONF_MIN && offset_next[7:6] == 2'b00;
-  assign la_wait = confirm ? 5'(la_depth) > 5'(la_limit) + 5'd1 : la_depth > la_limit;
-  assign out_space = !(spp_valid && skid_valid);
-  assign la_hold = la_eval && !la_superseded && la_pass && (la_wait ? !pend_valid : !out_space);
-  assign la_drained = !la_read && !la_lookup && !la_scale && !la_hold;
-  assign load_chain = (renew || pend_valid) && la_drained;
-  assign load_from_c = renew;
+  assign train_check = train_valid && cfg_spp_en && !walk_busy && !c_valid;
   assign degree_limit = 4'((7'(degree) + 7'd3) >> 2);
-  assign la_load = 3'(la_lookup) + 3'(la_scale) + 3'(la_eval) + 3'(spp_valid) + 3'(skid_valid);
-  assign la_room = la_load <= 3'd2;
-  assign la_issue = la_active && !pend_valid && !b_valid && !c_valid && !la_read && la_depth <= la_limit && la_room
-                 && (la_depth != la_limit || !(la_lookup || la_scale));
 
-  // A lower degree takes effect down to one line below the newest step when more than one is in flight.
-  assign la_flight = 3'(la_read) + 3'(la_lookup) + 3'(la_scale) + 3'(la_eval) + 3'(la_issue);
-  assign limit_floor = (la_flight > 3'd1 && la_depth + 4'(la_issue) != '0) ? la_depth + 4'(la_issue) - 4'd1 : '0;
-  assign limit_next = (degree_limit > limit_floor) ? degree_limit : limit_floor;
+  always_comb begin
+    for (int k = 0; k < CHAIN_N; k++) begin
+      chain_match[k] = (chain_active[k] && chain_page[k] == c_page)
+                    || (chain_pending[k] && chain_pending_page[k] == c_page);
+      chain_idle[k] = !chain_active[k] && !chain_pending[k];
+    end
+    if (chain_match != '0) begin
+      target = !chain_match[0];
+    end else if (chain_idle != '0) begin
+      target = !chain_idle[0];
+    end else begin
+      target = !recent;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recent <= 1'b0;
+    end else if (restart) begin
+      recent <= target;
+    end
+  end
+
+  assign chain_restart[0] = restart && !target;
+  assign chain_restart[1] = restart && target;
+
+  // Slot choice of the row read by a step, shared by both chains.
   always_comb begin
     logic [1:0] low_pair;
     logic [1:0] high_pair;
@@ -417,149 +356,69 @@ module pfc_spp
     end
   end
 
-  assign reach_next = {2'b00, la_reach} + {best_delta[6], best_delta};
+  // STEP ARBITER
+  assign step_port = !walk_busy && !b_valid && !c_valid;
+  assign step_pick = chain_request[1] && (!chain_request[0] || !step_last);
+  assign chain_grant[0] = step_port && !step_pick;
+  assign chain_grant[1] = step_port && step_pick;
 
-  // An empty slot gives a ratio of zero, so the step ends the chain in its decision.
-  assign conf_product = (la_ratio[0] ? 13'(la_conf) : 13'd0)
-                      + (la_ratio[1] ? 13'({la_conf, 1'b0}) : 13'd0)
-                      + (la_ratio[2] ? 13'({la_conf, 2'b00}) : 13'd0)
-                      + (la_ratio[3] ? 13'({la_conf, 3'b000}) : 13'd0)
-                      + (la_ratio[4] ? 13'({la_conf, 4'b0000}) : 13'd0);
-  assign la_emit = la_eval && !la_superseded && !la_wait && la_pass && out_space;
-  assign la_end = la_eval && !la_superseded && !la_pass;
-
-  always_ff @(posedge clk) begin
-    if (reset || !cfg_spp_en || degree == '0) begin
-      la_active <= 1'b0;
-      la_read <= 1'b0;
-      la_lookup <= 1'b0;
-      la_scale <= 1'b0;
-      la_eval <= 1'b0;
-      la_superseded <= 1'b0;
-      pend_valid <= 1'b0;
-    end else begin
-      la_read <= la_issue && !la_end;
-      la_lookup <= la_read && !la_end;
-      la_scale <= la_lookup && !la_end;
-      la_eval <= (la_scale && !la_end) || la_hold;
-      if (load_chain) begin
-        la_active <= 1'b1;
-      end else if (la_end) begin
-        la_active <= 1'b0;
-      end
-      if (load_chain) begin
-        la_superseded <= 1'b0;
-      end else if (renew && same_page) begin
-        la_superseded <= 1'b1;
-      end
-      if (renew && !load_chain) begin
-        pend_valid <= 1'b1;
-      end else if (load_chain) begin
-        pend_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (renew && !load_chain) begin
-      pend_page <= c_page;
-      pend_offset <= c_offset;
-      pend_signature <= c_signature;
-      pend_limit <= degree_limit;
-    end
-  end
-
-  // CHAIN
-  always_ff @(posedge clk) begin
-    if (load_chain) begin
-      la_page <= load_from_c ? c_page : pend_page;
-      la_base <= load_from_c ? c_offset : pend_offset;
-      la_reach <= load_from_c ? c_offset : pend_offset;
-      la_signature <= load_from_c ? c_signature : pend_signature;
-      la_limit <= load_from_c ? degree_limit : pend_limit;
-      la_conf <= CONF_ONE;
-      la_depth <= '0;
-    end else begin
-      if (la_read) begin
-        la_reach <= reach_next[5:0];
-        la_signature <= {la_signature[SIG_W-4:0], 3'b000} ^ {5'b00000, best_delta};
-      end
-      if (la_emit || la_hold) begin
-        la_conf <= conf_next;
-      end
-      if (confirm) begin
-        la_base <= train_addr[PAGE_LINE_W-1:0];
-      end else if (step_back) begin
-        la_base <= c_offset;
-      end
-      if (keep) begin
-        la_limit <= limit_next;
-      end
-      la_depth <= la_depth + 4'(la_issue) - 4'(confirm || step_back);
-    end
-  end
-
-  // PATH
-  always_ff @(posedge clk) begin
-    if (reset || load_chain) begin
-      path_head <= '0;
-      path_tail <= '0;
-      path_count <= '0;
-    end else begin
-      if (la_read) begin
-        path_tail <= path_tail + 4'd1;
-      end
-      if (confirm || step_back) begin
-        path_head <= path_head + 4'd1;
-      end
-      path_count <= path_count + 4'(la_read) - 4'(confirm || step_back);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (la_read) begin
-      path_offset[path_tail] <= reach_next[5:0];
-    end
-  end
-
-  // STEP STAGES
-  always_ff @(posedge clk) begin
-    if (la_read) begin
-      la_count <= best_count;
-      la_total <= pt_rdata[63:60];
-      lookup_offset <= reach_next;
-    end
-    if (la_lookup) begin
-      la_ratio <= ratio_of(la_total, la_count);
-      scale_offset <= lookup_offset;
-    end
-    if (la_scale) begin
-      conf_next <= 9'(conf_product >> 4);
-      offset_next <= scale_offset;
-    end
-  end
-
-  // PROPOSAL
-  // The output register loads only when empty, so its enables come from flops and la_emit. A
-  // proposal behind a full output register waits in the second place.
   always_ff @(posedge clk) begin
     if (reset) begin
-      spp_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      spp_valid <= spp_valid ? !spp_ready : (skid_valid || la_emit);
-      skid_valid <= (skid_valid && spp_valid) || (la_emit && (spp_valid || skid_valid));
+      step_last <= 1'b0;
+    end else if (step_port && chain_request != '0) begin
+      step_last <= step_pick;
     end
   end
 
+  for (genvar k = 0; k < CHAIN_N; k++) begin : g_chain
+    pfc_spp_chain #(
+      .SIG_W(SIG_W)
+    ) u_chain (
+      .clk            (clk),
+      .reset          (reset),
+      .clear          (!cfg_spp_en || degree == '0),
+      .degree_limit   (degree_limit),
+      .train_check    (train_check),
+      .train_addr     (train_addr),
+      .restart        (chain_restart[k]),
+      .c_confirmed    (c_confirmed),
+      .c_page         (c_page),
+      .c_offset       (c_offset),
+      .c_signature    (c_signature),
+      .confirm        (chain_confirm[k]),
+      .step_request   (chain_request[k]),
+      .step_grant     (chain_grant[k]),
+      .step_signature (chain_signature[k]),
+      .best_count     (best_count),
+      .best_delta     (best_delta),
+      .row_total      (pt_rdata[63:60]),
+      .prop_valid     (chain_valid[k]),
+      .prop_ready     (chain_ready[k]),
+      .prop_addr      (chain_addr[k]),
+      .prop_conf      (chain_conf[k]),
+      .active         (chain_active[k]),
+      .page           (chain_page[k]),
+      .pending        (chain_pending[k]),
+      .pending_page   (chain_pending_page[k])
+    );
+  end
+
+  assign confirm = chain_confirm != '0;
+
+  // PROPOSAL
+  assign out_pick = chain_valid[1] && (!chain_valid[0] || !out_last);
+  assign spp_valid = chain_valid != '0;
+  assign spp_addr = chain_addr[out_pick];
+  assign spp_conf = chain_conf[out_pick];
+  assign spp_chain = out_pick;
+  assign chain_ready[0] = spp_ready && !out_pick;
+  assign chain_ready[1] = spp_ready && out_pick;
+
   always_ff @(posedge clk) begin
-    if (!spp_valid) begin
-      spp_addr <= skid_valid ? skid_addr : {la_page, offset_next[5:0]};
-      spp_conf <= skid_valid ? skid_conf : conf_next;
-    end
-    if (la_emit && (spp_valid || skid_valid)) begin
-      skid_addr <= {la_page, offset_next[5:0]};
-      skid_conf <= conf_next;
+    if (reset) begin
+      out_last <= 1'b0;
+    end else if (spp_valid && spp_ready) begin
+      out_last <= out_pick;
     end
   end
 
@@ -612,9 +471,9 @@ module pfc_spp
       pt_ce = c_learn;
       pt_we = 1'b1;
       pt_addr = c_pt_index;
-    end else if (la_issue) begin
+    end else if (chain_request != '0) begin
       pt_ce = 1'b1;
-      pt_addr = pt_index(la_signature);
+      pt_addr = pt_index(chain_signature[step_pick]);
     end
   end
 
