@@ -36,12 +36,12 @@ export PFC_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export PFC_CLOCK_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-# The core width is the one outline setting. The height follows at 3:2.
-export PFC_CORE_WIDTH ?= 230
-PFC_MARGIN = 2.16
-PFC_CORE_HEIGHT := $(shell python3 -c 'print(round($(PFC_CORE_WIDTH) * 2 / 3 / 0.27) * 0.27)')
-export DIE_AREA := 0 0 $(shell python3 -c 'print(round($(PFC_CORE_WIDTH) + 2 * $(PFC_MARGIN), 3), round($(PFC_CORE_HEIGHT) + 2 * $(PFC_MARGIN), 3))')
-export CORE_AREA := $(PFC_MARGIN) $(PFC_MARGIN) $(shell python3 -c 'print(round($(PFC_CORE_WIDTH) + $(PFC_MARGIN), 3), round($(PFC_CORE_HEIGHT) + $(PFC_MARGIN), 3))')
+# The die outline is the one fixed at RTL freeze. The core is the die less a margin of four rows on each side.
+PFC_DIE_WIDTH = 234.32
+PFC_DIE_HEIGHT = 157.68
+PFC_MARGIN = 1.08
+export DIE_AREA := 0 0 $(PFC_DIE_WIDTH) $(PFC_DIE_HEIGHT)
+export CORE_AREA := $(PFC_MARGIN) $(PFC_MARGIN) $(shell python3 -c 'print(round($(PFC_DIE_WIDTH) - $(PFC_MARGIN), 3), round($(PFC_DIE_HEIGHT) - $(PFC_MARGIN), 3))')
 export POST_FLOORPLAN_TCL = $(PFC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PFC_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 3

@@ -218,7 +218,9 @@ if {$step eq "build"} {
   # such stop every signal net loses its wires and is routed again on its global-route guides, as the block was
   # first routed; each later stop reroutes only the reported nets, up to six attempts in all. The stored access
   # points can't be reused with -no_pin_access, because the router then crashes on the new cells, which have
-  # none.
+  # none. Clock nets keep their wires, so that the tree's latencies and slews stay those that the hold plans and
+  # the test legs were measured on; in run full-7d42533 the full reroute took a register clock pin from 53.9 to
+  # 60.7 ps at TT. A clock net that the router then reports is routed again like any other.
   set droute_log $::env(REPORTS_DIR)/5_5_eco_hold_droute.log
   set droute_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1]
   set rerouted 0
@@ -229,11 +231,11 @@ if {$step eq "build"} {
       set rerouted 1
       set guided 0
       foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         if {[llength [$net getGuides]] > 0} { incr guided }
       }
-      utl::warn FLW 988 "DRT-1231 in attempt $attempt: every signal net is routed again, $guided on their guides"
+      utl::warn FLW 988 "DRT-1231 in attempt $attempt: every signal net but the clocks is routed again, $guided on their guides"
       continue
     }
     set file [open $droute_log]
