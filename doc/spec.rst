@@ -360,8 +360,8 @@ cycle that starts one core edge after the ctl edge that writes it.
 
 - At 0 no candidate is loaded, and entries already sent complete normally.
 - At 24 to 31 the cap never binds at the built depth of 24, because with
-  every entry sent no entry is free. At its reset value the block then
-  behaves as release 1.4, cycle for cycle.
+  every entry sent no entry is free. At its reset value the cap has no
+  effect.
 - The reset value of 24 and the five-bit field are sized for
   ``TRACK_DEPTH`` = 24 and do not follow the parameter. At a larger depth the
   reset value would bind, and at 32 every value would. The RTL keeps them as
