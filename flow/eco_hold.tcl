@@ -314,10 +314,12 @@ proc tree_sinks {tree} {
       if {[$term isOutputSignal]} continue
       set inst [$term getInst]
       if {[string match {u_clk_rst.u_*_mux.u_mux} [$inst getName]]} continue
-      set name [$inst getName]/[[$term getMTerm] getName]
+      # The database keeps the escapes of a bus index in an instance name (dm_addr\[562\]) and the timer drops
+      # them, so a register is looked up by the timer's name of its pin.
+      set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
       set is_macro [[$inst getMaster] isBlock]
-      if {$is_macro || [dict exists $registers $name]} {
-        set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      if {$is_macro || [dict exists $registers [get_full_name $pin]]} {
+        set vertex [lindex [$pin vertices] 0]
         set transition [active_transition $vertex]
         if {$transition ne ""} {
           lappend sinks [list $vertex $transition $is_macro]
