@@ -511,14 +511,20 @@ their trigger.
   delta that skips an access is learned. Turning ``spp_en`` off restarts
   every page history. The signature is 12 bits.
 
-SPP follows one lookahead chain at a time. A chain starts from a training
-with a signature-table hit, at the trained offset (the chain's base) with a
-path confidence of 1.0. Each lookahead step reads the pattern-table row of
+SPP follows up to two streams, each with a lookahead chain of its own. A
+chain starts from a training with a signature-table hit, at the trained
+offset (the chain's base) with a path confidence of 1.0. Each lookahead step reads the pattern-table row of
 the chain's signature, takes the delta with the highest count, and proposes
 the line at that delta from the last one proposed. Lookahead runs to a depth
 of the degree rounded up to whole lines ahead of the base, while the path
 confidence stays at 0.25 or more and inside the page, and is off at degree 0.
 A step that fails either test ends the chain.
+
+A training with a signature-table hit goes to the chain on its page, which is
+the chain that runs there or has a new chain for that page waiting in its
+pending slot. Otherwise it goes to an idle chain, chain 0 first, and when
+both chains are busy, to the chain that was given a training least recently.
+Everything below applies to each chain and the trainings given to it.
 
 The chain computes one step more than its depth and holds that step's proposal
 until the stream moves the base. The step beyond the depth is issued only when
@@ -527,7 +533,7 @@ one in flight and every proposal before it has been made. A lower degree takes
 effect at the next training that keeps the chain, but while more than one step
 is in flight the depth falls no lower than one line below the newest step.
 
-A read on the chain's page that reads the first line proposed beyond the base
+A read on a chain's page that reads the first line proposed beyond the base
 makes that line the base in the cycle after TRK, from the training flops. This
 releases the held proposal in the same cycle and lets the chain take its next
 step, with its path confidence and last proposed line kept. A kept chain's new
@@ -537,19 +543,23 @@ full. The read's own training then keeps the chain, as does a training on the
 chain's page that reads the base again. A read that meets another training in
 stage C in that cycle, or one that arrives before the step for its line has
 read the pattern table, is checked in its own stage C instead, and only when
-its training hits the signature table. Any other training with a
-signature-table hit starts a new chain. When steps of the old chain are still
-in flight, the new chain waits for them in a pending slot, and the old chain's
+its training hits the signature table. Any other training given to the chain
+starts a new chain there. When steps of the old chain are still in flight,
+the new chain waits for them in the chain's pending slot, and the old chain's
 steps propose nothing if the new one is on the same page.
 
 A lookahead step is issued in a cycle in which no training is in stage B or C,
-whether or not that training uses the pattern table, and at most every two
-cycles, because the next signature is known one cycle after the read. A step
-takes five cycles from its read to its decision. Steps in flight and proposals
-waiting in SPP's two output places are at most three before an issue, and a
-step that finds both places full waits in its decision cycle.
+whether or not that training uses the pattern table. A chain can issue a step
+in the read cycle of its last one, because the next signature is formed from
+the read data in that cycle, and a step's confidence product takes the
+decision register of the step ahead of it. When both chains have a step to
+issue, they take the free cycles in turn. A step takes five cycles from its
+read to its decision. In each chain, steps in flight and proposals waiting in
+its two output places are at most three before an issue, and a step that
+finds both places full waits in its decision cycle. The two chains' proposals
+are offered to ``pfc_cand`` in turn.
 
-The chain follows one stream. On a single sampled stream read every 4 link
+On a single sampled stream read every 4 link
 cycles (125 M reads per second) or more slowly, a new chain reaches the full
 depth within about as many reads as the depth and then stays there. A
 prefetch is in the buffer before its read when the depth in read intervals
@@ -558,20 +568,26 @@ from a read at TRK to the fill commit of the prefetch it releases (insert at
 4, acceptance at about 9, return at about 43), plus three cycles, because the
 commit must come before the later read pops from RD, two cycles ahead of its
 TRK. So the depth of 8 lines at degree 32 covers one read every 4 link cycles
-(54.4 core cycles) with about three cycles to spare. At one read every 2 link
-cycles the trainings come closer than the steps, almost every training
-starts a new chain, and SPP proposes little. Two sampled streams read in turn
-start a new chain at every training, so each gets only the first steps of a
-fresh chain. Above 425 M sampled reads per second, which the full request
-rate reaches on a single sampled page or over many pages at ``SPP_SAMPLE`` 14
-or more, the training queue overflows and lookahead takes no step.
+(54.4 core cycles) with about three cycles to spare. Two sampled streams read
+in turn keep a chain each, so the depth covers each of them at one read every
+8 link cycles. At one read every 2 link cycles the pattern table has about
+1.4 free cycles per read (see Port slots). The chain takes one step per read
+to keep its place and gains the rest, so it stays ahead of the stream and
+reaches the depth within a page. The depth of 8 lines then covers about 27
+core cycles, so its prefetches are still late at the 40 ns round trip, as
+best-offset's are at that rate. A third sampled stream read in turn with two
+others takes a chain from one of them at each training. Above 425 M sampled
+reads per second, which the full request rate reaches on a single sampled
+page or over many pages at ``SPP_SAMPLE`` 14 or more, the training queue
+overflows and lookahead takes no step.
 
 ``pfc_cand`` turns the degree into a budget. Each op 00 demand read adds the
 degree in quarter lines, and a candidate is issued for every whole line, up
 to eight in hand. An SPP proposal is preferred when its path confidence is at
 least the best-offset score. A best-offset trigger on a page that SPP
-samples is left to SPP once SPP's last proposal taken was a line of that page,
-while that proposal's confidence is at least the trigger's score. Best-offset
+samples is left to SPP once the last proposal taken from one of SPP's chains
+was a line of that page, while that proposal's confidence is at least the
+trigger's score. Best-offset
 thus serves the first reads of each new page while SPP's chain there gets
 ahead.
 Otherwise best-offset issues the trigger plus one, two and more offsets while
@@ -1002,7 +1018,8 @@ Port slots
   leaves about 4.8 of every 6.8 cycles to lookahead, so a new chain takes
   two to three steps per read until it is the full depth ahead. A single
   stream read every 2 link cycles (250 M) leaves about 1.4 of every 3.4
-  cycles, and its trainings restart the chain.
+  cycles. Since a chain can take two free cycles in a row, it gains about
+  0.4 lines per read.
 
 Timing margins
 --------------
