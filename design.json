@@ -50,10 +50,10 @@
       "+test=allmiss,bubble",
       "+test=sameline,spp_depth",
       "+test=fill,return_burst",
-      "+test=rst_core,rst_count",
+      "+test=rst_core,rst_count,spp_fast",
       "+test=rst_lnk,set_fill,spp_owner,spp_conf",
       "+test=rst_ctl,limit",
-      "+test=csr",
+      "+test=csr,spp_pair",
       "+test=tuner,spp_ahead",
       "+test=spp",
       "+test=random +seed=1",

@@ -3888,56 +3888,88 @@ module pfc_tb;
   // at one read every 4 link cycles run through four pages that SPP does not sample and four that it does. On
   // the sampled pages SPP's lookahead must reach 8 lines ahead, which is 64 ns of lead against the 40 ns round
   // trip, so all but the first few reads of each page hit a prefetched line, as they do under best-offset.
-  localparam int AHEAD_READS = 256;
+  localparam int STREAM_DEGREE = 32;
+  localparam int AHEAD_PAGES = 4;
+  localparam int AHEAD_READS = AHEAD_PAGES * 64;
 
-  task automatic stream_pages(input bit sampled, output longint useful, output longint sent);
-    longint earlier[COUNTERS];
-    longint later[COUNTERS];
+  // A fresh page whose hash SPP samples at SPP_SAMPLE 8, or one whose hash it does not
+  function automatic longint unsigned page_by_sample(input bit sampled);
     longint unsigned page;
-    read_counters(earlier);
-    for (int count = 0; count < 4; count++) begin
-      do
-        page = fresh_page();
-      while ((page_hash(page) < 4'd8) != sampled);
-      for (int offset = 0; offset < 64; offset++) begin
-        push_request(HOST_READ, (page << 6) | longint'(offset));
-        wait_lnk(4);
-      end
-    end
-    drain(5000.0);
-    read_counters(later);
-    useful = later[C_PF_USEFUL] - earlier[C_PF_USEFUL];
-    sent = later[C_PF_SENT] - earlier[C_PF_SENT];
-    $display("spp_ahead: %s pages, %0d reads, PF_SENT %0d, PF_USEFUL %0d, PF_ATTACHES %0d",
-             sampled ? "sampled" : "unsampled", later[C_DEMAND_READS] - earlier[C_DEMAND_READS], sent, useful,
-             later[C_PF_ATTACHES] - earlier[C_PF_ATTACHES]);
-  endtask
+    do
+      page = fresh_page();
+    while ((page_hash(page) < 4'd8) != sampled);
+    return page;
+  endfunction
 
-  task automatic test_spp_ahead();
+  function automatic longint unsigned sampled_page();
+    return page_by_sample(1'b1);
+  endfunction
+
+  // Best-offset alone on 34 unsampled pages read in order at one read every 2 link cycles
+  task automatic learn_streams();
     longint unsigned page;
-    longint useful[2];
-    longint sent[2];
-    csr_write(REG_DEGREE, 32'd32);
+    csr_write(REG_DEGREE, 32'(STREAM_DEGREE));
     csr_write(REG_SPP_SAMPLE, 32'd8);
     csr_write(REG_CTRL, 32'h3);
     for (int count = 0; count < 34; count++) begin
-      page = fresh_page();
+      page = page_by_sample(1'b0);
       for (int offset = 0; offset < 64; offset++) begin
         push_request(HOST_READ, (page << 6) | longint'(offset));
         wait_lnk(2);
       end
     end
     drain(5000.0);
+  endtask
+
+  // Sequential reads of AHEAD_PAGES fresh pages, taken a group of streams at a time and read in turn, with gap
+  // link cycles from each read to the next whatever its page
+  task automatic stream_pages(input string test, input bit sampled, input int streams, input int gap,
+                              output longint change[COUNTERS]);
+    longint earlier[COUNTERS];
+    longint later[COUNTERS];
+    longint unsigned pages[$];
+    logic [31:0] control;
+    string kind;
+    csr_read(REG_CTRL, control);
+    read_counters(earlier);
+    for (int group = 0; group < AHEAD_PAGES / streams; group++) begin
+      pages.delete();
+      repeat (streams)
+        pages.push_back(page_by_sample(sampled));
+      for (int offset = 0; offset < 64; offset++) begin
+        foreach (pages[index]) begin
+          push_request(HOST_READ, (pages[index] << 6) | longint'(offset));
+          wait_lnk(gap);
+        end
+      end
+    end
+    drain(5000.0);
+    read_counters(later);
+    foreach (change[index])
+      change[index] = later[index] - earlier[index];
+    if (sampled)
+      kind = "sampled";
+    else
+      kind = "unsampled";
+    $display("%s: CTRL 0x%0h, %s pages, %0d at a time, a read every %0d link cycles: %0d reads, PF_SENT %0d, PF_USEFUL %0d, PF_ATTACHES %0d",
+             test, control, kind, streams, gap, change[C_DEMAND_READS], change[C_PF_SENT], change[C_PF_USEFUL],
+             change[C_PF_ATTACHES]);
+  endtask
+
+  task automatic test_spp_ahead();
+    longint unsampled[COUNTERS];
+    longint sampled[COUNTERS];
+    learn_streams();
     csr_write(REG_CTRL, 32'h7);
-    stream_pages(1'b0, useful[0], sent[0]);
-    stream_pages(1'b1, useful[1], sent[1]);
-    $display("FIGURE spp_ahead_useful %0d", useful[1]);
-    if (4 * useful[0] < 3 * AHEAD_READS)
+    stream_pages("spp_ahead", 1'b0, 1, 4, unsampled);
+    stream_pages("spp_ahead", 1'b1, 1, 4, sampled);
+    $display("FIGURE spp_ahead_useful %0d", sampled[C_PF_USEFUL]);
+    if (4 * unsampled[C_PF_USEFUL] < 3 * AHEAD_READS)
       fail($sformatf("PF_USEFUL %0d on %0d stream reads of pages that SPP does not sample, below three quarters",
-                     useful[0], AHEAD_READS));
-    if (4 * useful[1] < 3 * AHEAD_READS)
+                     unsampled[C_PF_USEFUL], AHEAD_READS));
+    if (4 * sampled[C_PF_USEFUL] < 3 * AHEAD_READS)
       fail($sformatf("PF_USEFUL %0d on %0d stream reads of SPP-sampled pages (%0d prefetches sent), below three quarters",
-                     useful[1], AHEAD_READS, sent[1]));
+                     sampled[C_PF_USEFUL], AHEAD_READS, sampled[C_PF_SENT]));
     check_counters();
   endtask
 
@@ -3951,14 +3983,6 @@ module pfc_tb;
   localparam int DEPTH_PAGES = 2;
   localparam int DEPTH_STARTUP = 6;            // reads allowed for a page's chain to start, beyond the depth
   localparam int TURN_READS = 32;
-
-  function automatic longint unsigned sampled_page();
-    longint unsigned page;
-    do
-      page = fresh_page();
-    while (page_hash(page) >= 4'd8);
-    return page;
-  endfunction
 
   task automatic depth_run(input int degree, input int gap);
     longint earlier[COUNTERS];
@@ -4082,6 +4106,63 @@ module pfc_tb;
     depth_run(12, 16);
     turn_run(4);
     turn_run(12);
+    check_counters();
+  endtask
+
+  // SAMPLED STREAMS AGAINST UNSAMPLED
+  // On a sampled page SPP's chain may take the depth plus DEPTH_STARTUP reads to get ahead, and meanwhile the page
+  // may get less than best-offset gives. A sampled figure may fall short of best-offset's on unsampled pages by
+  // that much on each page and no more.
+  localparam int STREAM_SHORTFALL = AHEAD_PAGES * ((STREAM_DEGREE + 3) / 4 + DEPTH_STARTUP);
+
+  task automatic judge_streams(input string test, input string counter, input string pages, input longint figure,
+                               input longint reference);
+    if (reference <= STREAM_SHORTFALL)
+      fail($sformatf("%s: %s %0d on unsampled pages, too few to compare %s with", test, counter, reference, pages));
+    else if (figure < reference - STREAM_SHORTFALL)
+      fail($sformatf("%s: %s %0d on %s, below the %0d on unsampled pages less %0d for the chains to start", test,
+                     counter, figure, pages, reference, STREAM_SHORTFALL));
+  endtask
+
+  // TWO SAMPLED STREAMS IN TURN
+  // After best-offset has learned, pairs of pages are read in turn at one read every 4 link cycles in all, so
+  // each stream is read every 8. The depth of 8 lines covers a read every 4 link cycles, so SPP's lookahead must
+  // keep ahead of both streams of a sampled pair, and about as many of their reads must hit a prefetched line as
+  // do under best-offset on the unsampled pairs.
+  task automatic test_spp_pair();
+    longint unsampled[COUNTERS];
+    longint sampled[COUNTERS];
+    learn_streams();
+    csr_write(REG_CTRL, 32'h7);
+    stream_pages("spp_pair", 1'b0, 2, 4, unsampled);
+    stream_pages("spp_pair", 1'b1, 2, 4, sampled);
+    $display("FIGURE spp_pair_useful %0d", sampled[C_PF_USEFUL]);
+    $display("FIGURE spp_pair_unsampled_useful %0d", unsampled[C_PF_USEFUL]);
+    judge_streams("spp_pair", "PF_USEFUL", "the sampled pairs", sampled[C_PF_USEFUL], unsampled[C_PF_USEFUL]);
+    check_counters();
+  endtask
+
+  // ONE SAMPLED STREAM AT A READ EVERY 2 LINK CYCLES
+  // After best-offset has learned, single streams at one read every 2 link cycles run through unsampled and then
+  // sampled pages, and last through sampled pages with best-offset off. At this rate most prefetches are reached
+  // late, so the prefetches sent are compared. Such a stream leaves about 1.4 pattern-table slots per read to
+  // lookahead, more than the one step per read that keeps a chain in place, so SPP's chain must get ahead and send
+  // about what best-offset sends. With SPP alone every prefetch comes from a chain ahead of its stream.
+  task automatic test_spp_fast();
+    longint unsampled[COUNTERS];
+    longint sampled[COUNTERS];
+    longint alone[COUNTERS];
+    learn_streams();
+    csr_write(REG_CTRL, 32'h7);
+    stream_pages("spp_fast", 1'b0, 1, 2, unsampled);
+    stream_pages("spp_fast", 1'b1, 1, 2, sampled);
+    csr_write(REG_CTRL, 32'h5);
+    stream_pages("spp_fast", 1'b1, 1, 2, alone);
+    $display("FIGURE spp_fast_sent %0d", sampled[C_PF_SENT]);
+    $display("FIGURE spp_fast_alone_sent %0d", alone[C_PF_SENT]);
+    $display("FIGURE spp_fast_unsampled_sent %0d", unsampled[C_PF_SENT]);
+    judge_streams("spp_fast", "PF_SENT", "sampled pages", sampled[C_PF_SENT], unsampled[C_PF_SENT]);
+    judge_streams("spp_fast", "PF_SENT", "sampled pages with SPP alone", alone[C_PF_SENT], unsampled[C_PF_SENT]);
     check_counters();
   endtask
 
@@ -4621,6 +4702,8 @@ module pfc_tb;
       "set_fill": test_set_fill();
       "spp_owner": test_spp_owner();
       "spp_conf": test_spp_conf();
+      "spp_pair": test_spp_pair();
+      "spp_fast": test_spp_fast();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
