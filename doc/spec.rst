@@ -571,11 +571,13 @@ TRK. So the depth of 8 lines at degree 32 covers one read every 4 link cycles
 (54.4 core cycles) with about three cycles to spare. Two sampled streams read
 in turn keep a chain each, so the depth covers each of them at one read every
 8 link cycles. At one read every 2 link cycles the pattern table has about
-1.4 free cycles per read (see Port slots). The chain takes one step per read
-to keep its place and gains the rest, so it stays ahead of the stream and
-reaches the depth within a page. The depth of 8 lines then covers about 27
-core cycles, so its prefetches are still late at the 40 ns round trip, as
-best-offset's are at that rate. A third sampled stream read in turn with two
+1.4 free cycles per read (see Port slots), and the chain reaches the depth
+ahead of its base within a page. The base is then three to four reads behind
+the read at TRK, since every read reaches the base only in its stage C, so
+the proposals reach TRK two to three lines ahead of the stream. The
+candidate queue holds several of them, and its head, the oldest, meets its
+demand read before its buffer check and load, so SPP sends few prefetches at
+this rate. A third sampled stream read in turn with two
 others takes a chain from one of them at each training. Above 425 M sampled
 reads per second, which the full request rate reaches on a single sampled
 page or over many pages at ``SPP_SAMPLE`` 14 or more, the training queue
@@ -1018,8 +1020,8 @@ Port slots
   leaves about 4.8 of every 6.8 cycles to lookahead, so a new chain takes
   two to three steps per read until it is the full depth ahead. A single
   stream read every 2 link cycles (250 M) leaves about 1.4 of every 3.4
-  cycles. Since a chain can take two free cycles in a row, it gains about
-  0.4 lines per read.
+  cycles. Since a chain can take two free cycles in a row, it can gain up
+  to 0.4 lines per read.
 
 Timing margins
 --------------

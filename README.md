@@ -99,7 +99,7 @@ Open for release 1.6, in `signoff/pending`:
 - The four-state run on the RTL: Icarus rejects line 365 of `rtl/pfc_return.sv` (an enumerated state assigned from a conditional without a cast, since 2cb3e3c), so the run cannot start. The run on the synthesized netlist passes. Rewriting the line changes the RTL after its layout, so it is left for the next change of the RTL.
 - Why the hold ECO's full reroute after DRT-1231 stops at markers (2,485 here, 112 in run `full-2401ac3`) that routing the marked nets alone then clears was not found.
 
-Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's prefetches come late at the 40 ns round trip, as best-offset's do; a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
+Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's proposals reach TRK only two to three lines ahead of the stream and the candidate queue cancels nearly all of them (14 prefetches sent in 256 reads, 0 with SPP alone, against 146 from best-offset on unsampled pages; `spp_fast` fails); a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
 
 A run of the testbench may join several tests (`+test=rst_ctl,limit`). Each test after the first gets back the bench settings of a run's start and then a core and ctl reset. Of the 441 ordered pairs of the 21 tests that the runs name, each run as one run at seed 1 on the RTL of this release, 440 pass. The failure, `spp,spp`, runs past the bench's 150 us watchdog, and its cause was not read. `spp` and `spp_conf` pass alone at seeds 1 to 30. `spp` draws its six pages from the sampled ones, each on its own signature-table row, and every page must prefetch along its delta in the slow pass. Its full-rate pass is judged over the six pages together, at 12 prefetches or more, because they share the tag port's room for prefetched lines through one candidate queue and a page's own read cancels its unsent candidates. At seeds 1 to 30 a page gets 0 to 3 prefetches there and the six pages 13 to 30. `spp_conf` keeps its own copy of SPP's tables and checks every prefetch against the chains walked from the page's reads. A fixed reach of eight lines does not hold, because a row trained on a single delta, as at the start of a page, gives a step confidence of 1.0 (11 lines ahead at seed 3 and 16 at seed 26).
 
