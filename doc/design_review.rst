@@ -530,3 +530,51 @@ hazards.
        that the pipeline model leaves out a check during a waiting commit.
      - ``test=tuner,spp_ahead`` and ``test=fill,return_burst``; the pipeline
        model does not reach the case
+
+Mends of release 1.7
+====================
+
+Release 1.7 mends SPP lookahead for sampled streams that release 1.6 left
+behind, and one line of ``pfc_return`` that the four-state run on the RTL
+could not compile. Rows N1 to N3 give the faults as they showed at the ports
+of release 1.6's RTL. Part of N2 is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - N1
+     - Two sampled streams read in turn, one read every 4 link cycles in
+       all. SPP held one chain, and each stream's training replaced the
+       other's chain after one or two steps, so 30 of 256 reads found
+       their line prefetched, against 218 on unsampled pages.
+     - serious
+     - SPP holds two chains. A training goes to the chain on its page, or
+       else to an idle chain, or else to the chain trained least recently,
+       and ``pfc_cand`` keeps the last page and confidence of each chain.
+     - ``test=csr,spp_pair``, 225 against 215 in that run
+   * - N2
+     - One sampled stream read every 2 link cycles. A step could issue only
+       every two cycles, so the chain took one step per training and never
+       got ahead; 15 prefetches were sent in 256 reads, 0 with SPP alone,
+       against 146 on unsampled pages.
+     - serious
+     - A step can issue in the read cycle of the one before it, from the
+       signature formed from the read data. The chain now stays 7 to 8 lines
+       ahead of its base, but the base trails the read at TRK by three to
+       four reads and the candidate queue cancels the proposals, so the
+       figures are unchanged. Open.
+     - ``test=rst_core,rst_count,spp_fast``, which fails and is listed in
+       ``tb/pending``
+   * - N3
+     - The four-state run on the RTL stopped at compile, because Icarus
+       needs a cast where the fill state was assigned from a conditional.
+     - minor
+     - The assignment is written as an if and else.
+     - ``make metrics-xprop-rtl``, 0 unknown samples and 805 of 805 reads
+       answered
