@@ -570,7 +570,7 @@ of release 1.6's RTL. Part of N2 is still open.
        four reads and the candidate queue cancels the proposals, so the
        figures are unchanged. Open.
      - ``test=rst_core,rst_count,spp_fast``, which fails and is listed in
-       ``tb/pending``
+       ``signoff/pending``
    * - N3
      - The four-state run on the RTL stopped at compile, because Icarus
        needs a cast where the fill state was assigned from a conditional.
