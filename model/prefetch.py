@@ -9,14 +9,17 @@ import tuner  # noqa: E402
 
 # TIMING, CORE CYCLES
 # Events are placed on the core clock from the trace's issue times. The constants count the pipeline steps
-# between a read at TRK and the events that it causes, with no wait for a port.
+# between a read at TRK and the events that it causes, with no wait for a port. Lookahead steps can issue in
+# consecutive cycles, but a chain's output register loads only when empty, so a new chain's proposals reach
+# the candidate unit two cycles apart.
 CORE_NS = 1.176
 LINK_NS = 2.0
 ROUND_TRIP = round(40.0 / CORE_NS)   # controller acceptance to return at the pins
 BOP_DELAY = 4                        # training flop, trigger, proposal register, TRK slot of the insert
 SPP_DELAY = 13                       # training queue, both table steps, first lookahead step, TRK slot
+SPP_PENDING = 1                      # a new chain replacing an active one, through the pending slot
 SPP_KEPT = 4                         # read at TRK to a kept chain's next insert, as for best-offset
-SPP_STEP = 2                         # one more lookahead step, issued every two cycles
+SPP_STEP = 2                         # one more proposal of a new chain
 SEND_DELAY = 6                       # TRK slot, buffer check (tag slot, compare), queue head, mc_req load, acceptance
 FILL_DELAY = 1 + 5                   # acceptance, then pin register, routing and the three fill steps
 SENT_SPAN = ROUND_TRIP + 1           # state sent, acceptance to the return routed
@@ -47,6 +50,7 @@ CONF_ONE = 256
 CONF_MIN = 64
 COUNT_MAX = 15
 SLOTS = 4
+CHAINS = 2
 
 
 def page_fold(page):
@@ -109,8 +113,10 @@ class SignaturePath:
         self.sample = sample
         self.signatures = {}
         self.patterns = [[[0, 0] for _ in range(SLOTS)] + [0] for _ in range(256)]
-        self.chain = None
+        self.chains = [None] * CHAINS
+        self.recent = 0             # chain given the latest training
         self.kept = False
+        self.replaced = False
 
     @staticmethod
     def pattern_row(signature):
@@ -135,34 +141,53 @@ class SignaturePath:
             slots[victim][0] = delta
             slots[victim][1] = 1
 
-    def walk(self, depth):
-        # Extends the chain to depth steps ahead of its base and returns the new proposals. A step that finds
-        # no delta, leaves the page or falls below the threshold ends the chain.
-        chain = self.chain
+    def step(self, chain):
+        # Returns the chain's next (offset, confidence, delta), or None when the step finds no delta, leaves the
+        # page or falls below the threshold, which ends the chain.
+        pattern = self.patterns[self.pattern_row(chain["signature"])]
+        best = max(range(SLOTS), key=lambda i: (pattern[i][1], -i))
+        delta, count = pattern[best]
+        if count == 0:
+            return None
+        confidence = chain["confidence"] * (16 * count // pattern[SLOTS]) // 16
+        offset = chain["reach"] + delta
+        if confidence < CONF_MIN or not 0 <= offset < PAGE_LINES:
+            return None
+        return offset, confidence, delta
+
+    def walk(self, index, depth):
+        # Extends the chain to depth steps ahead of its base and returns the new proposals. The step beyond the
+        # depth is taken and held, so it too can end the chain.
+        chain = self.chains[index]
         proposals = []
-        while len(chain["path"]) < depth:
-            pattern = self.patterns[self.pattern_row(chain["signature"])]
-            best = max(range(SLOTS), key=lambda i: (pattern[i][1], -i))
-            step, count = pattern[best]
-            if count == 0:
-                self.chain = None
+        while True:
+            step = self.step(chain)
+            if step is None:
+                self.chains[index] = None
                 break
-            confidence = chain["confidence"] * (16 * count // pattern[SLOTS]) // 16
-            offset = chain["reach"] + step
-            if confidence < CONF_MIN or not 0 <= offset < PAGE_LINES:
-                self.chain = None
+            if len(chain["path"]) >= depth:
                 break
+            offset, confidence, delta = step
             chain["confidence"] = confidence
             chain["reach"] = offset
             chain["path"].append(offset)
-            chain["signature"] = ((chain["signature"] << 3) ^ (step & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
+            chain["signature"] = ((chain["signature"] << 3) ^ (delta & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
             proposals.append(((chain["page"] << 6) | offset, confidence))
         return proposals
 
+    def choose(self, page):
+        # The chain on the page, else an idle chain, else the one not given the latest training.
+        for index, chain in enumerate(self.chains):
+            if chain is not None and chain["page"] == page:
+                return index
+        if None in self.chains:
+            return self.chains.index(None)
+        return 1 - self.recent
+
     def train(self, page, offset, depth):
-        # Returns the lookahead proposals as (line, confidence), nearest first. A training on the chain's page
-        # that reads its base again or the first offset on its path keeps the chain, and any other starts a new
-        # chain from the training.
+        # Returns the lookahead proposals of chain self.recent as (line, confidence), nearest first. A training
+        # on the chain's page that reads its base again or the first offset on its path keeps the chain, and any
+        # other starts a new chain from the training.
         row = page_fold(page)
         tag = (page >> 8) & 0x1FFF
         entry = self.signatures.get(row)
@@ -175,7 +200,12 @@ class SignaturePath:
             self.learn(signature, delta)
             signature = ((signature << 3) ^ (delta & 0x7F)) & ((1 << SIGNATURE_BITS) - 1)
         self.signatures[row] = (tag, offset, signature)
-        chain = self.chain
+        # The tables train at degree 0, which clears both chains.
+        if depth == 0:
+            self.chains = [None] * CHAINS
+            return []
+        self.recent = self.choose(page)
+        chain = self.chains[self.recent]
         self.kept = chain is not None and chain["page"] == page
         if self.kept and offset == chain["base"]:
             return []
@@ -183,9 +213,10 @@ class SignaturePath:
             chain["base"] = chain["path"].pop(0)
         else:
             self.kept = False
-            self.chain = {"page": page, "base": offset, "reach": offset, "path": [], "signature": signature,
-                          "confidence": CONF_ONE}
-        return self.walk(depth)
+            self.replaced = chain is not None
+            self.chains[self.recent] = {"page": page, "base": offset, "reach": offset, "path": [],
+                                        "signature": signature, "confidence": CONF_ONE}
+        return self.walk(self.recent, depth)
 
 
 class Buffer:
@@ -256,8 +287,8 @@ class PrefetchPath:
         self.degree_due = []
         self.fraction = 0
         self.tokens = 0
-        self.spp_last = 0
-        self.spp_last_page = None
+        self.spp_last = [0] * CHAINS          # confidence of each chain's last proposal
+        self.spp_last_page = [None] * CHAINS
         self.candidates = {}        # line: (send, filled), not yet sent
         self.prefetches = {}        # line: (sent, filled)
         self.demands = {}           # line: returned
@@ -336,16 +367,18 @@ class PrefetchPath:
         self.fraction %= 4
         depth = (self.degree + 3) // 4
         sampled = self.spp_on and self.spp.sampled(page)
-        proposals = self.spp.train(page, offset, depth) if sampled and self.degree else []
+        proposals = self.spp.train(page, offset, depth) if sampled else []
         bop_on = self.bop.on
         self.bop.train(line)
         if self.degree == 0:
             return
 
         # Best-offset runs first, one cycle after training, and SPP's lookahead delivers later. A page is
-        # left to SPP once SPP has proposed a line of it.
+        # left to SPP once a chain has proposed a line of it, while that chain's last confidence is at least the
+        # trigger's score.
         stream_conf = self.bop.score << 3
-        owned = sampled and self.spp_last_page == page and self.spp_last >= stream_conf
+        owned = sampled and any(last_page == page and last >= stream_conf
+                                for last_page, last in zip(self.spp_last_page, self.spp_last))
         if bop_on and not owned:
             target = offset + self.bop.offset
             step = 0
@@ -355,11 +388,11 @@ class PrefetchPath:
                 target += self.bop.offset
                 step += 1
         for step, (candidate, confidence) in enumerate(proposals):
-            self.spp_last = confidence
-            self.spp_last_page = candidate >> 6
+            self.spp_last[self.spp.recent] = confidence
+            self.spp_last_page[self.spp.recent] = candidate >> 6
             if self.tokens:
                 self.tokens -= 1
-                delay = SPP_KEPT if self.spp.kept else SPP_DELAY
+                delay = SPP_KEPT if self.spp.kept else SPP_DELAY + SPP_PENDING * self.spp.replaced
                 self.offer(candidate, now + delay + SPP_STEP * step)
 
     # DEMAND READ AT TRK
