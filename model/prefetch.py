@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import heapq
 import os
 import sys
@@ -9,7 +10,8 @@ import tuner  # noqa: E402
 
 # TIMING, CORE CYCLES
 # Events are placed on the core clock from the trace's issue times. The constants count the pipeline steps
-# between a read at TRK and the events that it causes, with no wait for a port. Lookahead steps can issue in
+# between a read at TRK and the events that it causes, with no wait for a port outside the return path and the
+# fill sequence, whose waits for the reads of the trace are simulated. Lookahead steps can issue in
 # consecutive cycles, but a chain's output register loads only when empty, so a new chain's proposals reach
 # the candidate unit two cycles apart.
 CORE_NS = 1.176
@@ -21,8 +23,13 @@ SPP_PENDING = 1                      # a new chain replacing an active one, thro
 SPP_KEPT = 4                         # read at TRK to a kept chain's next insert, as for best-offset
 SPP_STEP = 2                         # one more proposal of a new chain
 SEND_DELAY = 6                       # TRK slot, buffer check (tag slot, compare), queue head, mc_req load, acceptance
-FILL_DELAY = 1 + 5                   # acceptance, then pin register, routing and the three fill steps
+SEND_GAP = 3                         # buffer check of the queue head, then its load, one candidate at a time
 SENT_SPAN = ROUND_TRIP + 1           # state sent, acceptance to the return routed
+FILL_START = 2                       # routing to the tag read of an idle fill sequence
+FILL_STEPS = 3                       # tag read, line write, commit
+FILL_DELAY = SENT_SPAN - ROUND_TRIP + FILL_START + FILL_STEPS
+RD_AHEAD = 2                         # a read's lookup in RD, cycles before its TRK
+DAT_BEHIND = 1                       # a hit's line read in DAT, cycles after its TRK
 DEMAND_WAIT = ROUND_TRIP + 2         # outstanding count of a demand read, mc_req to return routed
 UPDATE_DELAY = 44                    # window close to the new degree at the candidate unit
 PROBE_GAP = 1000.0 / CORE_NS         # drain and counter reads between the probe and policy phases
@@ -34,6 +41,7 @@ SETS = 64
 WAYS = 4
 PAGE_LINES = 64
 TOKENS_MAX = 8
+FILL_LINES = 2
 
 # BEST-OFFSET
 BOP_MAGNITUDES = (1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25, 27, 30, 32, 36, 40, 45, 48, 50, 54, 60)
@@ -293,13 +301,20 @@ class PrefetchPath:
         self.prefetches = {}        # line: (sent, filled)
         self.demands = {}           # line: returned
         self.sends = []
-        self.fills = []
+        self.returns = []           # (due at the pins, line, prefetch)
+        self.transfers = [(float("-inf"), False)] * 2   # the last two returns taken, (cycle, to the return register)
+        self.fills = []             # (time, line, kept), the commit or the release of a dropped fill
+        self.fill_free = [float("-inf")] * FILL_LINES
+        self.fill_next = float("-inf")
+        self.lookups = ([], [])     # TRK cycle and line of every read of the trace
+        self.hit_reads = []         # TRK cycles of buffer hits
         self.window = Window()
         self.window_start = 0.0
         self.records = []
         self.trigger = {}           # candidate line: count of reads up to its trigger
         self.first_trigger = None   # that count for the first prefetch sent
-        self.totals = {"reads": 0, "useful": 0, "late": 0, "sent": 0, "stream_reads": 0, "stream_served": 0}
+        self.totals = {"reads": 0, "useful": 0, "late": 0, "sent": 0, "stream_reads": 0, "stream_served": 0,
+                       "fill_drops": 0}
 
     # FILLS AND ENTRIES
     def advance(self, now):
@@ -310,15 +325,17 @@ class PrefetchPath:
                 self.prefetches[line] = (send, filled)
                 if self.first_trigger is None:
                     self.first_trigger = self.trigger[line]
-                heapq.heappush(self.fills, (filled, line))
+                heapq.heappush(self.returns, (send + ROUND_TRIP, line, True))
                 self.window.sent += 1
                 self.window.lines += 1
                 self.totals["sent"] += 1
+        while self.returns and self.returns[0][0] <= now:
+            self.take(*heapq.heappop(self.returns))
         while self.fills and self.fills[0][0] <= now:
-            _, line = heapq.heappop(self.fills)
+            _, line, kept = heapq.heappop(self.fills)
             if line in self.prefetches:
                 del self.prefetches[line]
-                if self.buffer.find(line) is None:
+                if kept and self.buffer.find(line) is None:
                     self.buffer.fill(line)
         for line in [line for line, done in self.demands.items() if done <= now]:
             del self.demands[line]
@@ -326,6 +343,59 @@ class PrefetchPath:
             self.degree = heapq.heappop(self.degree_due)[1]
             if self.degree == 0:
                 self.tokens = self.fraction = 0
+
+    # RETURN PORT AND FILL BUFFER
+    def take(self, due, line, prefetch):
+        # Returns are taken in the order they fall due, one a cycle. mc_rsp_ready is low for a cycle after one
+        # that was taken while the return before it was routed to the return register.
+        (earlier, to_ret), (last, _) = self.transfers
+        taken = max(due, last + 1)
+        if to_ret and last - earlier < 1.5 and taken - last < 1.5:
+            taken = last + 2
+        to_ret = not prefetch or not self.route(taken + 1, line)
+        self.transfers = [self.transfers[1], (taken, to_ret)]
+
+    def route(self, now, line):
+        # A prefetch return takes a free fill line, else it goes to the return register, which releases its entry
+        # in the next cycle, and the fill is dropped. One fill sequence runs at a time, and a line is free again
+        # one cycle after its commit has been seen, or two when a dropped fill releases its entry in that cycle.
+        sent = self.prefetches[line][0]
+        free = [index for index, at in enumerate(self.fill_free) if at <= now]
+        if not free:
+            self.totals["fill_drops"] += 1
+            self.prefetches[line] = (sent, now + 1)
+            heapq.heappush(self.fills, (now + 1, line, False))
+            self.fill_free = [at + 1 if abs(at - (now + 2)) < 0.5 else at for at in self.fill_free]
+            return False
+        start = max(now + FILL_START, self.fill_next)
+        tag_read = start
+        while self.meets(self.lookups[0], tag_read + RD_AHEAD):
+            tag_read += 1
+        line_write = tag_read + 1
+        while self.meets(self.hit_reads, line_write - DAT_BEHIND):
+            line_write += 1
+        commit = line_write + 1
+        while self.meets(self.lookups[0], commit + RD_AHEAD) or self.same_set(line, commit):
+            commit += 1
+        filled = commit + 1
+        self.fill_next = filled
+        self.fill_free[free[0]] = filled + 1
+        self.prefetches[line] = (sent, filled)
+        heapq.heappush(self.fills, (filled, line, True))
+        return True
+
+    # A fill step yields the tag port to the lookup of a read in RD and the line SRAMs to a hit read in DAT, and
+    # the commit waits while a read of its set is in TAG or TRK.
+    @staticmethod
+    def meets(times, cycle):
+        index = bisect.bisect_left(times, cycle - 0.5)
+        return index < len(times) and times[index] < cycle + 0.5
+
+    def same_set(self, line, cycle):
+        times, lines = self.lookups
+        first = bisect.bisect_left(times, cycle - 0.5)
+        last = bisect.bisect_left(times, cycle + RD_AHEAD - 1 + 0.5)
+        return any(lines[index] % SETS == line % SETS for index in range(first, last))
 
     def entries(self):
         return list(self.prefetches.values()) + list(self.candidates.values())
@@ -346,7 +416,7 @@ class PrefetchPath:
             return
         if sum(1 for send, _ in self.candidates.values() if send > ready) >= CANDIDATES:
             return
-        send = max([ready + SEND_DELAY] + [other + 1 for other, _ in self.entries()])
+        send = max([ready + SEND_DELAY] + [other + SEND_GAP for other, _ in self.entries()])
         while send < float("inf"):
             if self.entries_busy(send) >= TRACK_DEPTH:
                 send = min(filled for sent, filled in self.entries() if filled > send)
@@ -402,6 +472,7 @@ class PrefetchPath:
         self.totals["stream_reads"] += stream
         first = self.buffer.hit(line)
         if first is not None:
+            self.hit_reads.append(now)
             self.window.hits += int(first)
             self.totals["useful"] += int(first)
             self.totals["stream_served"] += stream
@@ -411,6 +482,8 @@ class PrefetchPath:
             self.totals["stream_served"] += stream
         else:
             self.candidates.pop(line, None)
+            if line not in self.demands:
+                heapq.heappush(self.returns, (now + DEMAND_WAIT, line, False))
             self.demands[line] = now + 1 + DEMAND_WAIT
             self.window.lines += 1
             self.window.integral += DEMAND_WAIT
@@ -441,24 +514,36 @@ def read_trace(path):
     return rows
 
 
-def replay(path, window, probe_reads, limit=TRACK_DEPTH):
-    config = tuner.Config(window=window)
-    path_model = PrefetchPath(config, limit=limit)
+def schedule(rows, probe_reads=None):
+    # TRK cycle of every read
     now = 0.0
-    totals_at_probe = None
-    for index, (gap, stream, op, line) in enumerate(read_trace(path)):
+    times = []
+    for index, (gap, _, op, _) in enumerate(rows):
         if op != 0:
             raise ValueError(f"trace row {index}: only op 00 reads are modelled")
         if index == probe_reads:
             now += PROBE_GAP
-            totals_at_probe = dict(path_model.totals)
         now += gap * LINK_NS / CORE_NS
+        times.append(now)
+    return times
+
+
+def replay(path, window, probe_reads, limit=TRACK_DEPTH):
+    config = tuner.Config(window=window)
+    path_model = PrefetchPath(config, limit=limit)
+    rows = read_trace(path)
+    times = schedule(rows, probe_reads)
+    path_model.lookups = (times, [row[3] for row in rows])
+    totals_at_probe = None
+    for index, ((_, stream, _, line), now) in enumerate(zip(rows, times)):
+        if index == probe_reads:
+            totals_at_probe = dict(path_model.totals)
         path_model.read(line, now, stream)
         if path_model.window.reads == tuner.window_length(window):
             path_model.close(now)
     policy = {name: value - totals_at_probe[name] for name, value in path_model.totals.items()}
     degrees = [record["degree"] for record in path_model.records[2:]]
-    return policy, degrees, path_model.records
+    return policy, degrees, path_model
 
 
 # The best-offset phase runs with SPP and the tuner off, so the degree is the DEGREE setting throughout and
@@ -467,18 +552,17 @@ def replay_offset(path, degree, limit=TRACK_DEPTH):
     config = tuner.Config(degree=degree, tuner_en=0)
     path_model = PrefetchPath(config, spp_on=False, limit=limit)
     path_model.degree = path_model.tuner.output_degree()
-    now = 0.0
-    for index, (gap, stream, op, line) in enumerate(read_trace(path)):
-        if op != 0:
-            raise ValueError(f"trace row {index}: only op 00 reads are modelled")
-        now += gap * LINK_NS / CORE_NS
+    rows = read_trace(path)
+    times = schedule(rows)
+    path_model.lookups = (times, [row[3] for row in rows])
+    for (_, stream, _, line), now in zip(rows, times):
         path_model.read(line, now, stream)
     path_model.advance(float("inf"))
     phases = path_model.bop.phases
     offset = next((phase[1] for phase in phases if phase[2] > BAD_SCORE), 0)
     figures = {"reads": path_model.totals["reads"], "switch_on": path_model.first_trigger or 0, "offset": offset,
                "sent": path_model.totals["sent"], "useful": path_model.totals["useful"],
-               "late": path_model.totals["late"]}
+               "late": path_model.totals["late"], "fill_drops": path_model.totals["fill_drops"]}
     return figures, phases
 
 
@@ -531,9 +615,9 @@ def main():
 
     if not 0 <= args.pf_limit <= 31:
         parser.error("PF_LIMIT is a 5-bit field")
-    policy, degrees, records = replay(args.trace, args.window, args.probe_reads, args.pf_limit)
+    policy, degrees, path_model = replay(args.trace, args.window, args.probe_reads, args.pf_limit)
     if args.verbose:
-        for index, record in enumerate(records):
+        for index, record in enumerate(path_model.records):
             s = record["stats"]
             print(f"window {index + 1}: reads {s.reads} cycles {s.cycles} useful {s.hits} late {s.late} "
                   f"sent {s.sent} lines {s.lines} state {record['state']} action {record['action']} "
@@ -542,7 +626,8 @@ def main():
     coverage = (policy["useful"] + policy["late"]) / policy["reads"]
     stream = policy["stream_served"] / policy["stream_reads"] if policy["stream_reads"] else 0.0
     print(f"model: {policy['reads']} reads, {policy['sent']} sent, {policy['useful']} useful, {policy['late']} late, "
-          f"accuracy {accuracy:.3f}, coverage {coverage:.3f}, stream coverage {stream:.3f}")
+          f"accuracy {accuracy:.3f}, coverage {coverage:.3f}, stream coverage {stream:.3f}, "
+          f"{path_model.totals['fill_drops']} fill drops in the trace")
     print("model: degree after each policy window " + ",".join(str(d) for d in degrees))
 
     offset_figures = None
@@ -556,7 +641,8 @@ def main():
         f = offset_figures
         accuracy = f["useful"] / f["sent"] if f["sent"] else 0.0
         print(f"model: best-offset phase {f['reads']} reads, on from read {f['switch_on']}, offset {f['offset']}, "
-              f"{f['sent']} sent, {f['useful']} useful, {f['late']} late, accuracy {accuracy:.3f}")
+              f"{f['sent']} sent, {f['useful']} useful, {f['late']} late, accuracy {accuracy:.3f}, "
+              f"{f['fill_drops']} fill drops")
 
     rows = figure_rows(policy, degrees, offset_figures)
     if args.out:
