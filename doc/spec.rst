@@ -1287,30 +1287,42 @@ against the model and the testbench reads.
 
 Time is counted in core cycles from the trace's issue times. Each read is
 handled whole at its TRK cycle. The events that it causes follow after fixed
-delays with no wait for a port:
+delays, with no wait for a port outside the return path and the fill
+sequence:
 
 =============================================  ==============
 Step                                           Core cycles
 =============================================  ==============
 read at TRK to a best-offset candidate insert  4
-read at TRK to the first SPP candidate insert  13, then 2 per
-                                               lookahead step
+read at TRK to the first SPP candidate insert  13 (14 when the new chain
+                                               replaces an active one), then
+                                               2 per lookahead step
 read at TRK to a kept chain's next insert      4
-candidate insert to controller acceptance      6
+candidate insert to controller acceptance      6, at least 3 after the
+                                               previous send
 acceptance to the return at the pins           34 (40 ns)
-return to the fill commit                      6
+return to the fill commit                      6 with the fill sequence idle
 window close to the new degree                 44
 =============================================  ==============
 
 A read that reaches TRK after the acceptance and before the commit is a late
 hit, and one before the acceptance cancels the candidate. Best-offset
 candidates are issued ahead of SPP's in the budget of each read, because
-SPP's lookahead delivers later. The model keeps and starts lookahead chains
-as SPP does, and a chain always takes its steps up to the depth, since
-free pattern-table slots are not counted. The SPP training queue never
-overflows at this read rate. Stalls,
-writes and the tag-port priorities are left out, since the trace has none
-and leaves the ports mostly idle.
+SPP's lookahead delivers later. The model gives trainings to SPP's two
+chains and keeps and starts them as SPP does, and a chain always takes its
+steps up to the depth, since free pattern-table slots are not counted. A new
+chain's proposals reach the candidate unit two cycles apart, because a
+chain's output register loads only when empty. The SPP training queue never
+overflows at this read rate.
+
+The return path and the fill sequence are simulated. Returns are taken one
+per cycle in the order they fall due, a prefetch return that finds both fill
+lines busy is dropped (``FILL_DROPS``), and one fill runs at a time, its
+steps giving way to the lookups, line reads and same-set requests of the
+trace's reads. A later read of a dropped line misses, and the line can be
+sent again. Writes, stalls longer than a cycle and fill reads that hold back
+buffer checks are left out, since the trace has no writes and leaves the
+ports mostly idle.
 
 The testbench compares its figures with the model's:
 
@@ -1382,12 +1394,13 @@ the prefetch is presented on ``mc_req``. When a second read of that page is
 accepted in between, which happens when the trace picks one stream twice in
 a row, the figure runs one or two reads past the model's.
 
-The model has no limit on fills. In this phase BOP sends up to eight
-prefetches in a row for the first read of a fresh page, the testbench's
-controller returns them back to back, and a return that finds both fill
-lines taken is dropped (``FILL_DROPS``). A later trigger can send the same
-line again, so the testbench sees more prefetches sent and fewer useful hits
-than the model, inside the tolerances.
+In this phase BOP sends up to eight prefetches in a row for the first read
+of a fresh page, the testbench's controller returns them back to back, and
+a return that finds both fill lines taken is dropped. The model drops more
+of them than the RTL (121 against 73 on this trace), because it leaves out
+the buffer checks that fill reads hold back, and a later trigger can send the
+same line again. Sent prefetches and useful hits stay inside the
+tolerances.
 
 ``tests/prefetch_model_fails.sh`` shows both checks failing on
 ``tests/cases/prefetch_model_bad.txt``, whose degree after policy window 5
