@@ -6,6 +6,13 @@ Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Ty
 
 The picture shows the final database of run `full-7d42533` (release 1.6) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-7d42533` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
+**Release 1.7: SPP lookahead for sampled streams.** Release 1.7 mends SPP lookahead where release 1.6 left sampled streams behind, and one line that the four-state run on the RTL could not compile ("Hilversum-PFC specification", sections Prefetchers and candidates, Port slots, Reference model; `doc/design_review.rst`, section Mends of release 1.7):
+- SPP holds two lookahead chains and gives each training to the chain on its page, so two sampled streams read in turn get 225 useful prefetches in 256 reads (215 on unsampled pages), against 30 in release 1.6 (`spp_pair`);
+- a lookahead step can issue in the read cycle of the step before it, so at one sampled read every 2 link cycles the chain stays 7 to 8 lines ahead of its base; its proposals still reach TRK only two to three lines ahead of the stream, and SPP sends 14 prefetches in 256 reads (0 with SPP alone) against 146 from best-offset on unsampled pages, so `spp_fast` fails and stays open;
+- the fill state after a commit is written as an if and else, and the four-state run on the RTL passes (0 unknown samples, 805 of 805 reads answered).
+
+The reference model holds the two chains and now simulates the return path, the two fill lines and the fill sequence's port waits. The flow takes the core as the frozen die less a margin of three rows (55.8% starting utilization, and a core within 1% of 3:2), the hold ECO's test-leg walk counts every register of the trees (it had found only the 125 registers without a bus index), and the hold ECO's full reroute after DRT-1231 keeps the clock nets' wires.
+
 **Release 1.6: PF_LIMIT in the RTL and four mends, laid out afresh.** Release 1.6 takes `PF_LIMIT` into the RTL and mends four faults of release 1.5 that showed at the ports ("Hilversum-PFC specification", sections Request pipeline, Tracking depth, Prefetchers and candidates, Return path and fill buffer, CSR block; `doc/design_review.rst`, section Mends of release 1.6):
 - RD admission counts an entry free when its answer is certain in the pop cycle or the next, so all-miss traffic keeps 32.00 GB/s up to a controller round trip of 35 core cycles (41.2 ns), against 31.85 GB/s at 34 cycles in release 1.5;
 - SPP lookahead keeps its chain along the stream it follows and holds only its last step, and a fill commit held back by a read of its own line no longer stops the next fill, the buffer checks and the prefetch loads, so a sampled page read every 4 link cycles gets 205 useful prefetches in 256 reads, against 6 in release 1.5;
