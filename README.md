@@ -21,6 +21,8 @@ The reference model holds the two chains and now simulates the return path, the 
 
 The testbench measures the response rate over a window in which `lnk_rsp_ready` is high in every cycle, with the controller returning each read 40 ns after its `mc_req` transfer (interface, section Latency and rate). Host back-pressure has a test of its own.
 
+**Release 1.7: not signed off; its layout run had not ended at this commit.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model and documents had changed. It used a core margin of two rows, which the floorplan check fails (the core is 1.489 to 1), before main moved to three rows. Its clock stage left `lnk_clk` at 130.5 ps of spread on the placement estimate, because the pass on extreme units stopped after 2 moves on a group of early crossing registers, and on the routed extraction the lnk tree alone spans 118.8 ps in shift, so the lnk skew and the `tst_clk` skew will miss 80 ps. The testbench fails `spp_fast` (above), and with one run failing, coverage and mutants cannot run. What stays open is in `signoff/pending`. The table below is still release 1.6's run `full-7d42533`.
+
 **Release 1.6: commit 7d42533, SIGNOFF FAIL on one clock slew item, not signed off.** Run `full-7d42533` (`runs/full_7d42533.rst`) lays out the release's RTL. It began as `make signoff THREADS=10` from a clean clone of a79d294 and was moved forward to 7d42533 in the hold ECO, when only that stage and the testbench had changed, so every earlier stage was kept; the first hold ECO round's build was kept too, and its repair step, reports and second round ran from 7d42533's recipe. A clean `make signoff` of 7d42533 has not been run. The sign-off command gave `SIGNOFF FAIL` with 26 checks passed, `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `routing`, `drc`, `lvs`, `ir` and every timing check among them. It failed one item of `clocks`: register clock pin slew at TT, 60.7 ps against 60 on one pin of 15,170 (`u_bop.rr_tag[704]`), after the hold ECO's router had routed every signal net again. The own checks meet skew and insertion delay on every functional tree and the `tst_clk` skew over the macros in shift (50.6 ps, 103.2 in run `full-2401ac3`), but three miss: `tst_clk` register skew in shift (83.7 ps at SS against 80, 89.5 in run `full-2401ac3`; the hold ECO's new test-leg step read 52.7 ps on its own walk of the trees, and the difference was not read), the starting utilization (56.5%), and the four-state run on the RTL, which cannot run because Icarus rejects one line of `rtl/pfc_return.sv` (the run on the synthesized netlist passes). What stays open is in `signoff/pending`.
 
 **Release 1.5: PF_LIMIT as a functional ECO on release 1.4's routed block, not completed.** Release 1.5 added one register, `PF_LIMIT` at 0x01C (reset 24, ID revision 2), which caps the prefetch entries in state sent ("Hilversum-PFC specification", section Prefetch entries; interface, section Registers), as patches in `eco/` on release 1.4's frozen RTL and an ECO on its final database: a planner that copies the changed fan-in cones and proves the cut points (`scripts/eco_cones.py`), its placement and routing with every start cell locked (`flow/eco1_*.tcl`), and a sign-off configuration with a `[frozen]` table (`signoff/pfc_eco1.toml`). Its routed database passed `equiv`, `placement` and `frozen`, but routing, setup, slew and its fill step did not close, so it never reached a final database (`runs/eco1.rst`). Release 1.6 takes `PF_LIMIT` into the RTL and lays the block out again, so these patches and scripts stay in the tree outside the build and CI, and they run at commit 39dfd74 (`make eco1` there).
@@ -99,12 +101,13 @@ Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs
 
 Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review; the pin register and RD's look-ahead credit in the pipeline model; test legs finished by the hold ECO on the routed extraction (`flow/eco_hold.tcl`, section TEST LEGS), and the nets that the hold ECO's router marks routed again after each build (`flow/eco_repair.tcl`); testbench runs whose joined tests each start from the bench's settings, and `spp` and `spp_conf` checks that hold at every seed.
 
-Open for release 1.6, in `signoff/pending`:
-- Register clock pin slew at TT, 60.7 ps against 60 on `u_bop.rr_tag[704]` (1 of 15,170 pins). Its clock gate, an ICGx5 (the largest), drives 12 registers up to 38 um away, and the hold ECO's first build routed every signal net again on its guides after a DRT-1231 stop; the route stage had kept every pin at 53.9 ps or less in run `full-2401ac3`. No ECO was run on it.
-- `tst_clk` register skew in shift, 83.7 ps at SS against 80 (77.7 at TT, 76.4 at FF; 89.5 at SS in run `full-2401ac3`). The hold ECO's test-leg step put 40.5 ps on the lnk leg and read 52.7 ps over the registers on its own walk of the trees, but the clock report on the final database reads 263.2 ps at `u_csr.w_strb[0]` and 346.9 ps at `u_track.dm_addr[562]`. The difference between the two readings was not read.
-- The starting utilization, 56.5% against the specification's 56%. The die is at the specification's limit of 36,948 um2, and `PF_LIMIT` and the mends add 1,728 cells to the synthesis (67,554 against 65,826), so a larger core needs a narrower margin than 2.16 um, which was not tried.
-- The four-state run on the RTL: Icarus rejects line 365 of `rtl/pfc_return.sv` (an enumerated state assigned from a conditional without a cast, since 2cb3e3c), so the run cannot start. The run on the synthesized netlist passes. Rewriting the line changes the RTL after its layout, so it is left for the next change of the RTL.
-- Why the hold ECO's full reroute after DRT-1231 stops at markers (2,485 here, 112 in run `full-2401ac3`) that routing the marked nets alone then clears was not found.
+Open for release 1.7, in `signoff/pending`:
+- `spp_fast`: one sampled stream read every 2 link cycles gets 14 prefetches sent in 256 reads (0 with SPP alone) against 146 from best-offset on unsampled pages. The chain keeps its depth, but its base moves only in each read's stage C, and the candidate queue cancels its proposals. While this run fails, coverage and mutants cannot run.
+- Register clock pin slew at TT: 60.7 ps on one pin in release 1.6's run, after the hold ECO's full reroute moved that clock net's wire. The reroute now keeps the clock nets; release 1.7's sign-off has not measured it yet.
+- `tst_clk` register skew in shift, 83.7 ps at SS in release 1.6's run. The hold ECO's test-leg walk had counted only the 125 registers whose names have no bus index, so it read 52.7 ps where the clock report read 83.7; it now counts every register. In release 1.7's run the lnk tree alone spans 118.8 ps in shift on the routed extraction, because the clock stage's pass on extreme units stopped after 2 moves, so this skew and the lnk skew will miss.
+- Why the hold ECO's full reroute after DRT-1231 stops at markers that routing the marked nets alone then clears was not found (235 in release 1.7's first round, 2,485 in release 1.6's run).
+
+Closed since release 1.6: the four-state run on the RTL passes (0 unknown samples, `make metrics-xprop-rtl`), and the starting utilization is 55.5% in run `full-cf39a1d` on a two-row margin and 55.8% from the synthesized area on main's three-row margin.
 
 Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's proposals reach TRK only two to three lines ahead of the stream and the candidate queue cancels nearly all of them (14 prefetches sent in 256 reads, 0 with SPP alone, against 146 from best-offset on unsampled pages; `spp_fast` fails); a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
 
