@@ -46,7 +46,7 @@ eco1-f6324c0      ECO detailed route  .          .           .          .       
 eco1-e8a8317      ECO detailed route  -709.3     -200,200    +2.7       .                  915    552 in, 336 out, no fill     eco1.rst
 full-2401ac3      GDS, sign-off       +19.4      0           +2.4       none               0      4.22% hold buffers           full_2401ac3.rst
 full-7d42533      GDS, sign-off       +19.2      0           +4.0       none               0      3.93% hold buffers           full_7d42533.rst
-full-cf39a1d      hold ECO, round 2   +27.9      0           -5.4       none               0      55.5% at the start           full_cf39a1d.rst
+full-cf39a1d      GDS, sign-off       +33.0      0           +4.1       none               0      4.22% hold buffers           full_cf39a1d.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -229,7 +229,5 @@ sign-off command's count on the final database; the hold ECO's router
 reported 112 markers of its own (``full_2401ac3.rst``).
 
 Run full-cf39a1d is ``make signoff THREADS=12`` from a clean clone of
-cf39a1d, release 1.7's RTL on a core margin of two rows. Until it ends, its
-WNS and hold columns are the hold ECO's first-round reports on the routed
-extraction (func setup at SS, the worst hold, shift at SS), and its area
-column is the floorplan's starting utilization (``full_cf39a1d.rst``).
+cf39a1d, release 1.7's RTL on a core margin of two rows. Its WNS and hold
+columns are the sign-off figures (``full_cf39a1d.rst``).

@@ -86,4 +86,51 @@ signal net but the clocks again on its guides::
     [INFO FLW-0999] 0 router markers after the repair
 
 After the first round shift hold missed by 5.4 ps at SS on 3 endpoints, so a
-second round ran.
+second round ran (build 21:04 to 22:00, again through the full reroute, and a
+repair of 5 nets to 0 markers). Its reports met every hold and setup figure,
+with shift hold at +4.1 ps at SS. The final stage, sign-off on 12 threads (40
+minutes) and the own checks followed, and the run ended at 23:18.
+
+Sign-off
+--------
+
+``SIGNOFF FAIL`` with 22 checks passed, every timing check, ``equiv``,
+``routing`` (728,960 um, 0 violations), ``drc``, ``lvs``, ``ir`` (VSS 1.69%,
+VDD 1.94%) and ``power`` (89.1 mW) among them::
+
+    OPEN  clocks       14 of 16 items passed, 1720 s
+            fail slew/func/TT: 62.89 ps (at most 60), u_bop.rr_tag[551]$_DFFE_PP_/CLK; 7 of 15629 pins over
+    OPEN  coverage     1 of 2 items passed, 2209 s
+    OPEN  mutants      0 of 1 items passed, 2336 s
+    OPEN  bench        16 of 17 items passed, 2352 s
+    FAIL  gatesim      22 of 24 items passed, 2511 s
+
+The bench, gate-level, coverage and mutant items all come from the run with
+``spp_fast``, which fails on the RTL and both netlists, so coverage and
+mutants cannot start. The gate-level items were not yet on the pending list
+of 4a3c493. Clock pin slew missed on 7 pins behind ``u_bop`` clock gates,
+although the hold ECO's reroutes kept the clock nets' wires; where it arises
+was not read.
+
+Own checks
+----------
+
+====================================  ======================  ================  ======
+figure                                measured                limit             result
+====================================  ======================  ================  ======
+core_clk skew at SS                   55.1 ps                 80 ps             pass
+ctl_clk skew at SS                    53.0 ps                 80 ps             pass
+lnk_clk skew at SS, TT, FF            118.7, 93.4, 80.6 ps    80 ps             miss
+tst_clk register skew in shift at SS  119.8 ps                80 ps             miss
+tst_clk skew over the macros at SS    64.5 ps                 80 ps             pass
+insertion at SS, core, ctl, lnk       325.0, 401.6, 282.3 ps  350, 420, 350 ps  pass
+largest SRAM tap lead at SS           16.0 ps                 40 ps             pass
+four-state run, RTL and netlist       0 unknown               0                 pass
+scan shift, 8 chains                  0 bad bits              0                 pass
+starting utilization                  55.5%                   56%               pass
+SLVT share, synthesized and final     9.22%, 8.51%            35%               pass
+hold-buffer share                     4.22%                   10%               pass
+====================================  ======================  ================  ======
+
+Not run on this database: hand-off views, ``make hold-table`` and
+``signoff run --release``.

@@ -2,9 +2,9 @@
 
 Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Type 3 memory expander. It sits between the CXL.mem transaction layer (north, `lnk_clk`, 500 MHz) and the memory controller (south, `core_clk`, 850 MHz). Reads hit a 16 KiB prefetch buffer, attach to an in-flight prefetch or demand read, or go to the controller. A best-offset and a signature-path prefetcher propose lines, and a SARSA tuner sets the prefetch degree every 512 demand reads. The block is one flat level, `pfc`, in ASAP7 with 14 SRAM macros, following "CAPO: Enhancing CXL-based Memory Expanders with Adaptive Prefetching" (sections 4.2 and 4.3) in fixed point.
 
-![pfc standard cells by unit, run full-7d42533](runs/pfc_units.png)
+![pfc standard cells by unit, run full-cf39a1d](runs/pfc_units.png)
 
-The picture shows the final database of run `full-7d42533` (release 1.6) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-7d42533` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
+The picture shows the final database of run `full-cf39a1d` (release 1.7) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-cf39a1d` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
 **Release 1.7: SPP lookahead for sampled streams.** Release 1.7 mends SPP lookahead where release 1.6 left sampled streams behind, and one line that the four-state run on the RTL could not compile ("Hilversum-PFC specification", sections Prefetchers and candidates, Port slots, Reference model; `doc/design_review.rst`, section Mends of release 1.7):
 - SPP holds two lookahead chains and gives each training to the chain on its page, so two sampled streams read in turn get 225 useful prefetches in 256 reads (215 on unsampled pages), against 30 in release 1.6 (`spp_pair`);
@@ -21,7 +21,7 @@ The reference model holds the two chains and now simulates the return path, the 
 
 The testbench measures the response rate over a window in which `lnk_rsp_ready` is high in every cycle, with the controller returning each read 40 ns after its `mc_req` transfer (interface, section Latency and rate). Host back-pressure has a test of its own.
 
-**Release 1.7: not signed off; its layout run had not ended at this commit.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model and documents had changed. It used a core margin of two rows, which the floorplan check fails (the core is 1.489 to 1), before main moved to three rows. Its clock stage left `lnk_clk` at 130.5 ps of spread on the placement estimate, because the pass on extreme units stopped after 2 moves on a group of early crossing registers, and on the routed extraction the lnk tree alone spans 118.8 ps in shift, so the lnk skew and the `tst_clk` skew will miss 80 ps. The testbench fails `spp_fast` (above), and with one run failing, coverage and mutants cannot run. What stays open is in `signoff/pending`. The table below is still release 1.6's run `full-7d42533`.
+**Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which has not been laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
 
 **Release 1.6: commit 7d42533, SIGNOFF FAIL on one clock slew item, not signed off.** Run `full-7d42533` (`runs/full_7d42533.rst`) lays out the release's RTL. It began as `make signoff THREADS=10` from a clean clone of a79d294 and was moved forward to 7d42533 in the hold ECO, when only that stage and the testbench had changed, so every earlier stage was kept; the first hold ECO round's build was kept too, and its repair step, reports and second round ran from 7d42533's recipe. A clean `make signoff` of 7d42533 has not been run. The sign-off command gave `SIGNOFF FAIL` with 26 checks passed, `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `routing`, `drc`, `lvs`, `ir` and every timing check among them. It failed one item of `clocks`: register clock pin slew at TT, 60.7 ps against 60 on one pin of 15,170 (`u_bop.rr_tag[704]`), after the hold ECO's router had routed every signal net again. The own checks meet skew and insertion delay on every functional tree and the `tst_clk` skew over the macros in shift (50.6 ps, 103.2 in run `full-2401ac3`), but three miss: `tst_clk` register skew in shift (83.7 ps at SS against 80, 89.5 in run `full-2401ac3`; the hold ECO's new test-leg step read 52.7 ps on its own walk of the trees, and the difference was not read), the starting utilization (56.5%), and the four-state run on the RTL, which cannot run because Icarus rejects one line of `rtl/pfc_return.sv` (the run on the synthesized netlist passes). What stays open is in `signoff/pending`.
 
@@ -43,42 +43,42 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 ## Targets and measured results
 
-Layout, sign-off, testbench, coverage and mutant figures are from run `full-7d42533` (`runs/full_7d42533.rst`) of commit 7d42533, the release's RTL. Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`, and those of run `full-2401ac3` (the first lookahead mend) in `runs/full_2401ac3.rst`.
+Layout, sign-off, testbench and own-check figures are from run `full-cf39a1d` (`runs/full_cf39a1d.rst`), release 1.7's RTL, laid out from cf39a1d and signed off at 4a3c493 on a core margin of two rows (main now uses three). Coverage and mutants could not run on it; their last figures are release 1.6's, from run `full-7d42533` (`runs/full_7d42533.rst`). Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | FAIL, 26 checks passed; `clocks` failed on one register clock pin's slew at TT (release 1.4: PASS with 28) | full-7d42533, 7d42533 |
-| setup, both modes, SS, TT and FF | met at 850 MHz | func +19.2 ps at SS, +212.2 ps at TT, +286.1 ps at FF; shift over +1,016 ps | full-7d42533, 7d42533 |
-| hold, both modes, SS, TT and FF | met | func +37.3 ps at SS, +20.8 ps at TT, +4.2 ps at FF; shift +6.6, +7.6, +4.0 ps | full-7d42533, 7d42533 |
-| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-7d42533, 7d42533 |
-| gate-level runs | pass | 24 of 24: every run passes on the synthesized and the final netlist | full-7d42533, 7d42533 |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: 0 opens, 0 shorts, every port labelled | full-7d42533, 7d42533 |
-| power | (workload run) | 88.3 mW at TT on the workload (estimate: typical-only macro views) | full-7d42533, 7d42533 |
-| IR drop | 3% per rail | VSS 1.91%, VDD 1.83% (static) | full-7d42533, 7d42533 |
-| response rate, `bench_rsp_gbps` | at least 32.0 GB/s with `lnk_rsp_ready` held high | 32.00 (workload); 32.00 all-miss at the 40 ns round trip with op 00 and with op 10 | full-7d42533, 7d42533 |
-| SPP lookahead on a sampled stream | (prefetches ahead as best-offset's) | 205 useful of 256 reads at one read every 4 link cycles | full-7d42533, 7d42533 |
-| prefetch effectiveness | (sustained run, against the model) | accuracy 0.766, coverage 0.408, 489 useful prefetches, 138 late, degree 12; best offset 3 | full-7d42533, 7d42533 |
+| sign-off | `SIGNOFF PASS` | FAIL, 22 checks passed; `gatesim` failed and `bench` is open on the `spp_fast` run, `coverage` and `mutants` cannot run, `clocks` open on clock pin slew (release 1.4: PASS with 28) | full-cf39a1d, 4a3c493 |
+| setup, both modes, SS, TT and FF | met at 850 MHz | func +33.0 ps at SS, +206.6 ps at TT, +281.0 ps at FF; shift over +1,012 ps | full-cf39a1d, 4a3c493 |
+| hold, both modes, SS, TT and FF | met | func +29.9 ps at SS, +15.2 ps at TT, +4.2 ps at FF; shift +4.1, +6.6, +4.2 ps | full-cf39a1d, 4a3c493 |
+| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-cf39a1d, 4a3c493 |
+| gate-level runs | pass | **22 of 24: the run with `spp_fast` fails on both netlists as on the RTL**; every other run passes on the synthesized and the final netlist | full-cf39a1d, 4a3c493 |
+| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: 0 opens, 0 shorts, every port labelled | full-cf39a1d, 4a3c493 |
+| power | (workload run) | 89.1 mW at TT on the workload (estimate: typical-only macro views) | full-cf39a1d, 4a3c493 |
+| IR drop | 3% per rail | VSS 1.69%, VDD 1.94% (static) | full-cf39a1d, 4a3c493 |
+| response rate, `bench_rsp_gbps` | at least 32.0 GB/s with `lnk_rsp_ready` held high | 32.00 (workload); 32.00 all-miss at the 40 ns round trip with op 00 and with op 10 | full-cf39a1d, 4a3c493 |
+| SPP lookahead on sampled streams | (prefetches ahead as best-offset's) | one stream every 4 link cycles: 208 useful of 256 reads; two in turn: 225 (215 unsampled); one every 2 link cycles: **14 sent against 146 (miss)** | full-cf39a1d, 4a3c493 |
+| prefetch effectiveness | (sustained run, against the model) | accuracy 0.790, coverage 0.407, 508 useful prefetches, 117 late, degree 12; best offset 3 | full-cf39a1d, 4a3c493 |
 | tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 22.31 GB/s, `make rate-depth16`) | runs/synth_depth.rst, 2401ac3 |
-| cells | about 50,000 | 67,554 after synthesis, 62,441 without buffers and ties (15,170 registers); 83,798 placed at the end | full-7d42533, 7d42533 |
-| outline | 3:2 at 56% starting utilization | core 229.986 x 153.36 um, die 234.32 x 157.68 um (36,947.6 um2); **56.5% at the start (miss)**, 65.8% at the end | full-7d42533, 7d42533 |
-| SLVT share | at most 35% of cells | 9.66% synthesized, 9.01% final | full-7d42533, 7d42533 |
-| hold-buffer share | under 10% of cell area | 3.93% | full-7d42533, 7d42533 |
-| clock skew | 80 ps per domain | core 63.1, ctl 24.7, lnk 47.9 ps at SS; tst_clk in shift **83.7 ps at SS (miss)**, 77.7 at TT, 76.4 at FF; over the macros 50.6 ps at SS | full-7d42533, 7d42533 |
-| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 23.6, ctl 16.1, lnk 17.4 ps at SS | full-7d42533, 7d42533 |
-| insertion delay | 350 ps (420 ps on ctl_clk) | core 328.1, ctl 331.9, lnk 296.1 ps at SS; tst_clk 351.2 ps in shift (held to 420) | full-7d42533, 7d42533 |
-| clock pin slew | 60 ps at TT | **60.7 ps on 1 of 15,170 register pins (miss)** | full-7d42533, 7d42533 |
-| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 18.5 ps (response-FIFO bank 6 read clock) | full-7d42533, 7d42533 |
-| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 720,074 um of wire, 0 violations, opens or shorts; the hold ECO's router left 2,485 markers, which its repair step cleared | full-7d42533, 7d42533 |
-| electrical | slew at most 320 ps | no pin over (worst 226.8 ps at SS) | full-7d42533, 7d42533 |
-| scan | full scan, 8 chains | 15,169 flops in the chains, all 8 chains shift on the routed netlist | full-7d42533, 7d42533 |
-| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on the synthesized netlist; **the RTL run does not compile in Icarus (miss)** | full-7d42533, 7d42533 |
-| coverage | 90% of lines and branches | 99.3% lines, 97.3% branches | full-7d42533, 7d42533 |
-| mutants | 85% (main), 70% (control) | 93% (28 of 30), 95% (19 of 20); the 3 survivors, in the tuner, change no output | full-7d42533, 7d42533 |
-| hand-off views | models within tolerance of the block | not made for release 1.6 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
+| cells | about 50,000 | 70,666 after synthesis; 87,135 placed at the end | full-cf39a1d, 4a3c493 |
+| outline | 3:2 at 56% starting utilization | die 234.32 x 157.68 um (36,947.6 um2); core 233.24 x 156.6 um (**1.489 to 1, outside the floorplan check's 1%**), 55.5% at the start, 64.6% at the end; main's three-row margin gives 232.70 x 156.06 um and 55.8% (not laid out) | full-cf39a1d, 4a3c493 |
+| SLVT share | at most 35% of cells | 9.22% synthesized, 8.51% final | full-cf39a1d, 4a3c493 |
+| hold-buffer share | under 10% of cell area | 4.22% | full-cf39a1d, 4a3c493 |
+| clock skew | 80 ps per domain | core 55.1, ctl 53.0 ps at SS; **lnk 118.7 ps at SS (miss)**, 93.4 at TT, 80.6 at FF; tst_clk in shift **119.8 ps at SS (miss)**; over the macros 64.5 ps at SS | full-cf39a1d, 4a3c493 |
+| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 24.4, ctl 40.3, lnk 23.2 ps at SS | full-cf39a1d, 4a3c493 |
+| insertion delay | 350 ps (420 ps on ctl_clk) | core 325.0, ctl 401.6, lnk 282.3 ps at SS; tst_clk 413.9 ps in shift (held to 420) | full-cf39a1d, 4a3c493 |
+| clock pin slew | 60 ps at TT | **62.9 ps on 7 of 15,629 register pins (miss)** | full-cf39a1d, 4a3c493 |
+| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 16.0 ps (response-FIFO bank 6 read clock) | full-cf39a1d, 4a3c493 |
+| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 728,960 um of wire, 0 violations, opens or shorts; the hold ECO's router left 235 markers in its first round, which its repair step cleared | full-cf39a1d, 4a3c493 |
+| electrical | slew at most 320 ps | no pin over (worst 281.5 ps at SS) | full-cf39a1d, 4a3c493 |
+| scan | full scan, 8 chains | 15,628 flops in the chains, all 8 chains shift on the routed netlist | full-cf39a1d, 4a3c493 |
+| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on the RTL and on the synthesized netlist | full-cf39a1d, 4a3c493 |
+| coverage | 90% of lines and branches | **not measured: the `spp_fast` run fails**; release 1.6: 99.3% lines, 97.3% branches | full-7d42533, 7d42533 |
+| mutants | 85% (main), 70% (control) | **not drawn: the `spp_fast` run fails**; release 1.6: 93% (28 of 30), 95% (19 of 20) | full-7d42533, 7d42533 |
+| hand-off views | models within tolerance of the block | not made for releases 1.6 and 1.7 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
 | tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,209,323 states), the pipeline model with RD's look-ahead credit; its copy with the credit one cycle early fails as it must | make model, adb8d19 |
 
-One sign-off item and three own checks miss on run `full-7d42533` (`signoff/pending`). Run names are explained in `runs/README.rst`.
+Five sign-off checks (clock pin slew, and four through the `spp_fast` run) and two own checks (`lnk_clk` and `tst_clk` skew) miss on run `full-cf39a1d` (`signoff/pending`). Run names are explained in `runs/README.rst`.
 
 ## What is closed and what is open
 
@@ -103,8 +103,8 @@ Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response 
 
 Open for release 1.7, in `signoff/pending`:
 - `spp_fast`: one sampled stream read every 2 link cycles gets 14 prefetches sent in 256 reads (0 with SPP alone) against 146 from best-offset on unsampled pages. The chain keeps its depth, but its base moves only in each read's stage C, and the candidate queue cancels its proposals. While this run fails, coverage and mutants cannot run.
-- Register clock pin slew at TT: 60.7 ps on one pin in release 1.6's run, after the hold ECO's full reroute moved that clock net's wire. The reroute now keeps the clock nets; release 1.7's sign-off has not measured it yet.
-- `tst_clk` register skew in shift, 83.7 ps at SS in release 1.6's run. The hold ECO's test-leg walk had counted only the 125 registers whose names have no bus index, so it read 52.7 ps where the clock report read 83.7; it now counts every register. In release 1.7's run the lnk tree alone spans 118.8 ps in shift on the routed extraction, because the clock stage's pass on extreme units stopped after 2 moves, so this skew and the lnk skew will miss.
+- Register clock pin slew at TT: 62.9 ps on 7 of 15,629 pins in `u_bop` (60.7 ps on one pin in release 1.6's run). The hold ECO's full reroute now keeps the clock nets' wires, so it is not the cause; where the slew arises was not read, and no ECO was run on it.
+- `tst_clk` register skew in shift, 83.7 ps at SS in release 1.6's run. The hold ECO's test-leg walk had counted only the 125 registers whose names have no bus index, so it read 52.7 ps where the clock report read 83.7; it now counts every register. In release 1.7's run the clock stage's pass on extreme units stopped after 2 moves on the lnk tree (130.5 ps on the estimate), so `lnk_clk` skew is 118.7 ps at SS and `tst_clk` skew in shift 119.8 ps. A scratch rerun of the clock stage that allowed 1.0 ps of widening per move took lnk to 65.8 ps but core from 43.1 to 52.0, so the flow was not changed.
 - Why the hold ECO's full reroute after DRT-1231 stops at markers that routing the marked nets alone then clears was not found (235 in release 1.7's first round, 2,485 in release 1.6's run).
 
 Closed since release 1.6: the four-state run on the RTL passes (0 unknown samples, `make metrics-xprop-rtl`), and the starting utilization is 55.5% in run `full-cf39a1d` on a two-row margin and 55.8% from the synthesized area on main's three-row margin.
