@@ -313,8 +313,12 @@ first synthesis at 24 already gave 67,820 cells, so 24 stands.
 Prefetch entries
 ----------------
 
-The candidate queue holds prefetches that have not been sent. Its head passes
-a buffer check in a free tag SRAM slot, then waits for the controller port. A
+The candidate queue holds prefetches that have not been sent. A candidate
+passes a buffer check in a free tag SRAM slot before it is loaded, and one
+found in the buffer leaves the queue. The check is granted to the head, or to
+the candidate behind the head while the head's own check is in flight or done,
+so the next check runs while the head waits for the controller port. The
+queue can thus load candidates in two of every three cycles. A
 prefetch counts as sent when it is loaded into the ``mc_req`` output
 register, and its prefetch entry is created through TRK in that cycle. The
 head is loaded only when the demand queue and its push register are empty,
@@ -575,9 +579,9 @@ in turn keep a chain each, so the depth covers each of them at one read every
 ahead of its base within a page. The base is then three to four reads behind
 the read at TRK, since every read reaches the base only in its stage C, so
 the proposals reach TRK two to three lines ahead of the stream. The
-candidate queue holds several of them, and its head, the oldest, meets its
-demand read before its buffer check and load, so SPP sends few prefetches at
-this rate. A third sampled stream read in turn with two
+candidate queue checks each of them while the one ahead waits for the port
+(see Prefetch entries), so they are sent before their reads, though late
+at the 40 ns round trip, as best-offset's are at this rate. A third sampled stream read in turn with two
 others takes a chain from one of them at each training. Above 425 M sampled
 reads per second, which the full request rate reaches on a single sampled
 page or over many pages at ``SPP_SAMPLE`` 14 or more, the training queue
@@ -1298,7 +1302,7 @@ read at TRK to the first SPP candidate insert  13 (14 when the new chain
                                                replaces an active one), then
                                                2 per lookahead step
 read at TRK to a kept chain's next insert      4
-candidate insert to controller acceptance      6, at least 3 after the
+candidate insert to controller acceptance      5, at least 3 after the
                                                previous send
 acceptance to the return at the pins           34 (40 ns)
 return to the fill commit                      6 with the fill sequence idle

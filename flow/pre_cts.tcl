@@ -32,6 +32,9 @@ utl::info FLW 931 "[llength $::pfc_macro_clocks] macro clock pins taken off the 
 # 16 registers: 61.1 ps on an ICGx5 and 58.2 ps on an ICGx8DC, 16 such gates over 40 ps, and no gate of 12 or
 # fewer over 40 ps. The clock stage's estimate at SS read 52.1 ps on the 61.1 ps net and hardly changes with the
 # wire layer given, so the slew step of cts_skew.tcl cannot find these nets. The limit is now 12 registers a gate.
+# Every gate, cloned or not, then goes to the centroid of its registers. In run full-cf39a1d a gate left where
+# placement put it, at one corner of its 12 registers' 22 by 16 um box, drove 13.9 fF of wire and gave 62.9 ps of
+# clock slew at TT on 7 of them.
 set gate_size 12
 set gate_span 40000
 set db [ord::get_db]
@@ -62,7 +65,6 @@ foreach gate [$block getInsts] {
   set sinks [lmap iterm [$gated getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
   if {[llength $sinks] < 2} continue
   set groups [split_sinks $sinks $gate_size $gate_span]
-  if {[llength $groups] == 1} continue
   set first 1
   foreach group $groups {
     set clone $gate

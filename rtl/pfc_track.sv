@@ -475,13 +475,33 @@ module pfc_track
   logic             head_advance;
   logic             check_busy;
   logic [CAND_W-1:0] check_slot;
+  logic [CAND_W-1:0] second;
+  logic             head_unchecked;
+  logic             second_unchecked;
+  logic [1:0]       send_recent;
 
   assign head_valid = cq_valid[cq_head];
   assign head_advance = send_prefetch || (cq_count != '0 && !head_valid);
-  assign cq_head_ready = head_valid && cq_checked[cq_head];
+  assign cq_head_ready = head_valid && cq_checked[cq_head] && !(|send_recent);
   assign cq_head_addr = cq_addr[cq_head];
-  assign check_req = head_valid && !cq_checked[cq_head] && !check_busy;
-  assign check_addr = cq_addr[cq_head];
+
+  // Loads stay at least three cycles apart, the pace of one fill, so a burst
+  // of prefetch returns does not overrun the two fill lines.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_recent <= '0;
+    end else begin
+      send_recent <= {send_recent[0], send_prefetch};
+    end
+  end
+
+  // The candidate behind the head is checked while the head waits for the port
+  // or for its own result, so a check and a load can overlap on a fast stream.
+  assign second = cq_head + 1'b1;
+  assign head_unchecked = head_valid && !cq_checked[cq_head] && !(check_busy && check_slot == cq_head);
+  assign second_unchecked = cq_valid[second] && !cq_checked[second] && !(check_busy && check_slot == second);
+  assign check_req = head_unchecked || second_unchecked;
+  assign check_addr = head_unchecked ? cq_addr[cq_head] : cq_addr[second];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -493,7 +513,7 @@ module pfc_track
 
   always_ff @(posedge clk) begin
     if (check_grant) begin
-      check_slot <= cq_head;
+      check_slot <= head_unchecked ? cq_head : second;
     end
   end
 
