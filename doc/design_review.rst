@@ -537,7 +537,7 @@ Mends of release 1.7
 Release 1.7 mends SPP lookahead for sampled streams that release 1.6 left
 behind, and one line of ``pfc_return`` that the four-state run on the RTL
 could not compile. Rows N1 to N3 give the faults as they showed at the ports
-of release 1.6's RTL. Part of N2 is still open.
+of release 1.6's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -565,12 +565,15 @@ of release 1.6's RTL. Part of N2 is still open.
        against 146 on unsampled pages.
      - serious
      - A step can issue in the read cycle of the one before it, from the
-       signature formed from the read data. The chain now stays 7 to 8 lines
-       ahead of its base, but the base trails the read at TRK by three to
-       four reads and the candidate queue cancels the proposals, so the
-       figures are unchanged. Open.
-     - ``test=rst_core,rst_count,spp_fast``, which fails and is listed in
-       ``signoff/pending``
+       signature formed from the read data, so the chain stays 7 to 8 lines
+       ahead of its base. The base trails the read at TRK by three to four
+       reads, so the proposals reach TRK two to three lines ahead, and the
+       candidate queue checked only its head, one candidate in three cycles
+       or more, so each head met its read first. The buffer check now also
+       takes the candidate behind the head, and loads stay three cycles
+       apart, the pace of one fill.
+     - ``test=rst_core,rst_count,spp_fast``, 177 sent with both prefetchers
+       and 191 with SPP alone against 180 unsampled (quick bench, seed 1)
    * - N3
      - The four-state run on the RTL stopped at compile, because Icarus
        needs a cast where the fill state was assigned from a conditional.

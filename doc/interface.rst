@@ -336,7 +336,8 @@ These are not pins, but their outcomes show in timing and in the counters.
   ``lnk_req_ready`` falls once the request FIFO fills.
 - Controller request port. A candidate is promoted only in a cycle with an
   empty demand queue, no request in TRK, a passed buffer check, a free
-  prefetch entry and the prefetch cap open.
+  prefetch entry and the prefetch cap open, and at least three cycles after
+  the last promotion.
 
 Resets
 ======

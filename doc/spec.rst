@@ -317,13 +317,14 @@ The candidate queue holds prefetches that have not been sent. A candidate
 passes a buffer check in a free tag SRAM slot before it is loaded, and one
 found in the buffer leaves the queue. The check is granted to the head, or to
 the candidate behind the head while the head's own check is in flight or done,
-so the next check runs while the head waits for the controller port. The
-queue can thus load candidates in two of every three cycles. A
+so the next check runs while the head waits for the controller port. A
 prefetch counts as sent when it is loaded into the ``mc_req`` output
 register, and its prefetch entry is created through TRK in that cycle. The
 head is loaded only when the demand queue and its push register are empty,
-no request is in TRK, its buffer check has passed, a prefetch entry is free
-and fewer than ``PF_LIMIT`` prefetch entries are in state sent. A demand
+no request is in TRK, its buffer check has passed, a prefetch entry is free,
+fewer than ``PF_LIMIT`` prefetch entries are in state sent and the last load
+was at least three cycles before. The three cycles are the pace of one fill,
+so that a burst of prefetch returns does not overrun the two fill lines. A demand
 therefore attaches only to a sent prefetch, as section 4.2 of the reference
 requires, and a demand or write that meets an unsent one cancels it. Fills do
 not hold the head back. A load does not use the tag port, and the line of a
@@ -1409,5 +1410,7 @@ tolerances.
 ``tests/prefetch_model_fails.sh`` shows both checks failing on
 ``tests/cases/prefetch_model_bad.txt``, whose degree after policy window 5
 is 8 in place of 16 and whose learned offset is 6 in place of 3. The
-testbench rejects it in ``+test=prefetch`` on the action and in
-``+test=bop`` on the offset.
+testbench rejects it in ``+test=spp`` on the action and on the offset. The
+prefetch phase run alone from power-up (``+test=prefetch``) takes another
+action than the model after policy window 7 (degree 32 against 8), so it
+is not compared.

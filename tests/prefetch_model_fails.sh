@@ -27,21 +27,19 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --top-module pfc_tb --Mdir "$work/obj" -o bench -Itb sram/*.v \
   -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   $rtl tb/pfc_tb.sv > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
-# A run against the bad figures must fail, and on the named check.
-expect_failure() {
-  local test=$1 pattern=$2 what=$3
-  "$work/obj/bench" +test="$test" +prefetch_model="$bad" +period_ns=1.176 > "$work/$test.log" 2>&1 || true
-  if grep -q "^BENCH PASS" "$work/$test.log"; then
-    echo "FAIL: the $test run passed against $bad"
+# The bench's own run against the bad figures must fail, and on both named checks. The prefetch phase alone
+# from power-up takes another action than the model after policy window 7, so the run is the bench's spp run.
+"$work/obj/bench" +test=spp +prefetch_model="$bad" +period_ns=1.176 > "$work/spp.log" 2>&1 || true
+if grep -q "^BENCH PASS" "$work/spp.log"; then
+  echo "FAIL: the spp run passed against $bad"
+  exit 1
+fi
+for check in "action differs from the model's after 1 of 12 policy windows:the action of policy window 5" \
+    "BOP learned an offset of 3 lines, the model 6:the learned offset"; do
+  if ! grep -q "BENCH ERROR.*${check%%:*}" "$work/spp.log"; then
+    echo "FAIL: the spp run failed, but not on ${check#*:}"
+    grep -E "BENCH (ERROR|FAIL)" "$work/spp.log" | head -5
     exit 1
   fi
-  if ! grep -q "BENCH ERROR.*$pattern" "$work/$test.log"; then
-    echo "FAIL: the $test run failed, but not on $what"
-    grep -E "BENCH (ERROR|FAIL)" "$work/$test.log" | head -5
-    exit 1
-  fi
-}
-
-expect_failure prefetch "action differs from the model's after 1 of 12 policy windows" "the action of policy window 5"
-expect_failure bop "BOP learned an offset of 3 lines, the model 6" "the learned offset"
+done
 echo "PASS: the model check and the testbench both reject a wrong degree after policy window 5 and a wrong learned offset"

@@ -6,6 +6,12 @@ Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Ty
 
 The picture shows the final database of run `full-cf39a1d` (release 1.7) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-cf39a1d` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
+**Release 1.8: the candidate queue keeps pace with a fast sampled stream.** Release 1.8 mends what release 1.7 left of SPP lookahead at one sampled read every 2 link cycles ("Hilversum-PFC specification", sections Prefetch entries, Prefetchers and candidates, Reference model; `doc/design_review.rst`, row N2):
+- the buffer check goes to the head of the candidate queue or, while the head's check is in flight or done, to the candidate behind it, so a check overlaps the head's wait for the controller port, and loads stay at least three cycles apart, the pace of one fill. One sampled stream read every 2 link cycles gets 177 prefetches sent in 256 reads with both prefetchers and 191 with SPP alone, against 180 from best-offset on unsampled pages (14 and 0 in release 1.7), so `spp_fast` passes;
+- the reference model's delay from a candidate's insert to its acceptance is 5 cycles (6 before), and with it the model gives the RTL's degree after all 12 policy windows.
+
+The flow places every clock gate at the centroid of its registers, cloned or not. In run `full-cf39a1d` a gate left at one corner of its 12 registers gave the 62.9 ps of clock pin slew at TT.
+
 **Release 1.7: SPP lookahead for sampled streams.** Release 1.7 mends SPP lookahead where release 1.6 left sampled streams behind, and one line that the four-state run on the RTL could not compile ("Hilversum-PFC specification", sections Prefetchers and candidates, Port slots, Reference model; `doc/design_review.rst`, section Mends of release 1.7):
 - SPP holds two lookahead chains and gives each training to the chain on its page, so two sampled streams read in turn get 225 useful prefetches in 256 reads (215 on unsampled pages), against 30 in release 1.6 (`spp_pair`);
 - a lookahead step can issue in the read cycle of the step before it, so at one sampled read every 2 link cycles the chain stays 7 to 8 lines ahead of its base; its proposals still reach TRK only two to three lines ahead of the stream, and SPP sends 14 prefetches in 256 reads (0 with SPP alone) against 146 from best-offset on unsampled pages, so `spp_fast` fails and stays open;
@@ -102,14 +108,13 @@ Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs
 Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review; the pin register and RD's look-ahead credit in the pipeline model; test legs finished by the hold ECO on the routed extraction (`flow/eco_hold.tcl`, section TEST LEGS), and the nets that the hold ECO's router marks routed again after each build (`flow/eco_repair.tcl`); testbench runs whose joined tests each start from the bench's settings, and `spp` and `spp_conf` checks that hold at every seed.
 
 Open for release 1.7, in `signoff/pending`:
-- `spp_fast`: one sampled stream read every 2 link cycles gets 14 prefetches sent in 256 reads (0 with SPP alone) against 146 from best-offset on unsampled pages. The chain keeps its depth, but its base moves only in each read's stage C, and the candidate queue cancels its proposals. While this run fails, coverage and mutants cannot run.
 - Register clock pin slew at TT: 62.9 ps on 7 of 15,629 pins in `u_bop` (60.7 ps on one pin in release 1.6's run). The hold ECO's full reroute now keeps the clock nets' wires, so it is not the cause; where the slew arises was not read, and no ECO was run on it.
 - `tst_clk` register skew in shift, 83.7 ps at SS in release 1.6's run. The hold ECO's test-leg walk had counted only the 125 registers whose names have no bus index, so it read 52.7 ps where the clock report read 83.7; it now counts every register. In release 1.7's run the clock stage's pass on extreme units stopped after 2 moves on the lnk tree (130.5 ps on the estimate), so `lnk_clk` skew is 118.7 ps at SS and `tst_clk` skew in shift 119.8 ps. A scratch rerun of the clock stage that allowed 1.0 ps of widening per move took lnk to 65.8 ps but core from 43.1 to 52.0, so the flow was not changed.
 - Why the hold ECO's full reroute after DRT-1231 stops at markers that routing the marked nets alone then clears was not found (235 in release 1.7's first round, 2,485 in release 1.6's run).
 
 Closed since release 1.6: the four-state run on the RTL passes (0 unknown samples, `make metrics-xprop-rtl`), and the starting utilization is 55.5% in run `full-cf39a1d` on a two-row margin and 55.8% from the synthesized area on main's three-row margin.
 
-Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's proposals reach TRK only two to three lines ahead of the stream and the candidate queue cancels nearly all of them (14 prefetches sent in 256 reads, 0 with SPP alone, against 146 from best-offset on unsampled pages; `spp_fast` fails); a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
+Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's proposals reach TRK only two to three lines ahead of the stream, so they are sent before their reads but arrive late, as best-offset's do at that rate; a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the prefetch phase of `+test=spp` run alone from power-up (`+test=prefetch`) takes another action than the reference model after policy window 7, so only the bench's `spp` run is compared with the model; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
 
 A run of the testbench may join several tests (`+test=rst_ctl,limit`). Each test after the first gets back the bench settings of a run's start and then a core and ctl reset. Of the 441 ordered pairs of the 21 tests that the runs name, each run as one run at seed 1 on the RTL of this release, 440 pass. The failure, `spp,spp`, runs past the bench's 150 us watchdog, and its cause was not read. `spp` and `spp_conf` pass alone at seeds 1 to 30. `spp` draws its six pages from the sampled ones, each on its own signature-table row, and every page must prefetch along its delta in the slow pass. Its full-rate pass is judged over the six pages together, at 12 prefetches or more, because they share the tag port's room for prefetched lines through one candidate queue and a page's own read cancels its unsent candidates. At seeds 1 to 30 a page gets 0 to 3 prefetches there and the six pages 13 to 30. `spp_conf` keeps its own copy of SPP's tables and checks every prefetch against the chains walked from the page's reads. A fixed reach of eight lines does not hold, because a row trained on a single delta, as at the start of a page, gives a step confidence of 1.0 (11 lines ahead at seed 3 and 16 at seed 26).
 
