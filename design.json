@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=workload",
       "+test=allmiss,bubble",
-      "+test=sameline,spp_depth",
+      "+test=sameline,spp_depth,spp_backlog",
       "+test=fill,return_burst",
       "+test=rst_core,rst_count,spp_fast",
       "+test=rst_lnk,set_fill,spp_owner,spp_conf",

@@ -537,7 +537,8 @@ Mends of release 1.7
 Release 1.7 mends SPP lookahead for sampled streams that release 1.6 left
 behind, and one line of ``pfc_return`` that the four-state run on the RTL
 could not compile. Rows N1 to N3 give the faults as they showed at the ports
-of release 1.6's RTL.
+of release 1.6's RTL. Row N4 is a gap in the testbench that a surviving mutant
+of signoff's draw showed on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +582,17 @@ of release 1.6's RTL.
      - The assignment is written as an if and else.
      - ``make metrics-xprop-rtl``, 0 unknown samples and 805 of 805 reads
        answered
+   * - N4
+     - No test backed SPP's proposals up. A mutant of chain 0 counts a step
+       in its decision cycle as out of flight, and one step too many while
+       no step is there. It issues a step while the held step waits with
+       both output places full, and each such step overwrites the held one,
+       so lines of the path are never proposed. Every run passed with it.
+     - minor
+     - None in the RTL. The testbench fills the candidate queue with
+       ``PF_LIMIT`` at 0, starts chain 0 on a fresh page behind it and,
+       once the cap is raised, requires every line of the path to be sent
+       exactly once.
+     - ``test=sameline,spp_depth,spp_backlog``. With the mutant, 5 lines
+       of the path from line 4 on are never sent, and on the RTL every line
+       from 2 to 24 is sent once (quick bench, seeds 1 to 3)

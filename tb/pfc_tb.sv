@@ -4166,6 +4166,108 @@ module pfc_tb;
     check_counters();
   endtask
 
+  // SPP PROPOSALS BEHIND A FULL CANDIDATE QUEUE
+  // With PF_LIMIT at 0, three chains that run off the ends of their pages fill the candidate queue and the
+  // output register of pfc_cand, and leave both chains idle. A chain then starts on a fresh page, so it is
+  // chain 0, and its proposals back up in its two output places while budget remains. Once the cap is raised
+  // and the page is read on, every line of the page from offset 2 must be sent exactly once. At degree 28 the
+  // depth is 7 lines and each read adds 7 lines of budget, so the eight lines in hand cover the backed-up path.
+  localparam int BACKLOG_DEGREE = 28;
+  localparam int BACKLOG_FILLERS = 3;
+  localparam int BACKLOG_LAST = 24;            // last line read on the backed-up page
+
+  task automatic test_spp_backlog();
+    longint unsigned pages[BACKLOG_FILLERS + 2];
+    int starts[BACKLOG_FILLERS + 2];
+    int sent[BACKLOG_FILLERS + 2][64];
+    int first;
+    int lowest;
+    int missing;
+    int repeated;
+    int high;
+    bit clash;
+
+    // Page 0 teaches the pattern table, pages 1 to 3 fill the queue and the last page backs up.
+    starts = '{40, 55, 55, 59, 0};
+    foreach (pages[index]) begin
+      do begin
+        pages[index] = sampled_page();
+        clash = 1'b0;
+        for (int other = 0; other < index; other++)
+          clash |= page_fold(pages[other]) == page_fold(pages[index]);
+      end while (clash);
+    end
+    wait_walk();
+    csr_write(REG_CTRL, 32'h5);
+    csr_write(REG_SPP_SAMPLE, 32'd8);
+    csr_write(REG_DEGREE, 32'(BACKLOG_DEGREE));
+
+    // PATTERN TABLE
+    for (int offset = starts[0]; offset < 64; offset++) begin
+      push_request(HOST_READ, (pages[0] << 6) | longint'(offset));
+      wait_lnk(8);
+    end
+    drain(5000.0);
+
+    // QUEUE FILL
+    // The fillers propose lines 57 to 63, 57 to 63 and 61 to 63, as many as the queue and the output register
+    // hold. Each chain's step past line 63 ends it, so no filler line waits behind a held step.
+    csr_write(REG_PF_LIMIT, 32'd0);
+    first = prefetch_log.size();
+    for (int index = 1; index <= BACKLOG_FILLERS; index++) begin
+      push_request(HOST_READ, (pages[index] << 6) | longint'(starts[index]));
+      wait_lnk(8);
+      push_request(HOST_READ, (pages[index] << 6) | longint'(starts[index] + 1));
+      wait_lnk(60);
+    end
+
+    // BACKED-UP CHAIN
+    push_request(HOST_READ, pages[BACKLOG_FILLERS + 1] << 6);
+    wait_lnk(8);
+    push_request(HOST_READ, (pages[BACKLOG_FILLERS + 1] << 6) | 64'd1);
+    wait_lnk(100);
+    csr_write(REG_PF_LIMIT, 32'd24);
+    drain(5000.0);
+    for (int offset = 2; offset <= BACKLOG_LAST; offset++) begin
+      push_request(HOST_READ, (pages[BACKLOG_FILLERS + 1] << 6) | longint'(offset));
+      wait_lnk(8);
+    end
+    drain(5000.0);
+
+    // LINES SENT
+    foreach (sent[index, offset])
+      sent[index][offset] = 0;
+    for (int entry = first; entry < prefetch_log.size(); entry++) begin
+      foreach (pages[index]) begin
+        if (page_of(prefetch_log[entry]) == pages[index])
+          sent[index][prefetch_log[entry] & 63]++;
+      end
+    end
+    for (int index = 1; index < BACKLOG_FILLERS + 2; index++) begin
+      missing = 0;
+      repeated = 0;
+      lowest = -1;
+      high = (index <= BACKLOG_FILLERS) ? 63 : BACKLOG_LAST;
+      for (int offset = starts[index] + 2; offset < 64; offset++) begin
+        if (sent[index][offset] > 1)
+          repeated++;
+        if (offset <= high && sent[index][offset] == 0) begin
+          missing++;
+          if (lowest < 0)
+            lowest = offset;
+        end
+      end
+      $display("spp_backlog: page %0d, lines %0d to %0d: %0d never sent, %0d sent twice or more", index,
+               starts[index] + 2, high, missing, repeated);
+      if (missing > 0)
+        fail($sformatf("spp_backlog: page %0d: %0d lines of the path from line %0d to %0d never sent, the first at offset %0d",
+                       index, missing, starts[index] + 2, high, lowest));
+      if (repeated > 0)
+        fail($sformatf("spp_backlog: page %0d: %0d lines sent twice or more", index, repeated));
+    end
+    check_counters();
+  endtask
+
   // COUNTERS ACROSS A CORE RESET
   // An op 10 read waits on mc_req with mc_req_ready low, so that MC_STALLS counts every core cycle. core_rst_n
   // falls a quarter core cycle after the core edge that raises ctl_clk_o, and in the second pass one core edge
@@ -4704,6 +4806,7 @@ module pfc_tb;
       "spp_conf": test_spp_conf();
       "spp_pair": test_spp_pair();
       "spp_fast": test_spp_fast();
+      "spp_backlog": test_spp_backlog();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
