@@ -36,12 +36,15 @@ export PFC_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export PFC_CLOCK_GATE_MIN_FLOPS = 8
 
 # FLOORPLAN
-# The die outline is the one fixed at RTL freeze. The core is the die less a margin of three rows on each side, the least that keeps it within 1% of 3:2.
+# The die outline is the one fixed at RTL freeze, 1.486 to 1. The core is the die less five sites on the west and east
+# and three rows on the south and north, which brings it to 1.498 to 1. Three rows on every side gave 1.491 to 1 but
+# a starting utilization of 56.1% on release 1.8's synthesized area (run full-6066dc7); this core gives 55.9%.
 PFC_DIE_WIDTH = 234.32
 PFC_DIE_HEIGHT = 157.68
-PFC_MARGIN = 0.81
+PFC_MARGIN_X = 0.27
+PFC_MARGIN_Y = 0.81
 export DIE_AREA := 0 0 $(PFC_DIE_WIDTH) $(PFC_DIE_HEIGHT)
-export CORE_AREA := $(PFC_MARGIN) $(PFC_MARGIN) $(shell python3 -c 'print(round($(PFC_DIE_WIDTH) - $(PFC_MARGIN), 3), round($(PFC_DIE_HEIGHT) - $(PFC_MARGIN), 3))')
+export CORE_AREA := $(PFC_MARGIN_X) $(PFC_MARGIN_Y) $(shell python3 -c 'print(round($(PFC_DIE_WIDTH) - $(PFC_MARGIN_X), 3), round($(PFC_DIE_HEIGHT) - $(PFC_MARGIN_Y), 3))')
 export POST_FLOORPLAN_TCL = $(PFC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PFC_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 3
