@@ -1067,6 +1067,11 @@ rounded to whole rows of 0.27 um. The first full run was still laid out on
 the 231 um core derived from the first synthesis, 0.4% wider than the frozen
 outline, which the flow uses from commit b874714 on.
 
+The die stays at the frozen outline. The RTL has grown since the freeze, to
+9,960 um\ :sup:`2` of synthesized standard cells in release 1.8, so the core
+is the die less five sites on the west and east and three rows on the south
+and north (233.78 x 156.06 um, 1.498 to 1), which gives 55.9% at the start.
+
 The plan put about 3,600 flops in the tables, 1,100 in the link domain and
 1,000 in the CSR block. Synthesis shows about 2,200 in the response FIFO
 alone, because its tag array, write register, skid register and output

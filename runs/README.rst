@@ -47,6 +47,7 @@ eco1-e8a8317      ECO detailed route  -709.3     -200,200    +2.7       .       
 full-2401ac3      GDS, sign-off       +19.4      0           +2.4       none               0      4.22% hold buffers           full_2401ac3.rst
 full-7d42533      GDS, sign-off       +19.2      0           +4.0       none               0      3.93% hold buffers           full_7d42533.rst
 full-cf39a1d      GDS, sign-off       +33.0      0           +4.1       none               0      4.22% hold buffers           full_cf39a1d.rst
+full-6066dc7      GDS, sign-off       +9.1       0           +0.8       none               0      3.71% hold buffers           full_6066dc7.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -231,3 +232,9 @@ reported 112 markers of its own (``full_2401ac3.rst``).
 Run full-cf39a1d is ``make signoff THREADS=12`` from a clean clone of
 cf39a1d, release 1.7's RTL on a core margin of two rows. Its WNS and hold
 columns are the sign-off figures (``full_cf39a1d.rst``).
+
+Run full-6066dc7 is ``make signoff THREADS=12`` from a clean clone of
+6066dc7, release 1.8's RTL on a core margin of three rows, run again in the
+same clone for its sign-off pass at f1fe1b7. Its WNS column is the sign-off
+figure at SS, and its hold column the worst over the three corners, in shift
+at FF (``full_6066dc7.rst``).

@@ -2,9 +2,9 @@
 
 Hilversum-PFC is the device-side prefetch and request-tracking slice of a CXL Type 3 memory expander. It sits between the CXL.mem transaction layer (north, `lnk_clk`, 500 MHz) and the memory controller (south, `core_clk`, 850 MHz). Reads hit a 16 KiB prefetch buffer, attach to an in-flight prefetch or demand read, or go to the controller. A best-offset and a signature-path prefetcher propose lines, and a SARSA tuner sets the prefetch degree every 512 demand reads. The block is one flat level, `pfc`, in ASAP7 with 14 SRAM macros, following "CAPO: Enhancing CXL-based Memory Expanders with Adaptive Prefetching" (sections 4.2 and 4.3) in fixed point.
 
-![pfc standard cells by unit, run full-cf39a1d](runs/pfc_units.png)
+![pfc standard cells by unit, run full-6066dc7](runs/pfc_units.png)
 
-The picture shows the final database of run `full-cf39a1d` (release 1.7) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-cf39a1d` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
+The picture shows the final database of run `full-6066dc7` (release 1.8) with every standard cell coloured by its unit and the 14 macros outlined and named, drawn by `make pictures RUN=full-6066dc7` (`scripts/unit_dump.tcl`, `scripts/unit_png.py`). A cell whose name begins with a unit instance (`u_track.`) takes that unit's colour, and every other cell takes the unit most common among its nearest named cells, counted in steps through signal nets of up to 40 pins. The response-FIFO row stands along the north edge, the tag SRAM west of the two line SRAMs in the centre, and the SPP tables and Q-table on the east edge. The three clock trees of the same run, with their buffers, clock gates and root muxes, are in `runs/pfc_clocks.png`.
 
 **Release 1.8: the candidate queue keeps pace with a fast sampled stream.** Release 1.8 mends what release 1.7 left of SPP lookahead at one sampled read every 2 link cycles ("Hilversum-PFC specification", sections Prefetch entries, Prefetchers and candidates, Reference model; `doc/design_review.rst`, row N2):
 - the buffer check goes to the head of the candidate queue or, while the head's check is in flight or done, to the candidate behind it, so a check overlaps the head's wait for the controller port, and loads stay at least three cycles apart, the pace of one fill. One sampled stream read every 2 link cycles gets 177 prefetches sent in 256 reads with both prefetchers and 191 with SPP alone, against 180 from best-offset on unsampled pages (14 and 0 in release 1.7), so `spp_fast` passes;
@@ -26,6 +26,8 @@ The reference model holds the two chains and now simulates the return path, the 
 - a prefetch return and a fill line end in the cycle of their last answer, so back-to-back returns are taken at two in every three core cycles.
 
 The testbench measures the response rate over a window in which `lnk_rsp_ready` is high in every cycle, with the controller returning each read 40 ns after its `mc_req` transfer (interface, section Latency and rate). Host back-pressure has a test of its own.
+
+**Release 1.8: commit f1fe1b7, SIGNOFF PASS; one own check misses, so not signed off.** Run `full-6066dc7` (`runs/full_6066dc7.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of 6066dc7, moved forward to e317371 during the run when only the testbench, documents and pending list had changed. Its first sign-off pass failed only because the pending list still held the clock pin slew row, which the layout meets; the row was removed (f1fe1b7) and `make signoff` was run again in the same clone, keeping every stage. The sign-off command gave `SIGNOFF PASS` with 27 checks passed (`lock` is not applicable in a clone outside the project's home), `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `clocks`, `drc`, `lvs`, `ir` and every timing check among them. Every own check passes but one: the starting utilization is 56.1% against 56, because the core was the frozen die less three rows on every side and the RTL has grown since the freeze. Main's flow now takes five sites off the west and east (55.9%, core 1.498 to 1), which has not been laid out. Hand-off views, `make hold-table` and `signoff run --release` were not run. What stays open is in `signoff/pending`.
 
 **Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which has not been laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
 
@@ -49,42 +51,42 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 ## Targets and measured results
 
-Layout, sign-off, testbench and own-check figures are from run `full-cf39a1d` (`runs/full_cf39a1d.rst`), release 1.7's RTL, laid out from cf39a1d and signed off at 4a3c493 on a core margin of two rows (main now uses three). Coverage and mutants could not run on it; their last figures are release 1.6's, from run `full-7d42533` (`runs/full_7d42533.rst`). Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
+Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`runs/full_6066dc7.rst`), release 1.8's RTL (6066dc7), laid out on a core of the frozen die less three rows on every side and signed off at f1fe1b7. Main's flow now takes five sites off the west and east instead (not laid out). Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | FAIL, 22 checks passed; `gatesim` failed and `bench` is open on the `spp_fast` run, `coverage` and `mutants` cannot run, `clocks` open on clock pin slew (release 1.4: PASS with 28) | full-cf39a1d, 4a3c493 |
-| setup, both modes, SS, TT and FF | met at 850 MHz | func +33.0 ps at SS, +206.6 ps at TT, +281.0 ps at FF; shift over +1,012 ps | full-cf39a1d, 4a3c493 |
-| hold, both modes, SS, TT and FF | met | func +29.9 ps at SS, +15.2 ps at TT, +4.2 ps at FF; shift +4.1, +6.6, +4.2 ps | full-cf39a1d, 4a3c493 |
-| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-cf39a1d, 4a3c493 |
-| gate-level runs | pass | **22 of 24: the run with `spp_fast` fails on both netlists as on the RTL**; every other run passes on the synthesized and the final netlist | full-cf39a1d, 4a3c493 |
-| DRC and LVS | no class of error beyond a stock block's | the deck's 258 rules pass; LVS: 0 opens, 0 shorts, every port labelled | full-cf39a1d, 4a3c493 |
-| power | (workload run) | 89.1 mW at TT on the workload (estimate: typical-only macro views) | full-cf39a1d, 4a3c493 |
-| IR drop | 3% per rail | VSS 1.69%, VDD 1.94% (static) | full-cf39a1d, 4a3c493 |
-| response rate, `bench_rsp_gbps` | at least 32.0 GB/s with `lnk_rsp_ready` held high | 32.00 (workload); 32.00 all-miss at the 40 ns round trip with op 00 and with op 10 | full-cf39a1d, 4a3c493 |
-| SPP lookahead on sampled streams | (prefetches ahead as best-offset's) | one stream every 4 link cycles: 208 useful of 256 reads; two in turn: 225 (215 unsampled); one every 2 link cycles: **14 sent against 146 (miss)** | full-cf39a1d, 4a3c493 |
-| prefetch effectiveness | (sustained run, against the model) | accuracy 0.790, coverage 0.407, 508 useful prefetches, 117 late, degree 12; best offset 3 | full-cf39a1d, 4a3c493 |
+| sign-off | `SIGNOFF PASS` | PASS, 27 checks passed (`lock` not applicable in the run's clone) | full-6066dc7, f1fe1b7 |
+| setup, both modes, SS, TT and FF | met at 850 MHz | func +9.1 ps at SS, +200.0 ps at TT, +264.7 ps at FF; shift over +1,040 ps | full-6066dc7, f1fe1b7 |
+| hold, both modes, SS, TT and FF | met | func +21.3 ps at SS, +12.6 ps at TT, +2.0 ps at FF; shift +19.8, +10.6, +0.8 ps | full-6066dc7, f1fe1b7 |
+| equivalence, final netlist | equal to synthesis and RTL | equal to both (`equiv`, 6 of 6 items) | full-6066dc7, f1fe1b7 |
+| gate-level runs | pass | 24 of 24: every run passes on the synthesized and the final netlist | full-6066dc7, f1fe1b7 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations of the judged rules; LVS: 0 opens, 0 shorts, every port labelled | full-6066dc7, f1fe1b7 |
+| power | (workload run) | 89.5 mW at TT on the workload (estimate: typical-only macro views) | full-6066dc7, f1fe1b7 |
+| IR drop | 3% per rail | 1.97% on the worse rail (static) | full-6066dc7, f1fe1b7 |
+| response rate, `bench_rsp_gbps` | at least 32.0 GB/s with `lnk_rsp_ready` held high | 32.00 (workload); 32.00 all-miss at the 40 ns round trip with op 00 and with op 10 | full-6066dc7, f1fe1b7 |
+| SPP lookahead on sampled streams | (prefetches ahead as best-offset's) | one stream every 4 link cycles: 210 useful of 256 reads; two in turn: 225 (230 unsampled); one every 2 link cycles: 177 sent, 191 with SPP alone (180 unsampled) | full-6066dc7, f1fe1b7 |
+| prefetch effectiveness | (sustained run, against the model) | accuracy 0.803, coverage 0.409, 519 useful prefetches, 109 late, degree 12; best offset 3 | full-6066dc7, f1fe1b7 |
 | tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 22.31 GB/s, `make rate-depth16`) | runs/synth_depth.rst, 2401ac3 |
-| cells | about 50,000 | 70,666 after synthesis; 87,135 placed at the end | full-cf39a1d, 4a3c493 |
-| outline | 3:2 at 56% starting utilization | die 234.32 x 157.68 um (36,947.6 um2); core 233.24 x 156.6 um (**1.489 to 1, outside the floorplan check's 1%**), 55.5% at the start, 64.6% at the end; main's three-row margin gives 232.70 x 156.06 um and 55.8% (not laid out) | full-cf39a1d, 4a3c493 |
-| SLVT share | at most 35% of cells | 9.22% synthesized, 8.51% final | full-cf39a1d, 4a3c493 |
-| hold-buffer share | under 10% of cell area | 4.22% | full-cf39a1d, 4a3c493 |
-| clock skew | 80 ps per domain | core 55.1, ctl 53.0 ps at SS; **lnk 118.7 ps at SS (miss)**, 93.4 at TT, 80.6 at FF; tst_clk in shift **119.8 ps at SS (miss)**; over the macros 64.5 ps at SS | full-cf39a1d, 4a3c493 |
-| port register skew | core 58.8, ctl 117.6, lnk 100 ps | core 24.4, ctl 40.3, lnk 23.2 ps at SS | full-cf39a1d, 4a3c493 |
-| insertion delay | 350 ps (420 ps on ctl_clk) | core 325.0, ctl 401.6, lnk 282.3 ps at SS; tst_clk 413.9 ps in shift (held to 420) | full-cf39a1d, 4a3c493 |
-| clock pin slew | 60 ps at TT | **62.9 ps on 7 of 15,629 register pins (miss)** | full-cf39a1d, 4a3c493 |
-| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 16.0 ps (response-FIFO bank 6 read clock) | full-cf39a1d, 4a3c493 |
-| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 728,960 um of wire, 0 violations, opens or shorts; the hold ECO's router left 235 markers in its first round, which its repair step cleared | full-cf39a1d, 4a3c493 |
-| electrical | slew at most 320 ps | no pin over (worst 281.5 ps at SS) | full-cf39a1d, 4a3c493 |
-| scan | full scan, 8 chains | 15,628 flops in the chains, all 8 chains shift on the routed netlist | full-cf39a1d, 4a3c493 |
-| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on the RTL and on the synthesized netlist | full-cf39a1d, 4a3c493 |
-| coverage | 90% of lines and branches | **not measured: the `spp_fast` run fails**; release 1.6: 99.3% lines, 97.3% branches | full-7d42533, 7d42533 |
-| mutants | 85% (main), 70% (control) | **not drawn: the `spp_fast` run fails**; release 1.6: 93% (28 of 30), 95% (19 of 20) | full-7d42533, 7d42533 |
-| hand-off views | models within tolerance of the block | not made for releases 1.6 and 1.7 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
+| cells | about 50,000 | 71,706 after synthesis; 87,339 placed at the end | full-6066dc7, f1fe1b7 |
+| outline | 3:2 at 56% starting utilization | die 234.32 x 157.68 um (36,947.6 um2); core 232.69 x 156.06 um, 1.491 to 1; **56.1% at the start (miss)**, 65.2% at the end; main's margin gives 55.9% and 1.498 to 1 (not laid out) | full-6066dc7, f1fe1b7 |
+| SLVT share | at most 35% of cells | 9.17% synthesized, 8.99% final | full-6066dc7, f1fe1b7 |
+| hold-buffer share | under 10% of cell area | 3.71% | full-6066dc7, f1fe1b7 |
+| clock skew | 80 ps per domain | core 59.7, ctl 77.4, lnk 41.6 ps at SS; tst_clk in shift 77.4 ps at SS; over the macros 65.9 ps at SS | full-6066dc7, f1fe1b7 |
+| port register skew | core 58.8, ctl 117.6, lnk 100 ps | at most 41.4 ps at SS | full-6066dc7, f1fe1b7 |
+| insertion delay | 350 ps (420 ps on ctl_clk) | core 340.1, ctl 411.4, lnk 264.6 ps at SS; tst_clk 410.1 ps in shift (held to 420) | full-6066dc7, f1fe1b7 |
+| clock pin slew | 60 ps at TT | met, worst 45.6 ps | full-6066dc7, f1fe1b7 |
+| SRAM tap lead (DR-7) | at most 40 ps at SS | all 14 met, largest lead 13.4 ps (response-FIFO bank 7 read clock) | full-6066dc7, f1fe1b7 |
+| routing | M1 to M7 signals, M8 and M9 power, no violation | no global-route overflow, 759,005 um of wire, 0 violations, opens or shorts; the hold ECO's router left no marker | full-6066dc7, f1fe1b7 |
+| electrical | slew at most 320 ps | no pin over | full-6066dc7, f1fe1b7 |
+| scan | full scan, 8 chains | 15,629 registers; all 8 chains shift on the routed netlist | full-6066dc7, f1fe1b7 |
+| four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on the RTL and on the synthesized netlist | full-6066dc7, f1fe1b7 |
+| coverage | 90% of lines and branches | 99.4% of lines, 97.4% of branches | full-6066dc7, f1fe1b7 |
+| mutants | 85% (main), 70% (control) | 93.3% (main), 95.0% (control) | full-6066dc7, f1fe1b7 |
+| hand-off views | models within tolerance of the block | not made for releases 1.6 to 1.8 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
 | tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,209,323 states), the pipeline model with RD's look-ahead credit; its copy with the credit one cycle early fails as it must | make model, adb8d19 |
 
-Five sign-off checks (clock pin slew, and four through the `spp_fast` run) and two own checks (`lnk_clk` and `tst_clk` skew) miss on run `full-cf39a1d` (`signoff/pending`). Run names are explained in `runs/README.rst`.
+One own check, the starting utilization, misses on run `full-6066dc7` (`signoff/pending`). Run names are explained in `runs/README.rst`.
 
 ## What is closed and what is open
 
@@ -107,12 +109,17 @@ Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs
 
 Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review; the pin register and RD's look-ahead credit in the pipeline model; test legs finished by the hold ECO on the routed extraction (`flow/eco_hold.tcl`, section TEST LEGS), and the nets that the hold ECO's router marks routed again after each build (`flow/eco_repair.tcl`); testbench runs whose joined tests each start from the bench's settings, and `spp` and `spp_conf` checks that hold at every seed.
 
-Open for release 1.7, in `signoff/pending`:
-- Register clock pin slew at TT: 62.9 ps on 7 of 15,629 pins in `u_bop` (60.7 ps on one pin in release 1.6's run). The hold ECO's full reroute now keeps the clock nets' wires, so it is not the cause; where the slew arises was not read, and no ECO was run on it.
-- `tst_clk` register skew in shift, 83.7 ps at SS in release 1.6's run. The hold ECO's test-leg walk had counted only the 125 registers whose names have no bus index, so it read 52.7 ps where the clock report read 83.7; it now counts every register. In release 1.7's run the clock stage's pass on extreme units stopped after 2 moves on the lnk tree (130.5 ps on the estimate), so `lnk_clk` skew is 118.7 ps at SS and `tst_clk` skew in shift 119.8 ps. A scratch rerun of the clock stage that allowed 1.0 ps of widening per move took lnk to 65.8 ps but core from 43.1 to 52.0, so the flow was not changed.
-- Why the hold ECO's full reroute after DRT-1231 stops at markers that routing the marked nets alone then clears was not found (235 in release 1.7's first round, 2,485 in release 1.6's run).
+Open for release 1.8, in `signoff/pending`:
+- The starting utilization, 56.1% against 56 in run `full-6066dc7` (9,959.6 um2 of synthesized cells and 10,429.3 um2 of macros on a core of 36,313.0 um2). Main's flow takes five sites off the west and east and three rows off the south and north (55.9%, 1.498 to 1 by the same figures); CI places it and the floorplan check passes it, but it has not been laid out.
 
-Closed since release 1.6: the four-state run on the RTL passes (0 unknown samples, `make metrics-xprop-rtl`), and the starting utilization is 55.5% in run `full-cf39a1d` on a two-row margin and 55.8% from the synthesized area on main's three-row margin.
+Also open:
+- The clock stage's pass on extreme units stops when moving one of a group of early registers on one net makes another of the group earlier, as on release 1.7's placement (lnk_clk 130.5 ps on the estimate). On release 1.8's placement no such group formed (44.6 ps). A rule that judges such a group apart from the rest of the domain took release 1.7's clock stage to 65.8 ps in a scratch rerun, with core and ctl unchanged, but the project's own skew measure still read 96.9 ps on that database and the tst_clk skew over the macros rose, so it is not in the flow.
+- Why the hold ECO's full reroute after DRT-1231 stops at markers that routing the marked nets alone then clears was not found (235 in release 1.7's first round, 2,485 in release 1.6's run). Release 1.8's hold ECO left no marker.
+- Hold at FF in shift is met by 0.8 ps and core insertion delay at SS by 9.9 ps in run `full-6066dc7`; the clock gates at their registers' centroids moved the core median from 312.3 to 328.8 ps at SS on the estimate.
+
+Closed in release 1.8: `spp_fast` (and with it `gatesim`, `coverage` and `mutants`), clock pin slew at TT (45.6 ps), `lnk_clk` skew (41.6 ps at SS) and `tst_clk` register skew in shift (77.4 ps at SS), all in run `full-6066dc7`. A new test, `spp_backlog`, catches a mutant of SPP's in-flight count that had survived signoff's draw (`doc/design_review.rst`, row N4).
+
+Closed since release 1.6: the four-state run on the RTL passes (0 unknown samples, `make metrics-xprop-rtl`).
 
 Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's proposals reach TRK only two to three lines ahead of the stream, so they are sent before their reads but arrive late, as best-offset's do at that rate; a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the prefetch phase of `+test=spp` run alone from power-up (`+test=prefetch`) takes another action than the reference model after policy window 7, so only the bench's `spp` run is compared with the model; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
 
