@@ -10,7 +10,7 @@ The picture shows the final database of run `full-6066dc7` (release 1.8) with ev
 - the buffer check goes to the head of the candidate queue or, while the head's check is in flight or done, to the candidate behind it, so a check overlaps the head's wait for the controller port, and loads stay at least three cycles apart, the pace of one fill. One sampled stream read every 2 link cycles gets 177 prefetches sent in 256 reads with both prefetchers and 191 with SPP alone, against 180 from best-offset on unsampled pages (14 and 0 in release 1.7), so `spp_fast` passes;
 - the reference model's delay from a candidate's insert to its acceptance is 5 cycles (6 before), and with it the model gives the RTL's degree after all 12 policy windows.
 
-The flow places every clock gate at the centroid of its registers, cloned or not. In run `full-cf39a1d` a gate left at one corner of its 12 registers gave the 62.9 ps of clock pin slew at TT.
+The flow places every clock gate at the centroid of its registers, cloned or not. In run `full-cf39a1d` a gate left at one corner of its 12 registers gave the 62.9 ps of clock pin slew at TT. After run `full-6066dc7` the core became the frozen die less five sites on the west and east and three rows on the south and north, since three rows on every side gave 56.1% at the start; this core has not been laid out. A new test, `spp_backlog`, backs SPP's proposals up behind a full candidate queue and catches a mutant of the chain's in-flight count that had survived signoff's draw.
 
 **Release 1.7: SPP lookahead for sampled streams.** Release 1.7 mends SPP lookahead where release 1.6 left sampled streams behind, and one line that the four-state run on the RTL could not compile ("Hilversum-PFC specification", sections Prefetchers and candidates, Port slots, Reference model; `doc/design_review.rst`, section Mends of release 1.7):
 - SPP holds two lookahead chains and gives each training to the chain on its page, so two sampled streams read in turn get 225 useful prefetches in 256 reads (215 on unsampled pages), against 30 in release 1.6 (`spp_pair`);
