@@ -123,7 +123,7 @@ Closed since release 1.6: the four-state run on the RTL passes (0 unknown sample
 
 Weaknesses stated in the specification and not mended: all-miss traffic falls below 32 GB/s from a round trip of 36 core cycles (31.85 GB/s); at one sampled stream read every 2 link cycles SPP's proposals reach TRK only two to three lines ahead of the stream, so they are sent before their reads but arrive late, as best-offset's do at that rate; a third sampled stream read in turn with two others takes a chain from one of them at each training; above 425 M sampled reads per second lookahead takes no step; the prefetch phase of `+test=spp` run alone from power-up (`+test=prefetch`) takes another action than the reference model after policy window 7, so only the bench's `spp` run is compared with the model; the pipeline model leaves out a buffer check during a waiting commit, and with as many response places as demand entries it admits a read on the look-ahead credit only while a write holds one of the claims.
 
-A run of the testbench may join several tests (`+test=rst_ctl,limit`). Each test after the first gets back the bench settings of a run's start and then a core and ctl reset. Of the 441 ordered pairs of the 21 tests that the runs named in release 1.7, each run as one run at seed 1 on release 1.7's RTL, 440 pass. The pairs were not run again on release 1.8's RTL, and its new test `spp_backlog` is in none of them. The failure, `spp,spp`, runs past the bench's 150 us watchdog, and its cause was not read. `spp` and `spp_conf` pass alone at seeds 1 to 30. `spp` draws its six pages from the sampled ones, each on its own signature-table row, and every page must prefetch along its delta in the slow pass. Its full-rate pass is judged over the six pages together, at 12 prefetches or more, because they share the tag port's room for prefetched lines through one candidate queue and a page's own read cancels its unsent candidates. At seeds 1 to 30 a page gets 0 to 3 prefetches there and the six pages 13 to 30. `spp_conf` keeps its own copy of SPP's tables and checks every prefetch against the chains walked from the page's reads. A fixed reach of eight lines does not hold, because a row trained on a single delta, as at the start of a page, gives a step confidence of 1.0 (11 lines ahead at seed 3 and 16 at seed 26).
+A run of the testbench may join several tests (`+test=rst_ctl,limit`). Each test after the first gets back the bench settings of a run's start and then a core and ctl reset. Of the 576 ordered pairs of the 24 tests that the runs name, each run as one run at seed 1 on release 1.8's RTL and bench (commit b030006), 575 pass (441 pairs of 21 tests on release 1.7's RTL gave 440). The failure, `spp,spp`, runs past the bench's watchdog at 150 us of simulated time: `spp` alone ends at 76 us, and the second `spp` had passed its SPP and prefetch phases and was in its best-offset phase when the watchdog stopped it, so the watchdog's length, not a state left by the first run, is what fails there. `spp` and `spp_conf` pass alone at seeds 1 to 30. `spp` draws its six pages from the sampled ones, each on its own signature-table row, and every page must prefetch along its delta in the slow pass. Its full-rate pass is judged over the six pages together, at 12 prefetches or more, because they share the tag port's room for prefetched lines through one candidate queue and a page's own read cancels its unsent candidates. At seeds 1 to 30 a page gets 0 to 3 prefetches there and the six pages 13 to 30. `spp_conf` keeps its own copy of SPP's tables and checks every prefetch against the chains walked from the page's reads. A fixed reach of eight lines does not hold, because a row trained on a single delta, as at the start of a page, gives a step confidence of 1.0 (11 lines ahead at seed 3 and 16 at seed 26).
 
 Open since release 1.4:
 - The `mc_rsp_data` pins lie under the line SRAMs at the south edge, with only 18 um of rows beneath the macros, and on release 1.3's clock-stage database (scratch read) their input buffers stood up to 111 um from the pins; bit 163's buffer and return register stood at (80, 78) um, west of the SRAMs. The plan puts the return register along the south edge under those pins. The worst electrical slew was 315.3 ps on such a buffer's input in release 1.3; in release 1.4 it is 255.6 ps, on another pin. The placement was not changed.
