@@ -86,11 +86,19 @@ puts $output $constraints
 close $output
 read_sdc $work/top_${mode}_$suffix.sdc
 set_propagated_clock [all_clocks]
-set input [open $root/signoff/pfc.toml]
-set config [read $input]
-close $input
+# The sign-off configuration and the files that it includes, in turn (each includes at most one).
+set config ""
+set path signoff/pfc.toml
+while {$path ne ""} {
+  if {![file exists $root/$path]} { give_up "no $path" }
+  set input [open $root/$path]
+  set text [read $input]
+  close $input
+  append config $text \n
+  if {![regexp -line {^include = "([^"]+)"} $text -> path]} { set path "" }
+}
 if {![regexp {driver = "(\w+)"} $config -> driver] || ![regexp {load_ff = ([\d.]+)} $config -> load]} {
-  give_up "no port driver and load in signoff/pfc.toml"
+  give_up "no port driver and load in signoff/pfc.toml and its includes"
 }
 set_driving_cell -lib_cell $driver -pin Y [all_inputs -no_clocks]
 set_load $load [all_outputs]

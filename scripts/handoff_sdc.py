@@ -7,10 +7,21 @@ import tomllib
 mode, corner, work, netlist_path, output_path = sys.argv[1:]
 
 # SPECIFIED CLOCKS AND BUDGETS
-config = tomllib.load(open("signoff/pfc.toml", "rb"))
-limits = tomllib.load(open(config["include"], "rb"))
-clock_entries = limits["timing"]["clock"] + config["timing"]["clock"]
-port_entries = limits["timing"]["port"] + config["timing"]["port"]
+# The sign-off configuration and every file that it includes, in turn; their [[timing.clock]] and [[timing.port]]
+# entries add up, the included file's first.
+def timing_entries(path, key):
+    config = tomllib.load(open(path, "rb"))
+    included = config.get("include", [])
+    entries = []
+    for name in [included] if isinstance(included, str) else included:
+        entries += timing_entries(name, key)
+    return entries + config.get("timing", {}).get(key, [])
+
+
+clock_entries = timing_entries("signoff/pfc.toml", "clock")
+port_entries = timing_entries("signoff/pfc.toml", "port")
+if not clock_entries or not port_entries:
+    raise SystemExit("handoff_sdc: no [[timing.clock]] or [[timing.port]] in signoff/pfc.toml and its includes")
 
 
 def names(entry):
