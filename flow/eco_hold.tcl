@@ -2,7 +2,7 @@ set results $::env(RESULTS_DIR)
 set step $::env(PFC_ECO_HOLD_STEP)
 set mode func
 set corner slow
-if {$step in {legs plan report}} {
+if {$step in {skew legs plan report}} {
   set mode $::env(PFC_ECO_HOLD_MODE)
   set corner $::env(PFC_ECO_HOLD_CORNER)
 }
@@ -89,8 +89,12 @@ proc endpoint_pin {name} {
 # delay cell on a test leg of a root mux is named as the clock stage names those (tst_delay).
 proc is_leg {endpoint} { string match {u_clk_rst.u_*_mux.u_mux/A1} $endpoint }
 
+# A hold endpoint is a data pin, so a clock pin in the plan is a unit of the skew step (CLOCK SKEW); its cells
+# are named skew_delay, so that the cell mix does not count them as hold buffers.
+proc is_skew {endpoint} { string match */CLK $endpoint }
+
 proc insert_delay {endpoint cell} {
-  set name [expr {[is_leg $endpoint] ? "tst_delay" : "hold"}]
+  set name [expr {[is_leg $endpoint] ? "tst_delay" : [is_skew $endpoint] ? "skew_delay" : "hold"}]
   set buffer [insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins [endpoint_pin $endpoint] -buffer_name $name]
   set inst [$::block findInst [get_full_name $buffer]]
   if {$inst eq "NULL"} { utl::error FLW 973 "no buffer was made before $endpoint" }
@@ -266,7 +270,7 @@ if {$step eq "build"} {
 # Planning reads the routed extraction, on which the new short nets are left unannotated. The report extracts
 # the ECO'd database once for all its sessions.
 source $::env(PFC_FLOW)/routed_rc.tcl
-if {$step in {legs plan}} {
+if {$step in {skew legs plan}} {
   read_spef $source_spef
 } else {
   read_routed_spef $spef
@@ -433,6 +437,188 @@ if {$step eq "legs"} {
   write_plan $plan
 }
 
+# CLOCK SKEW
+# The clock stage judges each tree on the placement estimate, and routing moves its ends again. In run
+# full-b030006 the ctl tree left that stage at 80.6 ps of register spread at SS on the extreme-unit pass's own
+# measure (97.3 on the clock report's), because the CSR's gated registers behind four clock gates came 40 to 55
+# ps before the rest of the tree, and the pass spent its 40 trials on 5 moves. So the first round starts by
+# measuring each tree in func at SS on the routed extraction, and while its register spread exceeds the aim,
+# the earliest unit (the clock pin of the nearest clock gate above the earliest register, or that register's
+# own clock pin where no gate is) takes delay cells before it, aimed to bring it to the tree's median without
+# passing its latest register less 2 ps. A move is kept only if its cells add 1 ps or more, the unit's latest
+# register stays within the tree's range and the unit's clock pin within the slew limit; the step stops at the
+# first earliest unit that can't be moved, or that was moved and is still the earliest. The report sessions
+# after the build measure the trees again on the new extraction.
+# The step runs after the test legs' session and keeps its plan. The leg cells lie on the tst_clk inputs of the
+# root muxes, off every func clock path, so they leave the func latencies as extracted. The legs are aimed
+# without the skew cells, whose nets would have lost their parasitics; the cells raise only units that lie below
+# their own tree's latest register, which moves no tree's end in shift but its earliest, up. The
+# build places the cells as it places the hold cells, and the test legs and hold plans are made with them in.
+set skew_trees {core lnk ctl}
+set skew_aim 60
+set skew_moves 20
+set skew_slew_limit 55
+set skew_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+
+# Each register clock pin of a tree with its unit and its func latency at SS.
+proc skew_sinks {tree} {
+  sta::find_timing_cmd 1
+  set clock ${tree}_clk
+  set registers {}
+  foreach pin [sta::all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
+  set root [$::block findInst u_clk_rst.u_${tree}_mux.u_mux.root_buf]
+  if {$root eq "NULL"} { utl::error FLW 989 "no root buffer of the $tree tree" }
+  set queue {}
+  foreach term [$root getITerms] { if {[$term isOutputSignal]} { lappend queue [list [$term getNet] ""] } }
+  set seen {}
+  set sinks {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net unit
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[string match {u_clk_rst.u_*_mux.u_mux} [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
+      if {[dict exists $registers [get_full_name $pin]]} {
+        set vertex [lindex [$pin vertices] 0]
+        set transition [active_transition $vertex]
+        if {$transition ne ""} {
+          set value [latency $vertex $transition $clock]
+          if {$value ne ""} { lappend sinks [list [expr {$unit eq "" ? [get_full_name $pin] : $unit}] $value] }
+          continue
+        }
+      }
+      if {[[$term getMTerm] getName] ni {A CLK}} continue
+      set below $unit
+      if {[string match ICG* [[$inst getMaster] getName]]} { set below [get_full_name $pin] }
+      foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [list [$out getNet] $below] } }
+    }
+  }
+  if {[llength $sinks] == 0} { utl::error FLW 1001 "$clock reaches no register of the $tree tree" }
+  return $sinks
+}
+
+# Earliest, latest and median register latency, and each unit's earliest and latest.
+proc skew_range {sinks} {
+  set values [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+  list [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc skew_units {sinks} {
+  set units {}
+  foreach sink $sinks {
+    lassign $sink unit value
+    if {[dict exists $units $unit]} {
+      lassign [dict get $units $unit] low high
+      dict set units $unit [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    } else {
+      dict set units $unit [list $value $value]
+    }
+  }
+  return $units
+}
+
+proc unit_slew {unit} {
+  set pin [endpoint_pin $unit]
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# A cell of a move that is not kept comes out again: its loads go back on its input net.
+proc take_out {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# The delay of a chain from its farthest cell's input to the unit's clock pin. Changing a net drops its routed
+# parasitics, so arrivals above the chain are no longer those of the extraction, and each move is judged by this
+# delay added to its unit's registers, the rest of the tree as measured before any move.
+proc chain_delay {chain unit clock} {
+  if {[llength $chain] == 0} { return 0 }
+  sta::find_timing_cmd 1
+  set vertex [lindex [[endpoint_pin $unit] vertices] 0]
+  set transition [active_transition $vertex]
+  if {$transition eq ""} { set transition rise }
+  set input [lindex [[sta::find_pin [[lindex $chain 0] getName]/A] vertices] 0]
+  set at_unit [latency $vertex $transition $clock]
+  set at_input [latency $input $transition $clock]
+  if {$at_unit eq "" || $at_input eq ""} { utl::error FLW 1003 "$clock does not reach $unit through its delay cells" }
+  expr {$at_unit - $at_input}
+}
+
+proc report_skew {label} {
+  foreach tree $::skew_trees {
+    lassign [skew_range [skew_sinks $tree]] low high
+    utl::info FLW 1002 [format "%s tree in func at SS %s: registers %.1f to %.1f ps, spread %.1f" $tree $label \
+      $low $high [expr {$high - $low}]]
+  }
+}
+
+if {$step eq "skew"} {
+  set plan [read_plan]
+  apply_plan $plan
+  report_skew before
+  foreach tree $skew_trees {
+    set clock ${tree}_clk
+    set sinks [skew_sinks $tree]
+    lassign [skew_range $sinks] low high middle
+    set start_spread [expr {$high - $low}]
+    for {set move 0} {$move < $skew_moves && $high - $low > $skew_aim} {incr move} {
+      set pick ""
+      dict for {unit range} [skew_units $sinks] {
+        if {$pick eq "" || [lindex $range 0] < $pick_low} { lassign [list $unit {*}$range] pick pick_low pick_high }
+      }
+      if {[dict exists $plan $pick]} break
+      set aim [expr {min($middle - $pick_low, $high - 2 - $pick_high)}]
+      set chain {}
+      while {$aim - [chain_delay $chain $pick $clock] > 3 && [llength $chain] < $chain_limit} {
+        set before [chain_delay $chain $pick $clock]
+        set left [expr {$aim - $before}]
+        set inst [insert_delay $pick [lindex $skew_cells 0]]
+        lappend chain $inst
+        foreach cell $skew_cells {
+          replace_cell [$inst getName] [get_lib_cells */$cell]
+          if {[chain_delay $chain $pick $clock] - $before <= $left + 3} break
+        }
+        if {[chain_delay $chain $pick $clock] - $before - $left > $left} {
+          take_out $inst
+          set chain [lrange $chain 0 end-1]
+          break
+        }
+      }
+      set delay [chain_delay $chain $pick $clock]
+      set slew [unit_slew $pick]
+      set masters [lreverse [lmap inst $chain { [$inst getMaster] getName }]]
+      foreach inst [lreverse $chain] { take_out $inst }
+      set text [format "%s, %.1f to %.1f ps, aimed +%.1f: %d delay cells, +%.1f ps, slew %.1f ps" \
+        $pick $pick_low $pick_high $aim [llength $masters] $delay $slew]
+      if {[llength $masters] == 0 || $delay < 1 || $pick_high + $delay > $high + 0.5 || $slew > $skew_slew_limit} {
+        utl::info FLW 1004 "$text, not kept"
+        break
+      }
+      dict set plan $pick $masters
+      set sinks [lmap sink $sinks {
+        lassign $sink unit value
+        list $unit [expr {$unit eq $pick ? $value + $delay : $value}]
+      }]
+      lassign [skew_range $sinks] low high middle
+      utl::info FLW 1004 [format "%s; %s spread %.1f ps by this measure" $text $tree [expr {$high - $low}]]
+    }
+    utl::info FLW 1002 [format "%s tree in func at SS with the planned cells: registers %.1f to %.1f ps, spread %.1f (%.1f before)" \
+      $tree $low $high [expr {$high - $low}] $start_spread]
+  }
+  write_plan $plan
+}
+
 # PLAN IN ONE MODE AND CORNER
 # The plan of the earlier sessions is applied first. Each endpoint below the margin then takes delay cells,
 # the smallest one that reaches the margin or else the largest, until it holds. An endpoint whose setup would
@@ -461,7 +647,7 @@ if {$step eq "plan"} {
   }
 
   dict for {endpoint chain} $made {
-    if {[is_leg $endpoint]} continue
+    if {[is_leg $endpoint] || [is_skew $endpoint]} continue
     while {[llength $chain] > 0 && [setup_slack $endpoint] < $setup_margin} {
       set inst [lindex $chain end]
       set index [lsearch -exact $delay_cells [[$inst getMaster] getName]]
@@ -488,7 +674,7 @@ if {$step eq "plan"} {
 if {$step eq "report"} {
   report_figures 974 after
   foreach endpoint [lsort [dict keys [read_plan]]] {
-    if {[is_leg $endpoint]} continue
+    if {[is_leg $endpoint] || [is_skew $endpoint]} continue
     utl::info FLW 981 [format "%s: hold %.1f ps, setup %.1f ps" $endpoint [expr {[hold_slack $endpoint]}] \
       [expr {[setup_slack $endpoint]}]]
   }
@@ -496,4 +682,5 @@ if {$step eq "report"} {
     unset_case_analysis [get_ports scan_en]
     report_ranges [tree_ranges] "after the build"
   }
+  if {$mode eq "func" && $corner eq "slow"} { report_skew "after the build" }
 }
