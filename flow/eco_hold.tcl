@@ -89,9 +89,9 @@ proc endpoint_pin {name} {
 # delay cell on a test leg of a root mux is named as the clock stage names those (tst_delay).
 proc is_leg {endpoint} { string match {u_clk_rst.u_*_mux.u_mux/A1} $endpoint }
 
-# A hold endpoint is a data pin, so a clock pin in the plan is a unit of the skew step (CLOCK SKEW); its cells
-# are named skew_delay, so that the cell mix does not count them as hold buffers.
-proc is_skew {endpoint} { string match */CLK $endpoint }
+# A hold endpoint is a data pin, so a clock pin or a buffer's input in the plan is one of the skew step's (CLOCK
+# SKEW); its cells are named skew_delay, so that the cell mix does not count them as hold buffers.
+proc is_skew {endpoint} { expr {[string match */CLK $endpoint] || [string match */A $endpoint]} }
 
 proc insert_delay {endpoint cell} {
   set name [expr {[is_leg $endpoint] ? "tst_delay" : [is_skew $endpoint] ? "skew_delay" : "hold"}]
@@ -301,17 +301,20 @@ proc leg_arrival {tree} {
 
 # The sinks of a tree are found forward from its root buffer through every cell that is no register and no
 # macro, up to the next root mux. A register or macro clock pin counts where the timer gives it an active edge.
+# Each sink keeps its path: the input pin of every cell that the walk passed through from the root, then its own
+# clock pin.
 proc tree_sinks {tree} {
   set registers {}
   foreach pin [sta::all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
   set root [$::block findInst u_clk_rst.u_${tree}_mux.u_mux.root_buf]
   if {$root eq "NULL"} { utl::error FLW 989 "no root buffer of the $tree tree" }
   set queue {}
-  foreach term [$root getITerms] { if {[$term isOutputSignal]} { lappend queue [$term getNet] } }
+  foreach term [$root getITerms] { if {[$term isOutputSignal]} { lappend queue [list [$term getNet] {}] } }
   set seen {}
   set sinks {}
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue item]
+    lassign $item net path
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach term [$net getITerms] {
@@ -326,29 +329,49 @@ proc tree_sinks {tree} {
         set vertex [lindex [$pin vertices] 0]
         set transition [active_transition $vertex]
         if {$transition ne ""} {
-          lappend sinks [list $vertex $transition $is_macro]
+          lappend sinks [list $vertex $transition $is_macro [concat $path [list [get_full_name $pin]]]]
           continue
         }
         if {$is_macro} continue
       }
       # Buffers, inverters and clock gates take the clock on A or CLK, as the clock stage's walk does.
       if {[[$term getMTerm] getName] ni {A CLK}} continue
-      foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [$out getNet] } }
+      set below [concat $path [list [get_full_name $pin]]]
+      foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [list [$out getNet] $below] } }
     }
   }
   return $sinks
 }
 
+# The delay that the skew step (CLOCK SKEW) plans before a pin of the trees, in ps, as it wrote it down. The
+# test legs are aimed with it added to every sink below that pin, without the cells in place.
+set skew_file $results/5_5_eco_hold_skew.txt
+proc skew_delays {} {
+  set delays [dict create]
+  if {[file exists $::skew_file]} {
+    set file [open $::skew_file]
+    while {[gets $file line] >= 0} { dict set delays [lindex $line 0] [lindex $line 1] }
+    close $file
+  }
+  return $delays
+}
+
+proc path_delay {path delays} {
+  set sum 0.0
+  foreach pin $path { if {[dict exists $delays $pin]} { set sum [expr {$sum + [dict get $delays $pin]}] } }
+  return $sum
+}
+
 # Earliest and latest shift latency of each tree's registers and of its macros, in ps.
-proc tree_ranges {} {
+proc tree_ranges {{delays {}}} {
   sta::find_timing_cmd 1
   set ranges {}
   foreach tree $::leg_trees {
     set values {0 {} 1 {}}
     foreach sink [tree_sinks $tree] {
-      lassign $sink vertex transition is_macro
+      lassign $sink vertex transition is_macro path
       set value [latency $vertex $transition tst_clk]
-      if {$value ne ""} { dict lappend values $is_macro $value }
+      if {$value ne ""} { dict lappend values $is_macro [expr {$value + [path_delay $path $delays]}] }
     }
     if {[llength [dict get $values 0]] == 0} { utl::error FLW 990 "tst_clk reaches no register of the $tree tree" }
     foreach kind {0 1} {
@@ -386,8 +409,9 @@ proc leg_spreads {ranges core lnk ctl} {
 
 if {$step eq "legs"} {
   unset_case_analysis [get_ports scan_en]
-  set ranges [tree_ranges]
-  report_ranges $ranges before
+  set delays [skew_delays]
+  set ranges [tree_ranges $delays]
+  report_ranges $ranges "before, with the skew step's delays"
   # The aim is the least larger of the two spreads; among equal ones, the least difference of the two, so that
   # neither sits at the edge of the other's room; then the least delay. Steps of 2 ps up to 100 ps on each leg.
   set best {}
@@ -409,8 +433,8 @@ if {$step eq "legs"} {
 
   # Cells go in one by one before the mux leg, largest first. A cell that overshoots what is left by more than
   # 3 ps is swapped for the next smaller one; where even the smallest overshoots by more than it would add, it
-  # comes out again.
-  set plan [dict create]
+  # comes out again. The skew step's plan is kept, and its cells are not put in.
+  set plan [read_plan]
   foreach tree $leg_trees aim [list $core_aim $lnk_aim $ctl_aim] {
     set start [leg_arrival $tree]
     set chain {}
@@ -433,7 +457,7 @@ if {$step eq "legs"} {
     utl::info FLW 994 [format "%s leg: %d delay cells, +%.1f ps, aimed +%d" $tree [llength $chain] \
       [expr {[leg_arrival $tree] - $start}] $aim]
   }
-  report_ranges [tree_ranges] after
+  report_ranges [tree_ranges $delays] "after, with the skew step's delays"
   write_plan $plan
 }
 
@@ -441,84 +465,54 @@ if {$step eq "legs"} {
 # The clock stage judges each tree on the placement estimate, and routing moves its ends again. In run
 # full-b030006 the ctl tree left that stage at 80.6 ps of register spread at SS on the extreme-unit pass's own
 # measure (97.3 on the clock report's), because the CSR's gated registers behind four clock gates came 40 to 55
-# ps before the rest of the tree, and the pass spent its 40 trials on 5 moves. So the first round starts by
-# measuring each tree in func at SS on the routed extraction, and while its register spread exceeds the aim,
-# the earliest unit (the clock pin of the nearest clock gate above the earliest register, or that register's
-# own clock pin where no gate is) takes delay cells before it, aimed to bring it to the tree's median without
-# passing its latest register less 2 ps. A move is kept only if its cells add 1 ps or more, the unit's latest
-# register stays within the tree's range and the unit's clock pin within the slew limit; the step stops at the
-# first earliest unit that can't be moved, or that was moved and is still the earliest. The report sessions
-# after the build measure the trees again on the new extraction.
-# The step runs after the test legs' session and keeps its plan. The leg cells lie on the tst_clk inputs of the
-# root muxes, off every func clock path, so they leave the func latencies as extracted. The legs are aimed
-# without the skew cells, whose nets would have lost their parasitics; the cells raise only units that lie below
-# their own tree's latest register, which moves no tree's end in shift but its earliest, up. The
-# build places the cells as it places the hold cells, and the test legs and hold plans are made with them in.
+# ps before the rest of the tree, and on the routed extraction the ctl tree spread 96.8 ps and the core tree
+# 75.9, with the early core registers on a few leaf nets. So the first round starts by measuring each tree in
+# func at SS on the routed extraction, and while its register spread exceeds the aim, a cell above the earliest
+# register takes delay cells before its clock input, aimed to bring the registers below it to the tree's median
+# without passing the tree's latest register less 2 ps: the highest cell of the register's path whose registers
+# can take 15 ps or more that way, else its driver (the leaf buffer or clock gate), else the register itself. No
+# cell above a macro is moved. A move is kept only if its cells add 1 ps or
+# more and the clock pin stays within the slew limit; the step stops when neither the earliest register's driver
+# nor the register can move.
+# Changing a net drops its routed parasitics, so each move is judged by its chain's own delay added to every
+# register below it, the rest of the tree as extracted, and its cells come out again after the measure; the
+# plan sessions and the build put them in. The step runs before the test legs' session, which aims the legs with
+# these delays added and leaves the cells out, since their nets would have lost their parasitics. The report
+# sessions after the build measure the trees again on the new extraction.
 set skew_trees {core lnk ctl}
 set skew_aim 60
-set skew_moves 20
+set skew_moves 30
 set skew_slew_limit 55
 set skew_cells {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 
-# Each register clock pin of a tree with its unit and its func latency at SS.
+# Each register sink of a tree in func at SS: its path and its latency, in ps.
 proc skew_sinks {tree} {
   sta::find_timing_cmd 1
-  set clock ${tree}_clk
-  set registers {}
-  foreach pin [sta::all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
-  set root [$::block findInst u_clk_rst.u_${tree}_mux.u_mux.root_buf]
-  if {$root eq "NULL"} { utl::error FLW 989 "no root buffer of the $tree tree" }
-  set queue {}
-  foreach term [$root getITerms] { if {[$term isOutputSignal]} { lappend queue [list [$term getNet] ""] } }
-  set seen {}
   set sinks {}
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item net unit
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set inst [$term getInst]
-      if {[string match {u_clk_rst.u_*_mux.u_mux} [$inst getName]] || [[$inst getMaster] isBlock]} continue
-      set pin [sta::find_pin [$inst getName]/[[$term getMTerm] getName]]
-      if {[dict exists $registers [get_full_name $pin]]} {
-        set vertex [lindex [$pin vertices] 0]
-        set transition [active_transition $vertex]
-        if {$transition ne ""} {
-          set value [latency $vertex $transition $clock]
-          if {$value ne ""} { lappend sinks [list [expr {$unit eq "" ? [get_full_name $pin] : $unit}] $value] }
-          continue
-        }
-      }
-      if {[[$term getMTerm] getName] ni {A CLK}} continue
-      set below $unit
-      if {[string match ICG* [[$inst getMaster] getName]]} { set below [get_full_name $pin] }
-      foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend queue [list [$out getNet] $below] } }
+  set macro_pins {}
+  foreach sink [tree_sinks $tree] {
+    lassign $sink vertex transition is_macro path
+    if {$is_macro} {
+      foreach pin $path { dict set macro_pins $pin 1 }
+      continue
     }
+    set value [latency $vertex $transition ${tree}_clk]
+    if {$value ne ""} { lappend sinks [list $path $value] }
   }
-  if {[llength $sinks] == 0} { utl::error FLW 1001 "$clock reaches no register of the $tree tree" }
-  return $sinks
+  if {[llength $sinks] == 0} { utl::error FLW 1001 "${tree}_clk reaches no register of the $tree tree" }
+  list $sinks $macro_pins
 }
 
-# Earliest, latest and median register latency, and each unit's earliest and latest.
+# Earliest, latest and median register latency.
 proc skew_range {sinks} {
   set values [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
   list [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]
 }
 
-proc skew_units {sinks} {
-  set units {}
-  foreach sink $sinks {
-    lassign $sink unit value
-    if {[dict exists $units $unit]} {
-      lassign [dict get $units $unit] low high
-      dict set units $unit [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
-    } else {
-      dict set units $unit [list $value $value]
-    }
-  }
-  return $units
+# Earliest and latest register below one pin.
+proc below_range {sinks pin} {
+  set values [lmap sink $sinks { if {$pin in [lindex $sink 0]} { lindex $sink 1 } else continue }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
 proc unit_slew {unit} {
@@ -526,7 +520,7 @@ proc unit_slew {unit} {
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
-# A cell of a move that is not kept comes out again: its loads go back on its input net.
+# A cell of a move comes out again after the measure: its loads go back on its input net.
 proc take_out {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -539,9 +533,7 @@ proc take_out {inst} {
   odb::dbNet_destroy $output
 }
 
-# The delay of a chain from its farthest cell's input to the unit's clock pin. Changing a net drops its routed
-# parasitics, so arrivals above the chain are no longer those of the extraction, and each move is judged by this
-# delay added to its unit's registers, the rest of the tree as measured before any move.
+# The delay of a chain from its farthest cell's input to the clock input before which it stands.
 proc chain_delay {chain unit clock} {
   if {[llength $chain] == 0} { return 0 }
   sta::find_timing_cmd 1
@@ -557,28 +549,43 @@ proc chain_delay {chain unit clock} {
 
 proc report_skew {label} {
   foreach tree $::skew_trees {
-    lassign [skew_range [skew_sinks $tree]] low high
+    lassign [skew_range [lindex [skew_sinks $tree] 0]] low high
     utl::info FLW 1002 [format "%s tree in func at SS %s: registers %.1f to %.1f ps, spread %.1f" $tree $label \
       $low $high [expr {$high - $low}]]
   }
 }
 
 if {$step eq "skew"} {
-  set plan [read_plan]
-  apply_plan $plan
-  report_skew before
+  set plan [dict create]
+  set delays [dict create]
   foreach tree $skew_trees {
     set clock ${tree}_clk
-    set sinks [skew_sinks $tree]
+    lassign [skew_sinks $tree] sinks macro_pins
     lassign [skew_range $sinks] low high middle
     set start_spread [expr {$high - $low}]
+    utl::info FLW 1002 [format "%s tree in func at SS before: registers %.1f to %.1f ps, spread %.1f" $tree $low \
+      $high $start_spread]
     for {set move 0} {$move < $skew_moves && $high - $low > $skew_aim} {incr move} {
+      set path {}
+      foreach sink $sinks { if {[lindex $sink 1] == $low} { set path [lindex $sink 0]; break } }
+      # The highest pin of the path that can take 15 ps or more, else the driver or the register itself.
       set pick ""
-      dict for {unit range} [skew_units $sinks] {
-        if {$pick eq "" || [lindex $range 0] < $pick_low} { lassign [list $unit {*}$range] pick pick_low pick_high }
+      foreach unit [lrange $path 0 end-2] {
+        if {[dict exists $macro_pins $unit] || [dict exists $plan $unit]} continue
+        lassign [below_range $sinks $unit] unit_low unit_high
+        set aim [expr {min($middle - $unit_low, $high - 2 - $unit_high)}]
+        if {$aim >= 15} { set pick $unit; break }
       }
-      if {[dict exists $plan $pick]} break
-      set aim [expr {min($middle - $pick_low, $high - 2 - $pick_high)}]
+      foreach unit [expr {$pick eq "" ? [lrange $path end-1 end] : {}}] {
+        if {[dict exists $macro_pins $unit] || [dict exists $plan $unit]} continue
+        lassign [below_range $sinks $unit] unit_low unit_high
+        set aim [expr {min($middle - $unit_low, $high - 2 - $unit_high)}]
+        if {$aim >= 3} { set pick $unit; break }
+      }
+      if {$pick eq ""} {
+        utl::info FLW 1004 [format "%s at %.1f ps: neither its driver nor itself can move" [lindex $path end] $low]
+        break
+      }
       set chain {}
       while {$aim - [chain_delay $chain $pick $clock] > 3 && [llength $chain] < $chain_limit} {
         set before [chain_delay $chain $pick $clock]
@@ -599,24 +606,28 @@ if {$step eq "skew"} {
       set slew [unit_slew $pick]
       set masters [lreverse [lmap inst $chain { [$inst getMaster] getName }]]
       foreach inst [lreverse $chain] { take_out $inst }
-      set text [format "%s, %.1f to %.1f ps, aimed +%.1f: %d delay cells, +%.1f ps, slew %.1f ps" \
-        $pick $pick_low $pick_high $aim [llength $masters] $delay $slew]
-      if {[llength $masters] == 0 || $delay < 1 || $pick_high + $delay > $high + 0.5 || $slew > $skew_slew_limit} {
+      set text [format "%s, %.1f to %.1f ps below it, aimed +%.1f: %d delay cells, +%.1f ps, slew %.1f ps" \
+        $pick $unit_low $unit_high $aim [llength $masters] $delay $slew]
+      if {[llength $masters] == 0 || $delay < 1 || $unit_high + $delay > $high + 0.5 || $slew > $skew_slew_limit} {
         utl::info FLW 1004 "$text, not kept"
         break
       }
       dict set plan $pick $masters
+      dict set delays $pick $delay
       set sinks [lmap sink $sinks {
-        lassign $sink unit value
-        list $unit [expr {$unit eq $pick ? $value + $delay : $value}]
+        lassign $sink path value
+        list $path [expr {$pick in $path ? $value + $delay : $value}]
       }]
       lassign [skew_range $sinks] low high middle
-      utl::info FLW 1004 [format "%s; %s spread %.1f ps by this measure" $text $tree [expr {$high - $low}]]
+      utl::info FLW 1004 [format "%s; %s spread %.1f ps" $text $tree [expr {$high - $low}]]
     }
-    utl::info FLW 1002 [format "%s tree in func at SS with the planned cells: registers %.1f to %.1f ps, spread %.1f (%.1f before)" \
-      $tree $low $high [expr {$high - $low}] $start_spread]
+    utl::info FLW 1002 [format "%s tree in func at SS with the planned cells: registers %.1f to %.1f ps, spread %.1f" \
+      $tree $low $high [expr {$high - $low}]]
   }
   write_plan $plan
+  set file [open $skew_file w]
+  dict for {pin delay} $delays { puts $file [list $pin [format %.1f $delay]] }
+  close $file
 }
 
 # PLAN IN ONE MODE AND CORNER

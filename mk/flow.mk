@@ -108,11 +108,11 @@ eco: route
 # full-233e33c two endpoints that the plan had left at 3.1 ps or more missed by up to 2.4 ps after the build.
 # So while a report session finds an endpoint under zero, another round plans and builds on what the last one
 # left, up to three rounds.
-# The first round starts with a session that measures each clock tree in shift at SS on the routed extraction
-# and plans more delay cells on the test legs of the root muxes, so that the trees overlap (flow/eco_hold.tcl,
-# TEST LEGS). A second session measures each tree in func at SS and plans delay cells before its earliest clock
-# units while its register spread exceeds an aim (flow/eco_hold.tcl, CLOCK SKEW). The plan sessions then repair
-# hold with those cells in place, and the build places them as it places the others. After each build, the nets that the router's report names are routed again
+# The first round starts with a session that measures each clock tree in func at SS on the routed extraction
+# and plans delay cells before its earliest clock units while its register spread exceeds an aim
+# (flow/eco_hold.tcl, CLOCK SKEW). A second session measures each tree in shift at SS with those delays added
+# and plans more delay cells on the test legs of the root muxes, so that the trees overlap (TEST LEGS). The plan
+# sessions then repair hold with all these cells in place, and the build places them as it places the others. After each build, the nets that the router's report names are routed again
 # (flow/eco_repair.tcl) before the report sessions extract the block.
 ECO_HOLD_INPUTS = flow/eco_hold.tcl flow/eco_repair.tcl flow/routed_rc.tcl flow/corner_libs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/shift.sdc scripts/clock_latency.tcl
 ECO_HOLD_SESSIONS = func:fast shift:fast func:slow shift:slow
@@ -126,10 +126,10 @@ test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
 	rm -f $(STAGE_RESULTS)/5_5_* $(STAGE_LOGS)/5_5_*; \
 	for round in $(ECO_HOLD_ROUNDS); do \
 		suffix=; [ $$round = 1 ] || suffix=_round$$round; \
-		{ [ $$round != 1 ] || $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_legs PFC_ECO_HOLD_STEP=legs \
-			PFC_ECO_HOLD_MODE=shift PFC_ECO_HOLD_CORNER=slow; } || exit 1; \
 		{ [ $$round != 1 ] || $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_skew PFC_ECO_HOLD_STEP=skew \
 			PFC_ECO_HOLD_MODE=func PFC_ECO_HOLD_CORNER=slow; } || exit 1; \
+		{ [ $$round != 1 ] || $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_legs PFC_ECO_HOLD_STEP=legs \
+			PFC_ECO_HOLD_MODE=shift PFC_ECO_HOLD_CORNER=slow; } || exit 1; \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
 		$(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
 			PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
