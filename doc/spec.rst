@@ -931,6 +931,15 @@ The clock stage is built as follows.
   aims them on the placement estimate. The hold ECO then measures each tree's
   registers and macros at SS on the routed extraction and adds cells to the
   legs where that narrows the spread, before it repairs hold.
+- Routing moves a tree's ends after the clock stage has judged them on the
+  placement estimate. So the hold ECO first measures each tree's registers in
+  ``func`` at SS on the routed extraction, and while a tree spreads more than
+  60 ps, the earliest register's branch takes delay cells (HB1xp67 to
+  HB4xp67 in RVT, or BUFx2 in SLVT) before its clock input: the highest cell
+  of its path whose registers can move 15 ps or more toward the median
+  without passing the tree's latest register, else its leaf buffer or clock
+  gate, else the register itself. No branch that clocks a macro is moved,
+  and the legs are then aimed with these delays counted.
 - After the tree, the scan chains are reordered so that flops on one clock
   net follow each other. Each chain keeps its flops, ends and length, and
   shift paths then cross between gated nets about 1,500 times instead of

@@ -40,9 +40,18 @@ for {set attempt 1} {[llength $nets] > 0 && $attempt <= 3} {incr attempt} {
   }
   utl::info FLW 997 "attempt $attempt: [llength $nets] marked nets routed again"
   file delete -force $report
-  if {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+  # The router's error gives only its number, so its log is kept and read for the pin.
+  set droute_log $reports/5_5_eco_hold_repair_droute.log
+  if {[catch {tee -file $droute_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
     # A pin that lost its access point stops the router (DRT-1231). Its net is routed again in the next attempt.
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} { utl::error FLW 998 "detailed routing failed: $message" }
+    # In run full-b030006 the first attempt stopped so, and this script, which read the pin from the error's
+    # message alone, failed there.
+    set file [open $droute_log]
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231} $message] || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      utl::error FLW 998 "detailed routing failed: $message"
+    }
     set term [$block findITerm $pin]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} { utl::error FLW 998 "detailed routing stopped on $pin, which has no net" }
     set nets [concat $nets [list [$term getNet]]]
