@@ -48,6 +48,7 @@ full-2401ac3      GDS, sign-off       +19.4      0           +2.4       none    
 full-7d42533      GDS, sign-off       +19.2      0           +4.0       none               0      3.93% hold buffers           full_7d42533.rst
 full-cf39a1d      GDS, sign-off       +33.0      0           +4.1       none               0      4.22% hold buffers           full_cf39a1d.rst
 full-6066dc7      GDS, sign-off       +9.1       0           +0.8       none               0      3.71% hold buffers           full_6066dc7.rst
+full-b030006      hold ECO, round 1   +3.7       0           -7.7       none               489    55.9% at the start           full_b030006.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -238,3 +239,10 @@ Run full-6066dc7 is ``make signoff THREADS=12`` from a clean clone of
 same clone for its sign-off pass at f1fe1b7. Its WNS column is the sign-off
 figure at SS, and its hold column the worst over the three corners, in shift
 at FF (``full_6066dc7.rst``).
+
+Run full-b030006 is ``make signoff THREADS=12`` from a clean clone of
+b030006, release 1.8's RTL on main's core margin, moved forward in the hold
+ECO to d45a956 (skew session) and fcdaf57 (repair), and stopped after the hold
+ECO's first round. Its WNS and hold columns are that round's report sessions
+(func setup at SS, the worst hold, in shift at FF), and its router column
+the repair's markers (``full_b030006.rst``).

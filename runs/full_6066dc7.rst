@@ -140,5 +140,20 @@ frozen die less three rows on every side; five sites on the west and east
 would give 55.9% with the core at 1.498 to 1, and main's flow now does so
 (not laid out).
 
-Not run on this database: hand-off views, ``make hold-table`` and
-``signoff run --release``.
+Later, in the same clone with the hand-off SDC writer and check of 941688d
+copied in, ``make handoff THREADS=3`` (5 min 37 s), ``make check-handoff``
+(2 min 16 s), ``make test-handoff`` and ``make hold-table`` (5 min 19 s) ran
+on this database. The LEF equals the GDS (234.32 x 157.68 um, 1,321 pins,
+1,362 pin shapes), and all four views lie within +12 / -75 ps on all 2,572
+slacks each. Model minus block, in ps:
+
+==========  ==================  ==================
+view        setup               hold
+==========  ==================  ==================
+func SS     -38.3 to +6.4       -42.2 to +2.5
+func FF     -22.4 to +8.1       -24.4 to +0.9
+shift SS    +0.0 to +6.4        -23.7 to +1.7
+shift FF    +0.0 to +8.0        -9.2 to +0.6
+==========  ==================  ==================
+
+``signoff run --release`` was not run on this database.

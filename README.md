@@ -10,7 +10,7 @@ The picture shows the final database of run `full-6066dc7` (release 1.8) with ev
 - the buffer check goes to the head of the candidate queue or, while the head's check is in flight or done, to the candidate behind it, so a check overlaps the head's wait for the controller port, and loads stay at least three cycles apart, the pace of one fill. One sampled stream read every 2 link cycles gets 177 prefetches sent in 256 reads with both prefetchers and 191 with SPP alone, against 180 from best-offset on unsampled pages (14 and 0 in release 1.7), so `spp_fast` passes;
 - the reference model's delay from a candidate's insert to its acceptance is 5 cycles (6 before), and with it the model gives the RTL's degree after all 12 policy windows.
 
-The flow places every clock gate at the centroid of its registers, cloned or not. In run `full-cf39a1d` a gate left at one corner of its 12 registers gave the 62.9 ps of clock pin slew at TT. After run `full-6066dc7` the core became the frozen die less five sites on the west and east and three rows on the south and north, since three rows on every side gave 56.1% at the start; this core has not been laid out. A new test, `spp_backlog`, backs SPP's proposals up behind a full candidate queue and catches a mutant of the chain's in-flight count that had survived signoff's draw.
+The flow places every clock gate at the centroid of its registers, cloned or not. In run `full-cf39a1d` a gate left at one corner of its 12 registers gave the 62.9 ps of clock pin slew at TT. After run `full-6066dc7` the core became the frozen die less five sites on the west and east and three rows on the south and north, since three rows on every side gave 56.1% at the start; run `full-b030006` lays it out. On that placement the clock stage left the ctl tree 96.8 ps wide and the core tree 75.9 ps on the routed extraction, so the hold ECO now starts with a skew session: while a tree spreads more than 60 ps in func at SS on the routed extraction, the earliest register's branch takes delay cells before its clock input, and the test legs are aimed with those delays counted ("Hilversum-PFC specification", section Clock trees and hold). In that run it took the ctl tree to 48.9 ps and the core tree to 66.5 ps on the next extraction, but the run stopped after the hold ECO's first round with hold misses and 489 router markers, and it has no final database (`runs/full_b030006.rst`). The hold ECO's repair step now reads the pin of a DRT-1231 stop from the router's log. A new test, `spp_backlog`, backs SPP's proposals up behind a full candidate queue and catches a mutant of the chain's in-flight count that had survived signoff's draw.
 
 **Release 1.7: SPP lookahead for sampled streams.** Release 1.7 mends SPP lookahead where release 1.6 left sampled streams behind, and one line that the four-state run on the RTL could not compile ("Hilversum-PFC specification", sections Prefetchers and candidates, Port slots, Reference model; `doc/design_review.rst`, section Mends of release 1.7):
 - SPP holds two lookahead chains and gives each training to the chain on its page, so two sampled streams read in turn get 225 useful prefetches in 256 reads (215 on unsampled pages), against 30 in release 1.6 (`spp_pair`);
@@ -27,7 +27,9 @@ The reference model holds the two chains and now simulates the return path, the 
 
 The testbench measures the response rate over a window in which `lnk_rsp_ready` is high in every cycle, with the controller returning each read 40 ns after its `mc_req` transfer (interface, section Latency and rate). Host back-pressure has a test of its own.
 
-**Release 1.8: commit f1fe1b7, SIGNOFF PASS; one own check misses, so not signed off.** Run `full-6066dc7` (`runs/full_6066dc7.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of 6066dc7, moved forward to e317371 during the run when only the testbench, documents and pending list had changed. Its first sign-off pass failed only because the pending list still held the clock pin slew row, which the layout meets; the row was removed (f1fe1b7) and `make signoff` was run again in the same clone, keeping every stage. The sign-off command gave `SIGNOFF PASS` with 27 checks passed (`lock` is not applicable in a clone outside the project's home), `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `clocks`, `drc`, `lvs`, `ir` and every timing check among them. Every own check passes but one: the starting utilization is 56.1% against 56, because the core was the frozen die less three rows on every side and the RTL has grown since the freeze. Main's flow now takes five sites off the west and east (55.9%, core 1.498 to 1), which has not been laid out. Hand-off views, `make hold-table` and `signoff run --release` were not run. What stays open is in `signoff/pending`.
+**Release 1.8: commit f1fe1b7, SIGNOFF PASS; one own check misses, so not signed off.** Run `full-6066dc7` (`runs/full_6066dc7.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of 6066dc7, moved forward to e317371 during the run when only the testbench, documents and pending list had changed. Its first sign-off pass failed only because the pending list still held the clock pin slew row, which the layout meets; the row was removed (f1fe1b7) and `make signoff` was run again in the same clone, keeping every stage. The sign-off command gave `SIGNOFF PASS` with 27 checks passed (`lock` is not applicable in a clone outside the project's home), `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `clocks`, `drc`, `lvs`, `ir` and every timing check among them. Every own check passes but one: the starting utilization is 56.1% against 56, because the core was the frozen die less three rows on every side and the RTL has grown since the freeze. Main's flow now takes five sites off the west and east (55.9% by the own check on the floorplan of run `full-b030006`, core 1.498 to 1). `make handoff` and `make check-handoff` ran later on this run's final database (941688d): all four views lie within the window. `signoff run --release` was not run. What stays open is in `signoff/pending`.
+
+**Main's flow (fcdaf57): run `full-b030006`, stopped in the hold ECO, not signed off.** Run `full-b030006` (`runs/full_b030006.rst`) lays out release 1.8's RTL on main's core margin with `make signoff THREADS=12` from a clean clone of b030006, moved forward in the hold ECO to d45a956 and fcdaf57 when only that stage's scripts had changed. It reached the end of the hold ECO's first round: the starting utilization is 55.9% (own check, pass), and on the routed extraction the register skew at SS is core 66.5, ctl 48.9, lnk 39.2 and `tst_clk` in shift 66.5 ps, but core insertion delay is 353.6 ps against 350, hold misses by up to 7.7 ps at FF in shift on 10 endpoints, and the repair left 489 router markers after the build's full reroute. The second round, the final stage and sign-off were not run.
 
 **Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which has not been laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
 
@@ -51,7 +53,7 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 ## Targets and measured results
 
-Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`runs/full_6066dc7.rst`), release 1.8's RTL (6066dc7), laid out on a core of the frozen die less three rows on every side and signed off at f1fe1b7. Main's flow now takes five sites off the west and east instead (not laid out). Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
+Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`runs/full_6066dc7.rst`), release 1.8's RTL (6066dc7), laid out on a core of the frozen die less three rows on every side and signed off at f1fe1b7. Main's flow takes five sites off the west and east instead and adds the hold ECO's skew session; its run `full-b030006` stopped after the hold ECO's first round (`runs/full_b030006.rst`), so it gives no row of this table but the starting utilization. Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -68,7 +70,7 @@ Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`
 | prefetch effectiveness | (sustained run, against the model) | accuracy 0.803, coverage 0.409, 519 useful prefetches, 109 late, degree 12; best offset 3 | full-6066dc7, f1fe1b7 |
 | tracking depth | 24 to 32, nearest 50,000 cells | 24 (all-miss rate at 16 entries: 22.31 GB/s, `make rate-depth16`) | runs/synth_depth.rst, 2401ac3 |
 | cells | about 50,000 | 71,706 after synthesis; 87,339 placed at the end | full-6066dc7, f1fe1b7 |
-| outline | 3:2 at 56% starting utilization | die 234.32 x 157.68 um (36,947.6 um2); core 232.69 x 156.06 um, 1.491 to 1; **56.1% at the start (miss)**, 65.2% at the end; main's margin gives 55.9% and 1.498 to 1 (not laid out) | full-6066dc7, f1fe1b7 |
+| outline | 3:2 at 56% starting utilization | die 234.32 x 157.68 um (36,947.6 um2); core 232.69 x 156.06 um, 1.491 to 1; **56.1% at the start (miss)**, 65.2% at the end; main's margin: core 36,481.5 um2, 1.498 to 1, 55.9% at the start by the own check on run full-b030006's floorplan (that run has no final database) | full-6066dc7, f1fe1b7; full-b030006, b030006 |
 | SLVT share | at most 35% of cells | 9.17% synthesized, 8.99% final | full-6066dc7, f1fe1b7 |
 | hold-buffer share | under 10% of cell area | 3.71% | full-6066dc7, f1fe1b7 |
 | clock skew | 80 ps per domain | core 59.7, ctl 77.4, lnk 41.6 ps at SS; tst_clk in shift 77.4 ps at SS; over the macros 65.9 ps at SS | full-6066dc7, f1fe1b7 |
@@ -82,7 +84,7 @@ Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`
 | four-state run after reset (DR-6) | no unknown control output | 0 unknown samples on the RTL and on the synthesized netlist | full-6066dc7, f1fe1b7 |
 | coverage | 90% of lines and branches | 99.4% of lines, 97.4% of branches | full-6066dc7, f1fe1b7 |
 | mutants | 85% (main), 70% (control) | 93.3% (main), 95.0% (control) | full-6066dc7, f1fe1b7 |
-| hand-off views | models within tolerance of the block | not made for releases 1.6 to 1.8 (release 1.4: all four views within the window) | full-ce560e5, ce560e5 |
+| hand-off views | models within tolerance of the block | all four views within +12 / -75 ps on 2,572 slacks each; the LEF equals the GDS (1,321 pins) | full-6066dc7, 941688d |
 | buffer-hit latency | at most 7 core cycles | 5 cycles to the response-FIFO push, 6 to the macro write (by design, not measured at the ports) | |
 | tracking protocol models | no error, no deadlock | both pass (2,183,998 and 1,209,323 states), the pipeline model with RD's look-ahead credit; its copy with the credit one cycle early fails as it must | make model, adb8d19 |
 
@@ -110,7 +112,13 @@ Added in release 1.4: the core tree's upper five levels as BUFx16f and test legs
 Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response rate measured with `lnk_rsp_ready` held high and a test of the bubble rule, and the tests `return_burst`, `rst_count`, `spp_ahead`, `spp_depth`, `set_fill`, `spp_owner` and `spp_conf`; rows M1 to M7 of the design review; the pin register and RD's look-ahead credit in the pipeline model; test legs finished by the hold ECO on the routed extraction (`flow/eco_hold.tcl`, section TEST LEGS), and the nets that the hold ECO's router marks routed again after each build (`flow/eco_repair.tcl`); testbench runs whose joined tests each start from the bench's settings, and `spp` and `spp_conf` checks that hold at every seed.
 
 Open for release 1.8, in `signoff/pending`:
-- The starting utilization, 56.1% against 56 in run `full-6066dc7` (9,959.6 um2 of synthesized cells and 10,429.3 um2 of macros on a core of 36,313.0 um2). Main's flow takes five sites off the west and east and three rows off the south and north (55.9%, 1.498 to 1 by the same figures); CI places it and the floorplan check passes it, but it has not been laid out.
+- The starting utilization, 56.1% against 56 in run `full-6066dc7` (9,959.6 um2 of synthesized cells and 10,429.3 um2 of macros on a core of 36,313.0 um2). Main's flow takes five sites off the west and east and three rows off the south and north: 55.9% by the own check on run `full-b030006`'s floorplan, but that run has no final database, so no layout of main's flow has been signed off.
+
+Open on main's flow, from run `full-b030006` (not in `signoff/pending`, since that run reached no sign-off pass):
+- Its hold ECO's build stopped on DRT-1231 and routed every signal net again (5,751 markers), and the repair's three attempts left 489 (shorts and spacing, many to VDD on M3 and M4). Run `full-6066dc7`'s hold ECO, with 60 delay cells and no skew session, left none. Whether the skew cells at leaf buffers and clock gates made the stop more likely was not read.
+- Core insertion delay on its routed extraction is 353.6 ps at SS against 350, set by the tree's own latest register before any skew cell.
+- Hold after the first round: -0.9 ps at FF in func and -7.7 ps at FF in shift; the stage's second round was not run. Func setup at SS is +3.7 ps with the skew cells in.
+- The skew session stopped the core tree at its 30-move limit (65.0 ps by its measure, 66.5 on the next extraction, against an aim of 60).
 
 Also open:
 - The clock stage's pass on extreme units stops when moving one of a group of early registers on one net makes another of the group earlier, as on release 1.7's placement (lnk_clk 130.5 ps on the estimate). On release 1.8's placement no such group formed (44.6 ps). A rule that judges such a group apart from the rest of the domain took release 1.7's clock stage to 65.8 ps in a scratch rerun, with core and ctl unchanged, but the project's own skew measure still read 96.9 ps on that database and the tst_clk skew over the macros rose, so it is not in the flow.
@@ -140,7 +148,7 @@ The project needs the machine's `signoff` command, which is its sign-off, plus O
 make check
 ```
 
-This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 0f3a890 it passed all eight steps in 55 min 1 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-7d42533` (later commits change only the hold ECO stage, which CI does not run, and documents). For commit 869ee9a it passed all eight steps in 18 min 36 s with `THREADS=14` from a clean clone with an empty HOME, alone. For commit 82372da it passed all eight steps in 43 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-2401ac3` on 12 threads; for e64bf3f, in 31 min 38 s with `THREADS=6` beside testbench runs. Earlier figures are in the run records.
+This is what CI runs (`.ci/run` installs the packages and calls it): the unit tests, `signoff run signoff/pfc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check with its failing case, and the chain reorder check (`make check-restitch`) with its failing case. It ends with a line of passed and failed steps. For commit 0f3a890 it passed all eight steps in 55 min 1 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-7d42533` (later commits change only the hold ECO stage, which CI does not run, and documents). For commit 869ee9a it passed all eight steps in 18 min 36 s with `THREADS=14` from a clean clone with an empty HOME, alone. For commit ca7b583 it passed all eight steps in 78 min 15 s with `THREADS=3` from a clean clone with an empty HOME, beside the layout run `full-b030006` on 12 threads. For commit 82372da it passed all eight steps in 43 min 47 s with `THREADS=4` from a clean clone with an empty HOME, beside the layout run `full-2401ac3` on 12 threads; for e64bf3f, in 31 min 38 s with `THREADS=6` beside testbench runs. Earlier figures are in the run records.
 
 `make signoff` rebuilds the block to GDS and runs `signoff run signoff/pfc.toml` and the own checks (`make metrics`: four-state run, scan shift, skew, insertion delay, SRAM tap lead, utilization, SLVT and hold-buffer share). A stage of the flow runs again only when the content of its inputs changes. Other targets: `make model` (Murphi, outside CI), `make units`, `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make eco_hold`, `make gds`, `make handoff` (GDS, LEF, netlist, SPEF, and Liberty with `_min` twins and SDC for each mode and corner), `make check-handoff` and `make test-handoff` (the views against the routed block, and the check's failing case), `make pictures RUN=name`, `make rate-depth16`.
 
