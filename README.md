@@ -31,7 +31,7 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 **Main's flow (fcdaf57): run `full-b030006`, stopped in the hold ECO, not signed off.** Run `full-b030006` (`runs/full_b030006.rst`) lays out release 1.8's RTL on main's core margin with `make signoff THREADS=12` from a clean clone of b030006, moved forward in the hold ECO to d45a956 and fcdaf57 when only that stage's scripts had changed. It reached the end of the hold ECO's first round: the starting utilization is 55.9% (own check, pass), and on the routed extraction the register skew at SS is core 66.5, ctl 48.9, lnk 39.2 and `tst_clk` in shift 66.5 ps, but core insertion delay is 353.6 ps against 350, hold misses by up to 7.7 ps at FF in shift on 10 endpoints, and the repair left 489 router markers after the build's full reroute. The second round, the final stage and sign-off were not run.
 
-**Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which has not been laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
+**Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which run `full-6066dc7` laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
 
 **Release 1.6: commit 7d42533, SIGNOFF FAIL on one clock slew item, not signed off.** Run `full-7d42533` (`runs/full_7d42533.rst`) lays out the release's RTL. It began as `make signoff THREADS=10` from a clean clone of a79d294 and was moved forward to 7d42533 in the hold ECO, when only that stage and the testbench had changed, so every earlier stage was kept; the first hold ECO round's build was kept too, and its repair step, reports and second round ran from 7d42533's recipe. A clean `make signoff` of 7d42533 has not been run. The sign-off command gave `SIGNOFF FAIL` with 26 checks passed, `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `routing`, `drc`, `lvs`, `ir` and every timing check among them. It failed one item of `clocks`: register clock pin slew at TT, 60.7 ps against 60 on one pin of 15,170 (`u_bop.rr_tag[704]`), after the hold ECO's router had routed every signal net again. The own checks meet skew and insertion delay on every functional tree and the `tst_clk` skew over the macros in shift (50.6 ps, 103.2 in run `full-2401ac3`), but three miss: `tst_clk` register skew in shift (83.7 ps at SS against 80, 89.5 in run `full-2401ac3`; the hold ECO's new test-leg step read 52.7 ps on its own walk of the trees, and the difference was not read), the starting utilization (56.5%), and the four-state run on the RTL, which cannot run because Icarus rejects one line of `rtl/pfc_return.sv` (the run on the synthesized netlist passes). What stays open is in `signoff/pending`.
 
