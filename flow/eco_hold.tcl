@@ -15,6 +15,11 @@ set spef $results/5_5_eco_hold$suffix.spef
 if {$round == 1} {
   set source_db $results/5_3_fillcell.odb
   set source_spef $results/5_4_eco.spef
+  # Where the root step has put in a repeater (ROOT REPEATERS), the round starts from its database and extraction.
+  if {$step ne "root" && [file exists $results/5_5_eco_hold_root.odb]} {
+    set source_db $results/5_5_eco_hold_root.odb
+    set source_spef $results/5_5_eco_hold_root.spef
+  }
 } else {
   set before [expr {$round - 1}]
   set source_db $results/5_5_eco_hold_round$before.odb
@@ -40,7 +45,7 @@ if {$step eq "report"} {
 }
 set block [ord::get_db_block]
 
-if {$step ne "report" && $round == 1} {
+if {$step ne "report" && $source_db eq "$results/5_3_fillcell.odb"} {
   set swaps [open $results/5_4_eco_swaps.txt]
   while {[gets $swaps line] >= 0} {
     lassign $line name routed twin
@@ -131,20 +136,14 @@ proc report_delay_cells {insts} {
   utl::info FLW 975 [format "%d delay cells inserted, %.3f um2" [llength $insts] [expr {double($area) / $dbu / $dbu}]]
 }
 
-# BUILD
-# The delay cells are placed at their endpoints and legalised with every other cell locked. The nets that they
+# ECO PLACEMENT AND ROUTING
+source $::env(PFC_FLOW)/drt_stop.tcl
+# New cells are placed where the caller puts them and legalised with every other cell locked. The nets that they
 # split lose their wires and are routed again, but the router still works over the whole block.
-if {$step eq "build"} {
-  set plan [read_plan]
-  if {[dict size $plan] == 0} {
-    utl::info FLW 975 "0 delay cells inserted, 0.000 um2"
-    write_db $results/5_route.odb
-    exit
-  }
-  set inserted {}
+proc eco_open {} {
   remove_fillers
   set placed {}
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       lappend placed $inst
       $inst setPlacementStatus LOCKED
@@ -154,33 +153,23 @@ if {$step eq "build"} {
   set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
   set_routing_layers -signal $layers
   global_route -start_incremental
+  return $placed
+}
 
-  set dbu [$block getDbUnitsPerMicron]
-  set touched [dict create]
-  foreach endpoint [lsort [dict keys $plan]] {
-    set pin [endpoint_pin $endpoint]
-    if {[$pin is_top_level_port]} {
-      set term [$block findBTerm [get_full_name $pin]]
-    } else {
-      set term [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    }
-    if {$term eq "NULL"} { utl::error FLW 983 "endpoint $endpoint has no terminal in the database" }
-    set box [$term getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach cell [lreverse [dict get $plan $endpoint]] {
-      set inst [insert_delay $endpoint $cell]
-      lappend inserted $inst
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      foreach inst_term [$inst getITerms] {
-        set net [$inst_term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-      }
+# The nets of each new cell, to be routed again.
+proc cell_nets {insts touched} {
+  foreach inst $insts {
+    foreach inst_term [$inst getITerms] {
+      set net [$inst_term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
   }
-  utl::info FLW 976 "[dict size $plan] endpoints, [dict size $touched] nets to route again"
+  return $touched
+}
 
+proc eco_close {placed inserted touched stem} {
+  set block $::block
+  set dbu [$block getDbUnitsPerMicron]
   detailed_placement
   foreach inst $placed { $inst setPlacementStatus PLACED }
   check_placement -verbose
@@ -216,51 +205,66 @@ if {$step eq "build"} {
 
   # A net that was not touched can lose its pin access next to a new cell, which stops the router (DRT-1231).
   # The router raises it where a net that it rips up keeps a wire on a pin whose access points all lie outside
-  # the worker's box, so the points that it computes on the routed block differ from those of the wire. Run
-  # full-a2e5f9d stopped after three attempts, each on the scan enable pin of a flop 6 to 94 um from any new
-  # cell, and a fourth, with all 1,505 scan enable nets routed again, on a scan input pin. So after the first
-  # such stop every signal net loses its wires and is routed again on its global-route guides, as the block was
-  # first routed; each later stop reroutes only the reported nets, up to six attempts in all. The stored access
-  # points can't be reused with -no_pin_access, because the router then crashes on the new cells, which have
-  # none. Clock nets keep their wires, so that the tree's latencies and slews stay those that the hold plans and
-  # the test legs were measured on; in run full-7d42533 the full reroute took a register clock pin from 53.9 to
-  # 60.7 ps at TT. A clock net that the router then reports is routed again like any other.
-  set droute_log $::env(REPORTS_DIR)/5_5_eco_hold_droute.log
-  set droute_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1]
-  set rerouted 0
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $droute_log [list detailed_route {*}$droute_args]} message]} break
-    if {$attempt == 6 || ![regexp {DRT-1231} $message]} { utl::error FLW 977 "detailed routing failed: $message" }
-    if {!$rerouted} {
-      set rerouted 1
-      set guided 0
-      foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        if {[llength [$net getGuides]] > 0} { incr guided }
-      }
-      utl::warn FLW 988 "DRT-1231 in attempt $attempt: every signal net but the clocks is routed again, $guided on their guides"
-      continue
-    }
-    set file [open $droute_log]
-    set cleared 0
-    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
-      set inst [$block findInst [string range $name 0 [string last / $name]-1]]
-      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [string last / $name]+1 end]]}]
-      if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$term getNet] getWire]
-        incr cleared
-      }
-    }
-    close $file
-    if {$cleared == 0} { utl::error FLW 982 "detailed routing stopped on a pin that has no routed net" }
+  # the worker's box, so the points that it computes on the routed block differ from those of the wire; in run
+  # full-a2e5f9d each stop was on the scan enable or scan input pin of a flop 6 to 94 um from any new cell. After
+  # such a stop, a later call of the router in the same session starts from the markers of the stopped one and
+  # does not move them: in run full-b030006 every signal net was routed again on its guides after a stop, and the
+  # last 59 of its 64 iterations ended at 5,751 markers, each taking no time. So on a stop the net of the
+  # reported pin loses its wire too, the block is written as it was before the call, and the repair sessions
+  # (flow/eco_repair.tcl), each one attempt in a session of its own, route the nets that are left without wires.
+  # The stored access points can't be reused with -no_pin_access, because the router then crashes on the new
+  # cells, which have none. Clock nets keep their wires unless a new cell splits them, so that the tree's
+  # latencies and slews stay those that the hold plans and the test legs were measured on.
+  set droute_log $::env(REPORTS_DIR)/${stem}_droute.log
+  set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  file delete -force $report
+  if {[catch {tee -file $droute_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
+    set pin [drt_stop $message $droute_log 977]
+    file delete -force $report
+    utl::warn FLW 988 "DRT-1231 at $pin: the nets without wires are left to the repair sessions"
+  } else {
+    utl::info FLW 978 "[detailed_route_num_drvs] router markers after the ECO"
   }
-  set markers [detailed_route_num_drvs]
-  utl::info FLW 978 "$markers router markers after the ECO"
 
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+}
+
+# BUILD
+# The delay cells are placed at their endpoints.
+if {$step eq "build"} {
+  set plan [read_plan]
+  if {[dict size $plan] == 0} {
+    utl::info FLW 975 "0 delay cells inserted, 0.000 um2"
+    write_db $results/5_route.odb
+    exit
+  }
+  set inserted {}
+  set placed [eco_open]
+  set dbu [$block getDbUnitsPerMicron]
+  set touched [dict create]
+  foreach endpoint [lsort [dict keys $plan]] {
+    set pin [endpoint_pin $endpoint]
+    if {[$pin is_top_level_port]} {
+      set term [$block findBTerm [get_full_name $pin]]
+    } else {
+      set term [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    }
+    if {$term eq "NULL"} { utl::error FLW 983 "endpoint $endpoint has no terminal in the database" }
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach cell [lreverse [dict get $plan $endpoint]] {
+      set inst [insert_delay $endpoint $cell]
+      lappend inserted $inst
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set touched [cell_nets [list $inst] $touched]
+    }
+  }
+  utl::info FLW 976 "[dict size $plan] endpoints, [dict size $touched] nets to route again"
+  eco_close $placed $inserted $touched 5_5_eco_hold
   report_delay_cells $inserted
   write_db $results/5_route.odb
   exit
@@ -269,8 +273,11 @@ if {$step eq "build"} {
 # PARASITICS
 # Planning reads the routed extraction, on which the new short nets are left unannotated. The report extracts
 # the ECO'd database once for all its sessions.
+# The root step's database is extracted by the first session that reads it.
 source $::env(PFC_FLOW)/routed_rc.tcl
-if {$step in {skew legs plan}} {
+if {$step in {skew legs plan} && $source_spef eq "$results/5_5_eco_hold_root.spef"} {
+  read_routed_spef $source_spef
+} elseif {$step in {root skew legs plan}} {
   read_spef $source_spef
 } else {
   read_routed_spef $spef
@@ -553,6 +560,78 @@ proc report_skew {label} {
     utl::info FLW 1002 [format "%s tree in func at SS %s: registers %.1f to %.1f ps, spread %.1f" $tree $label \
       $low $high [expr {$high - $low}]]
   }
+}
+
+# ROOT REPEATERS
+# Each tree's root buffer stands beside its mux at the west or north edge, and its net runs to the top buffers of
+# the tree near the middle of the block. In run full-b030006 the core root net ran 115 um on the routed block
+# (2.56 kOhm and 17.2 fF on the extraction), and the core tree's latest register came at 352.6 ps in func at SS
+# against the insertion limit of 350 ps, with the spread set by the tree below. On that block's placement
+# estimate, a BUFx16f halfway along the net made every core register 8 to 12 ps earlier, mostly by the sharper
+# edge at the top buffers. So the first round starts here: a tree whose latest register in func at SS on the
+# routed extraction lies within 10 ps of its insertion limit or over it gets one such repeater halfway between its
+# root buffer and the centre of the root net's loads. Its nets are routed, the block is extracted again, and the
+# rest of the stage starts from that database and extraction, so that the skew step, the test legs and the hold
+# plans measure the tree as it now is. The repeater moves every sink of its tree alike, so it changes no skew
+# within the tree; the hold plans see what it does to the paths between trees.
+set root_limits {core 350 lnk 350 ctl 420}
+set root_margin 10
+set root_master BUFx16f_ASAP7_75t_SL
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {$step eq "root"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set repeaters {}
+  foreach tree $skew_trees {
+    lassign [skew_range [lindex [skew_sinks $tree] 0]] low high
+    set root [$block findInst u_clk_rst.u_${tree}_mux.u_mux.root_buf]
+    if {$root eq "NULL"} { utl::error FLW 1006 "no root buffer of the $tree tree" }
+    set loads [lmap term [[[$root findITerm Y] getNet] getITerms] { if {[$term isOutputSignal]} continue; set term }]
+    if {[llength $loads] == 0} { utl::error FLW 1006 "the root buffer of the $tree tree drives nothing" }
+    set sum_x 0
+    set sum_y 0
+    foreach term $loads {
+      lassign [centre_of [$term getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [centre_of $root] root_x root_y
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    set text [format "%s tree: latest register %.1f ps in func at SS, limit %d ps; root net to the centre of its %d loads %.1f um" \
+      $tree $high [dict get $root_limits $tree] [llength $loads] \
+      [expr {double(abs($load_x - $root_x) + abs($load_y - $root_y)) / $dbu}]]
+    if {$high < [dict get $root_limits $tree] - $root_margin} {
+      utl::info FLW 1005 "$text: no repeater"
+      continue
+    }
+    utl::info FLW 1005 "$text: one repeater halfway"
+    lappend repeaters [list $loads [expr {($root_x + $load_x) / 2}] [expr {($root_y + $load_y) / 2}]]
+  }
+  if {[llength $repeaters] == 0} exit
+
+  set placed [eco_open]
+  set inserted {}
+  set touched [dict create]
+  foreach repeater $repeaters {
+    lassign $repeater loads x y
+    set pins [lmap term $loads { sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell [get_lib_cells */$root_master] -load_pins $pins -buffer_name root_repeater]
+    set inst [$block findInst [get_full_name $buffer]]
+    if {$inst eq "NULL"} { utl::error FLW 1006 "no repeater was made" }
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend inserted $inst
+    set touched [cell_nets [list $inst] $touched]
+  }
+  eco_close $placed $inserted $touched 5_5_eco_hold_root
+  write_db $results/5_5_eco_hold_root.odb
+  exit
 }
 
 if {$step eq "skew"} {

@@ -1,13 +1,26 @@
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-read_db $results/5_route.odb
+set attempt $::env(PFC_REPAIR_ATTEMPT)
+set attempts $::env(PFC_REPAIR_ATTEMPTS)
+# The database and the router's report that the repair starts from: the hold build's, or the root step's.
+set database $results/$::env(PFC_REPAIR_DB)
+set stem $::env(PFC_REPAIR_STEM)
+set suffix $::env(PFC_REPAIR_SUFFIX)
+read_db $database
+source $::env(PFC_FLOW)/drt_stop.tcl
 set block [ord::get_db_block]
 
 # MARKED NETS
 # The hold ECO's router can leave markers, most of all after it has routed every signal net again on its
 # guides: in release 1.6's layout run it stopped at 2,485 (shorts, end-of-line and spacing on M2 to M4), and its
 # last 59 iterations changed nothing. Each attempt here takes the wires off every signal net that the last report
-# names and routes them again, up to three attempts.
+# names and routes them again.
+# Each attempt runs in a session of its own, and the stage starts the next one while this one leaves the file
+# 5_5_eco_hold_repair.again behind. Once the router has stopped on DRT-1231 in a session, a later call in the
+# same session starts from its markers and does not move them: in run full-b030006 the build's full reroute
+# ended its last 59 iterations at 5,751 markers, each iteration taking no time, and the repair's second and third
+# attempts after such a stop both ended at 489. A new session that read that database and routed the 326
+# nets of those 489 markers again did not stop.
 proc marked_nets {report} {
   set marked {}
   if {[file exists $report]} {
@@ -26,42 +39,51 @@ proc marked_nets {report} {
   return $nets
 }
 
-set nets [marked_nets $reports/5_5_eco_hold_drc.rpt]
-if {[llength $nets] == 0} {
-  utl::info FLW 996 "the hold ECO's router left no marker on a signal net"
+# The first attempt reads the build's report. A later one reads the report of the attempt before it; where that
+# attempt stopped on DRT-1231, there is none, and the nets that it left without wires are routed now.
+set again $results/5_5_eco_hold_repair.again
+set report $reports/5_5_eco_hold_repair${suffix}_drc.rpt
+if {$attempt == 1} {
+  file delete -force $report
+  set nets [marked_nets $reports/${stem}_drc.rpt]
+} else {
+  set nets [marked_nets $report]
+}
+file delete -force $again
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [$net getGuides]] > 0} { incr unrouted }
+}
+if {[llength $nets] == 0 && $unrouted == 0} {
+  utl::info FLW 996 "attempt $attempt: no marker on a signal net and no net without wires"
   exit
 }
 
 remove_fillers
-set report $reports/5_5_eco_hold_repair_drc.rpt
-for {set attempt 1} {[llength $nets] > 0 && $attempt <= 3} {incr attempt} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  utl::info FLW 997 "attempt $attempt: [llength $nets] marked nets routed again"
-  file delete -force $report
-  # The router's error gives only its number, so its log is kept and read for the pin.
-  set droute_log $reports/5_5_eco_hold_repair_droute.log
-  if {[catch {tee -file $droute_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
-    # A pin that lost its access point stops the router (DRT-1231). Its net is routed again in the next attempt.
-    # In run full-b030006 the first attempt stopped so, and this script, which read the pin from the error's
-    # message alone, failed there.
-    set file [open $droute_log]
-    set text [read $file]
-    close $file
-    if {![regexp {DRT-1231} $message] || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      utl::error FLW 998 "detailed routing failed: $message"
-    }
-    set term [$block findITerm $pin]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} { utl::error FLW 998 "detailed routing stopped on $pin, which has no net" }
-    set nets [concat $nets [list [$term getNet]]]
-    continue
-  }
-  set nets [marked_nets $report]
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-utl::info FLW 999 "[detailed_route_num_drvs] router markers after the repair"
+utl::info FLW 997 "attempt $attempt: [llength $nets] marked nets and $unrouted nets without wires routed again"
+file delete -force $report
+# The router's error gives only its number, so its log is kept and read for the pin.
+set droute_log $reports/5_5_eco_hold_repair${suffix}_droute_$attempt.log
+if {[catch {tee -file $droute_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]} message]} {
+  # A pin that lost its access point stops the router (DRT-1231). The database is written as it was before the
+  # call, with the marked nets and the net of that pin unrouted, for the next attempt's session.
+  set pin [drt_stop $message $droute_log 998]
+  file delete -force $report
+  if {$attempt == $attempts} { utl::error FLW 998 "attempt $attempt of $attempts stopped on DRT-1231 at $pin" }
+  utl::warn FLW 1007 "attempt $attempt stopped on DRT-1231 at $pin; its net is routed in the next attempt"
+  write_db $database
+  close [open $again w]
+  exit
+}
+set markers [detailed_route_num_drvs]
+utl::info FLW 999 "$markers router markers after attempt $attempt"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $results/5_route.odb
+write_db $database
+if {$markers > 0 && $attempt < $attempts} { close [open $again w] }
