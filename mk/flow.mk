@@ -147,7 +147,7 @@ test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,plan,$(session)) || exit 1; ) \
 		$(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_build$$suffix \
 			PFC_ECO_HOLD_STEP=build PFC_ECO_HOLD_ROUND=$$round || exit 1; \
-		$(call eco_repair,5_route.odb,5_5_eco_hold,$$suffix) || exit 1; \
+		$(call eco_repair,5_route.odb,5_5_eco_hold,$${suffix}) || exit 1; \
 		$(foreach session,$(ECO_HOLD_SESSIONS),$(call eco_hold_session,report,$(session)) || exit 1; ) \
 		grep -q -E 'FLW-0974\] after .* hold: worst .*, [1-9][0-9]* failing endpoints' \
 			$(STAGE_LOGS)/5_5_eco_hold_report_*$$suffix.log || break; \
