@@ -931,14 +931,8 @@ The clock stage is built as follows.
   aims them on the placement estimate. The hold ECO then measures each tree's
   registers and macros at SS on the routed extraction and adds cells to the
   legs where that narrows the spread, before it repairs hold.
-- Each root buffer stands beside its mux at the edge, and its net runs about
-  115 um to the top buffers of its tree. The hold ECO therefore starts by
-  measuring each tree's latest register in ``func`` at SS on the routed
-  extraction, and a tree that comes within 10 ps of its insertion limit gets
-  a BUFx16f halfway along its root net; the block is routed and extracted
-  again before the steps below measure it.
 - Routing moves a tree's ends after the clock stage has judged them on the
-  placement estimate. So the hold ECO then measures each tree's registers in
+  placement estimate. So the hold ECO first measures each tree's registers in
   ``func`` at SS on the routed extraction, and while a tree spreads more than
   60 ps, the earliest register's branch takes delay cells (HB1xp67 to
   HB4xp67 in RVT, or BUFx2 in SLVT) before its clock input: the highest cell

@@ -15,11 +15,6 @@ set spef $results/5_5_eco_hold$suffix.spef
 if {$round == 1} {
   set source_db $results/5_3_fillcell.odb
   set source_spef $results/5_4_eco.spef
-  # Where the root step has put in a repeater (ROOT REPEATERS), the round starts from its database and extraction.
-  if {$step ne "root" && [file exists $results/5_5_eco_hold_root.odb]} {
-    set source_db $results/5_5_eco_hold_root.odb
-    set source_spef $results/5_5_eco_hold_root.spef
-  }
 } else {
   set before [expr {$round - 1}]
   set source_db $results/5_5_eco_hold_round$before.odb
@@ -45,7 +40,7 @@ if {$step eq "report"} {
 }
 set block [ord::get_db_block]
 
-if {$step ne "report" && $source_db eq "$results/5_3_fillcell.odb"} {
+if {$step ne "report" && $round == 1} {
   set swaps [open $results/5_4_eco_swaps.txt]
   while {[gets $swaps line] >= 0} {
     lassign $line name routed twin
@@ -138,7 +133,7 @@ proc report_delay_cells {insts} {
 
 # ECO PLACEMENT AND ROUTING
 source $::env(PFC_FLOW)/drt_stop.tcl
-# New cells are placed where the caller puts them and legalised with every other cell locked. The nets that they
+# The delay cells are placed at their endpoints and legalised with every other cell locked. The nets that they
 # split lose their wires and are routed again, but the router still works over the whole block.
 proc eco_open {} {
   remove_fillers
@@ -273,11 +268,8 @@ if {$step eq "build"} {
 # PARASITICS
 # Planning reads the routed extraction, on which the new short nets are left unannotated. The report extracts
 # the ECO'd database once for all its sessions.
-# The root step's database is extracted by the first session that reads it.
 source $::env(PFC_FLOW)/routed_rc.tcl
-if {$step in {skew legs plan} && $source_spef eq "$results/5_5_eco_hold_root.spef"} {
-  read_routed_spef $source_spef
-} elseif {$step in {root skew legs plan}} {
+if {$step in {skew legs plan}} {
   read_spef $source_spef
 } else {
   read_routed_spef $spef
@@ -560,78 +552,6 @@ proc report_skew {label} {
     utl::info FLW 1002 [format "%s tree in func at SS %s: registers %.1f to %.1f ps, spread %.1f" $tree $label \
       $low $high [expr {$high - $low}]]
   }
-}
-
-# ROOT REPEATERS
-# Each tree's root buffer stands beside its mux at the west or north edge, and its net runs to the top buffers of
-# the tree near the middle of the block. In run full-b030006 the core root net ran 115 um on the routed block
-# (2.56 kOhm and 17.2 fF on the extraction), and the core tree's latest register came at 352.6 ps in func at SS
-# against the insertion limit of 350 ps, with the spread set by the tree below. On that block's placement
-# estimate, a BUFx16f halfway along the net made every core register 8 to 12 ps earlier, mostly by the sharper
-# edge at the top buffers. So the first round starts here: a tree whose latest register in func at SS on the
-# routed extraction lies within 10 ps of its insertion limit or over it gets one such repeater halfway between its
-# root buffer and the centre of the root net's loads. Its nets are routed, the block is extracted again, and the
-# rest of the stage starts from that database and extraction, so that the skew step, the test legs and the hold
-# plans measure the tree as it now is. The repeater moves every sink of its tree alike, so it changes no skew
-# within the tree; the hold plans see what it does to the paths between trees.
-set root_limits {core 350 lnk 350 ctl 420}
-set root_margin 10
-set root_master BUFx16f_ASAP7_75t_SL
-
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-if {$step eq "root"} {
-  set dbu [$block getDbUnitsPerMicron]
-  set repeaters {}
-  foreach tree $skew_trees {
-    lassign [skew_range [lindex [skew_sinks $tree] 0]] low high
-    set root [$block findInst u_clk_rst.u_${tree}_mux.u_mux.root_buf]
-    if {$root eq "NULL"} { utl::error FLW 1006 "no root buffer of the $tree tree" }
-    set loads [lmap term [[[$root findITerm Y] getNet] getITerms] { if {[$term isOutputSignal]} continue; set term }]
-    if {[llength $loads] == 0} { utl::error FLW 1006 "the root buffer of the $tree tree drives nothing" }
-    set sum_x 0
-    set sum_y 0
-    foreach term $loads {
-      lassign [centre_of [$term getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    lassign [centre_of $root] root_x root_y
-    set load_x [expr {$sum_x / [llength $loads]}]
-    set load_y [expr {$sum_y / [llength $loads]}]
-    set text [format "%s tree: latest register %.1f ps in func at SS, limit %d ps; root net to the centre of its %d loads %.1f um" \
-      $tree $high [dict get $root_limits $tree] [llength $loads] \
-      [expr {double(abs($load_x - $root_x) + abs($load_y - $root_y)) / $dbu}]]
-    if {$high < [dict get $root_limits $tree] - $root_margin} {
-      utl::info FLW 1005 "$text: no repeater"
-      continue
-    }
-    utl::info FLW 1005 "$text: one repeater halfway"
-    lappend repeaters [list $loads [expr {($root_x + $load_x) / 2}] [expr {($root_y + $load_y) / 2}]]
-  }
-  if {[llength $repeaters] == 0} exit
-
-  set placed [eco_open]
-  set inserted {}
-  set touched [dict create]
-  foreach repeater $repeaters {
-    lassign $repeater loads x y
-    set pins [lmap term $loads { sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName] }]
-    set buffer [insert_buffer -buffer_cell [get_lib_cells */$root_master] -load_pins $pins -buffer_name root_repeater]
-    set inst [$block findInst [get_full_name $buffer]]
-    if {$inst eq "NULL"} { utl::error FLW 1006 "no repeater was made" }
-    [[$inst findITerm Y] getNet] setSigType CLOCK
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend inserted $inst
-    set touched [cell_nets [list $inst] $touched]
-  }
-  eco_close $placed $inserted $touched 5_5_eco_hold_root
-  write_db $results/5_5_eco_hold_root.odb
-  exit
 }
 
 if {$step eq "skew"} {

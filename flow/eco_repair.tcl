@@ -2,7 +2,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set attempt $::env(PFC_REPAIR_ATTEMPT)
 set attempts $::env(PFC_REPAIR_ATTEMPTS)
-# The database and the router's report that the repair starts from: the hold build's, or the root step's.
+# The database and the router's report that the repair starts from: the hold build's.
 set database $results/$::env(PFC_REPAIR_DB)
 set stem $::env(PFC_REPAIR_STEM)
 set suffix $::env(PFC_REPAIR_SUFFIX)

@@ -108,11 +108,9 @@ eco: route
 # full-233e33c two endpoints that the plan had left at 3.1 ps or more missed by up to 2.4 ps after the build.
 # So while a report session finds an endpoint under zero, another round plans and builds on what the last one
 # left, up to three rounds.
-# The first round starts with a session that puts a repeater halfway along the root net of a tree whose latest
-# register comes within 10 ps of its insertion limit, routes it and extracts the block again (flow/eco_hold.tcl,
-# ROOT REPEATERS); the rest of the stage starts from that database. A second session measures each clock tree in
-# func at SS on the routed extraction and plans delay cells before its earliest clock units while its register spread exceeds an aim
-# (flow/eco_hold.tcl, CLOCK SKEW). A third session measures each tree in shift at SS with those delays added
+# The first round starts with a session that measures each clock tree in func at SS on the routed extraction
+# and plans delay cells before its earliest clock units while its register spread exceeds an aim
+# (flow/eco_hold.tcl, CLOCK SKEW). A second session measures each tree in shift at SS with those delays added
 # and plans more delay cells on the test legs of the root muxes, so that the trees overlap (TEST LEGS). The plan
 # sessions then repair hold with all these cells in place, and the build places them as it places the others. After each build, the nets that the router's report names, and any that a
 # stop of the router (DRT-1231) left without wires, are routed again, one attempt in each session
@@ -123,7 +121,7 @@ ECO_HOLD_ROUNDS = 1 2 3
 ECO_HOLD_RUN = $(STAGE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl
 eco_hold_session = $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_$(1)_$(subst :,_,$(2))$$suffix PFC_ECO_HOLD_STEP=$(1) \
 	PFC_ECO_HOLD_ROUND=$$round PFC_ECO_HOLD_MODE=$(word 1,$(subst :, ,$(2))) PFC_ECO_HOLD_CORNER=$(word 2,$(subst :, ,$(2)))
-# Marker repair on database $(1) after the routing whose report is $(2)_drc.rpt, one attempt in each session
+# Marker repair on database $(1) after the build whose report is $(2)_drc.rpt, one attempt in each session
 # (flow/eco_repair.tcl), while an attempt leaves the file 5_5_eco_hold_repair.again; logs and reports end in $(3).
 ECO_REPAIR_ATTEMPTS = 6
 eco_repair = for attempt in $$(seq $(ECO_REPAIR_ATTEMPTS)); do \
@@ -137,9 +135,6 @@ test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
 	rm -f $(STAGE_RESULTS)/5_5_* $(STAGE_LOGS)/5_5_*; \
 	for round in $(ECO_HOLD_ROUNDS); do \
 		suffix=; [ $$round = 1 ] || suffix=_round$$round; \
-		{ [ $$round != 1 ] || { $(STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold_root \
-			PFC_ECO_HOLD_STEP=root && { [ ! -e $(STAGE_RESULTS)/5_5_eco_hold_root.odb ] || \
-			$(call eco_repair,5_5_eco_hold_root.odb,5_5_eco_hold_root,_root); }; }; } || exit 1; \
 		{ [ $$round != 1 ] || $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_skew PFC_ECO_HOLD_STEP=skew \
 			PFC_ECO_HOLD_MODE=func PFC_ECO_HOLD_CORNER=slow; } || exit 1; \
 		{ [ $$round != 1 ] || $(ECO_HOLD_RUN) RUN_LOG_NAME_STEM=5_5_eco_hold_legs PFC_ECO_HOLD_STEP=legs \
