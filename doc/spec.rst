@@ -917,6 +917,10 @@ The clock stage is built as follows.
   are split among the clones by location, and every gate is an ICGx5 that
   drives its registers directly. The tree builder takes the gates as sinks,
   in clusters of at most four gates within 40 um.
+- Every register and clock gate clock pin on a root net is noted before the
+  tree is built. One that has no net after the tree builder joins the
+  nearest leaf net of its root's ungated tree, and the stage stops if any
+  register or clock gate is still without a clock net.
 - The divider flop is clocked from the core root net and sits beside the
   root mux. Its flop, inverter and output buffer are upsized, since the ctl
   tree starts only after them.

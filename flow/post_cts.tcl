@@ -44,6 +44,38 @@ utl::info FLW 989 "$upsized core tree buffers in the five levels below the root 
 
 # MACRO AND DIVIDER CLOCKS
 source $::env(PFC_FLOW)/cts_taps.tcl
+
+# DROPPED CLOCK PINS
+# A clock pin that pre_cts.tcl found on a root net and that has no net after the tree builder joins the nearest
+# leaf net of that root's ungated tree. The stage stops if a register or clock gate is still without a clock net.
+set mended 0
+foreach entry $::pfc_clock_pins {
+  lassign $entry inst_name root_name
+  set iterm [[$block findInst $inst_name] findITerm CLK]
+  if {[$iterm getNet] ne "NULL"} continue
+  lassign [centre [[$iterm getInst] getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach {net clocks_registers} [tree_nets [$block findNet $root_name]] {
+    if {!$clocks_registers} continue
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { utl::error FLW 1021 "no leaf net below $root_name for $inst_name/CLK" }
+  $iterm connect $best
+  incr mended
+  utl::warn FLW 1022 "$inst_name/CLK had no net after the tree builder; joined [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} { utl::error FLW 1023 "[$inst getName]/CLK has no clock net" }
+}
+utl::info FLW 1024 "$mended clock pins without a net after the tree builder joined a leaf net"
 source $::env(PFC_FLOW)/cts_span.tcl
 
 # SCAN CHAINS

@@ -153,3 +153,16 @@ foreach name {u_clk_rst.u_core_mux.u_mux u_clk_rst.u_lnk_mux.u_mux u_clk_rst.u_c
 # insertion delay, and the gated nets stay as the gates drive them.
 set roots [lmap name {core lnk ctl} { [[$block findInst u_clk_rst.u_${name}_mux.u_mux.root_buf] findITerm Y] getNet }]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lmap net $roots { $net getName }]}"
+
+# CLOCK PINS BEFORE THE TREE
+# In run full-4c6a09e the tree builder left one clock gate clone's clock pin without a net (structure and crossings
+# failed at sign-off, and its two registers took no clock). Each clock pin of a register or clock gate on a root
+# net is noted here, so that post_cts.tcl can find and mend any that the builder drops.
+set ::pfc_clock_pins {}
+foreach net $roots {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend ::pfc_clock_pins [list [[$iterm getInst] getName] [$net getName]]
+  }
+}
+utl::info FLW 1020 "[llength $::pfc_clock_pins] register and clock gate clock pins on the root nets before the tree"
