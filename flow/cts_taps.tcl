@@ -27,6 +27,23 @@ proc centre {box} {
 }
 
 # MACRO CLOCK PINS
+# The leaf net of a root's ungated tree whose driver lies nearest a point, and that driver's distance, or an
+# empty list where the tree clocks no register.
+proc nearest_leaf_net {root_net pin_x pin_y} {
+  set best {}
+  set best_distance 1e12
+  foreach {net clocks_registers} [tree_nets $root_net] {
+    if {!$clocks_registers} continue
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best [list $net $distance]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Each SRAM clock pin joins the nearest leaf net of its own ungated tree, so that it is clocked with the
 # registers around it, which launch its address and data (DR-7).
 set block [ord::get_db_block]
@@ -36,19 +53,9 @@ foreach entry $::pfc_macro_clocks {
   set root_net [$block findNet $root_name]
   if {$root_net eq "NULL"} { utl::error FLW 933 "clock net $root_name of $inst_name/$pin is gone" }
   lassign [centre [$iterm getBBox]] pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach {net clocks_registers} [tree_nets $root_net] {
-    if {!$clocks_registers} continue
-    set driver [[$net getFirstOutput] getInst]
-    lassign [centre [$driver getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { utl::error FLW 934 "no leaf net below $root_name for $inst_name/$pin" }
+  set nearest [nearest_leaf_net $root_net $pin_x $pin_y]
+  if {[llength $nearest] == 0} { utl::error FLW 934 "no leaf net below $root_name for $inst_name/$pin" }
+  lassign $nearest best best_distance
   $iterm connect $best
   utl::info FLW 935 "$inst_name/$pin on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }

@@ -54,18 +54,9 @@ foreach entry $::pfc_clock_pins {
   set iterm [[$block findInst $inst_name] findITerm CLK]
   if {[$iterm getNet] ne "NULL"} continue
   lassign [centre [[$iterm getInst] getBBox]] pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach {net clocks_registers} [tree_nets [$block findNet $root_name]] {
-    if {!$clocks_registers} continue
-    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { utl::error FLW 1021 "no leaf net below $root_name for $inst_name/CLK" }
+  set nearest [nearest_leaf_net [$block findNet $root_name] $pin_x $pin_y]
+  if {[llength $nearest] == 0} { utl::error FLW 1021 "no leaf net below $root_name for $inst_name/CLK" }
+  lassign $nearest best best_distance
   $iterm connect $best
   incr mended
   utl::warn FLW 1022 "$inst_name/CLK had no net after the tree builder; joined [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
