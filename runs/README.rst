@@ -49,6 +49,7 @@ full-7d42533      GDS, sign-off       +19.2      0           +4.0       none    
 full-cf39a1d      GDS, sign-off       +33.0      0           +4.1       none               0      4.22% hold buffers           full_cf39a1d.rst
 full-6066dc7      GDS, sign-off       +9.1       0           +0.8       none               0      3.71% hold buffers           full_6066dc7.rst
 full-b030006      hold ECO, round 1   +3.7       0           -7.7       none               489    55.9% at the start           full_b030006.rst
+full-4c6a09e      final database      +0.7       0           +0.4       none               0      55.9% at the start           full_4c6a09e.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -246,3 +247,9 @@ ECO to d45a956 (skew session) and fcdaf57 (repair), and stopped after the hold
 ECO's first round. Its WNS and hold columns are that round's report sessions
 (func setup at SS, the worst hold, in shift at FF), and its router column
 the repair's markers (``full_b030006.rst``).
+
+Run full-4c6a09e is ``make signoff THREADS=12`` from a clean clone of
+4c6a09e with an empty build folder, stopped when it reached sign-off and
+judged by partial sign-off passes. Its WNS and hold columns are the hold
+ECO's last report sessions (func setup at SS, the worst hold, in shift at
+FF), and its router column the hold ECO's markers (``full_4c6a09e.rst``).
