@@ -128,14 +128,17 @@ logic, layout and timing checks on 5 threads, and ``clocks``, ``drc``,
     PASS  electrical   13 of 13 items passed, 443 s
     PASS  slack        36 of 36 items passed, 445 s
     PASS  corners      11 of 11 items passed, 445 s
+    FAIL  equiv        5 of 6 items passed, 1730 s
+    PASS  routing      6 of 6 items passed, 1977 s
     PASS  lvs          7 of 7 items passed, 244 s
 
-``structure`` and ``crossings`` fail on one fault: the clock pin of the
-clock gate clone ``_123408__clone927`` has no net, so its two registers,
-``u_return.slot_index[6]`` and ``[9]``, take no clock::
+``structure``, ``crossings`` and ``equiv`` fail on one fault: the clock pin
+of the clock gate clone ``_123408__clone927`` has no net, so its two
+registers, ``u_return.slot_index[6]`` and ``[9]``, take no clock::
 
     fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": _123408__clone927.CLK
     fail clocked/func: 2 registers whose clock pin can switch and takes no clock of the SDC: u_return.slot_index[6], u_return.slot_index[9]
+    fail clocks: 2 of 15629 registers' clocks and edges differ from the synthesised netlist: u_return.slot_index[6], u_return.slot_index[9]
 
 The pin has had no net since the clock stage: it has none in ``4_1_cts.odb``,
 where it is the only register or clock gate clock pin without one. A scratch
