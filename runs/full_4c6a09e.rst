@@ -17,8 +17,8 @@ the function checks (``design``, ``bench``, ``coverage``, ``mutants``) on 3
 threads while the layout ran (their inputs are the RTL and bench, which the
 layout does not change), and from 21:39 the checks of the final database in
 two passes beside ``make metrics``. A partial pass ends in ``SIGNOFF
-PARTIAL``, which is not a sign-off, so this run is not signed off even where
-every check passed; ``--record`` and ``--release`` were not run.
+PARTIAL`` where all that it ran passed, and in ``SIGNOFF FAIL`` otherwise;
+neither is a sign-off. ``--record`` and ``--release`` were not run.
 
 Times on 12 threads, with the CI checks on 3 more threads until 18:40:
 synthesis to placement 14 minutes, the clock stage and its hold sessions 78,
@@ -129,8 +129,21 @@ logic, layout and timing checks on 5 threads, and ``clocks``, ``drc``,
     PASS  slack        36 of 36 items passed, 445 s
     PASS  corners      11 of 11 items passed, 445 s
     FAIL  equiv        5 of 6 items passed, 1730 s
+    ERROR power        0 of 1 items passed, 1777 s
+    ERROR ir           0 of 1 items passed, 1777 s
     PASS  routing      6 of 6 items passed, 1977 s
+    PASS  macros       27 of 27 items passed, 1983 s
+    PASS  exceptions   3 of 3 items passed, 2044 s
+    FAIL  constrained  14 of 19 items passed, 2044 s
+    PASS  sdc          22 of 22 items passed, 2046 s
+    FAIL  rtl          4 of 6 items passed, 2257 s
+    ERROR goals        1 of 2 items passed, 0 s
+    SIGNOFF FAIL pfc (not signed off): 11 passed; failed: equiv, rtl, structure, crossings, power, ir, constrained, goals; not applicable: frozen, antenna
     PASS  lvs          7 of 7 items passed, 244 s
+    FAIL  gatesim      14 of 24 items passed, 2107 s
+    PASS  drc          3 of 3 items passed, 2200 s
+    PASS  clocks       16 of 16 items passed, 2414 s
+    SIGNOFF FAIL pfc (not signed off): 3 passed; failed: gatesim; not run: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings,
 
 ``structure``, ``crossings`` and ``equiv`` fail on one fault: the clock pin
 of the clock gate clone ``_123408__clone927`` has no net, so its two
@@ -139,6 +152,16 @@ registers, ``u_return.slot_index[6]`` and ``[9]``, take no clock::
     fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": _123408__clone927.CLK
     fail clocked/func: 2 registers whose clock pin can switch and takes no clock of the SDC: u_return.slot_index[6], u_return.slot_index[9]
     fail clocks: 2 of 15629 registers' clocks and edges differ from the synthesised netlist: u_return.slot_index[6], u_return.slot_index[9]
+
+The same two registers explain ``constrained`` (no clock in either mode),
+``gatesim`` (10 of 24 runs fail on the final netlist, reads answered with
+another line's data), and ``power`` and ``ir``, whose workload run fails on
+the final netlist. ``rtl`` fails on their clocks and also on the next states
+of 7 registers, ``u_bop.t_offset[0]`` to ``[4]`` and 2 more; run
+full-6066dc7's final netlist passed ``rtl``, and whether these 7 follow from
+the unclocked registers was not read. ``goals`` found no response rate,
+because ``bench`` was not in that pass. ``clocks``, ``drc``, ``lvs``,
+``routing``, ``slack``, ``electrical``, ``sdc`` and the rest pass.
 
 The pin has had no net since the clock stage: it has none in ``4_1_cts.odb``,
 where it is the only register or clock gate clock pin without one. A scratch

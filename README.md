@@ -29,7 +29,7 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 **Release 1.8: commit f1fe1b7, SIGNOFF PASS; one own check misses, so not signed off.** Run `full-6066dc7` (`runs/full_6066dc7.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of 6066dc7, moved forward to e317371 during the run when only the testbench, documents and pending list had changed. Its first sign-off pass failed only because the pending list still held the clock pin slew row, which the layout meets; the row was removed (f1fe1b7) and `make signoff` was run again in the same clone, keeping every stage. The sign-off command gave `SIGNOFF PASS` with 27 checks passed (`lock` is not applicable in a clone outside the project's home), `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `clocks`, `drc`, `lvs`, `ir` and every timing check among them. Every own check passes but one: the starting utilization is 56.1% against 56, because the core was the frozen die less three rows on every side and the RTL has grown since the freeze. Main's flow now takes five sites off the west and east (55.9% by the own check on the floorplan of run `full-b030006`, core 1.498 to 1). `make handoff` and `make check-handoff` ran later on this run's final database (941688d): all four views lie within the window. `signoff run --release` was not run. What stays open is in `signoff/pending`.
 
-**Main's flow (4c6a09e): run `full-4c6a09e` from an empty build folder, not signed off.** Run `full-4c6a09e` (`runs/full_4c6a09e.rst`) lays out release 1.8's RTL with main's flow, `make signoff THREADS=12` from a clean clone of 4c6a09e with an empty build folder, nothing seeded or moved forward. The starting utilization is 55.9% (floorplan report). The hold ECO's first build stopped on DRT-1231, and the repair routed the 3,714 nets that the stop left without wires to 0 router markers in one attempt of its own session (run `full-b030006`'s full reroute in the stopped session had left 5,751, and its repair 489). The hold ECO met hold in two rounds (func +3.7 ps at FF, shift +0.4 ps at FF, func setup +0.7 ps at SS by its report sessions), and the run reached its final database. Sign-off was run in partial passes only (`signoff run --only`, `SIGNOFF PARTIAL`), not as one whole pass: `design`, `bench`, `coverage` and `mutants` pass on the RTL (93.3% and 95.0% of mutants caught), and `size` and `placement` pass on the final database, but `structure`, `crossings` and `equiv` fail: one clock gate clone, `_123408__clone927`, has had no net on its clock pin since the clock stage, so its two registers, `u_return.slot_index[6]` and `[9]`, take no clock. Run `full-b030006` had the same clock stage output (same inputs and figures), so it had the same fault; its database is gone and was not read. The tree builder drops it: a scratch session that ran the clock stage's pre-CTS hook and `clock_tree_synthesis` with the flow's arguments on the run's placed database found this clock pin, and no other, without a net after the tree builder and none before it. Main's clock stage now notes every register and clock gate clock pin on a root net before the tree, joins one that the tree builder leaves without a net to the nearest leaf net of its tree, and stops if any is still without one; on that placed database it joined the clone to a leaf net 4.4 um away and stopped on the clone when the note was left out. No layout has been run with it yet. The block is not signed off; what stays open is in `signoff/pending`.
+**Main's flow (4c6a09e): run `full-4c6a09e` from an empty build folder, not signed off.** Run `full-4c6a09e` (`runs/full_4c6a09e.rst`) lays out release 1.8's RTL with main's flow, `make signoff THREADS=12` from a clean clone of 4c6a09e with an empty build folder, nothing seeded or moved forward. The starting utilization is 55.9% (floorplan report). The hold ECO's first build stopped on DRT-1231, and the repair routed the 3,714 nets that the stop left without wires to 0 router markers in one attempt of its own session (run `full-b030006`'s full reroute in the stopped session had left 5,751, and its repair 489). The hold ECO met hold in two rounds (func +3.7 ps at FF, shift +0.4 ps at FF, func setup +0.7 ps at SS by its report sessions), and the run reached its final database. Sign-off was run in partial passes only (`signoff run --only`), not as one whole pass: `design`, `bench`, `coverage` and `mutants` pass on the RTL (93.3% and 95.0% of mutants caught), and on the final database `slack` (func setup +0.7 ps at SS, hold +3.7 ps at FF; shift hold +0.4 ps at FF), `clocks`, `drc`, `lvs`, `routing`, `electrical`, `sdc` and the other layout checks pass, but `structure`, `crossings`, `equiv`, `constrained`, `gatesim`, `power`, `ir` and `rtl` fail: one clock gate clone, `_123408__clone927`, has had no net on its clock pin since the clock stage, so its two registers, `u_return.slot_index[6]` and `[9]`, take no clock. Run `full-b030006` had the same clock stage output (same inputs and figures), so it had the same fault; its database is gone and was not read. The tree builder drops it: a scratch session that ran the clock stage's pre-CTS hook and `clock_tree_synthesis` with the flow's arguments on the run's placed database found this clock pin, and no other, without a net after the tree builder and none before it. Main's clock stage now notes every register and clock gate clock pin on a root net before the tree, joins one that the tree builder leaves without a net to the nearest leaf net of its tree, and stops if any is still without one; on that placed database it joined the clone to a leaf net 4.4 um away and stopped on the clone when the note was left out. No layout has been run with it yet. The block is not signed off; what stays open is in `signoff/pending`.
 
 **Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which run `full-6066dc7` laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
 
@@ -117,7 +117,7 @@ Open on main's flow, from run `full-4c6a09e` (`signoff/pending`):
 - One clock gate clone, `_123408__clone927`, leaves the clock stage with no net on its clock pin, so `structure`, `crossings` and `equiv` fail and its two registers take no clock. It is the only register or clock gate clock pin without a net in the block. `flow/pre_cts.tcl` connects it to the clock when it makes the clone, and the tree builder (`clock_tree_synthesis` with the flow's arguments) leaves it without a net, as a scratch session on the run's placed database showed. Main's clock stage now mends such a pin and stops if one is left (`flow/post_cts.tcl`, section Dropped clock pins), but no layout has been run with it.
 - Core insertion delay is set by the tree's own latest registers, 352.6 ps at SS on the routed extraction before the hold ECO and 352.8 ps on the final database (`runs/full_4c6a09e.rst`, section Core insertion delay). With the routed parasitics kept, the level-5 BUFx12 above the latest `u_track.trk_addr` registers as a BUFx16f, and one leaf buffer of the `u_track.cq_addr` gates as a BUFx12, gave 348.8 ps in a scratch timing; the clock stage does not do this.
 - `tst_clk` register skew in shift at FF is 80.4 ps against 80 (68.4 ps at SS, 74.2 at TT); the hold ECO aims the test legs at SS only.
-- Sign-off has not been run as one pass on this layout: `clocks`, `drc`, `lvs`, `gatesim` and the timing checks had not ended at the hand-in.
+- Sign-off has been run on this layout in partial passes only. Besides the clock fault, `rtl` finds 7 registers (`u_bop.t_offset[0]` to `[4]` and 2 more) whose next states differ from the RTL's; whether they follow from the unclocked registers was not read.
 
 Also open:
 - The clock stage's pass on extreme units stops when moving one of a group of early registers on one net makes another of the group earlier, as on release 1.7's placement (lnk_clk 130.5 ps on the estimate). On release 1.8's placement no such group formed (44.6 ps). A rule that judges such a group apart from the rest of the domain took release 1.7's clock stage to 65.8 ps in a scratch rerun, with core and ctl unchanged, but the project's own skew measure still read 96.9 ps on that database and the tst_clk skew over the macros rose, so it is not in the flow.
