@@ -20,6 +20,7 @@ help:
 	@echo "make route       global and detailed routing, fill"
 	@echo "make eco         setup repair on the routed block by SLVT swaps, hold checked in each mode"
 	@echo "make eco_hold    hold repair on the routed block by delay cells, routed again, in rounds while hold misses"
+	@echo "make eco_late    setup repair by SLVT swaps once more, on the hold ECO's result, hold checked in each mode"
 	@echo "make gds         final report and GDS"
 	@echo "make signoff     the block to GDS, then the sign-off command and the own checks"
 	@echo "make handoff     views by mode and corner in build/handoff, from the final database"

@@ -148,6 +148,7 @@ test -e $(STAGE_RESULTS)/5_5_eco_hold.done || { \
 			$(STAGE_LOGS)/5_5_eco_hold_report_*$$suffix.log || break; \
 		cp $(STAGE_RESULTS)/5_route.odb $(STAGE_RESULTS)/5_5_eco_hold_round$$round.odb; \
 	done; \
+	cp $(STAGE_RESULTS)/5_route.odb $(STAGE_RESULTS)/5_5_eco_hold_final.odb; \
 	touch $(STAGE_RESULTS)/5_5_eco_hold.done; }
 endef
 eco_hold: eco
@@ -155,8 +156,34 @@ eco_hold: eco
 	$(eco_hold_body)
 	$(KEEP) done $(FLOW_RESULTS) eco_hold eco 5_5_ $(ECO_HOLD_INPUTS)
 
-final gds: eco_hold
-	$(call stage,final,eco_hold,6_,finish)
+# SETUP AFTER THE HOLD ECO
+# The hold ECO's skew step delays clock branches whose registers come early, and that takes setup from the paths
+# that those registers launch: in run full-46326dc7 func setup at SS went from +16.6 ps after the setup ECO to
+# -3.7 ps in the hold plan. So the setup ECO's rounds run once more in the flow variant late, which starts from
+# the hold ECO's database and extracts it once: SLVT swaps to the same margin, each round judged for hold in every
+# mode and corner and taken back where a swap breaks it. A swap moves no wire, so hold stays as extracted, and the
+# variant's database goes to the final stage.
+LATE_RESULTS = $(FLOW_WORK)/results/asap7/pfc/late
+LATE_ORFS = $(ORFS) FLOW_VARIANT=late
+.PHONY: eco_late eco-late-swaps
+eco-late-swaps: STAGE_RESULTS = $(LATE_RESULTS)
+eco-late-swaps: STAGE_ECO_RUN = $(LATE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+eco-late-swaps:
+	$(eco_setup_body)
+
+eco_late: eco_hold
+	$(KEEP) check $(FLOW_RESULTS) eco_late eco_hold 5_6_ $(ECO_INPUTS)
+	test -e $(FLOW_RESULTS)/5_6_eco_late.done || { \
+		rm -rf $(LATE_RESULTS) && mkdir -p $(LATE_RESULTS) && \
+		cp $(FLOW_RESULTS)/5_5_eco_hold_final.odb $(LATE_RESULTS)/5_3_fillcell.odb && \
+		$(MAKE) --no-print-directory eco-late-swaps && \
+		cp $(LATE_RESULTS)/5_4_eco_swaps.txt $(FLOW_RESULTS)/5_6_eco_late_swaps.txt && \
+		cp $(LATE_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb && \
+		touch $(FLOW_RESULTS)/5_6_eco_late.done; }
+	$(KEEP) done $(FLOW_RESULTS) eco_late eco_hold 5_6_ $(ECO_INPUTS)
+
+final gds: eco_late
+	$(call stage,final,eco_late,6_,finish)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
