@@ -162,7 +162,8 @@ eco_hold: eco
 # -3.7 ps in the hold plan. So the setup ECO's rounds run once more in the flow variant late, which starts from
 # the hold ECO's database and extracts it once: SLVT swaps to the same margin, each round judged for hold in every
 # mode and corner and taken back where a swap breaks it. A swap moves no wire, so hold stays as extracted, and the
-# variant's database goes to the final stage.
+# variant's database goes to the final stage. The sub-make stands on a line of its own, so that make -n only lists
+# it.
 LATE_RESULTS = $(FLOW_WORK)/results/asap7/pfc/late
 LATE_ORFS = $(ORFS) FLOW_VARIANT=late
 .PHONY: eco_late eco-late-swaps
@@ -173,12 +174,11 @@ eco-late-swaps:
 
 eco_late: eco_hold
 	$(KEEP) check $(FLOW_RESULTS) eco_late eco_hold 5_6_ $(ECO_INPUTS)
-	test -e $(FLOW_RESULTS)/5_6_eco_late.done || { \
-		rm -rf $(LATE_RESULTS) && mkdir -p $(LATE_RESULTS) && \
-		cp $(FLOW_RESULTS)/5_5_eco_hold_final.odb $(LATE_RESULTS)/5_3_fillcell.odb && \
-		$(MAKE) --no-print-directory eco-late-swaps && \
-		cp $(LATE_RESULTS)/5_4_eco_swaps.txt $(FLOW_RESULTS)/5_6_eco_late_swaps.txt && \
-		cp $(LATE_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	test -e $(FLOW_RESULTS)/5_6_eco_late.done || { rm -rf $(LATE_RESULTS) && mkdir -p $(LATE_RESULTS) && \
+		cp $(FLOW_RESULTS)/5_5_eco_hold_final.odb $(LATE_RESULTS)/5_3_fillcell.odb; }
+	test -e $(FLOW_RESULTS)/5_6_eco_late.done || $(MAKE) --no-print-directory eco-late-swaps
+	test -e $(FLOW_RESULTS)/5_6_eco_late.done || { cp $(LATE_RESULTS)/5_4_eco_swaps.txt \
+		$(FLOW_RESULTS)/5_6_eco_late_swaps.txt && cp $(LATE_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb && \
 		touch $(FLOW_RESULTS)/5_6_eco_late.done; }
 	$(KEEP) done $(FLOW_RESULTS) eco_late eco_hold 5_6_ $(ECO_INPUTS)
 
