@@ -253,10 +253,8 @@ same run, because the testbench has twelve runs at most.
      - medium
      - The trunk and branches are SLVT and the root buffer is a BUFx16f
        beside the root mux, and from release 1.4 the five core levels below
-       it are BUFx16f (``flow/post_cts.tcl``); the register branch, one level
-       deeper, has its sixth level upsized as well, so every core branch
-       buffer above the leaf buffers is a BUFx16f; the figure is measured on
-       the routed block and stands in the pending list if it misses.
+       it are BUFx16f (``flow/post_cts.tcl``); the figure is measured on the
+       routed block and stands in the pending list if it misses.
      - insertion delay from the skew script on run full-fd8d3da: core 368.9 ps
        at SS, over the limit by 18.9 ps; on run full-233e33c (release 1.3)
        351.3 ps, over by 1.3 ps; on run full-ce560e5 (release 1.4, the upper

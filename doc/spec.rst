@@ -921,10 +921,6 @@ The clock stage is built as follows.
   tree is built. One that has no net after the tree builder joins the
   nearest leaf net of its root's ungated tree, and the stage stops if any
   register or clock gate is still without a clock net.
-- Every core branch buffer above the leaf buffers is a BUFx16f: the five
-  levels below the root buffer, and on the register branch, which has a head
-  of its own, the sixth as well. Leaf buffers stay as the tree builder sized
-  them.
 - The divider flop is clocked from the core root net and sits beside the
   root mux. Its flop, inverter and output buffer are upsized, since the ctl
   tree starts only after them.

@@ -21,22 +21,21 @@ foreach name {core lnk ctl} {
 # levels (71 cells) took that clock stage's core range from 324.6 to 383.5 ps at SS to 305.9 to 365.0 on the
 # placement estimate, its spread unchanged; BUFx24 gained nothing, and upsizing every buffer that drives only
 # buffers widened the spread by 6 ps (runs/clock_rework.rst, section Upper core levels).
-# The register branch (core_ck_regs) starts one level lower, below its own head clkbuf_regs_0_, so its registers
-# sit below six branch buffers; with five levels counted from the root buffer its 32 lowest (clkbuf_5_*, 6 to 26 fF)
-# stayed BUFx12, and in run full-4c6a09e they set core insertion (u_track.trk_addr, 352.8 ps at SS against 350).
-# The walk therefore follows the branch buffers of each branch down to its leaf buffers (clkbuf_leaf_*), which
-# stay as the tree builder sized them.
+# The register branch (core_ck_regs) has a head of its own, so its registers sit below six branch buffers and its
+# 32 lowest stay BUFx12. Run full-46326dc made those BUFx16f as well: the leaf skew step then moved a clock gate
+# clone onto one of their nets (clknet_5_5_0_core_ck_regs), whose seven leaf buffers came 16 ps later on the
+# routed extraction, and core insertion rose from 352.6 to 363.8 ps at SS before the hold ECO
+# (runs/full_46326dc.rst). So the walk stays at five levels.
 set level_nets [list [[[$block findInst u_clk_rst.u_core_mux.u_mux.root_buf] findITerm Y] getNet]]
 set upper_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set upsized 0
-while {[llength $level_nets] > 0} {
+for {set level 1} {$level <= 5} {incr level} {
   set next {}
   foreach net $level_nets {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
       if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} continue
-      if {[string match clkbuf_leaf_* [$inst getName]]} continue
       lappend next [[$inst findITerm Y] getNet]
       if {[[$inst getMaster] getName] eq "BUFx12_ASAP7_75t_SL"} {
         $inst swapMaster $upper_master
@@ -46,7 +45,7 @@ while {[llength $level_nets] > 0} {
   }
   set level_nets $next
 }
-utl::info FLW 989 "$upsized core tree branch buffers above the leaf buffers now BUFx16f"
+utl::info FLW 989 "$upsized core tree buffers in the five levels below the root buffer now BUFx16f"
 
 # MACRO AND DIVIDER CLOCKS
 source $::env(PFC_FLOW)/cts_taps.tcl

@@ -158,7 +158,7 @@ eco_hold: eco
 
 # SETUP AFTER THE HOLD ECO
 # The hold ECO's skew step delays clock branches whose registers come early, and that takes setup from the paths
-# that those registers launch: in run full-46326dc7 func setup at SS went from +16.6 ps after the setup ECO to
+# that those registers launch: in run full-46326dc func setup at SS went from +16.6 ps after the setup ECO to
 # -3.7 ps in the hold plan. So the setup ECO's rounds run once more in the flow variant late, which starts from
 # the hold ECO's database and extracts it once: SLVT swaps to the same margin, each round judged for hold in every
 # mode and corner and taken back where a swap breaks it. A swap moves no wire, so hold stays as extracted, and the
