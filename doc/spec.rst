@@ -944,6 +944,11 @@ The clock stage is built as follows.
   without passing the tree's latest register, else its leaf buffer or clock
   gate, else the register itself. No branch that clocks a macro is moved,
   and the legs are then aimed with these delays counted.
+- Those delay cells also delay what their registers launch, and no session
+  of the hold ECO judges those paths' setup. So after the hold ECO the
+  setup ECO's rounds run once more on its database: cells on the paths under
+  5 ps of setup at SS take their SLVT twins, which keep every wire, and a
+  swap that breaks hold in any mode and corner is taken back.
 - After the tree, the scan chains are reordered so that flops on one clock
   net follow each other. Each chain keeps its flops, ends and length, and
   shift paths then cross between gated nets about 1,500 times instead of

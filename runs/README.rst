@@ -50,6 +50,7 @@ full-cf39a1d      GDS, sign-off       +33.0      0           +4.1       none    
 full-6066dc7      GDS, sign-off       +9.1       0           +0.8       none               0      3.71% hold buffers           full_6066dc7.rst
 full-b030006      hold ECO, round 1   +3.7       0           -7.7       none               489    55.9% at the start           full_b030006.rst
 full-4c6a09e      final database      +0.7       0           +0.4       none               0      55.9% at the start           full_4c6a09e.rst
+full-46326dc      hold ECO, round 1   -9.9       .           -1.5       none               0      core latest 365.2 ps         full_46326dc.rst
 ================  ==================  =========  ==========  =========  =================  =====  ===========================  ==========================
 
 Run ci-5aa661c is the placement that ``make check`` made from a clean clone of
@@ -253,3 +254,11 @@ Run full-4c6a09e is ``make signoff THREADS=12`` from a clean clone of
 judged by partial sign-off passes. Its WNS and hold columns are the hold
 ECO's last report sessions (func setup at SS, the worst hold, in shift at
 FF), and its router column the hold ECO's markers (``full_4c6a09e.rst``).
+
+Run full-46326dc is ``make signoff THREADS=12`` from a clean clone of
+46326dc, which upsizes the core register branch's sixth level too, with run
+full-4c6a09e's build folder copied in (placement kept by content), stopped in
+the hold ECO's second round. Its WNS and hold columns are the first round's
+report sessions (func setup at SS, the worst hold, at FF in both modes), its
+router column the repair's markers, and its area column the core tree's
+latest register in func at SS after that round (``full_46326dc.rst``).

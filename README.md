@@ -29,7 +29,9 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 **Release 1.8: commit f1fe1b7, SIGNOFF PASS; one own check misses, so not signed off.** Run `full-6066dc7` (`runs/full_6066dc7.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of 6066dc7, moved forward to e317371 during the run when only the testbench, documents and pending list had changed. Its first sign-off pass failed only because the pending list still held the clock pin slew row, which the layout meets; the row was removed (f1fe1b7) and `make signoff` was run again in the same clone, keeping every stage. The sign-off command gave `SIGNOFF PASS` with 27 checks passed (`lock` is not applicable in a clone outside the project's home), `bench`, `gatesim`, `coverage`, `mutants`, `equiv`, `clocks`, `drc`, `lvs`, `ir` and every timing check among them. Every own check passes but one: the starting utilization is 56.1% against 56, because the core was the frozen die less three rows on every side and the RTL has grown since the freeze. Main's flow now takes five sites off the west and east (55.9% by the own check on the floorplan of run `full-b030006`, core 1.498 to 1). `make handoff` and `make check-handoff` ran later on this run's final database (941688d): all four views lie within the window. `signoff run --release` was not run. What stays open is in `signoff/pending`.
 
-**Main's flow (4c6a09e): run `full-4c6a09e` from an empty build folder, not signed off.** Run `full-4c6a09e` (`runs/full_4c6a09e.rst`) lays out release 1.8's RTL with main's flow, `make signoff THREADS=12` from a clean clone of 4c6a09e with an empty build folder, nothing seeded or moved forward. The starting utilization is 55.9% (floorplan report). The hold ECO's first build stopped on DRT-1231, and the repair routed the 3,714 nets that the stop left without wires to 0 router markers in one attempt of its own session (run `full-b030006`'s full reroute in the stopped session had left 5,751, and its repair 489). The hold ECO met hold in two rounds (func +3.7 ps at FF, shift +0.4 ps at FF, func setup +0.7 ps at SS by its report sessions), and the run reached its final database. Sign-off was run in partial passes only (`signoff run --only`), not as one whole pass: `design`, `bench`, `coverage` and `mutants` pass on the RTL (93.3% and 95.0% of mutants caught), and on the final database `slack` (func setup +0.7 ps at SS, hold +3.7 ps at FF; shift hold +0.4 ps at FF), `clocks`, `drc`, `lvs`, `routing`, `electrical`, `sdc` and the other layout checks pass, but `structure`, `crossings`, `equiv`, `constrained`, `gatesim`, `power`, `ir` and `rtl` fail: one clock gate clone, `_123408__clone927`, has had no net on its clock pin since the clock stage, so its two registers, `u_return.slot_index[6]` and `[9]`, take no clock. Run `full-b030006` had the same clock stage output (same inputs and figures), so it had the same fault; its database is gone and was not read. The tree builder drops it: a scratch session that ran the clock stage's pre-CTS hook and `clock_tree_synthesis` with the flow's arguments on the run's placed database found this clock pin, and no other, without a net after the tree builder and none before it. Main's clock stage now notes every register and clock gate clock pin on a root net before the tree, joins one that the tree builder leaves without a net to the nearest leaf net of its tree, and stops if any is still without one; on that placed database it joined the clone to a leaf net 4.4 um away and stopped on the clone when the note was left out. No layout has been run with it yet. The block is not signed off; what stays open is in `signoff/pending`.
+**Main's flow (4c6a09e): run `full-4c6a09e` from an empty build folder, not signed off.** Run `full-4c6a09e` (`runs/full_4c6a09e.rst`) lays out release 1.8's RTL with main's flow, `make signoff THREADS=12` from a clean clone of 4c6a09e with an empty build folder, nothing seeded or moved forward. The starting utilization is 55.9% (floorplan report). The hold ECO's first build stopped on DRT-1231, and the repair routed the 3,714 nets that the stop left without wires to 0 router markers in one attempt of its own session (run `full-b030006`'s full reroute in the stopped session had left 5,751, and its repair 489). The hold ECO met hold in two rounds (func +3.7 ps at FF, shift +0.4 ps at FF, func setup +0.7 ps at SS by its report sessions), and the run reached its final database. Sign-off was run in partial passes only (`signoff run --only`), not as one whole pass: `design`, `bench`, `coverage` and `mutants` pass on the RTL (93.3% and 95.0% of mutants caught), and on the final database `slack` (func setup +0.7 ps at SS, hold +3.7 ps at FF; shift hold +0.4 ps at FF), `clocks`, `drc`, `lvs`, `routing`, `electrical`, `sdc` and the other layout checks pass, but `structure`, `crossings`, `equiv`, `constrained`, `gatesim`, `power`, `ir` and `rtl` fail: one clock gate clone, `_123408__clone927`, has had no net on its clock pin since the clock stage, so its two registers, `u_return.slot_index[6]` and `[9]`, take no clock. Run `full-b030006` had the same clock stage output (same inputs and figures), so it had the same fault; its database is gone and was not read. The tree builder drops it: a scratch session that ran the clock stage's pre-CTS hook and `clock_tree_synthesis` with the flow's arguments on the run's placed database found this clock pin, and no other, without a net after the tree builder and none before it. Main's clock stage now notes every register and clock gate clock pin on a root net before the tree, joins one that the tree builder leaves without a net to the nearest leaf net of its tree, and stops if any is still without one; on that placed database it joined the clone to a leaf net 4.4 um away and stopped on the clone when the note was left out. Run `full-46326dc` (next paragraph) ran it in its clock stage but did not reach sign-off. The block is not signed off; what stays open is in `signoff/pending`.
+
+**Main's flow (46326dc): run `full-46326dc`, stopped in the hold ECO, not signed off.** Run `full-46326dc` (`runs/full_46326dc.rst`) lays out release 1.8's RTL with main's flow at 46326dc, on run `full-4c6a09e`'s placement (kept by content), with the mend of dropped clock pins and the core register branch's sixth level of branch buffers upsized as well. The mend joined the clone `_123408__clone927` to a leaf net and left no clock pin without a net. But the leaf skew step moved another clone onto the newly upsized level's net `clknet_5_5_0_core_ck_regs`, whose leaf buffers then came 16 ps later on the routed extraction, so core insertion came to 363.8 ps at SS before the hold ECO (352.6 in run `full-4c6a09e`); the hold ECO's skew cells took func setup at SS to -3.7 ps in its plan and -9.9 ps after its first build, with hold at FF at -1.5 ps. The run was stopped in the hold ECO's second round and has no final database and no sign-off. Main's clock stage went back to five upsized levels (684ab83), and a late setup stage (`make eco_late`) now runs the setup ECO's SLVT swaps once more on the hold ECO's database; in a trial on run `full-4c6a09e`'s final database it took func setup at SS from +0.7 to +5.5 ps with 2 swaps and no hold swap taken back. No layout of main's flow at 684ab83 or later has been run.
 
 **Release 1.7: commit 4a3c493, SIGNOFF FAIL, not signed off.** Run `full-cf39a1d` (`runs/full_cf39a1d.rst`) lays out the release's RTL with `make signoff THREADS=12` from a clean clone of cf39a1d, moved forward to 4a3c493 in the hold ECO when only the testbench, model, documents and pending list had changed. It used a core margin of two rows (55.5% at the start), which the floorplan check fails because the core is 1.489 to 1, and main then moved to three rows, which run `full-6066dc7` laid out. The sign-off command gave `SIGNOFF FAIL` with 22 checks passed, every timing check, `equiv`, `routing`, `drc`, `lvs`, `ir` and `power` among them. `gatesim` failed on the run with `spp_fast` (now listed), `bench` is open on `spp_fast`, `coverage` and `mutants` cannot run while that run fails, and `clocks` failed register clock pin slew at TT (62.9 ps on 7 of 15,629 pins, in `u_bop`). The own checks miss `lnk_clk` skew (118.7 ps at SS) and `tst_clk` skew in shift (119.8 ps at SS), because the clock stage's pass on extreme units stopped after 2 moves on the lnk tree; every other own check passes, the four-state run on the RTL and the starting utilization among them. What stays open is in `signoff/pending`.
 
@@ -53,7 +55,7 @@ The testbench measures the response rate over a window in which `lnk_rsp_ready` 
 
 ## Targets and measured results
 
-Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`runs/full_6066dc7.rst`), release 1.8's RTL (6066dc7), laid out on a core of the frozen die less three rows on every side and signed off at f1fe1b7. Main's flow takes five sites off the west and east instead and adds the hold ECO's skew session; its run `full-4c6a09e` (`runs/full_4c6a09e.rst`) reached a final database but fails `structure` and `crossings` on one clock gate clone without a clock, so it gives no row of this table but the starting utilization. Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
+Layout, sign-off, testbench and own-check figures are from run `full-6066dc7` (`runs/full_6066dc7.rst`), release 1.8's RTL (6066dc7), laid out on a core of the frozen die less three rows on every side and signed off at f1fe1b7. Main's flow takes five sites off the west and east instead and adds the hold ECO's skew session; its run `full-4c6a09e` (`runs/full_4c6a09e.rst`) reached a final database but fails `structure` and `crossings` on one clock gate clone without a clock, so it gives no row of this table but the starting utilization, and its run `full-46326dc` (`runs/full_46326dc.rst`) was stopped in the hold ECO and gives none. Release 1.4's figures, from its signed-off run `full-ce560e5`, are in `runs/full_ce560e5.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -97,7 +99,7 @@ Closed in release 1.1:
 - Murphi models of the tracking protocol and the Python reference models (`model/`).
 - The whole RTL at full size with all 14 macros (`rtl/`, own macro models in `sram/`), frozen at f0ea674.
 - The self-checking testbench with its runs, unit benches, coverage and mutants (all in CI).
-- Constraints for `func` and `shift`, the sign-off configuration, and the flow from synthesis to GDS in `make signoff`: scan swap and stitch, clock gate cloning, three budgeted clock trees with SRAM taps, a leaf skew step and a limit on a leaf's far loads, scan chains reordered by clock net, timing repair, hold sessions by mode and corner, routing, fill, a setup ECO by Vt swaps and a hold ECO by delay cells on the routed block, and GDS.
+- Constraints for `func` and `shift`, the sign-off configuration, and the flow from synthesis to GDS in `make signoff`: scan swap and stitch, clock gate cloning, three budgeted clock trees with SRAM taps, a leaf skew step and a limit on a leaf's far loads, scan chains reordered by clock net, timing repair, hold sessions by mode and corner, routing, fill, a setup ECO by Vt swaps and a hold ECO by delay cells on the routed block, since 6363b49 a second setup ECO by Vt swaps after the hold ECO, and GDS.
 - Every check of the sign-off command, which gave `SIGNOFF PASS` with 28 passed on runs `full-26d258c` and `signoff-567c1c7`. That block was not signed off, because own checks missed.
 - Hand-off views from the final database (`make handoff`) and their check (`make check-handoff`), which passes on all four views of releases 1.1, 1.2, 1.3 and 1.4.
 
@@ -114,8 +116,10 @@ Added in release 1.6: `PF_LIMIT` in the RTL, the four mends above, the response 
 Open for release 1.8 (run `full-6066dc7`): the starting utilization, 56.1% against 56 (9,959.6 um2 of synthesized cells and 10,429.3 um2 of macros on a core of 36,313.0 um2). Main's flow takes five sites off the west and east and three rows off the south and north, which gives 55.9% (runs `full-b030006` and `full-4c6a09e`), so the row has left `signoff/pending`; no layout of main's flow has been signed off.
 
 Open on main's flow, from run `full-4c6a09e` (`signoff/pending`):
-- One clock gate clone, `_123408__clone927`, leaves the clock stage with no net on its clock pin, so `structure`, `crossings` and `equiv` fail and its two registers take no clock. It is the only register or clock gate clock pin without a net in the block. `flow/pre_cts.tcl` connects it to the clock when it makes the clone, and the tree builder (`clock_tree_synthesis` with the flow's arguments) leaves it without a net, as a scratch session on the run's placed database showed. Main's clock stage now mends such a pin and stops if one is left (`flow/post_cts.tcl`, section Dropped clock pins), but no layout has been run with it.
-- Core insertion delay is set by the tree's own latest registers, 352.6 ps at SS on the routed extraction before the hold ECO and 352.8 ps on the final database (`runs/full_4c6a09e.rst`, section Core insertion delay). With the routed parasitics kept, the level-5 BUFx12 above the latest `u_track.trk_addr` registers as a BUFx16f, and one leaf buffer of the `u_track.cq_addr` gates as a BUFx12, gave 348.8 ps in a scratch timing; the clock stage does not do this.
+- One clock gate clone, `_123408__clone927`, leaves the clock stage with no net on its clock pin, so `structure`, `crossings` and `equiv` fail and its two registers take no clock. It is the only register or clock gate clock pin without a net in the block. `flow/pre_cts.tcl` connects it to the clock when it makes the clone, and the tree builder (`clock_tree_synthesis` with the flow's arguments) leaves it without a net, as a scratch session on the run's placed database showed. Main's clock stage now mends such a pin and stops if one is left (`flow/post_cts.tcl`, section Dropped clock pins). In run `full-46326dc`'s clock stage it joined this pin to `clknet_leaf_22_core_ck_regs` and left none without a net, but that run stopped in the hold ECO, so no sign-off check has run on a layout with the mend.
+- Core insertion delay is set by the tree's own latest registers, 352.6 ps at SS on the routed extraction before the hold ECO and 352.8 ps on the final database (`runs/full_4c6a09e.rst`, section Core insertion delay). With the routed parasitics kept, the level-5 BUFx12 above the latest `u_track.trk_addr` registers as a BUFx16f, and one leaf buffer of the `u_track.cq_addr` gates as a BUFx12, gave 348.8 ps in a scratch timing. Run `full-46326dc` upsized that level in the clock stage, and the leaf skew step then moved a clock gate clone onto its net, which made the net's leaf buffers 16 ps later: 363.8 ps before the hold ECO. The clock stage keeps five levels; a leaf skew step kept off nets that drive buffers was written and not run.
+- In run `full-46326dc` the hold ECO's skew cells took func setup at SS from +16.6 ps to -9.9 ps after its first build (8 endpoints, not read). The late setup stage (`make eco_late`) is meant to close such a miss; it has run only as a trial on run `full-4c6a09e`'s final database (+0.7 to +5.5 ps).
+- The hold ECO's router stopped on DRT-1231 on a scan input pin in run `full-46326dc`'s build and again in its first repair attempt (a different pin); the second attempt routed the 4,178 nets left without wires to 0 markers.
 - `tst_clk` register skew in shift at FF is 80.4 ps against 80 (68.4 ps at SS, 74.2 at TT); the hold ECO aims the test legs at SS only.
 - Sign-off has been run on this layout in partial passes only. Besides the clock fault, `rtl` finds 7 registers (`u_bop.t_offset[0]` to `[4]` and 2 more) whose next states differ from the RTL's; whether they follow from the unclocked registers was not read.
 
